@@ -1,0 +1,221 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had no part
+in it and worked concrete cases through it. The design carries every fix
+below, and no requirement was eased. A finding is high when it breaks a
+requirement in normal operation, medium when it breaks one in a corner case or
+eats a timing margin, and low when it affects accuracy only. The rows marked U
+are the reviewers' suspicions that were left to the specification to settle.
+
+A run is named with "planned" until it exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - rx clock at +100 ppm with back-to-back minimum cyclic frames. About
+       every 119 frames a header arrives a cycle early, finds the
+       transmitter in its 12-byte gap and is stored, and the rest of the
+       burst leaves about 86 cycles after arrival (bound 40).
+     - high
+     - Cut-through starts at a fixed offset from the ingress start. The gap
+       ahead of a cut-through frame may shrink to 8 bytes, never below, and
+       a transmitter in that gap counts as idle.
+     - ppm_plus, ppm_minus (planned)
+   * - R2
+     - One bank bit for the whole inbound image. Streams in opposite
+       directions publish each other's unwritten slots, and a bad frame is
+       published by the next good frame of the other stream. Outbound, a
+       swap splits one frame's slot across two images.
+     - high
+     - A bank bit per stream, toggled at its own good frame end. The host
+       reads under FREEZE. Each rewrite unit latches its outbound bank at
+       frame start, and a swap waits until no exchange frame is in flight.
+     - ldi (planned)
+   * - R3
+     - rx clock stops at byte 300 of a 1,000-byte frame that cuts through.
+       Port B either holds tx_en until the clock returns or closes a short
+       frame with a valid FCS.
+     - high
+     - A watchdog ends the frame after 16 idle cycles with tx_er and an
+       inverted FCS, frees any stored copy, and reports RX_CLK_LOST in
+       STATUS and on irq.
+     - rx_clock_stop (planned)
+   * - R4
+     - Core reset while the host writes outbound image N at word 20 of 64.
+       The bank pointer returns to 0, and the next frames send words 0 to
+       19 of image N with the rest of image N-2.
+     - medium
+     - Bank bits, FREEZE, the swap request and the masks survive a core
+       reset. The reset clears EXCHANGE_EN, and the effect of each reset on
+       the images is specified.
+     - reset_core (planned)
+   * - R5
+     - A 1,000-byte frame on a stream with a 128-byte maximum passes the
+       guard band, holds port B for 8.2 us, and the next window's frame
+       leaves about 750 cycles late.
+     - medium
+     - The rewrite unit cuts a cut-through frame at max_len with tx_er and
+       an inverted FCS, and ends runts the same way. Stored frames over
+       max_len are dropped.
+     - errors (planned)
+   * - R6
+     - A cyclic frame that arrives one cycle before its window is stored and
+       becomes eligible about 50 cycles later. The frames behind it find the
+       transmitter busy and cascade at about 86 cycles a frame.
+     - high
+     - Cut-through only when the queue is empty, so order is kept. A stored
+       cyclic frame whose gate is open is read out while still being
+       written. The latency bound applies to frames whose gate is open and
+       whose queue is empty.
+     - schedule, workload (planned)
+   * - R7
+     - A mean interval over the whole run cannot reach 84 cycles under a
+       schedule. With two windows in 3,906 cycles, 45.6 of 46.5 frames get
+       through and the buffer overflows after about 3.7 ms.
+     - medium
+     - The figure is taken within each line-rate burst, as the largest mean
+       over bursts and directions. The generator keeps each burst inside
+       its window, rx clocks run at 8.000 ns, and no frame may be lost.
+     - workload (planned)
+   * - R8
+     - Egress SRAMs face to face across an 80 um channel that is all halo.
+       The nearest flop site for a DOUT bit is 814 um away (141 fF against
+       the pin's 64 fF limit).
+     - high
+     - Macros in two rows along the south and north edges (2,414 um of
+       2,530 um), every pin edge facing the logic.
+     - floorplan check in CI, placed timing report (planned)
+   * - R9
+     - The tx_clk inverter on the same leaf as ten output flops is eleven
+       loads, over the fanout limit of 8. Splitting it leaves one unshared
+       buffer, and the slow-corner skew of +0.47 ns comes within 0.1 ns of
+       the window.
+     - medium
+     - A scripted structure at the pins with one driver, two matched leaves
+       of five flops, and an inverting branch of a leaf-matched buffer, a delay
+       cell and the inverter. The budget gives +0.00 to +0.13 ns at slow.
+     - sign-off port budget check (planned)
+   * - R10
+     - Port buffer, clock mux and three fanout-8 levels take about 0.94 ns
+       at slow. A clock gate on the FIFO write side would pass the 1.0 ns
+       insertion limit.
+     - medium
+     - No clock gate in the rx domains and at most three levels after the
+       clock mux. The specification derives the capture window at both
+       corners.
+     - placed timing report, sign-off port budget check (planned)
+   * - R11
+     - SRAM read at slow: 6.86 ns x 1.05 + 0.24 ns + a scan flop's setup
+       leaves about 0.18 ns before any wire.
+     - medium
+     - Capture flops within about 50 um of DOUT, clocked 0.2 to 0.3 ns after
+       the macro by a script after the clock tree.
+     - placed timing report (planned)
+   * - R12
+     - Gate intervals counted in clk_core cycles drift from the
+       synchronized cycle start when the host trims the rate or steps the
+       time.
+     - medium
+     - Every entry end is a synchronized time compared with the time
+       counter. A step restarts the list at a cycle boundary.
+     - schedule (planned)
+   * - S1
+     - The host has frozen the inbound image. A first frame of a stream
+       publishes its slot, and a second frame of the same stream then
+       writes into the bank the host is reading.
+     - high
+     - While FREEZE is set the toggles are held, frames write only outside
+       the snapshot, and a pending toggle is applied at the release.
+     - ldi (planned)
+   * - S2
+     - A queue open over several entries, or across the wrap, closes later
+       than the next entry shows. Reading one entry ahead either blocks
+       frames that fit or lets a frame overrun a closing gate.
+     - high
+     - Look-ahead over the entries and the wrap gives a time left per
+       queue, which may fall short while catching up but is never larger
+       than the truth.
+     - schedule (planned)
+   * - S3
+     - A transient frame read out before its end is known has no length for
+       the guard band and cannot be dropped when its FCS turns out bad.
+     - high
+     - Early read-out only for cyclic frames, whose stream max_len is in the
+       guard band. A transient frame is eligible only when stored whole
+       with a good FCS.
+     - errors, schedule (planned)
+   * - S4
+     - A step of hours makes the list race through the missed cycles, and a
+       step backwards leaves an entry end far ahead, so the schedule
+       freezes.
+     - high
+     - One serial division finds the next cycle boundary, and the gates
+       stay at IDLE_GATES until the list restarts there.
+     - schedule (planned)
+   * - S5
+     - A time step during a frame's stay is added to its residence time, so
+       the correctionField is off by the step.
+     - medium
+     - The residence counter follows the rate but never takes a step.
+     - schedule (planned)
+   * - S6
+     - presetn asserts while the core samples a configuration write. Reset
+       holding registers give a write with mixed address and data, and
+       asynchronously reset SRAM pins corrupt an LDI word.
+     - medium
+     - Holding registers have no reset, only the request is reset, and a new
+       request waits for the old acknowledge. The LDI host pins come from
+       flops reset synchronously or not at all.
+     - reset_apb (planned)
+   * - U1
+     - The ingress time is taken after the FIFO, so the residence time has
+       one cycle of resolution.
+     - low
+     - Accepted. The residence time is specified within +-8 ns, and the
+       stamps' reference points are set by fixed constants.
+     - workload (planned)
+   * - U2
+     - The frame stream must carry the classification and the ingress time
+       across the die.
+     - low
+     - Header beats H0 to H2 carry the classification, the LDI slot and the
+       ingress stamp.
+     - workload (planned)
+   * - U3
+     - An APB write answered with pslverr during a core reset must have no
+       effect afterwards.
+     - medium
+     - The pclk side drops it and withdraws its request before the core
+       leaves reset. A write to LDI_CTRL or a swap mask that reached the
+       core first may stand, since those bits survive the reset, and the
+       host reads them back.
+     - reset_core, apb (planned)
+   * - U4
+     - rx_er must reach the egress with its frame.
+     - medium
+     - rx_er with rx_dv is folded into the error flag of the frame's last
+       FIFO word.
+     - errors (planned)
+   * - U5
+     - Test mode must be left through a reset.
+     - medium
+     - test_mode changes only while both resets are asserted, and both stay
+       asserted together after it ends, which also clears the LDI bank
+       state.
+     - scan shift simulation (planned)
+   * - U6
+     - The time left per queue across several open entries needs look-ahead
+       in the single-port list.
+     - medium
+     - The 64 ns minimum interval gives eight cycles per entry, enough for
+       the look-ahead and the host to share the SRAM.
+     - schedule (planned)

@@ -1,0 +1,695 @@
+========================
+tsn_bridge specification
+========================
+
+The block ``tsn_bridge`` is the two-port CC-Link IE TSN slave and cut-through
+bridge of the industrial network controller, built on IHP SG13G2. It sits
+between the two on-die gigabit PHYs. A frame received on port A leaves on port
+B, and the other way round. Cyclic frames cut through with a fixed latency
+while their gate is open, and transient frames are stored and forwarded. The
+station's own slot of the cyclic data is exchanged in flight with two
+link-device image (LDI) memories, which the host reads and writes over APB.
+
+The block is implemented flat as one level. At about 31,000 cells and eight
+SRAMs it fits one placement run, and the cut-through path crosses the die from
+edge to edge, which partition budgets would only complicate. The two port
+halves are mirror images of each other.
+
+The ports, the register map and the behaviour seen at them are specified in
+``doc/interface.rst``. This document describes how the block is built and
+derives its main sizes and margins. Figures marked as estimates were made
+before synthesis and are replaced by measured figures in ``runs/`` as the flow
+reaches them.
+
+
+Data path
+=========
+
+Units
+-----
+
+Each port p (``a`` or ``b``) has an ingress side and an egress side. The
+ingress of one port feeds the egress of the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``rx_frontend``
+     - rx_clk_p
+     - Registers rx_data, rx_dv and rx_er in flops at the pins, strips the
+       preamble and SFD, checks the FCS, widens to 32 bits and writes the
+       asynchronous FIFO. This domain has no clock gate.
+   * - ``async_fifo``
+     - rx_clk_p, clk_core
+     - Flop storage with Gray pointers through two-flop synchronizers. Each
+       word carries data, start, end, valid byte count and an error flag.
+   * - ``classifier``
+     - clk_core
+     - Parses DA, SA, the 802.1Q tag and the EtherType, maps PCP to a queue,
+       looks up the stream table, stamps the ingress time and drives the
+       frame stream to the other port. Ends a frame whose data stops.
+   * - ``stream_table``
+     - clk_core
+     - ``STREAM_ENTRIES`` entries per port (8 to 32, 16 planned), key DA and
+       VID. The result holds the cyclic flag, queue, maximum length, LDI slot
+       and exchange enable.
+   * - ``queue_manager``
+     - clk_core
+     - Writes frames that are not cut through into the port's two egress
+       SRAMs and keeps eight FIFO queues of descriptors. Drops frames with an
+       error, oversize frames, runts and frames that find the buffer full.
+   * - ``gate_sequencer``
+     - clk_core
+     - Runs the port's gate control list against the synchronized time and
+       gives the gate state and, per queue, the time left until its gate
+       closes. Drives cycle_start_p.
+   * - ``tx_select``
+     - clk_core
+     - Strict priority among open queues whose head frame fits before its
+       gate closes. Decides cut-through for each arriving cyclic frame.
+   * - ``rewrite_unit``
+     - clk_core
+     - Exchanges the station's slot with the LDI, adds the residence time to
+       the correction field of time-sync frames and regenerates the FCS.
+   * - ``tx_backend``
+     - clk_core
+     - Narrows 32 bits to bytes, adds preamble and SFD, keeps the inter-frame
+       gap and drives the output flops at the pins.
+
+Shared units are ``time_counter``, ``ldi_control`` (the core port of both LDI
+SRAMs, time-slotted between the two rewrite units), ``apb_slave`` (pclk),
+``reg_bank`` (all configuration that forwarding uses, in clk_core, written
+through a request and acknowledge crossing) and ``irq_ctrl``. SRAMs, clock
+gates, clock multiplexers and synchronizers sit behind the wrappers
+``sram_sp_512x64``, ``sram_2p_512x32``, ``sram_sp_256x32``, ``clock_gate``,
+``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+
+Frame stream
+------------
+
+Every frame crosses the die once, from the classifier of its ingress port to
+the egress of the other port, as a stream of 32-bit beats in clk_core. The
+first received byte sits in bits [7:0] of a beat, the second in [15:8], and so
+on. The stream has no backpressure, so the egress takes every beat. Three
+header beats go first, back to back, followed by the frame bytes from the first
+DA byte through the last FCS byte at about one beat every four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Beat
+     - Contents
+   * - H0
+     - [31] cyclic, [30] tsync (EtherType 0x88F7 after an optional 802.1Q
+       tag), [29] hit, [28] exchange, [27:25] queue, [24:20] stream index,
+       [19] tagged, [18:11] zero, [10:0] max_len in bytes (1522 without a hit)
+   * - H1
+     - [5:0] LDI slot offset in words from frame byte 0, [11:6] slot length in
+       words (0 for none), [19:12] inbound base word, [27:20] outbound base
+       word, [31:28] zero
+   * - H2
+     - Ingress stamp, bits [31:0] of the residence counter (ns)
+   * - D0 to Dn
+     - Frame bytes. The last beat carries eof, the number of valid bytes minus
+       one, and err.
+
+The err flag is set when the FCS is wrong, when rx_er was asserted with rx_dv
+during the frame, when the FIFO overflowed, or when the classifier's watchdog
+ended the frame. The receive front end folds rx_er into the error flag of the
+frame's last FIFO word, so rx_er reaches the egress with the frame end.
+
+The classifier output is registered, and the egress registers it again on
+entry. These are the two register stages that cross the die.
+
+Line rate
+---------
+
+A minimum frame occupies 8 bytes of preamble and SFD, 64 bytes of frame and 12
+bytes of gap, which is 84 byte times of 8 ns. Both ports carry one such frame
+every 84 clk_core cycles in both directions. A minimum frame is 16 data beats
+and 3 header beats on the frame stream, so the stream is at most 23% busy.
+
+Cut-through and store-and-forward
+---------------------------------
+
+A cyclic frame (H0.cyclic) cuts through at the egress when cut-through is
+enabled for that egress, its queue's gate is open, its queue holds no stored
+frame, 8 + max_len byte times fit in the time left before that gate closes,
+and the transmitter is idle or in an inter-frame gap. Otherwise it is stored
+behind the frames of its queue, so the order within a queue is kept. A stored
+cyclic frame whose gate is open may be read out while it is still being
+written. This is safe because the stream's max_len was checked against the
+guard band. A frame that grows past max_len is cut by the rewrite unit, so the
+gate is never overrun. A transient frame has no such bound, so it becomes
+eligible only once it is stored whole with a good FCS.
+
+A cut-through frame starts at a fixed offset from its ingress start, not when
+the transmitter happens to become idle. The receive clock may run 100 ppm fast,
+so back-to-back frames arrive 84 x 8 ns x 100 ppm = 0.067 ns early each, and
+about every 8 / 0.067 = 119 frames the crossing delivers one frame a cycle
+early. To keep the latency fixed the transmitter may shorten the gap ahead of a
+cut-through frame down to 8 bytes, never below, and a transmitter in that gap
+counts as idle. Each frame tracks its own ingress start, so the shortening does
+not accumulate over a burst. It is one byte at a time at most.
+
+A frame whose data stops arriving (a PHY clock that stops, for example) is
+ended by the classifier's watchdog after 16 idle cycles with err. The rewrite
+unit then ends it on the wire with tx_er and an inverted FCS. The loss is
+reported in STATUS and on irq.
+
+Rewrite
+-------
+
+The rewrite unit changes a frame in three ways while it passes.
+
+* LDI exchange. When H0.exchange is set and the slot length is not zero, the
+  words [offset, offset + length) of the frame, counted in 4-byte words from
+  frame byte 0, are written into the stream's inbound image and replaced on
+  the wire by the stream's outbound image words.
+* Residence time. For a tsync frame the unit takes the residence as the egress
+  stamp minus the ingress stamp, both from the residence counter, and adds it,
+  shifted left by 16, to the 64-bit big-endian correctionField at frame bytes
+  22 to 29 (26 to 33 when tagged). The stamps' reference points are offset by
+  fixed constants so that the residence equals the time from the first
+  preamble byte at the rx pins to the first preamble byte at the tx pins,
+  within one cycle (8 ns).
+* FCS. The FCS is regenerated over the frame as sent and inverted when err is
+  set. A cut-through frame that grows past its max_len, and a cut-through runt,
+  are ended with tx_er and an inverted FCS.
+
+The ingress stamp is taken after the FIFO, so its resolution is one clk_core
+cycle and the crossing adds up to one cycle of uncertainty. We accept this,
+because 8 ns is the accuracy the correction field needs here, and the stamps
+only need a common time base, which the residence counter gives.
+
+Time and schedule
+=================
+
+The gate control list, its base time, cycle time and guard band follow the
+time-aware shaper as described in [QBV]_ (sections 1 and 2). The schedule runs
+on the synchronized time of IEEE 802.1AS, described in [TBS]_ (sections
+"Takt-Synchronisation" and "Time-Aware Traffic-Shaping"). The residence time is
+carried in the correctionField of the PTP header as defined by IEEE 1588.
+
+Time counter
+------------
+
+The ``time_counter`` keeps the synchronized time as 64 bits of ns and 32 bits
+of fraction. Each clk_core cycle it adds TIME_INCR_NS.TIME_INCR_FRAC, which
+resets to 8.0. The host trims the rate through the fraction. For example, a
+clock that must run 100 ppm faster needs 8.0008 ns per cycle, which is
+TIME_INCR_FRAC = 0.0008 x 2^32 = 0x00346DC6. The host corrects the phase with a
+signed step.
+
+The same unit keeps the residence counter, 32 bits of ns, which adds the same
+increment but never takes a step. A step during a frame's stay therefore never
+shows up in its residence time. Each port receives its own copy of both values
+and of the step pulse through exactly two pipeline registers, because the
+counter sits in the centre of the die and the sequencers and rewrite units sit
+at the edges.
+
+Gate sequencer
+--------------
+
+Each entry of the list holds the eight gate states and an interval of at least
+64 ns. Every entry end is kept as a synchronized time and compared with the
+time counter, so a rate change or a step moves the schedule with the time
+rather than leaving it on a count of cycles. The list sits in a single-port
+SRAM of 256 words, split into an operational and an admin bank of 128 entries.
+
+The guard band needs, for every open queue, the time until its gate closes.
+That time can span several entries and the wrap of the list, because a queue
+that is open in consecutive entries does not close at the boundary between
+them. The sequencer therefore reads ahead over the list and keeps a time-left
+value per queue, in byte times and saturated at 2047. The value may fall short
+of the truth while the look-ahead has not yet reached far enough, but it is
+never larger. The 64 ns minimum interval gives eight cycles per entry, which
+lets the look-ahead stay ahead of the running entry on a single-port SRAM while
+the host still gets access cycles.
+
+A time step sends the gates to IDLE_GATES and restarts the list at a cycle
+boundary after the step. The boundary is found by one serial division of the
+time since the base time by the cycle time, so a step by hours neither freezes
+the schedule nor makes it race through the missed cycles. A list change works
+the same way. Both are specified in ``doc/interface.rst``.
+
+Cut-through latency
+===================
+
+Latency is counted in clk_core cycles from the first preamble byte at one
+port's rx pins to the first preamble byte at the other port's tx pins. The
+bound is 40 cycles. For a cyclic frame whose gate is open and whose queue is
+empty the latency varies by at most one cycle, which is the asynchronous
+crossing. The budget below follows one frame through the pipeline. The cycle
+numbers are estimates until the RTL is measured in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycle
+   * - DA complete in the rx domain (wire byte 14)
+     - 14
+   * - VLAN tag complete (wire byte 24), through the FIFO
+     - 28
+   * - Stream lookup, two stages
+     - 30
+   * - Across the die, two register stages
+     - 32
+   * - Gate check and transmit start
+     - 33
+   * - tx_backend to the pins
+     - 35
+
+This leaves five cycles of margin. Any stage that is added for timing must come
+out of that margin, so the latency is measured in the workload run at every
+landing.
+
+The egress never runs dry once a frame has started. Frame byte k is due at the
+tx pins at cycle 35 + 8 + k. The head start is smallest for the first data
+beat, which follows the header beats to the egress at about cycle 33, ten
+cycles before frame byte 0 is due. Later words are complete at the rx side by
+cycle 12 + k and reach the egress about eight cycles after that, so the head
+start grows to about 23 cycles, which is six words of buffering in the
+egress.
+
+Memories
+========
+
+The memories are IHP SRAM macros behind wrappers. Read data is registered at
+the macro pins in the cycle after the access, and the wrappers tie the DLY
+pins to 1 and the BIST pins to their inactive levels. The sizes below are taken
+from the macros' LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 7 17 30
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Use and clocks
+   * - Egress buffer
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 784.48 x 191.34
+     - Two per port, 8 KB a port, clk_core
+   * - LDI in, LDI out
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2
+     - 685.49 x 219.77
+     - Port A for cut-through on clk_core, port B for the host on pclk
+   * - Gate control list
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - 416.64 x 118.78
+     - One per port, operational and admin bank, clk_core
+
+The eight macros cover 1.0007 mm2. Their pins are on Metal2 along one long
+edge, and their supply pins are Metal4 stripes across the whole macro.
+
+LDI banks
+---------
+
+Each LDI image is double-buffered by address bit 8, with a bank bit for each
+stream rather than one for the whole image. A cyclic frame writes its slot into
+the back bank of its own stream, and that stream's front bit toggles at the
+frame's end only if the frame was received without error. The host reads
+through a snapshot of the front bits. While the host holds FREEZE, the toggles
+are held as pending, frames keep writing outside the snapshot, and each pending
+stream toggles when FREEZE is released. On the outbound side each rewrite unit
+latches its stream's bank at frame start, and a host swap is applied only when
+no frame with an exchange is in flight. The bank bits, FREEZE, the swap request
+and the swap masks survive a reset of either domain alone, so a core reset in
+the middle of a host update never mixes two images. The exact rules are in
+``doc/interface.rst``.
+
+SRAM read margin
+----------------
+
+Read data must be captured in a flop at the next clock edge and is never used
+in logic on the way, because the macros' clock-to-output takes most of the
+8 ns period. The margin is the period, less the clock-to-output from the slow
+Liberty derated by 5%, the 0.24 ns setup uncertainty and the setup of the
+capture flop. We take the worst table entry (0.595 ns clock slew and 64 fF),
+which also covers the wire to the flop. The capture flop is a
+sg13g2_sdfrbp_1, whose setup at the slow corner is 0.32 to 0.37 ns for data
+slews of 0.05 to 0.2 ns. We use 0.37 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Macro (slow, 1.08 V, 125 C)
+     - Clock-to-output (ns)
+     - x 1.05 (ns)
+     - Margin (ns)
+     - With 0.2 ns useful skew (ns)
+   * - 1P 512x64 egress buffer
+     - 6.31 to 6.73
+     - 7.06
+     - 0.33
+     - 0.53
+   * - 2P 512x32 LDI, core port
+     - 6.45 to 6.86
+     - 7.21
+     - 0.18
+     - 0.38
+   * - 1P 256x32 gate list
+     - 5.02 to 5.44
+     - 5.71
+     - 1.68
+     - 1.88
+
+For example, the LDI core port gives 8.0 - 7.21 - 0.24 - 0.37 = 0.18 ns. This
+is too little for a wire of any length, so every capture flop of the 512-word
+macros is placed within about 50 um of its DOUT pin, and its clock arrives 0.2
+to 0.3 ns after the macro's. That skew is set after the clock tree by script
+and stays inside the 0.6 ns skew limit of clk_core. It takes the same amount
+from the path that starts at the capture flop, which is plain logic with room
+to spare. The host port of the LDI macros runs at 20 ns and has more than 12 ns
+of margin.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - clk_core
+     - Pin, from the chip PLL
+     - 8.0 ns
+     - 40 ns in scan shift
+   * - rx_clk_a, rx_clk_b
+     - Pin, forwarded by the PHY
+     - 7.999 ns
+     - 125 MHz + 100 ppm, asynchronous to all others
+   * - tx_clk_a, tx_clk_b
+     - Generated from clk_core at the output pin
+     - 8.0 ns
+     - Inverted clk_core, data change on its falling edge
+   * - pclk
+     - Pin
+     - 20.0 ns
+     - APB, asynchronous
+
+Setup uncertainty is 0.24 ns and hold uncertainty 0.05 ns for every clock.
+Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also
+at the fast corner (1.32 V, -40 C).
+
+Resets
+------
+
+``rst_core_n`` resets the clk_core logic, and through ``reset_sync`` also the
+tx and rx domains. ``presetn`` resets the pclk logic. Both assert
+asynchronously and release synchronously to the clock of each domain. Every
+flop has an asynchronous reset, with two exceptions on the pclk side. The
+holding registers of the APB crossing have no reset, so that a pclk reset
+cannot change them while the core samples them. The flops that drive the LDI
+host port are reset synchronously or not at all, so that presetn cannot move
+an SRAM pin close to its clock edge and corrupt a word. The LDI bank state is
+reset only while both resets are asserted.
+
+Modes
+-----
+
+There are two modes, ``func`` and ``shift``. The design has full scan with
+eight chains (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``).
+In test_mode the ``clock_mux`` wrappers put clk_core on the rx and pclk
+domains and the reset synchronizers pass the reset pins straight through, so
+shift runs at 25 MHz on the clk_core pin. With about 6,500 flops (estimate)
+each chain holds about 810, and one load takes 810 x 40 ns = 32 us.
+
+Chains are stitched by location after placement. A chain that passes from one
+clock tree to another does so only through a lockup latch (sg13g2_dllrq_1),
+because the rx and pclk trees have their own insertion delay even when they
+carry clk_core. Clock gates are sg13g2_slgcp_1 with scan_en on their test
+input, and they are used only in clk_core logic.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline follows from the cell area at 53% utilization and a 2:1 aspect
+ratio running east-west. We estimate 6,500 scan flops at
+64 um2 (sg13g2_sdfrbpq_1 is 63.5 um2) and 24,500 other cells at 11 um2, which
+is 0.69 mm2. The stream table moves this most, because each entry costs about
+105 flops and a 61-bit compare, about 0.0077 mm2 per entry and port. The 16
+planned entries on both ports take about 0.25 mm2 of the 0.69 mm2. The macros
+add 1.00 mm2.
+
+  core area = (0.69 + 1.00) mm2 / 0.53 = 3.19 mm2
+
+  width = sqrt(2 x 3.19 mm2) = 2,530 um, height = 1,265 um
+
+These are estimates. The outline is fixed at RTL freeze with the same rule from
+the cell area that synthesis measures, and it is then added to the locked
+limits.
+
+The macros stand in two rows along the south and north edges. Each row is
+784.48 + 80 + 685.49 + 80 + 784.48 = 2,414 um wide with the 40 um halos, which
+leaves 116 um of the 2,530 um width. The egress SRAMs sit flush with the
+corners, so each gap beside a centre macro is 138 um wide and holds pins and a
+routing channel. Every macro has its pin edge facing the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Macro
+     - Place
+     - Orientation
+   * - Egress A0, A1
+     - South-west and north-west corners, flush with the edges
+     - A0 MX (pins up), A1 R0 (pins down)
+   * - Egress B0, B1
+     - South-east and north-east corners
+     - Mirrored from A0 and A1
+   * - LDI in
+     - South edge, centre
+     - MX
+   * - LDI out
+     - North edge, centre
+     - R0
+   * - GCL A, GCL B
+     - West and east edges, below egress A1 and B1, above the port pins
+     - A R0 (pins down), B mirrored
+
+Between the rows the core is 1,265 - 2 x 219.77 = 825 um high at the centre
+and 882 um at the sides. Each port's units sit in the band between its two
+egress SRAMs, with the buffer registers along the SRAM pin edges and the rx
+and tx logic at the pins. The time counter, register bank, APB slave and LDI
+control sit in the centre, between the two LDI SRAMs. After the macros and
+their halos (about 0.32 mm2) the standard cells fill only about 37% of the free
+area, so the placer tends to spread a port's logic across the die. The port
+bands are held by placement regions where the first placement shows the need.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Group
+     - Pins
+     - Edge
+   * - Port A receive and transmit
+     - 22
+     - West, middle, between egress A0 and A1
+   * - Port B receive and transmit
+     - 22
+     - East, mirrored
+   * - APB, cycle_start_a/b, irq
+     - 90
+     - North, in the gaps either side of LDI out
+   * - clk_core, rst_core_n, scan
+     - 20
+     - South, in the gaps either side of LDI in
+
+Power grid and IR drop
+----------------------
+
+The grid has Metal1 followpins, Metal5 straps across the SRAMs (whose supply
+pins run on Metal4), and vertical TopMetal1 straps that are the block's supply
+pins. TopMetal2 stays free for the chip. Signals route on Metal1 to Metal5.
+
+The static IR drop limit is 2.5% per rail from the chip's supply pads to any
+cell. The block and the chip grid are in series, so their drops add. As is
+usual, the larger part goes to the chip, which carries the current of every
+block over longer distances. The block's own share is 1.0% per rail (12 mV at
+1.2 V), measured from its TopMetal1 straps, and the chip keeps 1.5%.
+
+The block's share is easy to keep. Take 50 mA per rail as an estimate until the
+workload gives the activity. Over the 1.9 mm2 of free area that is about
+1e-7 A per um of row. A Metal1 followpin of 0.44 um has 0.31 ohm/um, and fed
+from straps at a pitch P from both sides it drops j R P^2 / 8. With the
+TopMetal1 straps at 75.6 um that is 0.02 mV, and even at 200 um it would be
+0.15 mV. The via stacks and the Metal5 straps over the SRAMs add a few mV at
+most. The measured figure comes from sign-off and is
+kept in the run records.
+
+Clocking
+========
+
+clk_core tree
+-------------
+
+clk_core enters at the south edge. Its tree has an insertion delay of at most
+2.7 ns and a skew of at most 0.6 ns. The only intended skew is the 0.2 to
+0.3 ns of delay on the capture flops of the SRAM outputs. The tx_clk structures
+at the port pins hang off this tree.
+
+rx capture window
+-----------------
+
+Receive data is valid at the block pins from 1.5 ns before to 1.5 ns after the
+rising edge of rx_clk_p at its pin. In the constraints this is an input delay
+of 1.5 ns minimum and 6.5 ns maximum against the rx clock at the pin. The
+capture flops sit at the pins. Their clock comes through a port buffer, the
+clock_mux and at most three tree levels, with an insertion delay of at most
+1.0 ns and a skew of at most 0.15 ns across the capture flops. The rx trees
+have no clock gate, since a gate on the FIFO write side alone would add 0.3 to
+0.4 ns.
+
+The insertion delay works against hold. Data may change 1.5 ns after the edge
+at the pin, and the flop sees that edge one insertion delay later. The data
+path gives back only its port buffer. With 5% OCV on both paths:
+
+  setup slack = 1.5 - 1.05 x data + 0.95 x insertion - setup - 0.24
+
+  hold slack = 1.5 + 0.95 x data - 1.05 x insertion - hold - 0.05
+
+The delays below are from the Liberty tables for a tree of sg13g2_buf_8 (port
+buffer), sg13g2_mux2_1 (clock_mux), sg13g2_buf_16, sg13g2_buf_8 and
+sg13g2_buf_4, each level with a fanout of 8, and sg13g2_buf_2 as the data port
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (ns)
+     - Slow, 1.08 V, 125 C
+     - Fast, 1.32 V, -40 C
+   * - Port buffer on the clock
+     - 0.13
+     - 0.07
+   * - clock_mux
+     - 0.25
+     - 0.11
+   * - Three tree levels
+     - 0.53
+     - 0.22
+   * - Insertion delay
+     - 0.90
+     - 0.40
+   * - Data port buffer
+     - 0.14
+     - 0.07
+   * - Flop setup, hold (sg13g2_sdfrbp_1)
+     - 0.34, -0.21
+     - 0.13, -0.09
+   * - Setup slack
+     - 1.63
+     - 1.42
+   * - Hold slack
+     - 0.85
+     - 1.19
+   * - Hold slack at the 1.0 ns insertion limit
+     - 0.74
+     - 0.56
+
+The hold window would close at an insertion delay of about 1.7 ns at the slow
+corner, so the 1.0 ns limit leaves 0.7 ns for the tree to grow in layout. Setup
+has more than 1.4 ns at both corners and does not depend on the tree.
+
+tx skew budget
+--------------
+
+tx_clk_p is clk_core inverted. The ten output flops of a port (tx_data[7:0],
+tx_en, tx_er) are clocked by clk_core, so their data change at the falling edge
+of tx_clk_p. The PHY samples on the rising edge at its pins with 2.0 ns setup
+and 0.5 ns hold after 0.4 ns of wire. The specification's rule is that every
+data transition at the block pins lies within +-0.6 ns of the falling edge of
+tx_clk_p at its pin. That rule leaves the PHY half a period less 0.6 ns on
+either side: 4.0 - 0.6 - 2.0 = 1.4 ns of setup and 4.0 - 0.6 - 0.5 = 2.9 ns of
+hold. Even if the 0.4 ns of wire were on one of clock and data only, 1.0 ns of
+setup and 2.5 ns of hold remain, which also covers the duty-cycle error of
+tx_clk_p.
+
+The clock and data therefore leave the die from one small local structure at
+the port's pins, built by script. One driver (sg13g2_buf_8) is fed from the
+clk_core tree and drives three matched branches. Two leaves (sg13g2_buf_4)
+clock five output flops each, so that no clock net exceeds the kit's fanout
+limit of 8. The third branch drives tx_clk_p through a leaf-matched
+sg13g2_buf_4, a delay cell (sg13g2_dlygate4sd1_1) that stands in for the flops'
+clock-to-output, and an sg13g2_inv_4 at the pin. Everything before the driver's
+output is common to clock and data and cancels.
+
+The skew is the time from the falling edge at the tx_clk_p pin to a data
+transition at a data pin. It is the leaf plus the flop's clock-to-output
+(rising and falling output), minus the inverting branch, with 5% OCV applied
+against each other. The sign-off check also takes the clock uncertainty from
+the window, so the skew must stay within -0.55 to +0.36 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item (ns)
+     - Slow, 1.08 V, 125 C
+     - Fast, 1.32 V, -40 C
+   * - Leaf sg13g2_buf_4, five flops
+     - 0.15
+     - 0.07
+   * - sg13g2_sdfrbp_1 clock-to-output, rise and fall, 14 fF
+     - 0.37, 0.34
+     - 0.15, 0.14
+   * - Data at the pins after the driver
+     - 0.50 to 0.53
+     - 0.21 to 0.22
+   * - Branch buffer, delay cell, inverter
+     - 0.13 + 0.25 + 0.06 = 0.45
+     - 0.06 + 0.11 + 0.02 = 0.19
+   * - Skew with OCV
+     - +0.00 to +0.13
+     - +0.00 to +0.06
+   * - Margin to +0.6 ns after 0.24 ns uncertainty
+     - 0.23
+     - 0.31
+   * - Margin to -0.6 ns after 0.05 ns uncertainty
+     - 0.55
+     - 0.55
+
+For comparison, a single inverter on the driver gives a skew of +0.43 to
++0.51 ns at the slow corner. That is inside the bare +-0.6 ns window but fails
+it by 0.15 ns once the uncertainty is taken, which is why the branch is
+balanced against the leaves. The structure holds at every corner because both
+sides scale alike with process, voltage and temperature. The output ports get
+no port buffer, and the flops sit within about 20 um of their pins.
+
+References
+==========
+
+.. [QBV] "IEEE 802.1Qbv TAS: the time-aware shaper, gates on a timetable",
+   section 1 (Definition) and section 2 (Slices, infringement and the guard
+   band).
+
+.. [TBS] B. Stangl and W. Steiner, trade article on the time-based shapers of
+   TSN (in German), sections "Takt-Synchronisation" and "Time-Aware
+   Traffic-Shaping".

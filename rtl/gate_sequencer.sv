@@ -1,0 +1,1093 @@
+// Gate control list sequencer of one port
+//
+// Entry ends are kept as distances to the time, counted down by the time's own increments,
+// and a start waits for the first B + k*C at or after now + 1024 ns, found with a serial
+// remainder. For time_left each queue has a scanner that reads ahead of the running entry:
+// it extends the queue's current (or next) run of open entries until it reads a closed one,
+// keeps that end while it looks for and extends the following run, and pauses beyond twice
+// the 2047-byte horizon. Scanners at one list position share a read, so a value is exact
+// once its scanner has caught up and only smaller before.
+module gate_sequencer #(
+  parameter logic [15:0] BASE_ADDR = 16'h0200,
+  parameter logic [15:0] GCL_ADDR  = 16'h0800
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cfg_wr,
+  input  logic        cfg_rd,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] cfg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  input  logic [63:0] time_ns,
+  input  logic        time_step,
+  output logic [7:0]  gate_open,
+  output logic [87:0] time_left,
+  output logic        cycle_start,
+  output logic        config_done,
+  output logic        operational
+);
+
+  localparam int QUEUES = 8;
+
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] EXTEND = 2'd1;
+  localparam logic [1:0] PARKED = 2'd2;
+
+  localparam logic [1:0] OP_HOST  = 2'd0;
+  localparam logic [1:0] OP_RUN   = 2'd1;
+  localparam logic [1:0] OP_START = 2'd2;
+  localparam logic [1:0] OP_SCAN  = 2'd3;
+
+  localparam logic [3:0] CALC_IDLE       = 4'd0;
+  localparam logic [3:0] CALC_TIME_HIGH  = 4'd1;
+  localparam logic [3:0] CALC_DIFF_LOW   = 4'd2;
+  localparam logic [3:0] CALC_DIFF_HIGH  = 4'd3;
+  localparam logic [3:0] CALC_DIVIDE     = 4'd4;
+  localparam logic [3:0] CALC_MARGIN     = 4'd5;
+  localparam logic [3:0] CALC_START_LOW  = 4'd6;
+  localparam logic [3:0] CALC_START_HIGH = 4'd7;
+  localparam logic [3:0] CALC_CAP_LOW    = 4'd8;
+  localparam logic [3:0] CALC_CAP_HIGH   = 4'd9;
+  localparam logic [3:0] CALC_SETTLE     = 4'd10;
+  localparam logic [3:0] CALC_ARMED      = 4'd11;
+
+  // distance of 2 x 16384 ns, beyond which a scanner pauses
+  localparam int PAUSE_BIT = 15;
+
+  // distance (minus one) to time_left in byte times
+  function automatic logic [10:0] byte_times(input logic [33:3] distance);
+    if (distance[33]) begin
+      byte_times = 11'd0;
+    end else if (|distance[32:14]) begin
+      byte_times = 11'd2047;
+    end else begin
+      byte_times = distance[13:3];
+    end
+  endfunction
+
+  // a + b - c in one carry-save step and one adder
+  function automatic logic [33:0] add_sub(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+    logic [33:0] not_c;
+    logic [33:0] partial;
+    logic [32:0] carries;
+    not_c   = ~c;
+    partial = a ^ b ^ not_c;
+    carries = (a[32:0] & b[32:0]) | (a[32:0] & not_c[32:0]) | (b[32:0] & not_c[32:0]);
+    add_sub = partial + {carries, 1'b1};
+  endfunction
+
+  // A run end is only fixed below the pause distance, so 17 bits hold it. Values out of
+  // range are clamped downwards, which keeps time_left on the safe side.
+  function automatic logic [16:0] end_distance(input logic [33:0] distance);
+    if (distance[33]) begin
+      end_distance = 17'h1FFFF;
+    end else if (|distance[32:16]) begin
+      end_distance = 17'h0FFFF;
+    end else begin
+      end_distance = distance[16:0];
+    end
+  endfunction
+
+  // register decode
+  logic       reg_hit;
+  logic       gcl_hit;
+  logic [4:0] reg_offset;
+  logic       reg_write;
+  logic       reg_read;
+
+  assign reg_hit    = cfg_addr[15:7] == BASE_ADDR[15:7];
+  assign gcl_hit    = cfg_addr[15:9] == GCL_ADDR[15:9];
+  assign reg_offset = cfg_addr[6:2];
+  assign reg_write  = cfg_wr & reg_hit;
+  assign reg_read   = cfg_rd & reg_hit;
+
+  // time input
+  logic [63:0] time_prev;
+  logic [7:0]  time_delta;
+  logic        step_seen;
+  logic [33:0] delta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_prev  <= '0;
+      time_delta <= '0;
+      step_seen  <= 1'b0;
+    end else begin
+      time_prev  <= time_ns;
+      time_delta <= time_ns[7:0] - time_prev[7:0];
+      step_seen  <= time_step;
+    end
+  end
+
+  assign delta = {26'd0, time_delta};
+
+  // control register
+  logic       enable;
+  logic       config_pending;
+  logic [7:0] idle_gates;
+  logic       started;
+  logic       start_new;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable         <= 1'b0;
+      config_pending <= 1'b0;
+      idle_gates     <= 8'hFF;
+    end else begin
+      if (started && start_new) begin
+        config_pending <= 1'b0;
+      end
+      if (reg_write && reg_offset == 5'd0) begin
+        enable     <= cfg_wdata[0];
+        idle_gates <= cfg_wdata[15:8];
+        if (cfg_wdata[1]) begin
+          config_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // admin list parameters
+  logic        base_low_load;
+  logic        base_high_load;
+  logic        cycle_load;
+  logic        base_low_clk;
+  logic        base_high_clk;
+  logic        cycle_clk;
+  logic [31:0] admin_base_low;
+  logic [31:0] admin_base_high;
+  logic [63:0] admin_base;
+  logic [31:0] admin_cycle;
+  logic [7:0]  admin_length;
+
+  assign base_low_load  = reg_write & (reg_offset == 5'd1);
+  assign base_high_load = reg_write & (reg_offset == 5'd2);
+  assign cycle_load     = reg_write & (reg_offset == 5'd3);
+
+  clock_gate u_base_low_gate (
+    .clk     (clk),
+    .enable  (base_low_load),
+    .scan_en (scan_en),
+    .gclk    (base_low_clk)
+  );
+
+  clock_gate u_base_high_gate (
+    .clk     (clk),
+    .enable  (base_high_load),
+    .scan_en (scan_en),
+    .gclk    (base_high_clk)
+  );
+
+  clock_gate u_cycle_gate (
+    .clk     (clk),
+    .enable  (cycle_load),
+    .scan_en (scan_en),
+    .gclk    (cycle_clk)
+  );
+
+  always_ff @(posedge base_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_base_low <= '0;
+    end else begin
+      admin_base_low <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge base_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_base_high <= '0;
+    end else begin
+      admin_base_high <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_cycle <= '0;
+    end else begin
+      admin_cycle <= cfg_wdata;
+    end
+  end
+
+  assign admin_base = {admin_base_high, admin_base_low};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_length <= '0;
+    end else if (reg_write && reg_offset == 5'd4) begin
+      admin_length <= cfg_wdata[7:0];
+    end
+  end
+
+  // cycles under 64 ns and lengths outside 1..128 are taken as the nearest legal value
+  logic [31:0] admin_cycle_used;
+  logic [6:0]  admin_last;
+
+  assign admin_cycle_used = (admin_cycle[31:6] == 26'd0) ? 32'd64 : admin_cycle;
+
+  always_comb begin
+    if (admin_length == 8'd0) begin
+      admin_last = 7'd0;
+    end else if (admin_length[7]) begin
+      admin_last = 7'd127;
+    end else begin
+      admin_last = admin_length[6:0] - 7'd1;
+    end
+  end
+
+  // operational list parameters, loaded when an admin list starts
+  logic        oper_load;
+  logic        oper_clk;
+  logic [63:0] oper_base;
+  logic [31:0] oper_cycle;
+  logic [6:0]  oper_last;
+  logic        oper_bank;
+  logic        have_oper;
+
+  assign oper_load = started & start_new;
+
+  clock_gate u_oper_gate (
+    .clk     (clk),
+    .enable  (oper_load),
+    .scan_en (scan_en),
+    .gclk    (oper_clk)
+  );
+
+  always_ff @(posedge oper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oper_base  <= '0;
+      oper_cycle <= 32'd64;
+      oper_last  <= '0;
+    end else begin
+      oper_base  <= admin_base;
+      oper_cycle <= admin_cycle_used;
+      oper_last  <= admin_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oper_bank <= 1'b0;
+      have_oper <= 1'b0;
+    end else if (oper_load) begin
+      oper_bank <= ~oper_bank;
+      have_oper <= 1'b1;
+    end
+  end
+
+  // parameters of the list that starts next
+  logic [63:0] next_base;
+  logic [31:0] next_cycle;
+  logic [6:0]  next_last;
+  logic        next_bank;
+
+  assign next_base  = start_new ? admin_base : oper_base;
+  assign next_cycle = start_new ? admin_cycle_used : oper_cycle;
+  assign next_last  = start_new ? admin_last : oper_last;
+  assign next_bank  = start_new ? ~oper_bank : oper_bank;
+
+  // Start time S = B if B >= T, else T + (C - 1 - (T - B - 1) mod C), where T = now + 1024.
+  // calc_time holds T and then S.
+  logic        running;
+  logic        abort;
+  logic [3:0]  calc_phase;
+  logic [5:0]  calc_count;
+  logic        calc_carry;
+  logic [63:0] calc_time;
+  logic [63:0] calc_diff;
+  logic [31:0] calc_rem;
+  logic [63:0] start_cap;
+  logic        calc_go;
+  logic [31:0] add_a;
+  logic [31:0] add_b;
+  logic        add_cin;
+  logic [32:0] add_sum;
+  logic [32:0] divide_shifted;
+  logic        divide_fits;
+  logic [31:0] divide_rest;
+  logic        armed;
+
+  assign abort   = step_seen | ~enable;
+  assign calc_go = (calc_phase == CALC_IDLE) & ~abort & (config_pending | (have_oper & ~running));
+  assign armed   = calc_phase == CALC_ARMED;
+
+  // S - 32768 ns is kept in the dividend register once the remainder is done
+  assign start_cap = calc_diff;
+
+  always_comb begin
+    add_a   = '0;
+    add_b   = '0;
+    add_cin = 1'b0;
+    case (calc_phase)
+      CALC_IDLE: begin
+        add_a = time_prev[31:0];
+        add_b = 32'd1024;
+      end
+      CALC_TIME_HIGH: begin
+        add_a   = calc_time[63:32];
+        add_cin = calc_carry;
+      end
+      CALC_DIFF_LOW: begin
+        add_a = calc_time[31:0];
+        add_b = ~next_base[31:0];
+      end
+      CALC_DIFF_HIGH: begin
+        add_a   = calc_time[63:32];
+        add_b   = ~next_base[63:32];
+        add_cin = calc_carry;
+      end
+      CALC_MARGIN: begin
+        add_a = next_cycle;
+        add_b = ~calc_rem;
+      end
+      CALC_START_LOW: begin
+        add_a = calc_time[31:0];
+        add_b = calc_rem;
+      end
+      CALC_START_HIGH: begin
+        add_a   = calc_time[63:32];
+        add_cin = calc_carry;
+      end
+      CALC_CAP_LOW: begin
+        add_a   = calc_time[31:0];
+        add_b   = ~32'd32768;
+        add_cin = 1'b1;
+      end
+      CALC_CAP_HIGH: begin
+        add_a   = calc_time[63:32];
+        add_b   = 32'hFFFF_FFFF;
+        add_cin = calc_carry;
+      end
+      default: begin
+        add_a = '0;
+      end
+    endcase
+  end
+
+  assign add_sum      = {1'b0, add_a} + {1'b0, add_b} + {32'd0, add_cin};
+  assign divide_shifted = {calc_rem, calc_diff[63]};
+  assign divide_fits    = divide_shifted >= {1'b0, next_cycle};
+  assign divide_rest    = divide_shifted[31:0] - next_cycle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      calc_phase <= CALC_IDLE;
+      calc_count <= '0;
+      calc_carry <= 1'b0;
+      calc_time  <= '0;
+      calc_diff  <= '0;
+      calc_rem   <= '0;
+      start_new  <= 1'b0;
+    end else if (abort || started) begin
+      calc_phase <= CALC_IDLE;
+    end else begin
+      case (calc_phase)
+        CALC_IDLE: begin
+          if (calc_go) begin
+            calc_time[31:0] <= add_sum[31:0];
+            calc_time[63:32] <= time_prev[63:32];
+            calc_carry <= add_sum[32];
+            start_new <= config_pending;
+            calc_phase <= CALC_TIME_HIGH;
+          end
+        end
+        CALC_TIME_HIGH: begin
+          calc_time[63:32] <= add_sum[31:0];
+          calc_phase <= CALC_DIFF_LOW;
+        end
+        CALC_DIFF_LOW: begin
+          calc_diff[31:0] <= add_sum[31:0];
+          calc_carry <= add_sum[32];
+          calc_phase <= CALC_DIFF_HIGH;
+        end
+        CALC_DIFF_HIGH: begin
+          calc_diff[63:32] <= add_sum[31:0];
+          calc_rem <= '0;
+          calc_count <= '0;
+          if (add_sum[32]) begin
+            calc_phase <= CALC_DIVIDE;
+          end else begin
+            calc_time <= next_base;
+            calc_phase <= CALC_CAP_LOW;
+          end
+        end
+        CALC_DIVIDE: begin
+          if (divide_fits) begin
+            calc_rem <= divide_rest;
+          end else begin
+            calc_rem <= divide_shifted[31:0];
+          end
+          calc_diff <= {calc_diff[62:0], 1'b0};
+          calc_count <= calc_count + 6'd1;
+          if (calc_count == 6'd63) begin
+            calc_phase <= CALC_MARGIN;
+          end
+        end
+        CALC_MARGIN: begin
+          calc_rem <= add_sum[31:0];
+          calc_phase <= CALC_START_LOW;
+        end
+        CALC_START_LOW: begin
+          calc_time[31:0] <= add_sum[31:0];
+          calc_carry <= add_sum[32];
+          calc_phase <= CALC_START_HIGH;
+        end
+        CALC_START_HIGH: begin
+          calc_time[63:32] <= add_sum[31:0];
+          calc_phase <= CALC_CAP_LOW;
+        end
+        CALC_CAP_LOW: begin
+          calc_diff[31:0] <= add_sum[31:0];
+          calc_carry <= add_sum[32];
+          calc_phase <= CALC_CAP_HIGH;
+        end
+        CALC_CAP_HIGH: begin
+          if (add_sum[32]) begin
+            calc_diff[63:32] <= add_sum[31:0];
+          end else begin
+            calc_diff <= '0;
+          end
+          calc_phase <= CALC_SETTLE;
+        end
+        CALC_SETTLE: begin
+          calc_phase <= CALC_ARMED;
+        end
+        default: begin
+          calc_phase <= calc_phase;
+        end
+      endcase
+    end
+  end
+
+  // while S is being computed it is known to be at least now + 1024 ns
+  logic [11:0] calc_floor;
+  logic [10:0] floor_bytes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      calc_floor <= '0;
+    end else if (calc_go) begin
+      calc_floor <= 12'd1023;
+    end else begin
+      calc_floor <= calc_floor - {7'd0, time_delta[4:0]};
+    end
+  end
+
+  assign floor_bytes = calc_floor[11] ? 11'd0 : {3'd0, calc_floor[10:3]};
+
+  // first entry of the list that starts next
+  logic        start_fetched;
+  logic        start_busy;
+  logic [7:0]  start_gates;
+  logic [31:0] start_duration;
+  logic [6:0]  start_index;
+  logic [31:0] start_cycle_left;
+  logic        start_lap;
+  logic [33:0] start_end;
+  logic [1:0]  start_settle;
+  logic        start_ready;
+
+  // start compare, from the delayed time like every distance
+  logic        near_high_above;
+  logic        near_high_equal;
+  logic        near_low_reached;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] start_diff;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [33:3] start_gap;
+  logic [33:0] start_left;
+  logic        near;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_high_above  <= 1'b0;
+      near_high_equal  <= 1'b0;
+      near_low_reached <= 1'b0;
+      start_gap        <= '0;
+      start_left       <= '0;
+    end else begin
+      near_high_above  <= time_prev[63:32] > start_cap[63:32];
+      near_high_equal  <= time_prev[63:32] == start_cap[63:32];
+      near_low_reached <= time_prev[31:0] >= start_cap[31:0];
+      start_gap        <= start_diff[33:3];
+      start_left       <= start_end + ~time_prev[33:0];
+    end
+  end
+
+  assign start_diff  = calc_time[33:0] + ~time_prev[33:0];
+  assign near        = near_high_above | (near_high_equal & near_low_reached);
+  assign start_ready = start_settle[1];
+  assign started     = armed & start_ready & near & start_gap[33] & ~abort;
+
+  // port arbitration and pipeline: issue, access, read
+  logic        host_pending;
+  logic        host_write;
+  logic [6:0]  host_index;
+  logic [31:0] host_wdata;
+
+  logic        next_valid;
+  logic        run_busy;
+  logic        run_need;
+  logic        start_need;
+
+  logic [33:0] scan_front [QUEUES];
+  logic [9:0]  scan_lap [QUEUES];
+  logic [6:0]  scan_index [QUEUES];
+  logic [31:0] scan_cycle_left [QUEUES];
+  logic [1:0]  scan_state [QUEUES];
+  logic [QUEUES-1:0] scan_busy;
+  logic [QUEUES-1:0] scan_want;
+  logic [2:0]  scan_pointer;
+  logic        pick_found;
+  logic [2:0]  pick_queue;
+
+  logic [6:0]  fetch_index;
+  logic [31:0] fetch_cycle_left;
+  logic [33:0] entry_left;
+
+  logic        issue_valid;
+  logic [1:0]  issue_kind;
+  logic        issue_write;
+  logic [7:0]  issue_addr;
+  logic [2:0]  issue_queue;
+  logic [9:0]  issue_lap;
+  logic [6:0]  issue_index;
+
+  logic        access_valid;
+  logic [1:0]  access_kind;
+  logic        access_write;
+  logic [QUEUES-1:0] access_claim;
+  logic [QUEUES-1:0] claim;
+
+  logic [31:0] gcl_rdata;
+  logic [31:0] read_word;
+  logic        read_valid;
+  logic [1:0]  read_kind;
+  logic        read_write;
+  logic [9:0]  read_lap;
+  logic [6:0]  read_index;
+  logic [31:0] read_cycle_left;
+  logic [33:0] read_front;
+  logic [QUEUES-1:0] read_claim;
+
+  logic        kill;
+
+  assign kill       = abort | started;
+  assign run_need   = running & ~next_valid & ~run_busy;
+  assign start_need = armed & ~start_fetched & ~start_busy;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      scan_want[q] = running
+                   & (scan_state[q] != PARKED)
+                   & ~scan_busy[q]
+                   & (scan_front[q][33] | ~|scan_front[q][32:PAUSE_BIT])
+                   & ~(issue_valid & (issue_kind == OP_SCAN) & (issue_queue == q[2:0]));
+    end
+  end
+
+  // round robin over the scanners
+  always_comb begin
+    pick_found = 1'b0;
+    pick_queue = 3'd0;
+    for (int offset = 0; offset < QUEUES; offset++) begin
+      if (!pick_found && scan_want[scan_pointer + offset[2:0]]) begin
+        pick_found = 1'b1;
+        pick_queue = scan_pointer + offset[2:0];
+      end
+    end
+  end
+
+  logic pick_host;
+  logic pick_run;
+  logic pick_start;
+  logic pick_scan;
+
+  // the next entry comes first, at most once an entry, so a host access waits one cycle at most
+  assign pick_run   = run_need & ~kill;
+  assign pick_host  = host_pending & ~pick_run;
+  assign pick_start = ~host_pending & ~run_need & start_need & ~kill;
+  assign pick_scan  = ~host_pending & ~run_need & ~start_need & pick_found & ~kill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid      <= 1'b0;
+      issue_kind       <= OP_HOST;
+      issue_write      <= 1'b0;
+      issue_addr       <= '0;
+      issue_queue      <= '0;
+      issue_lap        <= '0;
+      issue_index      <= '0;
+      scan_pointer     <= '0;
+    end else begin
+      issue_valid <= pick_host | pick_run | pick_start | pick_scan;
+      issue_write <= pick_host & host_write;
+      issue_queue <= pick_queue;
+      if (pick_host) begin
+        issue_kind <= OP_HOST;
+        issue_addr <= {~oper_bank, host_index};
+      end else if (pick_run) begin
+        issue_kind  <= OP_RUN;
+        issue_addr  <= {oper_bank, fetch_index};
+        issue_lap   <= '0;
+        issue_index <= fetch_index;
+      end else if (pick_start) begin
+        issue_kind  <= OP_START;
+        issue_addr  <= {next_bank, 7'd0};
+        issue_lap   <= '0;
+        issue_index <= '0;
+      end else begin
+        issue_kind  <= OP_SCAN;
+        issue_addr  <= {oper_bank, scan_index[pick_queue]};
+        issue_lap   <= scan_lap[pick_queue];
+        issue_index <= scan_index[pick_queue];
+      end
+      if (pick_scan) begin
+        scan_pointer <= pick_queue + 3'd1;
+      end
+    end
+  end
+
+  // every scanner at the issued position shares the read
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      claim[q] = issue_valid
+               & (issue_kind == OP_SCAN)
+               & ~kill
+               & (scan_lap[q] == issue_lap)
+               & (scan_index[q] == issue_index)
+               & (scan_state[q] != PARKED)
+               & ~scan_busy[q];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      access_kind  <= OP_HOST;
+      access_write <= 1'b0;
+      access_claim <= '0;
+    end else begin
+      access_valid <= issue_valid & (~kill | (issue_kind == OP_HOST));
+      access_kind  <= issue_kind;
+      access_write <= issue_write;
+      access_claim <= claim;
+    end
+  end
+
+  // position of the claimed scanners (all equal) or of the running list
+  logic [33:0] member_front;
+  logic [31:0] member_cycle_left;
+  logic [9:0]  member_lap;
+  logic [6:0]  member_index;
+
+  always_comb begin
+    member_front      = '0;
+    member_cycle_left = '0;
+    member_lap        = '0;
+    member_index      = '0;
+    if (access_kind == OP_RUN) begin
+      member_front      = entry_left;
+      member_cycle_left = fetch_cycle_left;
+      member_index      = fetch_index;
+    end else if (access_kind == OP_START) begin
+      member_cycle_left = next_cycle;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        member_front      = member_front | (access_claim[q] ? scan_front[q] : 34'd0);
+        member_cycle_left = member_cycle_left | (access_claim[q] ? scan_cycle_left[q] : 32'd0);
+        member_lap        = member_lap | (access_claim[q] ? scan_lap[q] : 10'd0);
+        member_index      = member_index | (access_claim[q] ? scan_index[q] : 7'd0);
+      end
+    end
+  end
+
+  sram_sp_256x32 u_gcl (
+    .clk    (clk),
+    .enable (issue_valid),
+    .write  (issue_write),
+    .addr   (issue_addr),
+    .wdata  (host_wdata),
+    .rdata  (gcl_rdata)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= gcl_rdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid      <= 1'b0;
+      read_kind       <= OP_HOST;
+      read_write      <= 1'b0;
+      read_lap        <= '0;
+      read_index      <= '0;
+      read_cycle_left <= '0;
+      read_front      <= '0;
+      read_claim      <= '0;
+    end else begin
+      read_valid      <= access_valid & (~kill | (access_kind == OP_HOST));
+      read_kind       <= access_kind;
+      read_write      <= access_write;
+      read_lap        <= member_lap;
+      read_index      <= member_index;
+      read_cycle_left <= member_cycle_left;
+      read_front      <= member_front - delta;
+      read_claim      <= kill ? '0 : access_claim;
+    end
+  end
+
+  // entry read: duration, cut at the cycle end, position after it
+  logic [23:0] read_interval;
+  logic [31:0] list_cycle;
+  logic [6:0]  list_last;
+  logic        read_cut;
+  logic [31:0] read_duration;
+  logic [33:0] front_by_interval;
+  logic [33:0] front_by_cycle;
+  logic [33:0] read_front_next;
+  logic [31:0] read_cycle_left_next;
+  logic [6:0]  read_index_next;
+  logic [9:0]  read_lap_next;
+  logic        read_run;
+  logic        read_start;
+  logic        read_scan;
+  logic        read_host;
+
+  assign read_interval        = (read_word[23:6] == 18'd0) ? 24'd64 : read_word[23:0];
+  assign list_cycle           = (read_kind == OP_START) ? next_cycle : oper_cycle;
+  assign list_last            = (read_kind == OP_START) ? next_last : oper_last;
+  assign read_cut             = (read_index == list_last) | ({8'd0, read_interval} >= read_cycle_left);
+  assign read_duration        = read_cut ? read_cycle_left : {8'd0, read_interval};
+  assign front_by_interval    = add_sub(read_front, {10'd0, read_interval}, delta);
+  assign front_by_cycle       = add_sub(read_front, {2'd0, read_cycle_left}, delta);
+  assign read_front_next      = read_cut ? front_by_cycle : front_by_interval;
+  assign read_cycle_left_next = read_cut ? list_cycle : read_cycle_left - {8'd0, read_interval};
+  assign read_index_next      = read_cut ? 7'd0 : read_index + 7'd1;
+  assign read_lap_next        = read_lap + {9'd0, read_cut};
+  assign read_run             = read_valid & (read_kind == OP_RUN) & ~kill;
+  assign read_start           = read_valid & (read_kind == OP_START) & ~kill;
+  assign read_scan            = read_valid & (read_kind == OP_SCAN) & ~kill;
+  assign read_host            = read_valid & (read_kind == OP_HOST);
+
+  // host access to the admin bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_pending <= 1'b0;
+      host_write   <= 1'b0;
+      host_index   <= '0;
+      host_wdata   <= '0;
+    end else if ((cfg_wr || cfg_rd) && gcl_hit) begin
+      host_pending <= 1'b1;
+      host_write   <= cfg_wr;
+      host_index   <= cfg_addr[8:2];
+      host_wdata   <= cfg_wdata;
+    end else if (pick_host) begin
+      host_pending <= 1'b0;
+    end
+  end
+
+  // start entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_fetched    <= 1'b0;
+      start_busy       <= 1'b0;
+      start_gates      <= '0;
+      start_duration   <= '0;
+      start_index      <= '0;
+      start_cycle_left <= '0;
+      start_lap        <= 1'b0;
+      start_end        <= '0;
+      start_settle     <= '0;
+    end else if (!armed || kill) begin
+      start_fetched <= 1'b0;
+      start_busy    <= 1'b0;
+      start_settle  <= '0;
+    end else begin
+      if (pick_start) begin
+        start_busy <= 1'b1;
+      end
+      if (read_start) begin
+        start_fetched    <= 1'b1;
+        start_busy       <= 1'b0;
+        start_gates      <= read_word[31:24];
+        start_duration   <= read_duration;
+        start_index      <= read_index_next;
+        start_cycle_left <= read_cycle_left_next;
+        start_lap        <= read_cut;
+      end
+      if (start_fetched && !start_settle[1]) begin
+        start_settle <= start_settle + 2'd1;
+      end
+      start_end <= calc_time[33:0] + {2'd0, start_duration};
+    end
+  end
+
+  // running entry and the prefetched next one
+  logic        advance;
+  logic [33:0] next_left;
+  logic [7:0]  next_gates;
+  logic [6:0]  next_index;
+  logic        next_cycle_start;
+  logic [6:0]  entry_index;
+  logic [7:0]  gate_state;
+
+  assign advance = running & next_valid & entry_left[33];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running          <= 1'b0;
+      next_valid       <= 1'b0;
+      run_busy         <= 1'b0;
+      entry_left       <= '0;
+      next_left        <= '0;
+      next_gates       <= '0;
+      next_index       <= '0;
+      next_cycle_start <= 1'b0;
+      entry_index      <= '0;
+      fetch_index      <= '0;
+      fetch_cycle_left <= '0;
+      gate_state       <= '0;
+    end else if (abort) begin
+      running    <= 1'b0;
+      next_valid <= 1'b0;
+      run_busy   <= 1'b0;
+    end else if (started) begin
+      running          <= 1'b1;
+      next_valid       <= 1'b0;
+      run_busy         <= 1'b0;
+      entry_left       <= start_left - delta;
+      entry_index      <= '0;
+      gate_state       <= start_gates;
+      fetch_index      <= start_index;
+      fetch_cycle_left <= start_cycle_left;
+    end else begin
+      if (advance) begin
+        entry_left  <= next_left - delta;
+        entry_index <= next_index;
+        gate_state  <= next_gates;
+        next_valid  <= 1'b0;
+      end else begin
+        entry_left <= entry_left - delta;
+      end
+      if (read_run) begin
+        next_valid       <= 1'b1;
+        run_busy         <= 1'b0;
+        next_left        <= read_front_next;
+        next_gates       <= read_word[31:24];
+        next_index       <= read_index;
+        next_cycle_start <= read_index == 7'd0;
+        fetch_index      <= read_index_next;
+        fetch_cycle_left <= read_cycle_left_next;
+      end else begin
+        next_left <= next_left - delta;
+        if (pick_run) begin
+          run_busy <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // scanners: the run being extended, and the fixed end of the run before it
+  logic [16:0] scan_end [QUEUES];
+  logic [QUEUES-1:0] scan_has_end;
+  logic [33:0] front_new [QUEUES];
+  logic [16:0] end_new [QUEUES];
+  logic [1:0]  state_new [QUEUES];
+  logic [QUEUES-1:0] has_end_new;
+  logic [QUEUES-1:0] move;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      front_new[q]   = scan_front[q] - delta;
+      end_new[q]     = scan_end[q] - delta[16:0];
+      state_new[q]   = scan_state[q];
+      has_end_new[q] = scan_has_end[q];
+      move[q]        = 1'b0;
+
+      // entry read for this scanner
+      if (read_scan && read_claim[q]) begin
+        if (read_word[24 + q]) begin
+          move[q]      = 1'b1;
+          state_new[q] = EXTEND;
+        end else if (scan_state[q] == SEARCH) begin
+          move[q] = 1'b1;
+        end else if (!scan_has_end[q]) begin
+          move[q]        = 1'b1;
+          end_new[q]     = end_distance(front_new[q]);
+          has_end_new[q] = 1'b1;
+          state_new[q]   = SEARCH;
+        end else begin
+          state_new[q] = PARKED;
+        end
+      end
+      if (move[q]) begin
+        front_new[q] = read_front_next;
+      end
+
+      // the earlier run has ended, the tracked one becomes current
+      if (scan_has_end[q] && scan_end[q][16]) begin
+        if (state_new[q] == PARKED) begin
+          end_new[q]   = end_distance(front_new[q]);
+          state_new[q] = SEARCH;
+        end else begin
+          has_end_new[q] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_busy    <= '0;
+      scan_has_end <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        scan_front[q]      <= '0;
+        scan_end[q]        <= '0;
+        scan_lap[q]        <= '0;
+        scan_index[q]      <= '0;
+        scan_cycle_left[q] <= '0;
+        scan_state[q]      <= PARKED;
+      end
+    end else if (started) begin
+      scan_busy    <= '0;
+      scan_has_end <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        scan_front[q]      <= start_left - delta;
+        scan_end[q]        <= '0;
+        scan_lap[q]        <= {9'd0, start_lap};
+        scan_index[q]      <= start_index;
+        scan_cycle_left[q] <= start_cycle_left;
+        scan_state[q]      <= start_gates[q] ? EXTEND : SEARCH;
+      end
+    end else if (abort) begin
+      scan_busy <= '0;
+    end else begin
+      scan_has_end <= has_end_new;
+      for (int q = 0; q < QUEUES; q++) begin
+        scan_front[q] <= front_new[q];
+        scan_end[q]   <= end_new[q];
+        scan_state[q] <= state_new[q];
+        if (move[q]) begin
+          scan_lap[q]        <= read_lap_next;
+          scan_index[q]      <= read_index_next;
+          scan_cycle_left[q] <= read_cycle_left_next;
+        end
+        if (claim[q]) begin
+          scan_busy[q] <= 1'b1;
+        end else if (read_scan && read_claim[q]) begin
+          scan_busy[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // outputs, all registered
+  logic [7:0]  gate_next;
+  logic [10:0] cap_bytes;
+  logic [10:0] start_bytes;
+  logic [10:0] front_bytes [QUEUES];
+  logic [10:0] left_next [QUEUES];
+
+  always_comb begin
+    if (abort) begin
+      gate_next = idle_gates;
+    end else if (started) begin
+      gate_next = start_gates;
+    end else if (advance) begin
+      gate_next = next_gates;
+    end else if (running) begin
+      gate_next = gate_state;
+    end else begin
+      gate_next = idle_gates;
+    end
+  end
+
+  always_comb begin
+    if (armed && near) begin
+      cap_bytes = byte_times(start_gap);
+    end else if (calc_go) begin
+      cap_bytes = 11'd127;
+    end else if (calc_phase != CALC_IDLE && !armed) begin
+      cap_bytes = floor_bytes;
+    end else begin
+      cap_bytes = 11'd2047;
+    end
+  end
+  assign start_bytes = byte_times(start_left[33:3]);
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      front_bytes[q] = byte_times(scan_has_end[q] ? {{17{scan_end[q][16]}}, scan_end[q][16:3]} : scan_front[q][33:3]);
+      if (!gate_next[q]) begin
+        left_next[q] = 11'd0;
+      end else if (abort) begin
+        left_next[q] = 11'd2047;
+      end else if (started) begin
+        left_next[q] = start_bytes;
+      end else if (running && front_bytes[q] < cap_bytes) begin
+        left_next[q] = front_bytes[q];
+      end else begin
+        left_next[q] = cap_bytes;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_open   <= 8'hFF;
+      time_left   <= {QUEUES{11'd2047}};
+      cycle_start <= 1'b0;
+      config_done <= 1'b0;
+    end else begin
+      gate_open   <= gate_next;
+      cycle_start <= ~abort & (started | (advance & next_cycle_start));
+      config_done <= started & start_new;
+      for (int q = 0; q < QUEUES; q++) begin
+        time_left[11*q +: 11] <= left_next[q];
+      end
+    end
+  end
+
+  assign operational = running;
+
+  // register read and acknowledge
+  logic [31:0] reg_value;
+
+  always_comb begin
+    case (reg_offset)
+      5'd0:    reg_value = {16'd0, idle_gates, 6'd0, config_pending, enable};
+      5'd1:    reg_value = admin_base[31:0];
+      5'd2:    reg_value = admin_base[63:32];
+      5'd3:    reg_value = admin_cycle;
+      5'd4:    reg_value = {24'd0, admin_length};
+      5'd5:    reg_value = {15'd0, running, 1'b0, entry_index, gate_open};
+      default: reg_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ack <= reg_write | reg_read | (pick_host & host_write) | (read_host & ~read_write);
+      if (reg_read) begin
+        cfg_rdata <= reg_value;
+      end else if (read_host && !read_write) begin
+        cfg_rdata <= read_word;
+      end else begin
+        cfg_rdata <= '0;
+      end
+    end
+  end
+
+endmodule

@@ -555,9 +555,10 @@ After a core reset OPER_STATUS_p reads 0x000000FF (gates at IDLE_GATES, entry
 Address ranges
 --------------
 
-An access inside one of the ranges below is answered by its owner. Addresses
-in a range that hold no register read 0 and ignore writes, with a normal
-response. An access outside every range ends with pslverr.
+An access inside one of the ranges below is answered by its owner. An
+address that holds no register ends with pslverr, like an address outside
+every range. The stream table and gate list windows are the exception: their
+unused words read 0 and ignore writes, with a normal response.
 
 .. list-table::
    :header-rows: 1
@@ -708,7 +709,7 @@ The slave follows APB3. Any access may hold pready low for several cycles. An
 access ends with pslverr in two cases, and then a write has no effect and a
 read returns 0:
 
-* The address is outside every range.
+* The address holds no register (see the address ranges above).
 * The address belongs to the core (everything but LDI_IN and LDI_OUT) while
   the core is in reset. Such an access ends in its first access cycle.
 

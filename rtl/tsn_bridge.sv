@@ -125,7 +125,9 @@ module tsn_bridge #(
     .rst_out_n (both_rst_n)
   );
 
-  sync_2ff u_core_ready_sync (
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_core_ready_sync (
     .clk   (host_clock),
     .rst_n (host_rst_n),
     .d     (core_rst_n),

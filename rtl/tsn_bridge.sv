@@ -1,6 +1,6 @@
 // Two-port CC-Link IE TSN slave and cut-through bridge
 module tsn_bridge #(
-  parameter int STREAM_ENTRIES = 16,
+  parameter int STREAM_ENTRIES = 8,
   // cycles from the first preamble byte at the rx pins to the ingress stamp
   parameter int RX_STAMP_LAG   = 16
 ) (
@@ -161,6 +161,13 @@ module tsn_bridge #(
   logic [31:0] cfg_rdata_stream_b;
   logic        cfg_ack_ldi;
   logic [31:0] cfg_rdata_ldi;
+
+  // Forwarding controls
+  logic        rx_en_a;
+  logic        rx_en_b;
+  logic        cut_through_a;
+  logic        cut_through_b;
+  logic [23:0] pcp_map;
 
   time_counter u_time (
     .clk         (clk_core),
@@ -612,11 +619,6 @@ module tsn_bridge #(
   logic [8:0]  host_addr;
   logic [31:0] host_wdata;
   logic [31:0] host_rdata;
-  logic        rx_en_a;
-  logic        rx_en_b;
-  logic        cut_through_a;
-  logic        cut_through_b;
-  logic [23:0] pcp_map;
   logic        ldi_swap_done;
   logic        ldi_swap_pending;
 

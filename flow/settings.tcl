@@ -1,0 +1,136 @@
+# Layout settings of tsn_bridge, by stage
+
+set design tsn_bridge
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir [file normalize $::env(BUILD_DIR)]
+} else {
+  set build_dir $root_dir/build
+}
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Inputs
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+} else {
+  set netlist $build_dir/synth/$design.synth.v
+}
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+} else {
+  set sdc_file $root_dir/constraints/$design.sdc
+}
+
+# Floorplan
+set utilization 53.0
+set aspect_ratio 0.5
+# core width in um once the outline is frozen, empty while it follows the netlist
+set frozen_core_width {}
+set core_margin 10.0
+set macro_halo 40.0
+set gcl_channel 40.0
+set scan_flop_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch 2.0
+
+# Macro roles, found by master and by hierarchical name
+set egress_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set egress_unit queue_manager
+set ldi_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set ldi_unit ldi
+set ldi_in_word inbound
+set ldi_out_word outbound
+set gcl_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set gcl_unit gate
+
+# Pins by edge
+set core_pins {clk_core rst_core_n test_mode scan_en scan_in*}
+set scan_out_pins {scan_out*}
+set host_pins {cycle_start_a cycle_start_b irq}
+set apb_pins {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}
+set port_pins {rx_clk_@ rx_data_@* rx_dv_@ rx_er_@ tx_clk_@ tx_data_@* tx_en_@ tx_er_@}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 75.6
+set strap_offset 18.9
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+
+# Scan
+set scan_chains 8
+set scan_lockup_latch sg13g2_dllrq_1
+set scan_tie_high sg13g2_tiehi
+set scan_out_buffer sg13g2_buf_1
+
+# Placement
+set place_density 0.60
+set port_regions 1
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Stage files
+set stage_dirs {
+  floorplan floorplan
+  scan      floorplan
+  pdn       floorplan
+  global    place
+  stitched  place
+  repaired  place
+  placed    place
+}
+
+proc stage_file {stage ext} {
+  set dir [dict get $::stage_dirs $stage]
+  return $::build_dir/$dir/$::design.$stage.$ext
+}
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {stage} {
+  read_libraries
+  read_db [stage_file $stage odb]
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+proc write_stage {stage} {
+  file mkdir [file dirname [stage_file $stage odb]]
+  write_db [stage_file $stage odb]
+  write_def [stage_file $stage def]
+}

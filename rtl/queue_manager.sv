@@ -52,6 +52,10 @@ module queue_manager (
   output logic        frame_drop
 );
 
+  // A stored frame reaches the pins eight cycles after its pick, six more than a direct start,
+  // so its guard-band need carries those six byte times on top of the preamble.
+  localparam logic [11:0] STORED_OVERHEAD = 12'd14;
+
   localparam int CUT_DEPTH  = 8;
   localparam int READ_DEPTH = 8;
 
@@ -685,7 +689,7 @@ module queue_manager (
           queue_tail[q] <= frame_first;
           if (!needs_link) begin
             queue_head[q]         <= frame_first;
-            head_need[12*q +: 12] <= eof_length + 12'd8;
+            head_need[12*q +: 12] <= eof_length + STORED_OVERHEAD;
             head_ok[q]            <= 1'b1;
           end else begin
             link_pending[q] <= 1'b1;
@@ -705,7 +709,7 @@ module queue_manager (
           queue_head[q] <= learned;
         end
         if (fetched && (next_queue == 3'(q))) begin
-          head_need[12*q +: 12] <= {1'b0, capture[0][10:0]} + 12'd8;
+          head_need[12*q +: 12] <= {1'b0, capture[0][10:0]} + STORED_OVERHEAD;
           head_ok[q]            <= 1'b1;
         end
         if (grant && write_req_link && (write_req_queue == 3'(q))) begin
@@ -726,7 +730,7 @@ module queue_manager (
     end else begin
       open_valid <= open_cand;
       open_queue <= frame_queue;
-      open_need  <= {1'b0, frame_max_len} + 12'd8;
+      open_need  <= {1'b0, frame_max_len} + STORED_OVERHEAD;
       for (int q = 0; q < 8; q++) begin
         head_valid[q] <= head_ok[q] && !link_pending[q];
         queue_busy[q] <= (queue_count[q] != 7'd0) || (writer_active && (write_queue == 3'(q)))
@@ -785,7 +789,7 @@ module queue_manager (
                     && !(write_buffer_pop && (stop_store || buffered_eof)) && !close_pending;
   assign accept_list = sel_start && reader_free && head_ok[sel_queue] && !link_pending[sel_queue];
   assign accept_open = sel_start && reader_free && !head_ok[sel_queue] && sel_open_ok;
-  assign sel_len     = 11'(head_need[12*sel_queue +: 12] - 12'd8);
+  assign sel_len     = 11'(head_need[12*sel_queue +: 12] - STORED_OVERHEAD);
   assign sel_total   = 9'd3 + sel_len[10:2] + {8'd0, (sel_len[1:0] != 2'd0)};
   assign read_abort  = src_abort && src_rd;
 

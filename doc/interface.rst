@@ -608,6 +608,11 @@ to +28 read 0 and ignore writes.
      - [5:0] slot offset in words, [11:6] slot length in words, [19:12]
        inbound base, [27:20] outbound base
 
+The slot offset counts 32-bit words from the first DA byte. The slot must lie
+in the payload, so the offset must be at least 4 (the header words). A cyclic
+stream with exchange and an offset below 4 is not supported, because the
+outbound word of a cut-through frame would be needed before it can be read.
+
 For example, a stream to DA 00:1B:2C:3D:4E:5F on VID 5 has KEY_LO =
 0x2C3D4E5F and KEY_HI = 0x8005001B. A lookup uses the words as they are in
 that cycle, so a valid entry is changed by clearing VALID first, writing the

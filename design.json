@@ -27,20 +27,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "rx_clk_a", "period_ns": 7.999, "target_ns": 7.999},
-    {"port": "rx_clk_b", "period_ns": 7.999, "target_ns": 7.999},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "rx_clk_a",
+      "period_ns": 7.999,
+      "target_ns": 7.999
+    },
+    {
+      "port": "rx_clk_b",
+      "period_ns": 7.999,
+      "target_ns": 7.999
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tsn_bridge_tb",
-    "files": ["tb/tsn_bridge_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/model/tsn_frame_pkg.sv",
+      "tb/model/tsn_model_pkg.sv",
+      "tb/tsn_bridge_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/model",
@@ -50,7 +84,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/tsn_bridge.func.sdc"]},
-  "goal": {"figure": "bench_frame_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tsn_bridge.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

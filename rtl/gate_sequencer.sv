@@ -6,7 +6,9 @@
 // it extends the queue's current (or next) run of open entries until it reads a closed one,
 // keeps that end while it looks for and extends the following run, and pauses beyond twice
 // the 2047-byte horizon. Scanners at one list position share a read, so a value is exact
-// once its scanner has caught up and only smaller before.
+// once its scanner has caught up and only smaller before. Scanners keep no cycle position:
+// after a start one walk finds the entry cut at the cycle end, and a scanner reads only
+// entries that the walk has passed.
 module gate_sequencer #(
   parameter logic [15:0] BASE_ADDR = 16'h0200,
   parameter logic [15:0] GCL_ADDR  = 16'h0800
@@ -37,10 +39,11 @@ module gate_sequencer #(
   localparam logic [1:0] EXTEND = 2'd1;
   localparam logic [1:0] PARKED = 2'd2;
 
-  localparam logic [1:0] OP_HOST  = 2'd0;
-  localparam logic [1:0] OP_RUN   = 2'd1;
-  localparam logic [1:0] OP_START = 2'd2;
-  localparam logic [1:0] OP_SCAN  = 2'd3;
+  localparam logic [2:0] OP_HOST  = 3'd0;
+  localparam logic [2:0] OP_RUN   = 3'd1;
+  localparam logic [2:0] OP_START = 3'd2;
+  localparam logic [2:0] OP_SCAN  = 3'd3;
+  localparam logic [2:0] OP_WALK  = 3'd4;
 
   localparam logic [3:0] CALC_IDLE       = 4'd0;
   localparam logic [3:0] CALC_TIME_HIGH  = 4'd1;
@@ -48,10 +51,10 @@ module gate_sequencer #(
   localparam logic [3:0] CALC_DIFF_HIGH  = 4'd3;
   localparam logic [3:0] CALC_DIVIDE     = 4'd4;
   localparam logic [3:0] CALC_MARGIN     = 4'd5;
-  localparam logic [3:0] CALC_START_LOW  = 4'd6;
-  localparam logic [3:0] CALC_START_HIGH = 4'd7;
-  localparam logic [3:0] CALC_CAP_LOW    = 4'd8;
-  localparam logic [3:0] CALC_CAP_HIGH   = 4'd9;
+  localparam logic [3:0] CALC_BASE_LOW   = 4'd6;
+  localparam logic [3:0] CALC_BASE_HIGH  = 4'd7;
+  localparam logic [3:0] CALC_START_LOW  = 4'd8;
+  localparam logic [3:0] CALC_START_HIGH = 4'd9;
   localparam logic [3:0] CALC_SETTLE     = 4'd10;
   localparam logic [3:0] CALC_ARMED      = 4'd11;
 
@@ -105,9 +108,9 @@ module gate_sequencer #(
   assign reg_write  = cfg_wr & reg_hit;
   assign reg_read   = cfg_rd & reg_hit;
 
-  // time input
-  logic [63:0] time_prev;
-  logic [7:0]  time_delta;
+  // time input, low bits only: every distance stays below 2^33 ns
+  logic [33:0] time_prev;
+  logic [4:0]  time_delta;
   logic        step_seen;
   logic [33:0] delta;
 
@@ -117,13 +120,13 @@ module gate_sequencer #(
       time_delta <= '0;
       step_seen  <= 1'b0;
     end else begin
-      time_prev  <= time_ns;
-      time_delta <= time_ns[7:0] - time_prev[7:0];
+      time_prev  <= time_ns[33:0];
+      time_delta <= time_ns[4:0] - time_prev[4:0];
       step_seen  <= time_step;
     end
   end
 
-  assign delta = {26'd0, time_delta};
+  assign delta = {29'd0, time_delta};
 
   // control register
   logic       enable;
@@ -291,16 +294,15 @@ module gate_sequencer #(
   assign next_bank  = start_new ? ~oper_bank : oper_bank;
 
   // Start time S = B if B >= T, else T + (C - 1 - (T - B - 1) mod C), where T = now + 1024.
-  // calc_time holds T and then S.
+  // calc_time holds T, then D = T - B - 1 while the remainder is taken, then S = D + B + C - rem.
+  // The dividend is rotated rather than shifted, so D is back in place after 64 steps.
   logic        running;
   logic        abort;
   logic [3:0]  calc_phase;
   logic [5:0]  calc_count;
   logic        calc_carry;
   logic [63:0] calc_time;
-  logic [63:0] calc_diff;
   logic [31:0] calc_rem;
-  logic [63:0] start_cap;
   logic        calc_go;
   logic [31:0] add_a;
   logic [31:0] add_b;
@@ -315,19 +317,16 @@ module gate_sequencer #(
   assign calc_go = (calc_phase == CALC_IDLE) & ~abort & (config_pending | (have_oper & ~running));
   assign armed   = calc_phase == CALC_ARMED;
 
-  // S - 32768 ns is kept in the dividend register once the remainder is done
-  assign start_cap = calc_diff;
-
   always_comb begin
     add_a   = '0;
     add_b   = '0;
     add_cin = 1'b0;
     case (calc_phase)
       CALC_IDLE: begin
-        add_a = time_prev[31:0];
+        add_a = time_ns[31:0];
         add_b = 32'd1024;
       end
-      CALC_TIME_HIGH: begin
+      CALC_TIME_HIGH, CALC_START_HIGH: begin
         add_a   = calc_time[63:32];
         add_cin = calc_carry;
       end
@@ -341,26 +340,22 @@ module gate_sequencer #(
         add_cin = calc_carry;
       end
       CALC_MARGIN: begin
-        add_a = next_cycle;
-        add_b = ~calc_rem;
+        add_a   = next_cycle;
+        add_b   = ~calc_rem;
+        add_cin = 1'b1;
+      end
+      CALC_BASE_LOW: begin
+        add_a = calc_time[31:0];
+        add_b = next_base[31:0];
+      end
+      CALC_BASE_HIGH: begin
+        add_a   = calc_time[63:32];
+        add_b   = next_base[63:32];
+        add_cin = calc_carry;
       end
       CALC_START_LOW: begin
         add_a = calc_time[31:0];
         add_b = calc_rem;
-      end
-      CALC_START_HIGH: begin
-        add_a   = calc_time[63:32];
-        add_cin = calc_carry;
-      end
-      CALC_CAP_LOW: begin
-        add_a   = calc_time[31:0];
-        add_b   = ~32'd32768;
-        add_cin = 1'b1;
-      end
-      CALC_CAP_HIGH: begin
-        add_a   = calc_time[63:32];
-        add_b   = 32'hFFFF_FFFF;
-        add_cin = calc_carry;
       end
       default: begin
         add_a = '0;
@@ -368,8 +363,8 @@ module gate_sequencer #(
     endcase
   end
 
-  assign add_sum      = {1'b0, add_a} + {1'b0, add_b} + {32'd0, add_cin};
-  assign divide_shifted = {calc_rem, calc_diff[63]};
+  assign add_sum        = {1'b0, add_a} + {1'b0, add_b} + {32'd0, add_cin};
+  assign divide_shifted = {calc_rem, calc_time[63]};
   assign divide_fits    = divide_shifted >= {1'b0, next_cycle};
   assign divide_rest    = divide_shifted[31:0] - next_cycle;
 
@@ -379,7 +374,6 @@ module gate_sequencer #(
       calc_count <= '0;
       calc_carry <= 1'b0;
       calc_time  <= '0;
-      calc_diff  <= '0;
       calc_rem   <= '0;
       start_new  <= 1'b0;
     end else if (abort || started) begin
@@ -388,31 +382,30 @@ module gate_sequencer #(
       case (calc_phase)
         CALC_IDLE: begin
           if (calc_go) begin
-            calc_time[31:0] <= add_sum[31:0];
-            calc_time[63:32] <= time_prev[63:32];
+            calc_time  <= {time_ns[63:32], add_sum[31:0]};
             calc_carry <= add_sum[32];
-            start_new <= config_pending;
+            start_new  <= config_pending;
             calc_phase <= CALC_TIME_HIGH;
           end
         end
         CALC_TIME_HIGH: begin
           calc_time[63:32] <= add_sum[31:0];
-          calc_phase <= CALC_DIFF_LOW;
+          calc_phase       <= CALC_DIFF_LOW;
         end
         CALC_DIFF_LOW: begin
-          calc_diff[31:0] <= add_sum[31:0];
-          calc_carry <= add_sum[32];
-          calc_phase <= CALC_DIFF_HIGH;
+          calc_time[31:0] <= add_sum[31:0];
+          calc_carry      <= add_sum[32];
+          calc_phase      <= CALC_DIFF_HIGH;
         end
         CALC_DIFF_HIGH: begin
-          calc_diff[63:32] <= add_sum[31:0];
-          calc_rem <= '0;
+          calc_rem   <= '0;
           calc_count <= '0;
           if (add_sum[32]) begin
-            calc_phase <= CALC_DIVIDE;
+            calc_time[63:32] <= add_sum[31:0];
+            calc_phase       <= CALC_DIVIDE;
           end else begin
-            calc_time <= next_base;
-            calc_phase <= CALC_CAP_LOW;
+            calc_time  <= next_base;
+            calc_phase <= CALC_SETTLE;
           end
         end
         CALC_DIVIDE: begin
@@ -421,37 +414,28 @@ module gate_sequencer #(
           end else begin
             calc_rem <= divide_shifted[31:0];
           end
-          calc_diff <= {calc_diff[62:0], 1'b0};
+          calc_time  <= {calc_time[62:0], calc_time[63]};
           calc_count <= calc_count + 6'd1;
           if (calc_count == 6'd63) begin
             calc_phase <= CALC_MARGIN;
           end
         end
         CALC_MARGIN: begin
-          calc_rem <= add_sum[31:0];
-          calc_phase <= CALC_START_LOW;
+          calc_rem   <= add_sum[31:0];
+          calc_phase <= CALC_BASE_LOW;
         end
-        CALC_START_LOW: begin
+        CALC_BASE_LOW, CALC_START_LOW: begin
           calc_time[31:0] <= add_sum[31:0];
-          calc_carry <= add_sum[32];
-          calc_phase <= CALC_START_HIGH;
+          calc_carry      <= add_sum[32];
+          calc_phase      <= calc_phase + 4'd1;
+        end
+        CALC_BASE_HIGH: begin
+          calc_time[63:32] <= add_sum[31:0];
+          calc_phase       <= CALC_START_LOW;
         end
         CALC_START_HIGH: begin
           calc_time[63:32] <= add_sum[31:0];
-          calc_phase <= CALC_CAP_LOW;
-        end
-        CALC_CAP_LOW: begin
-          calc_diff[31:0] <= add_sum[31:0];
-          calc_carry <= add_sum[32];
-          calc_phase <= CALC_CAP_HIGH;
-        end
-        CALC_CAP_HIGH: begin
-          if (add_sum[32]) begin
-            calc_diff[63:32] <= add_sum[31:0];
-          end else begin
-            calc_diff <= '0;
-          end
-          calc_phase <= CALC_SETTLE;
+          calc_phase       <= CALC_SETTLE;
         end
         CALC_SETTLE: begin
           calc_phase <= CALC_ARMED;
@@ -473,7 +457,7 @@ module gate_sequencer #(
     end else if (calc_go) begin
       calc_floor <= 12'd1023;
     end else begin
-      calc_floor <= calc_floor - {7'd0, time_delta[4:0]};
+      calc_floor <= calc_floor - {7'd0, time_delta};
     end
   end
 
@@ -487,39 +471,46 @@ module gate_sequencer #(
   logic [6:0]  start_index;
   logic [31:0] start_cycle_left;
   logic        start_lap;
-  logic [33:0] start_end;
   logic [1:0]  start_settle;
   logic        start_ready;
 
-  // start compare, from the delayed time like every distance
-  logic        near_high_above;
-  logic        near_high_equal;
-  logic        near_low_reached;
+  // Start compare. The coarse one only has to hold the distance below 2^33 ns for the fine
+  // ones, which run on the low bits of the delayed time.
+  logic [32:0] time_high_next;
+  logic        near;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] start_diff;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [33:3] start_gap;
   logic [33:0] start_left;
-  logic        near;
+  logic [33:0] start_end_sum;
+
+  // S + duration - now - 1 in one carry-save step
+  always_comb begin
+    logic [33:0] partial;
+    logic [32:0] carries;
+    partial       = calc_time[33:0] ^ {2'd0, start_duration} ^ ~time_prev;
+    carries       = (calc_time[32:0] & {1'b0, start_duration})
+                  | (calc_time[32:0] & ~time_prev[32:0])
+                  | ({1'b0, start_duration} & ~time_prev[32:0]);
+    start_end_sum = partial + {carries, 1'b0};
+  end
+
+  assign time_high_next = {1'b0, time_ns[63:32]} + 33'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      near_high_above  <= 1'b0;
-      near_high_equal  <= 1'b0;
-      near_low_reached <= 1'b0;
-      start_gap        <= '0;
-      start_left       <= '0;
+      near       <= 1'b0;
+      start_gap  <= '0;
+      start_left <= '0;
     end else begin
-      near_high_above  <= time_prev[63:32] > start_cap[63:32];
-      near_high_equal  <= time_prev[63:32] == start_cap[63:32];
-      near_low_reached <= time_prev[31:0] >= start_cap[31:0];
-      start_gap        <= start_diff[33:3];
-      start_left       <= start_end + ~time_prev[33:0];
+      near       <= time_high_next >= {1'b0, calc_time[63:32]};
+      start_gap  <= start_diff[33:3];
+      start_left <= start_end_sum;
     end
   end
 
-  assign start_diff  = calc_time[33:0] + ~time_prev[33:0];
-  assign near        = near_high_above | (near_high_equal & near_low_reached);
+  assign start_diff  = calc_time[33:0] + ~time_prev;
   assign start_ready = start_settle[1];
   assign started     = armed & start_ready & near & start_gap[33] & ~abort;
 
@@ -535,12 +526,11 @@ module gate_sequencer #(
   logic        start_need;
 
   logic [33:0] scan_front [QUEUES];
-  logic [9:0]  scan_lap [QUEUES];
   logic [6:0]  scan_index [QUEUES];
-  logic [31:0] scan_cycle_left [QUEUES];
   logic [1:0]  scan_state [QUEUES];
   logic [QUEUES-1:0] scan_busy;
   logic [QUEUES-1:0] scan_want;
+  logic [QUEUES-1:0] scan_near;
   logic [2:0]  scan_pointer;
   logic        pick_found;
   logic [2:0]  pick_queue;
@@ -549,16 +539,24 @@ module gate_sequencer #(
   logic [31:0] fetch_cycle_left;
   logic [33:0] entry_left;
 
+  // Cut of the running list, found by a walk after each start. Once found, the walk stops
+  // on the cut entry, so its index and cycle rest give the cut.
+  logic        cut_known;
+  logic [6:0]  walk_issue_index;
+  logic        walk_issued_all;
+  logic [6:0]  walk_index;
+  logic [31:0] walk_cycle_left;
+  logic        walk_need;
+  logic        walk_last;
+
   logic        issue_valid;
-  logic [1:0]  issue_kind;
+  logic [2:0]  issue_kind;
   logic        issue_write;
   logic [7:0]  issue_addr;
   logic [2:0]  issue_queue;
-  logic [9:0]  issue_lap;
-  logic [6:0]  issue_index;
 
   logic        access_valid;
-  logic [1:0]  access_kind;
+  logic [2:0]  access_kind;
   logic        access_write;
   logic [QUEUES-1:0] access_claim;
   logic [QUEUES-1:0] claim;
@@ -566,12 +564,8 @@ module gate_sequencer #(
   logic [31:0] gcl_rdata;
   logic [31:0] read_word;
   logic        read_valid;
-  logic [1:0]  read_kind;
+  logic [2:0]  read_kind;
   logic        read_write;
-  logic [9:0]  read_lap;
-  logic [6:0]  read_index;
-  logic [31:0] read_cycle_left;
-  logic [33:0] read_front;
   logic [QUEUES-1:0] read_claim;
 
   logic        kill;
@@ -579,13 +573,16 @@ module gate_sequencer #(
   assign kill       = abort | started;
   assign run_need   = running & ~next_valid & ~run_busy;
   assign start_need = armed & ~start_fetched & ~start_busy;
+  assign walk_need  = running & ~cut_known & ~walk_issued_all;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
+      scan_near[q] = (scan_front[q][33:16] == '0) | (scan_front[q][33:16] == '1);
       scan_want[q] = running
                    & (scan_state[q] != PARKED)
                    & ~scan_busy[q]
                    & (scan_front[q][33] | ~|scan_front[q][32:PAUSE_BIT])
+                   & (cut_known | (scan_index[q] < walk_index))
                    & ~(issue_valid & (issue_kind == OP_SCAN) & (issue_queue == q[2:0]));
     end
   end
@@ -605,46 +602,47 @@ module gate_sequencer #(
   logic pick_host;
   logic pick_run;
   logic pick_start;
+  logic pick_walk;
   logic pick_scan;
+  logic walk_yield;
 
-  // the next entry comes first, at most once an entry, so a host access waits one cycle at most
+  // The next entry comes first, at most once an entry, so a host access waits one cycle at
+  // most. The walk gives every other cycle to waiting scanners.
   assign pick_run   = run_need & ~kill;
   assign pick_host  = host_pending & ~pick_run;
   assign pick_start = ~host_pending & ~run_need & start_need & ~kill;
-  assign pick_scan  = ~host_pending & ~run_need & ~start_need & pick_found & ~kill;
+  assign pick_walk  = ~host_pending & ~run_need & ~start_need & walk_need & ~(walk_yield & pick_found) & ~kill;
+  assign pick_scan  = ~host_pending & ~run_need & ~start_need & ~pick_walk & pick_found & ~kill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid      <= 1'b0;
-      issue_kind       <= OP_HOST;
-      issue_write      <= 1'b0;
-      issue_addr       <= '0;
-      issue_queue      <= '0;
-      issue_lap        <= '0;
-      issue_index      <= '0;
-      scan_pointer     <= '0;
+      issue_valid  <= 1'b0;
+      issue_kind   <= OP_HOST;
+      issue_write  <= 1'b0;
+      issue_addr   <= '0;
+      issue_queue  <= '0;
+      scan_pointer <= '0;
+      walk_yield   <= 1'b0;
     end else begin
-      issue_valid <= pick_host | pick_run | pick_start | pick_scan;
+      issue_valid <= pick_host | pick_run | pick_start | pick_walk | pick_scan;
       issue_write <= pick_host & host_write;
       issue_queue <= pick_queue;
+      walk_yield  <= pick_walk;
       if (pick_host) begin
         issue_kind <= OP_HOST;
         issue_addr <= {~oper_bank, host_index};
       end else if (pick_run) begin
-        issue_kind  <= OP_RUN;
-        issue_addr  <= {oper_bank, fetch_index};
-        issue_lap   <= '0;
-        issue_index <= fetch_index;
+        issue_kind <= OP_RUN;
+        issue_addr <= {oper_bank, fetch_index};
       end else if (pick_start) begin
-        issue_kind  <= OP_START;
-        issue_addr  <= {next_bank, 7'd0};
-        issue_lap   <= '0;
-        issue_index <= '0;
+        issue_kind <= OP_START;
+        issue_addr <= {next_bank, 7'd0};
+      end else if (pick_walk) begin
+        issue_kind <= OP_WALK;
+        issue_addr <= {oper_bank, walk_issue_index};
       end else begin
-        issue_kind  <= OP_SCAN;
-        issue_addr  <= {oper_bank, scan_index[pick_queue]};
-        issue_lap   <= scan_lap[pick_queue];
-        issue_index <= scan_index[pick_queue];
+        issue_kind <= OP_SCAN;
+        issue_addr <= {oper_bank, scan_index[pick_queue]};
       end
       if (pick_scan) begin
         scan_pointer <= pick_queue + 3'd1;
@@ -652,16 +650,23 @@ module gate_sequencer #(
     end
   end
 
-  // every scanner at the issued position shares the read
+  // Every scanner at the issued position shares the read. Positions are told apart by their
+  // distance, and the low 17 bits decide only where both lie within 2^16 ns of now.
+  logic [16:0] issue_front;
+  logic        issue_near;
+
+  assign issue_front = scan_front[issue_queue][16:0];
+  assign issue_near  = scan_near[issue_queue];
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       claim[q] = issue_valid
                & (issue_kind == OP_SCAN)
                & ~kill
-               & (scan_lap[q] == issue_lap)
-               & (scan_index[q] == issue_index)
                & (scan_state[q] != PARKED)
-               & ~scan_busy[q];
+               & ~scan_busy[q]
+               & ((issue_queue == q[2:0])
+                  | (issue_near & scan_near[q] & (scan_front[q][16:0] == issue_front)));
     end
   end
 
@@ -676,33 +681,6 @@ module gate_sequencer #(
       access_kind  <= issue_kind;
       access_write <= issue_write;
       access_claim <= claim;
-    end
-  end
-
-  // position of the claimed scanners (all equal) or of the running list
-  logic [33:0] member_front;
-  logic [31:0] member_cycle_left;
-  logic [9:0]  member_lap;
-  logic [6:0]  member_index;
-
-  always_comb begin
-    member_front      = '0;
-    member_cycle_left = '0;
-    member_lap        = '0;
-    member_index      = '0;
-    if (access_kind == OP_RUN) begin
-      member_front      = entry_left;
-      member_cycle_left = fetch_cycle_left;
-      member_index      = fetch_index;
-    end else if (access_kind == OP_START) begin
-      member_cycle_left = next_cycle;
-    end else begin
-      for (int q = 0; q < QUEUES; q++) begin
-        member_front      = member_front | (access_claim[q] ? scan_front[q] : 34'd0);
-        member_cycle_left = member_cycle_left | (access_claim[q] ? scan_cycle_left[q] : 32'd0);
-        member_lap        = member_lap | (access_claim[q] ? scan_lap[q] : 10'd0);
-        member_index      = member_index | (access_claim[q] ? scan_index[q] : 7'd0);
-      end
     end
   end
 
@@ -725,24 +703,59 @@ module gate_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid      <= 1'b0;
-      read_kind       <= OP_HOST;
-      read_write      <= 1'b0;
-      read_lap        <= '0;
-      read_index      <= '0;
-      read_cycle_left <= '0;
-      read_front      <= '0;
-      read_claim      <= '0;
+      read_valid <= 1'b0;
+      read_kind  <= OP_HOST;
+      read_write <= 1'b0;
+      read_claim <= '0;
     end else begin
-      read_valid      <= access_valid & (~kill | (access_kind == OP_HOST));
-      read_kind       <= access_kind;
-      read_write      <= access_write;
-      read_lap        <= member_lap;
-      read_index      <= member_index;
-      read_cycle_left <= member_cycle_left;
-      read_front      <= member_front - delta;
-      read_claim      <= kill ? '0 : access_claim;
+      read_valid <= access_valid & (~kill | (access_kind == OP_HOST));
+      read_kind  <= access_kind;
+      read_write <= access_write;
+      read_claim <= kill ? '0 : access_claim;
     end
+  end
+
+  // Position of the read. The owner of a read holds its position until the data is back:
+  // the running list waits for its next entry, the walk moves in order and claimed
+  // scanners are busy, so the position is taken from the owner itself.
+  logic [33:0] read_front;
+  logic [31:0] read_cycle_left;
+  logic [6:0]  read_index;
+  logic [6:0]  claim_index;
+  logic [33:0] claim_front;
+
+  always_comb begin
+    claim_index = '0;
+    claim_front = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      claim_index = claim_index | (read_claim[q] ? scan_index[q] : 7'd0);
+      claim_front = claim_front | (read_claim[q] ? scan_front[q] : 34'd0);
+    end
+  end
+
+  always_comb begin
+    case (read_kind)
+      OP_RUN: begin
+        read_front      = entry_left;
+        read_cycle_left = fetch_cycle_left;
+        read_index      = fetch_index;
+      end
+      OP_START: begin
+        read_front      = '0;
+        read_cycle_left = next_cycle;
+        read_index      = '0;
+      end
+      OP_WALK: begin
+        read_front      = '0;
+        read_cycle_left = walk_cycle_left;
+        read_index      = walk_index;
+      end
+      default: begin
+        read_front      = claim_front;
+        read_cycle_left = walk_cycle_left;
+        read_index      = claim_index;
+      end
+    endcase
   end
 
   // entry read: duration, cut at the cycle end, position after it
@@ -756,25 +769,28 @@ module gate_sequencer #(
   logic [33:0] read_front_next;
   logic [31:0] read_cycle_left_next;
   logic [6:0]  read_index_next;
-  logic [9:0]  read_lap_next;
   logic        read_run;
   logic        read_start;
+  logic        read_walk;
   logic        read_scan;
   logic        read_host;
 
+  // a scanner cuts only at the cut the walk has found
   assign read_interval        = (read_word[23:6] == 18'd0) ? 24'd64 : read_word[23:0];
   assign list_cycle           = (read_kind == OP_START) ? next_cycle : oper_cycle;
   assign list_last            = (read_kind == OP_START) ? next_last : oper_last;
-  assign read_cut             = (read_index == list_last) | ({8'd0, read_interval} >= read_cycle_left);
+  assign read_cut             = (read_kind == OP_SCAN)
+                              ? (cut_known & (read_index == walk_index))
+                              : ((read_index == list_last) | ({8'd0, read_interval} >= read_cycle_left));
   assign read_duration        = read_cut ? read_cycle_left : {8'd0, read_interval};
   assign front_by_interval    = add_sub(read_front, {10'd0, read_interval}, delta);
   assign front_by_cycle       = add_sub(read_front, {2'd0, read_cycle_left}, delta);
   assign read_front_next      = read_cut ? front_by_cycle : front_by_interval;
   assign read_cycle_left_next = read_cut ? list_cycle : read_cycle_left - {8'd0, read_interval};
   assign read_index_next      = read_cut ? 7'd0 : read_index + 7'd1;
-  assign read_lap_next        = read_lap + {9'd0, read_cut};
   assign read_run             = read_valid & (read_kind == OP_RUN) & ~kill;
   assign read_start           = read_valid & (read_kind == OP_START) & ~kill;
+  assign read_walk            = read_valid & (read_kind == OP_WALK) & ~kill;
   assign read_scan            = read_valid & (read_kind == OP_SCAN) & ~kill;
   assign read_host            = read_valid & (read_kind == OP_HOST);
 
@@ -805,7 +821,6 @@ module gate_sequencer #(
       start_index      <= '0;
       start_cycle_left <= '0;
       start_lap        <= 1'b0;
-      start_end        <= '0;
       start_settle     <= '0;
     end else if (!armed || kill) begin
       start_fetched <= 1'b0;
@@ -827,7 +842,39 @@ module gate_sequencer #(
       if (start_fetched && !start_settle[1]) begin
         start_settle <= start_settle + 2'd1;
       end
-      start_end <= calc_time[33:0] + {2'd0, start_duration};
+    end
+  end
+
+  // Walk from the entry after the first to the cut. Reads are issued ahead of their data,
+  // and those past the cut are dropped.
+  assign walk_last = walk_issue_index == oper_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_known        <= 1'b0;
+      walk_issue_index <= '0;
+      walk_issued_all  <= 1'b0;
+      walk_index       <= '0;
+      walk_cycle_left  <= '0;
+    end else if (started) begin
+      cut_known        <= start_lap;
+      walk_issue_index <= start_index;
+      walk_issued_all  <= 1'b0;
+      walk_index       <= start_index;
+      walk_cycle_left  <= start_cycle_left;
+    end else begin
+      if (pick_walk) begin
+        walk_issue_index <= walk_issue_index + 7'd1;
+        walk_issued_all  <= walk_last;
+      end
+      if (read_walk && !cut_known) begin
+        if (read_cut) begin
+          cut_known <= 1'b1;
+        end else begin
+          walk_index      <= read_index_next;
+          walk_cycle_left <= read_cycle_left_next;
+        end
+      end
     end
   end
 
@@ -950,23 +997,19 @@ module gate_sequencer #(
       scan_busy    <= '0;
       scan_has_end <= '0;
       for (int q = 0; q < QUEUES; q++) begin
-        scan_front[q]      <= '0;
-        scan_end[q]        <= '0;
-        scan_lap[q]        <= '0;
-        scan_index[q]      <= '0;
-        scan_cycle_left[q] <= '0;
-        scan_state[q]      <= PARKED;
+        scan_front[q] <= '0;
+        scan_end[q]   <= '0;
+        scan_index[q] <= '0;
+        scan_state[q] <= PARKED;
       end
     end else if (started) begin
       scan_busy    <= '0;
       scan_has_end <= '0;
       for (int q = 0; q < QUEUES; q++) begin
-        scan_front[q]      <= start_left - delta;
-        scan_end[q]        <= '0;
-        scan_lap[q]        <= {9'd0, start_lap};
-        scan_index[q]      <= start_index;
-        scan_cycle_left[q] <= start_cycle_left;
-        scan_state[q]      <= start_gates[q] ? EXTEND : SEARCH;
+        scan_front[q] <= start_left - delta;
+        scan_end[q]   <= '0;
+        scan_index[q] <= start_index;
+        scan_state[q] <= start_gates[q] ? EXTEND : SEARCH;
       end
     end else if (abort) begin
       scan_busy <= '0;
@@ -977,9 +1020,7 @@ module gate_sequencer #(
         scan_end[q]   <= end_new[q];
         scan_state[q] <= state_new[q];
         if (move[q]) begin
-          scan_lap[q]        <= read_lap_next;
-          scan_index[q]      <= read_index_next;
-          scan_cycle_left[q] <= read_cycle_left_next;
+          scan_index[q] <= read_index_next;
         end
         if (claim[q]) begin
           scan_busy[q] <= 1'b1;

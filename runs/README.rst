@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+One row per run that decided something. Slacks are setup at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
+placement unless the stage says otherwise. Cells count every placed instance
+but the macros, fill and tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - `001 <001_first_synthesis.rst>`_
+     - f32846f
+     - synthesis, 16 and 8 entries
+     - 77,244 and 71,749
+     - -1.70 and -1.04 (estimate)
+     - -286 and -195
+     - not run
+     - not run
+     - not run
+     - 2.37 and 2.23 (cells and macros)
+   * - `002 <002_first_placement.rst>`_
+     - f32846f
+     - detailed placement, 8 entries
+     - 76,580
+     - -2.59
+     - -30.9
+     - not run
+     - not run
+     - not run
+     - 4.66 (die)

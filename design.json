@@ -73,7 +73,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ppm_plus",
+      "+test=ppm_minus",
+      "+test=rx_clock_stop",
+      "+test=errors",
+      "+test=schedule",
+      "+test=ldi",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb",
+      "+test=classify"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,7 @@ where two requests meet. The design behind it is in ``doc/specification.rst``.
 Ports
 =====
 
-The parameter ``STREAM_ENTRIES`` (8 to 32, default 16) sets the number of
+The parameter ``STREAM_ENTRIES`` (8 to 32, default 8) sets the number of
 stream table entries per port.
 
 .. list-table::
@@ -249,8 +249,12 @@ all of the following hold at its arrival:
 * The transmitter is idle or in an inter-frame gap.
 
 Otherwise the frame is stored behind the frames of its queue. A stored frame
-of queue q is eligible when the gate of q is open and its 8 + length byte
-times fit before the gate of q closes. A stored cyclic frame may start while
+of queue q is eligible when the gate of q is open and its 8 + length + 6 byte
+times fit before the gate of q closes. The 6 extra byte times are the read-out
+lead of a stored frame, which reaches the pins 6 cycles later than a frame
+that cuts through. For example, a 64-byte stored frame needs a window of at
+least 78 byte times (624 ns), and a 64-byte cyclic frame that cuts through
+with a max_len of 64 needs 72 (576 ns). A stored cyclic frame may start while
 it is still being received. A transient frame is eligible only once it is
 stored whole with a good FCS. Frames in one queue leave in the order they were
 received.
@@ -284,7 +288,8 @@ Errors and drops
    * - Case
      - Outcome
    * - Bad frame (FCS wrong or rx_er) cutting through
-     - Sent whole with its FCS inverted
+     - Sent whole with its FCS inverted and tx_er_p asserted with its last
+       byte
    * - Cut-through frame longer than max_len
      - Cut so that at most max_len bytes follow the SFD, tx_er_p asserted
        with at least one byte, the last four bytes the inverted FCS of the

@@ -54,7 +54,7 @@ ingress of one port feeds the egress of the other.
        frame stream to the other port. Ends a frame whose data stops.
    * - ``stream_table``
      - clk_core
-     - ``STREAM_ENTRIES`` entries per port (8 to 32, 16 planned), key DA and
+     - ``STREAM_ENTRIES`` entries per port (8 to 32; 16 planned, 8 after the first synthesis count), key DA and
        VID. The result holds the cyclic flag, queue, maximum length, LDI slot
        and exchange enable.
    * - ``queue_manager``

@@ -255,7 +255,9 @@ lead of a stored frame, which reaches the pins 6 cycles later than a frame
 that cuts through. For example, a 64-byte stored frame needs a window of at
 least 78 byte times (624 ns), and a 64-byte cyclic frame that cuts through
 with a max_len of 64 needs 72 (576 ns). A stored cyclic frame may start while
-it is still being received. A transient frame is eligible only once it is
+it is still being received, but only while CTRL.CUT_THROUGH_p is set. With it
+clear, egress p stores every frame whole before sending it, so every bad frame
+is dropped. A transient frame is eligible only once it is
 stored whole with a good FCS. Frames in one queue leave in the order they were
 received.
 

@@ -54,57 +54,90 @@ module tx_select #(
   assign own_busy  = cut_start || late_start || sel_start || tx_start || (lead_count != 3'd0);
   assign line_free = !tx_busy && !own_busy;
 
-  // cut-through of the arriving frame
-  logic [7:0] cut_fit;
-  logic       cut_go;
+  // Fits are registered from the previous cycle's time_left, which falls by one byte time per
+  // cycle while a gate stays open, so each need is compared with one byte time to spare. A fit
+  // holds only if the gate was open in both cycles. A gate that closes blocks at once, and one
+  // that opens is used a cycle later, because time_left before the opening means nothing.
 
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      cut_fit[q] = ({1'b0, arrival_max_len} + 12'd8) <= {1'b0, time_left[11*q +: 11]};
-    end
-  end
+  // room for a cut-through frame
+  logic [11:0] cut_room [8];
 
-  assign cut_go = arrival_valid && arrival_cyclic && cut_through_en && cut_free && line_free
-              && gate_open[arrival_queue] && cut_fit[arrival_queue] && !queue_busy[arrival_queue]
-              && (idle_count >= CUT_IDLE);
-
-  // guard band and strict priority
-  logic [7:0] eligible;
-  logic       open_fit;
-  logic       late_fit;
-  logic       pick_valid;
-  logic [2:0] pick;
-  logic       pick_late;
-  logic       late_go;
-  logic       stored_go;
-
-  assign open_fit = open_valid && gate_open[open_queue]
-                 && (open_need <= {1'b0, time_left[11*open_queue +: 11]});
-  assign late_fit = late_valid && cut_through_en && gate_open[late_queue]
-                 && (late_need <= {1'b0, time_left[11*late_queue +: 11]});
-
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      eligible[q] = (head_valid[q] && gate_open[q] && (head_need[12*q +: 12] <= {1'b0, time_left[11*q +: 11]}))
-                 || (open_fit && (open_queue == 3'(q)))
-                 || (late_fit && (late_queue == 3'(q)));
-    end
-  end
-
-  always_comb begin
-    pick_valid = 1'b0;
-    pick       = 3'd0;
-    for (int q = 0; q < 8; q++) begin
-      if (eligible[q]) begin
-        pick_valid = 1'b1;
-        pick       = 3'(q);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 8; q++) begin
+        cut_room[q] <= 12'hFFF;
+      end
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        cut_room[q] <= gate_open[q] ? {1'b0, time_left[11*q +: 11]} - 12'd9 : 12'hFFF;
       end
     end
   end
 
-  assign pick_late = late_fit && (late_queue == pick);
-  assign late_go   = pick_valid && pick_late && line_free && !arrival_valid && (idle_count >= CUT_IDLE);
-  assign stored_go = pick_valid && !pick_late && line_free && !arrival_valid && reader_idle
+  // fits of the stored heads and of the open or late frame
+  logic [7:0] head_fit;
+  logic [7:0] open_fit;
+  logic [7:0] late_fit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_fit <= 8'd0;
+      open_fit <= 8'd0;
+      late_fit <= 8'd0;
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        head_fit[q] <= gate_open[q] && (head_need[12*q +: 12] < {1'b0, time_left[11*q +: 11]});
+        open_fit[q] <= gate_open[q] && open_valid && (open_queue == 3'(q))
+                    && (open_need < {1'b0, time_left[11*q +: 11]});
+        late_fit[q] <= gate_open[q] && late_valid && cut_through_en && (late_queue == 3'(q))
+                    && (late_need < {1'b0, time_left[11*q +: 11]});
+      end
+    end
+  end
+
+  // cut-through of the arriving frame
+  logic [7:0] cut_fit;
+  logic [7:0] cut_open;
+  logic       cut_go;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      cut_fit[q] = !cut_room[q][11] && (arrival_max_len <= cut_room[q][10:0]);
+    end
+  end
+
+  assign cut_open = gate_open & cut_fit & ~queue_busy;
+  assign cut_go   = arrival_valid && arrival_cyclic && cut_through_en && cut_free && line_free
+                 && cut_open[arrival_queue] && (idle_count >= CUT_IDLE);
+
+  // guard band and strict priority
+  logic [7:0] stored_ready;
+  logic       stored_valid;
+  logic [2:0] pick;
+  logic [7:0] above_late;
+  logic       pick_late;
+  logic       late_go;
+  logic       stored_go;
+
+  assign stored_ready = gate_open & ((head_fit & head_valid) | (open_fit & {8{open_valid}}));
+
+  assign stored_valid = |stored_ready;
+  assign pick[2]      = |stored_ready[7:4];
+  assign pick[1]      = pick[2] ? |stored_ready[7:6] : |stored_ready[3:2];
+  assign pick[0]      = pick[2] ? (pick[1] ? stored_ready[7] : stored_ready[5])
+                                : (pick[1] ? stored_ready[3] : stored_ready[1]);
+
+  // The late frame sits on one queue and wins unless a stored frame of a higher queue is ready.
+  // late_valid is taken last because it comes from the buffer fill of this cycle.
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      above_late[q] = 3'(q) > late_queue;
+    end
+  end
+
+  assign pick_late = late_valid && |(gate_open & late_fit) && !(|(stored_ready & above_late));
+  assign late_go   = pick_late && line_free && !arrival_valid && (idle_count >= CUT_IDLE);
+  assign stored_go = stored_valid && !pick_late && line_free && !arrival_valid && reader_idle
                   && (idle_count >= STORED_IDLE);
 
   // start pulses

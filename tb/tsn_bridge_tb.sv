@@ -153,8 +153,15 @@ module tsn_bridge_tb;
   int unsigned next_id = 1;
   bit [31:0] rand_state;
 
+  string   first_error;
+  realtime first_error_time;
+
   function automatic void bench_error(string text);
     bench_errors++;
+    if (bench_errors == 1) begin
+      first_error = text;
+      first_error_time = $realtime;
+    end
     if (bench_errors <= 20)
       $display("BENCH ERROR %0t %s", $realtime, text);
   endfunction
@@ -292,6 +299,7 @@ module tsn_bridge_tb;
       byte unsigned bytes[$];
       bit      active;
       bit      er_seen;
+      bit      er_last;
       bit      spoiled;
       realtime t_start;
       longint  c_start;
@@ -323,14 +331,15 @@ module tsn_bridge_tb;
           if (checks_on && $isunknown(tx_data[p]))
             bench_error($sformatf("tx_data of port %s unknown in a frame", p ? "B" : "A"));
           bytes.push_back(tx_data[p]);
-          er_seen |= tx_er[p] === 1'b1;
+          er_last = tx_er[p] === 1'b1;
+          er_seen |= er_last;
         end else begin
           if (tx_er[p] === 1'b1 && checks_on)
             bench_error($sformatf("port %s: tx_er without tx_en", p ? "B" : "A"));
           if (active) begin
             active = 0;
             if (!spoiled)
-              finish_frame(p, bytes, er_seen, t_start, c_start);
+              finish_frame(p, bytes, er_seen, er_last, t_start, c_start);
             idle = 0;
           end
           idle++;
@@ -339,8 +348,8 @@ module tsn_bridge_tb;
     end
   end
 
-  function automatic void finish_frame(int port, byte unsigned bytes[$], bit er_seen, realtime t_start,
-                                       longint c_start);
+  function automatic void finish_frame(int port, byte unsigned bytes[$], bit er_seen, bit er_last,
+                                       realtime t_start, longint c_start);
     byte unsigned frame[$];
     tsn_expect e;
     for (int i = 0; i < PREAMBLE_BYTES && i < bytes.size(); i++)
@@ -355,7 +364,7 @@ module tsn_bridge_tb;
     frame = bytes[PREAMBLE_BYTES:$];
     tx_count[port]++;
     tx_last_start[port] = t_start;
-    e = sb.observe(port, frame, er_seen, t_start, c_start);
+    e = sb.observe(port, frame, er_seen, er_last, t_start, c_start);
     if (e == null)
       return;
     if (tx_capture_order)
@@ -545,6 +554,9 @@ module tsn_bridge_tb;
 
   // configuration through the register map
   task automatic write_stream(int port, int entry);
+    if (cfg.stream[port][entry].valid && cfg.stream[port][entry].exchange && cfg.stream[port][entry].slot_offset < 4)
+      bench_error($sformatf("stream %0d of port %s: slot offset %0d is in the header", entry, port ? "B" : "A",
+                            cfg.stream[port][entry].slot_offset));
     for (int w = 0; w < 4; w++)
       reg_write(stream_reg(port, entry, w), stream_word(cfg.stream[port][entry], w));
   endtask
@@ -951,6 +963,11 @@ module tsn_bridge_tb;
   task automatic run_errors();
     tsn_frame f;
     tsn_expect held[$];
+    tsn_expect e_long;
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint pulse;
+    realtime stored_whole;
     int lost;
     standard_setup(1, 0);
 
@@ -1018,6 +1035,38 @@ module tsn_bridge_tb;
     if (lost == 0)
       bench_error("150 frames behind closed gates all fitted the 8 KB buffer");
 
+    // transient frames on egress B, whose queue 0 closes for 4 us in every 24 us
+    transient_list(gates, interval);
+    load_gate_list(1, gates, interval, TRANSIENT_CYCLE_NS, 0);
+    wait_config_done(1);
+    start_gate_model(1, gates, interval, TRANSIENT_CYCLE_NS);
+    gate_checks = 1;
+    wait_cycle_start(1, pulse);
+    wait_cycle_start(1, pulse);
+
+    // 1,518 bytes whose header arrives 5 us before the gate closes: it waits until it is stored whole
+    wait_cycles(int'(pulse + (TRANSIENT_OPEN_NS - 5_000) / 8 - 32 - core_cycle));
+    f = new_frame(0, DA_TRANSIENT, 0, 0, 0, 1518);
+    e_long = send(f, PATH_STORE);
+    drain(80);
+    stored_whole = f.t_rx + (PREAMBLE_BYTES + 1518) * rx_period[0];
+    check_window("1,518-byte transient frame", e_long, 0, TRANSIENT_OPEN_NS, TRANSIENT_CYCLE_NS);
+    if (e_long.seen)
+      $display("1,518-byte transient frame: sent %0.0f ns after its last byte", e_long.t_tx - stored_whole);
+    if (e_long.seen && e_long.t_tx < stored_whole)
+      bench_error($sformatf("transient frame %0d started %0.0f ns before its last byte was received", f.id,
+                            stored_whole - e_long.t_tx));
+
+    // a bad transient frame is dropped although its gate stays open for 19 us
+    wait_cycle_start(1, pulse);
+    wait_ns(1000);
+    void'(send(new_frame(0, DA_TRANSIENT, 0, 0, 0, 1000, 16'h0800, 1), PATH_STORE));
+    void'(send(new_frame(0, DA_TRANSIENT, 0, 0, 0, 64), PATH_STORE));
+    drain(60);
+    gate_checks = 0;
+    gate_model[1].running = 0;
+    set_idle_gates(1, 8'hFF);
+
     // counters and drop interrupts
     for (int p = 0; p < 2; p++) begin
       reg_expect(REG_FCS_ERRORS + 16'(4 * p), sb.rx_errors[p], '1, p ? "FCS_ERRORS_B" : "FCS_ERRORS_A");
@@ -1047,7 +1096,8 @@ module tsn_bridge_tb;
   endfunction
 
   // a forwarded frame must have started inside [open, close) of the list cycle, and ended by close
-  task automatic check_window(string what, tsn_expect e, longint open_ns, longint close_ns);
+  task automatic check_window(string what, tsn_expect e, longint open_ns, longint close_ns,
+                              longint cycle_ns = SHORT_CYCLE_NS, int slack_ns = 48);
     longint pulse;
     longint offset;
     if (!e.seen) begin
@@ -1059,80 +1109,129 @@ module tsn_bridge_tb;
       if (cycle_start_cycle[e.egress][i] <= e.cycle_tx)
         pulse = cycle_start_cycle[e.egress][i];
     offset = (e.cycle_tx - pulse) * 8;
-    if (offset < open_ns && offset + SHORT_CYCLE_NS < close_ns)
-      offset += SHORT_CYCLE_NS;
-    if (offset < open_ns - 32 || offset + 8 * (8 + e.out_length) > close_ns + 48)
+    if (offset < open_ns && offset + cycle_ns < close_ns)
+      offset += cycle_ns;
+    $display("%s: frame %0d from %0d to %0d ns of the cycle, window %0d to %0d ns", what, e.frame.id, offset,
+             offset + 8 * (8 + e.out_length), open_ns, close_ns);
+    if (offset < open_ns - slack_ns || offset + 8 * (8 + e.out_length) > close_ns + slack_ns)
       bench_error($sformatf("%s: frame %0d sent at %0d ns of the cycle, window %0d to %0d ns", what,
                             e.frame.id, offset, open_ns, close_ns));
   endtask
 
-  task automatic step_and_check(longint delta, longint cycle_ns);
-    longint unsigned time_before;
-    longint unsigned time_after;
-    longint cycle_before;
-    longint cycle_after;
-    longint previous;
-    longint first;
-    longint second;
-    longint expected_phase;
-    longint period;
-    bit [31:0] residence_before;
-    bit [31:0] residence_after;
-    longint step_cycle;
-    int unc_before;
-    int unc_after;
-    wait_cycle_start(1, previous);
-    read_time_at(time_before, cycle_before, unc_before);
-    reg_read(REG_RES_NS, residence_before);
+  // first boundary base + k * cycle at or after t
+  function automatic longint unsigned next_boundary(longint unsigned t, longint unsigned base, longint cycle_ns);
+    if (t <= base)
+      return base;
+    return base + ((t - base + 64'(cycle_ns) - 1) / 64'(cycle_ns)) * 64'(cycle_ns);
+  endfunction
+
+  task automatic read_residence_at(output bit [31:0] value, output longint cycle, output int uncertainty);
+    longint start_cycle;
+    start_cycle = core_cycle;
+    reg_read(REG_RES_NS, value);
+    cycle = (start_cycle + core_cycle) / 2;
+    uncertainty = int'(core_cycle - start_cycle) / 2 + 2;
+  endtask
+
+  // a signed step of the time; TIME_NS must move by the step and RES_NS only by the time that passed
+  task automatic time_step(longint delta, output longint step_cycle, output longint unsigned now,
+                           output longint cycle_read, output int uncertainty);
+    longint unsigned earlier;
+    longint earlier_cycle;
+    int earlier_uncertainty;
+    bit [31:0] residence [2];
+    longint residence_cycle [2];
+    int residence_uncertainty [2];
+    longint moved;
+    read_time_at(earlier, earlier_cycle, earlier_uncertainty);
+    read_residence_at(residence[0], residence_cycle[0], residence_uncertainty[0]);
     reg_write(REG_TIME_STEP_HI, delta[63:32]);
     reg_write(REG_TIME_STEP_LO, delta[31:0]);
     step_cycle = core_cycle;
-    read_time_at(time_after, cycle_after, unc_after);
-    reg_read(REG_RES_NS, residence_after);
-    if (longint'(time_after - time_before - 64'(delta)) < (cycle_after - cycle_before) * 8 - 8 * (unc_before + unc_after)
-        || longint'(time_after - time_before - 64'(delta)) > (cycle_after - cycle_before) * 8 + 8 * (unc_before + unc_after))
-      bench_error($sformatf("time step of %0d ns: TIME_NS went from %0d to %0d", delta, time_before, time_after));
-    if (residence_after - residence_before > 32'd100_000)
-      bench_error($sformatf("RES_NS moved by %0d ns across a time step", residence_after - residence_before));
-
-    // the list restarts on the grid of base + k * cycle, so the pulses shift by the step
-    wait_cycle_start(1, first);
-    while (first >= 0 && first < step_cycle + 8) begin
-      wait_cycle_start(1, first);
-    end
-    wait_cycle_start(1, second);
-    period = cycle_ns / 8;
-    expected_phase = ((-(delta / 8)) % period + period) % period;
-    if ((((first - previous) % period) + period) % period != expected_phase &&
-        (((first - previous - expected_phase) % period) + period) % period > 2 &&
-        (((expected_phase - first + previous) % period) + period) % period > 2)
-      bench_error($sformatf("time step of %0d ns: cycle starts moved by %0d cycles, expected %0d", delta,
-                            (((first - previous) % period) + period) % period, expected_phase));
-    if (second - first != period)
-      bench_error($sformatf("time step of %0d ns: cycle starts %0d cycles apart, expected %0d", delta,
-                            second - first, period));
+    read_time_at(now, cycle_read, uncertainty);
+    moved = longint'(now - earlier - 64'(delta)) - 8 * (cycle_read - earlier_cycle);
+    if (moved < -8 * (earlier_uncertainty + uncertainty) || moved > 8 * (earlier_uncertainty + uncertainty))
+      bench_error($sformatf("time step of %0d ns: TIME_NS went from %0d to %0d", delta, earlier, now));
+    read_residence_at(residence[1], residence_cycle[1], residence_uncertainty[1]);
+    moved = longint'(residence[1] - residence[0]) - 8 * (residence_cycle[1] - residence_cycle[0]);
+    if (moved < -8 * (residence_uncertainty[0] + residence_uncertainty[1]) ||
+        moved > 8 * (residence_uncertainty[0] + residence_uncertainty[1]))
+      bench_error($sformatf("time step of %0d ns: RES_NS moved %0d ns more than the time that passed", delta, moved));
   endtask
 
-  // list changes, short entries, guard band, a cyclic burst at the window edge, time steps and rate
+  // After a step the list restarts at the first boundary after the division, which ends within 1024 ns of
+  // the step, and the pin lags the boundary by at most 8 cycles. A boundary closer than that to the step
+  // may be taken or skipped.
+  task automatic expect_restart(string what, int port, longint step_cycle, longint unsigned now, longint cycle_read,
+                                int uncertainty, longint unsigned base, longint cycle_ns, output longint pulse);
+    longint unsigned at_step;
+    longint unsigned boundary;
+    longint earliest;
+    longint latest;
+    at_step = now - 64'((cycle_read - step_cycle) * 8);
+    boundary = next_boundary(at_step, base, cycle_ns);
+    earliest = cycle_read + longint'(boundary - now) / 8 - uncertainty - 1;
+    latest = cycle_read + longint'(boundary - now) / 8 + 8 + uncertainty + 1;
+    if (boundary - at_step < 64'(1024 + 8 * uncertainty))
+      latest += cycle_ns / 8;
+    pulse = first_pulse_after(port, step_cycle - 24);
+    while (pulse < 0 && core_cycle <= latest) begin
+      wait_cycles(4);
+      pulse = first_pulse_after(port, step_cycle - 24);
+    end
+    if (pulse >= 0)
+      $display("%s: port %s restarted %0d cycles after the step (bound %0d to %0d)", what, port ? "B" : "A",
+               pulse - step_cycle, earliest - step_cycle, latest - step_cycle);
+    if (pulse < 0)
+      bench_error($sformatf("%s: port %s has not restarted %0d cycles after the step, bound %0d", what,
+                            port ? "B" : "A", core_cycle - step_cycle, latest - step_cycle));
+    else if (pulse < earliest || pulse > latest)
+      bench_error($sformatf("%s: port %s restarted %0d cycles after the step, expected %0d to %0d", what,
+                            port ? "B" : "A", pulse - step_cycle, earliest - step_cycle, latest - step_cycle));
+  endtask
+
+  task automatic expect_gate_state(int port, bit [7:0] gates, string what);
+    bit [31:0] value;
+    reg_read(gate_reg(port, GATE_OPER_STATUS), value);
+    if (value[7:0] != gates)
+      bench_error($sformatf("%s: OPER_STATUS_%s gates %02h, expected %02h", what, port ? "B" : "A", value[7:0],
+                            gates));
+  endtask
+
+  task automatic start_gate_model(int port, bit [7:0] gates[$], longint interval[$], longint cycle_ns);
+    gate_model[port].set_list(gates, interval, cycle_ns);
+    gate_model[port].running = 1;
+    gate_model[port].last_start = -1;
+  endtask
+
+  // list changes, short entries, guard band, cyclic bursts at the window edge, look-ahead, time steps, rate
   task automatic run_schedule();
     bit [7:0] gates[$];
     longint interval[$];
-    bit [7:0] edge_gates[$];
-    longint edge_interval[$];
+    bit [7:0] short_gates[$];
+    longint short_interval[$];
     longint unsigned now;
     longint unsigned base;
+    longint unsigned milli_base;
     longint cycle_read;
     longint issued;
     longint done;
     longint pulse;
     longint next;
     longint old_period;
+    longint step_cycle;
+    longint delta;
     int uncertainty;
     bit [31:0] value;
+    tsn_frame f;
     tsn_expect e_q1;
     tsn_expect e_fit;
     tsn_expect e_nofit;
     tsn_expect e_wrap;
+    tsn_expect e_open;
+    tsn_expect e_late;
+    tsn_expect e_sync;
+    realtime step_time;
     int first_burst;
     standard_setup(1, 0);
 
@@ -1159,12 +1258,12 @@ module tsn_bridge_tb;
       bench_error("OPER_STATUS_B not operational");
 
     // base in the future and off the old grid: the old list runs until then
-    short_list(gates, interval);
+    short_list(short_gates, short_interval);
     read_time_at(now, cycle_read, uncertainty);
     base = ((now + 50_000 + 1_236) / 8) * 8;
     issued = core_cycle;
     reg_write(REG_IRQ_STATUS, 32'h1 << (IRQ_CONFIG_DONE + 1));
-    load_gate_list(1, gates, interval, SHORT_CYCLE_NS, base);
+    load_gate_list(1, short_gates, short_interval, SHORT_CYCLE_NS, base);
     reg_read(gate_reg(1, GATE_CTRL), value);
     if (!value[1])
       bench_error("CONFIG_CHANGE_B reads 0 before the new base time");
@@ -1201,10 +1300,8 @@ module tsn_bridge_tb;
                               SHORT_CYCLE_NS / 8));
     end
 
-    // short entries, look-ahead across entries and the wrap, guard-band edges (egress B)
-    gate_model[1].set_list(gates, interval, SHORT_CYCLE_NS);
-    gate_model[1].running = 1;
-    gate_model[1].last_start = -1;
+    // short entries, look-ahead across entries and the wrap, stored frames that fit exactly (egress B)
+    start_gate_model(1, short_gates, short_interval, SHORT_CYCLE_NS);
     gate_checks = 1;
     wait_cycle_start(1, pulse);
     wait_ns(1000);
@@ -1215,19 +1312,23 @@ module tsn_bridge_tb;
     wait_ns(1000);
     e_nofit = send(new_frame(0, DA_TRANSIENT, 1, 4, 12'd7, FIT_BYTES + 1), PATH_STORE);
     drain(80);
-    check_window("queue 1 over short entries", e_q1, 5_000, 5_728);
-    check_window("exact fit", e_fit, 6_728, 6_728 + FIT_WINDOW_NS);
-    check_window("one byte over the fit", e_nofit, 10_304, 10_304 + FIT_WINDOW_NS + 80);
-    check_window("across the wrap", e_wrap, 11_960, SHORT_CYCLE_NS + 5_000);
+    check_window("queue 1 over short entries", e_q1, entry_start_ns(short_interval, SHORT_Q1_ENTRY),
+                 entry_start_ns(short_interval, SHORT_Q1_ENTRY + 3));
+    check_window("stored frame that fits exactly", e_fit, entry_start_ns(short_interval, SHORT_FIT_ENTRY),
+                 entry_start_ns(short_interval, SHORT_FIT_ENTRY + 1), SHORT_CYCLE_NS, 8);
+    check_window("stored frame one byte over the fit", e_nofit, entry_start_ns(short_interval, SHORT_WIDE_ENTRY),
+                 entry_start_ns(short_interval, SHORT_WIDE_ENTRY + 1), SHORT_CYCLE_NS, 8);
+    check_window("across the wrap", e_wrap, entry_start_ns(short_interval, SHORT_WRAP_ENTRY),
+                 SHORT_CYCLE_NS + entry_start_ns(short_interval, SHORT_Q1_ENTRY));
+    gate_checks = 0;
+    gate_model[1].running = 0;
 
     // cyclic bursts from B reaching egress A around the opening of their window
-    edge_gates = '{8'hC0, 8'h3F};
-    edge_interval = '{4_000, 4_000};
-    load_gate_list(0, edge_gates, edge_interval, 8_000, 0);
+    edge_list(gates, interval);
+    load_gate_list(0, gates, interval, list_sum_ns(interval), 0);
     wait_config_done(0);
-    gate_model[0].set_list(edge_gates, edge_interval, 8_000);
-    gate_model[0].running = 1;
-    gate_model[0].last_start = -1;
+    start_gate_model(0, gates, interval, list_sum_ns(interval));
+    gate_checks = 1;
     wait_cycle_start(0, pulse);
     first_burst = burst_count;
     for (int lead = 44; lead >= 20; lead -= 2) begin
@@ -1248,12 +1349,98 @@ module tsn_bridge_tb;
         bench_error($sformatf("cyclic burst at the window edge ran at %0.2f cycles a frame",
                               (last.t_tx - first.t_tx) / 3.0 / core_period));
     end
-    set_idle_gates(0, 8'hFF);
 
-    // time steps: forward by about 2^40 ns, then back by 10 ms
+    // queue 0 open in every entry: a 1,522-byte frame goes as soon as it is stored
+    always_open_list(gates, interval);
+    load_gate_list(0, gates, interval, ALWAYS_CYCLE_NS, 0);
+    wait_config_done(0);
+    start_gate_model(0, gates, interval, ALWAYS_CYCLE_NS);
+    wait_cycle_start(0, pulse);
+    wait_ns(3000);
+    f = new_frame(1, DA_TRANSIENT, 0, 0, 0, NORMAL_MAX);
+    e_open = send(f, PATH_STORE);
+    drain(60);
+    if (e_open.seen)
+      $display("1,522-byte frame under a gate that never closes: sent %0.0f ns after its last byte",
+               e_open.t_tx - f.t_rx - (PREAMBLE_BYTES + NORMAL_MAX) * rx_period[1]);
+    if (e_open.seen && e_open.t_tx > f.t_rx + (PREAMBLE_BYTES + NORMAL_MAX) * rx_period[1] + 1000.0)
+      bench_error($sformatf("1,522-byte frame %0d under a gate that never closes left %0.0f ns after its end", f.id,
+                            e_open.t_tx - f.t_rx - (PREAMBLE_BYTES + NORMAL_MAX) * rx_period[1]));
+
+    // queue 0 closes after a 64 ns entry: a 1,000-byte frame stored 3 us before the end of the long entry
+    // must wait for the next cycle
+    closing_list(gates, interval);
+    load_gate_list(0, gates, interval, CLOSING_CYCLE_NS, 0);
+    wait_config_done(0);
+    start_gate_model(0, gates, interval, CLOSING_CYCLE_NS);
+    wait_cycle_start(0, pulse);
+    wait_cycles(int'(pulse + (CLOSING_CYCLE_NS + 7_000 - 8 * (PREAMBLE_BYTES + 1000)) / 8 - 40 - core_cycle));
+    e_late = send(new_frame(1, DA_TRANSIENT, 0, 0, 0, 1000), PATH_STORE);
+    drain(60);
+    check_window("1,000-byte frame before a 64 ns entry", e_late, 0, CLOSING_OPEN_NS, CLOSING_CYCLE_NS, 8);
     gate_checks = 0;
-    step_and_check((64'sd1 <<< 40) + 12_344, SHORT_CYCLE_NS);
-    step_and_check(-64'sd10_000_000, SHORT_CYCLE_NS);
+    gate_model[0].running = 0;
+
+    // time steps with a 1 ms cycle on egress A and the short list on egress B: IDLE_GATES until each
+    // list restarts at its next boundary
+    milli_list(gates, interval);
+    read_time_at(now, cycle_read, uncertainty);
+    milli_base = ((now + 6_000) / 8) * 8;
+    issued = core_cycle;
+    load_gate_list(0, gates, interval, MILLI_CYCLE_NS, milli_base, MILLI_IDLE_GATES);
+    wait_config_done(0);
+    pulse = first_pulse_after(0, issued);
+    if (pulse < 0)
+      wait_cycle_start(0, pulse);
+    expect_gate_state(0, gates[0], "1 ms list running");
+
+    // forward by about 1.7e18 ns, landing 60 us before a boundary of egress A
+    wait_cycle_start(1, pulse);
+    read_time_at(now, cycle_read, uncertainty);
+    now += 64'(8 * (core_cycle - cycle_read) + 600);
+    delta = 64'sd1_700_000_000_000_000_000;
+    delta += longint'((64'(MILLI_CYCLE_NS - 60_000) + 64'(MILLI_CYCLE_NS)
+                       - (now + 64'(delta) - milli_base) % 64'(MILLI_CYCLE_NS)) % 64'(MILLI_CYCLE_NS));
+    time_step(delta, step_cycle, now, cycle_read, uncertainty);
+    expect_gate_state(0, MILLI_IDLE_GATES, "after a step of +1.7e18 ns");
+    expect_restart("step of +1.7e18 ns", 1, step_cycle, now, cycle_read, uncertainty, base, SHORT_CYCLE_NS, pulse);
+    if (first_pulse_after(0, step_cycle - 24) >= 0)
+      bench_error("port A: cycle start before its boundary after the step of +1.7e18 ns");
+    expect_gate_state(0, MILLI_IDLE_GATES, "waiting for the boundary after the step");
+
+    // back by 10 ms, ten cycles of egress A, while it still waits
+    time_step(-64'sd10_000_000, step_cycle, now, cycle_read, uncertainty);
+    expect_gate_state(0, MILLI_IDLE_GATES, "after a step of -10 ms");
+    expect_restart("step of -10 ms", 1, step_cycle, now, cycle_read, uncertainty, base, SHORT_CYCLE_NS, pulse);
+    wait_cycle_start(1, next);
+    if (next - pulse != SHORT_CYCLE_NS / 8)
+      bench_error($sformatf("port B after the steps: cycle starts %0d cycles apart, expected %0d", next - pulse,
+                            SHORT_CYCLE_NS / 8));
+    expect_restart("step of -10 ms", 0, step_cycle, now, cycle_read, uncertainty, milli_base, MILLI_CYCLE_NS,
+                   pulse);
+    expect_gate_state(0, gates[0], "after the restart");
+    reg_read(gate_reg(0, GATE_OPER_STATUS), value);
+    if (value[14:8] != 0 || !value[16])
+      bench_error($sformatf("OPER_STATUS_A reads %08h after the restart", value));
+    wait_ns(20_000);
+    if (pulse >= 0 && first_pulse_after(0, pulse) >= 0)
+      bench_error("port A: cycle starts in quick succession after the restart");
+
+    // a time-sync frame held in egress A across a step of +50,000 ns keeps its true residence time
+    set_idle_gates(0, 8'h00);
+    e_sync = send(new_frame(1, DA_TSYNC, 0, 0, 0, 90, ETHERTYPE_TSYNC), PATH_STORE);
+    wait_rx_idle(1);
+    wait_ns(1000);
+    time_step(50_000, step_cycle, now, cycle_read, uncertainty);
+    step_time = $realtime;
+    wait_ns(1000);
+    set_idle_gates(0, 8'hFF);
+    drain(20);
+    if (e_sync.seen)
+      $display("time-sync frame held across a step of 50,000 ns: residence %0.0f ns at the pins",
+               e_sync.t_tx - e_sync.frame.t_rx);
+    if (e_sync.seen && e_sync.t_tx < step_time)
+      bench_error("time-sync frame left before the step");
 
     // rate change: 8.5 ns a cycle moves the entry boundaries with the time
     reg_write(REG_TIME_INCR_FRAC, 32'h8000_0000);
@@ -1261,9 +1448,9 @@ module tsn_bridge_tb;
     wait_cycle_start(1, pulse);
     for (int i = 0; i < 2; i++) begin
       wait_cycle_start(1, next);
-      if (next - pulse < 1995 || next - pulse > 1996)
-        bench_error($sformatf("at 8.5 ns a cycle, cycle starts are %0d cycles apart, expected 1995.3",
-                              next - pulse));
+      if (next - pulse < SHORT_CYCLE_NS * 2 / 17 || next - pulse > SHORT_CYCLE_NS * 2 / 17 + 1)
+        bench_error($sformatf("at 8.5 ns a cycle, cycle starts are %0d cycles apart, expected %0.1f",
+                              next - pulse, SHORT_CYCLE_NS / 8.5));
       pulse = next;
     end
     reg_write(REG_TIME_INCR_FRAC, 0);
@@ -1272,6 +1459,87 @@ module tsn_bridge_tb;
     wait_cycle_start(1, next);
     if (next - pulse != SHORT_CYCLE_NS / 8)
       bench_error($sformatf("back at 8 ns a cycle, cycle starts are %0d cycles apart", next - pulse));
+
+    cut_through_fit();
+  endtask
+
+  function automatic longint last_pulse_before(int port, longint cycle);
+    longint found;
+    found = -1;
+    for (int i = 0; i < cycle_start_cycle[port].size(); i++)
+      if (cycle_start_cycle[port][i] <= cycle)
+        found = cycle_start_cycle[port][i];
+    return found;
+  endfunction
+
+  // Cyclic frames with max_len 64 reach egress A with about 76 down to 69 byte times left in a window of
+  // queue 5. One may leave in the window it arrives in only if its 72 byte times fit, and must cut
+  // through when they fit with two to spare. One that is stored needs 78 and waits for a later window.
+  task automatic cut_through_fit();
+    bit [7:0] gates[$];
+    longint interval[$];
+    tsn_expect probe;
+    tsn_expect probes[$];
+    realtime latency_ns;
+    realtime ref_time;
+    longint ref_cycle;
+    longint pulse;
+    longint window;
+    load_fit_stream(cfg, CUT_FIT_MAX_LEN);
+    write_stream(1, FIT_STREAM);
+
+    // latency with the gates open, and a time reference at a tx sampling edge
+    probe = send(new_frame(1, DA_FIT, 0, 0, 0, 64), PATH_CUT);
+    drain(10);
+    if (!probe.seen)
+      return;
+    latency_ns = probe.t_tx - probe.frame.t_rx;
+    ref_time = probe.t_tx;
+    ref_cycle = probe.cycle_tx;
+
+    cut_fit_list(gates, interval);
+    load_gate_list(0, gates, interval, CUT_FIT_CYCLE_NS, 0);
+    wait_config_done(0);
+    start_gate_model(0, gates, interval, CUT_FIT_CYCLE_NS);
+    gate_checks = 1;
+    window = CUT_FIT_OPEN_NS / 8;
+    for (int spare = 4; spare >= -3; spare--) begin
+      longint due;
+      wait_cycle_start(0, pulse);
+      wait_cycle_start(0, pulse);
+      due = pulse + CUT_FIT_CYCLE_NS / 8 + window - (8 + CUT_FIT_MAX_LEN) - spare;
+      wait_ns((due - core_cycle) * core_period - latency_ns - rx_period[1]);
+      probes.push_back(send(new_frame(1, DA_FIT, 0, 0, 0, 64), PATH_ANY));
+    end
+    drain(20);
+    gate_checks = 0;
+
+    foreach (probes[i]) begin
+      tsn_expect e;
+      longint due;
+      longint open;
+      longint left;
+      bit in_window;
+      e = probes[i];
+      if (!e.seen)
+        continue;
+      due = ref_cycle + longint'($floor((e.frame.t_rx + latency_ns - ref_time) / core_period + 0.5));
+      open = last_pulse_before(0, due);
+      left = open + window - due;
+      in_window = e.cycle_tx >= open && e.cycle_tx < open + window;
+      $display("cut-through fit: frame %0d due with %0d byte times left, %s", e.frame.id, left,
+               in_window ? $sformatf("sent %0d cycles after that", e.cycle_tx - due) : "sent in a later window");
+      if (in_window && e.cycle_tx + 8 + CUT_FIT_MAX_LEN > open + window + 1)
+        bench_error($sformatf("cut-through fit: frame %0d ends %0d byte times after its gate closed", e.frame.id,
+                              e.cycle_tx + 8 + CUT_FIT_MAX_LEN - open - window));
+      if (!in_window && left >= 8 + CUT_FIT_MAX_LEN + 2)
+        bench_error($sformatf("cut-through fit: frame %0d fitted with %0d byte times to spare but was held",
+                              e.frame.id, left - 8 - CUT_FIT_MAX_LEN));
+      if (!in_window)
+        check_window("cut-through fit, stored", e, 0, CUT_FIT_OPEN_NS, CUT_FIT_CYCLE_NS, 8);
+    end
+    gate_model[0].running = 0;
+    set_idle_gates(0, 8'hFF);
   endtask
 
   task automatic expect_front(int port, bit expected_bit, int good_index);
@@ -1322,6 +1590,32 @@ module tsn_bridge_tb;
     drain(40);
     front[0] = !front[0];
     front[1] = !front[1];
+    expect_front(0, front[0], -1);
+    expect_front(1, front[1], -1);
+
+    // frozen with front bank 0: two good frames of each stream leave bank 0 as it was, and the release
+    // toggles the front once, to the second frame's slot
+    for (int p = 0; p < 2; p++)
+      read_in_slot(p, 1, 0, snapshot_words[p]);
+    write_ldi_ctrl(1);
+    for (int i = 0; i < 2; i++) begin
+      void'(send(exchange_frame(0), PATH_CUT));
+      void'(send(exchange_frame(1), PATH_CUT));
+      drain(20);
+      for (int p = 0; p < 2; p++) begin
+        bit [31:0] words[$];
+        reg_read(REG_LDI_IN_FRONT + 16'(4 * p), value);
+        if (value[1])
+          bench_error($sformatf("LDI_IN_FRONT_%s stream 1 toggled while frozen", p ? "B" : "A"));
+        read_in_slot(p, 1, 0, words);
+        if (words != snapshot_words[p] || ldi.match_good(p, 1, words) != ldi.good_count(p, 1) - 2 - i)
+          bench_error($sformatf("port %s: frozen bank 0 changed after good frame %0d (holds good slot %0d of %0d)",
+                                p ? "B" : "A", i + 1, ldi.match_good(p, 1, words), ldi.good_count(p, 1)));
+      end
+    end
+    write_ldi_ctrl(0);
+    front[0] = 1;
+    front[1] = 1;
     expect_front(0, front[0], -1);
     expect_front(1, front[1], -1);
 
@@ -1443,7 +1737,7 @@ module tsn_bridge_tb;
       reg_expect(gate_reg(p, GATE_CYCLE), 0, '1, "ADMIN_CYCLE");
       reg_expect(gate_reg(p, GATE_LENGTH), 0, '1, "ADMIN_LENGTH");
       reg_expect(gate_reg(p, GATE_OPER_STATUS), 32'hFF, 32'h100FF, "OPER_STATUS");
-      for (int e = 0; e < 16; e += 5)
+      for (int e = 0; e < 8; e += 3)
         for (int w = 0; w < 4; w++)
           reg_expect(stream_reg(p, e, w), 0, '1, "stream entry");
     end
@@ -1462,7 +1756,7 @@ module tsn_bridge_tb;
     rw_check(REG_TIME_INCR_FRAC, 32'h1234_5678, '1, 0);
     rw_check(REG_TIME_STEP_HI, 32'h8000_0001, '1, 0);
     for (int p = 0; p < 2; p++) begin
-      rw_check(REG_LDI_SWAP_MASK + 16'(4 * p), 32'h0000_A5C3, 32'hFFFF, 0);
+      rw_check(REG_LDI_SWAP_MASK + 16'(4 * p), 32'h0000_A5C3, 32'hFF, 0);
       rw_check(gate_reg(p, GATE_CTRL), 32'h0000_5A00, 32'hFF01, 32'h0000_FF00);
       rw_check(gate_reg(p, GATE_BASE_LO), 32'hDEAD_BEE8, '1, 0);
       rw_check(gate_reg(p, GATE_BASE_HI), 32'h0123_4567, '1, 0);
@@ -1533,20 +1827,30 @@ module tsn_bridge_tb;
     reg_write(REG_IRQ_ENABLE, 0);
     set_idle_gates(0, 8'hFF);
 
-    // addresses in no range end with PSLVERR as soon as the register bank has decoded them
+    // holes inside a range end with PSLVERR like addresses outside every range
     unmapped = '{16'h0018, 16'h001C, 16'h0038, 16'h003C, 16'h005C, 16'h0060, 16'h00FC, 16'h0120, 16'h01FC,
-                 16'h0218, 16'h027C, 16'h0298, 16'h0300, 16'h07FC, 16'h0A00, 16'h0BFC, 16'h0E00, 16'h0FFC,
-                 16'h1800, 16'h7FFC, 16'h9000, 16'hFFFC};
+                 16'h0218, 16'h027C, 16'h0298, 16'h02FC, 16'h0300, 16'h07FC, 16'h0A00, 16'h0BFC, 16'h0E00,
+                 16'h0FFC, 16'h1800, 16'h7FFC, 16'h9000, 16'hFFFC};
     foreach (unmapped[i]) begin
       bit [31:0] data;
       apb_access(0, unmapped[i], 0, data, err, waits);
-      if (!err || waits > 8)
-        bench_error($sformatf("read of unmapped %04h: pslverr %0d after %0d wait states", unmapped[i], err, waits));
+      if (!err || data != 0 || waits > 8)
+        bench_error($sformatf("read of hole %04h: pslverr %0d, data %08h after %0d wait states", unmapped[i], err,
+                              data, waits));
       apb_access(1, unmapped[i], 32'hFFFF_FFFF, data, err, waits);
       if (!err || waits > 8)
-        bench_error($sformatf("write to unmapped %04h: pslverr %0d after %0d wait states", unmapped[i], err, waits));
+        bench_error($sformatf("write to hole %04h: pslverr %0d after %0d wait states", unmapped[i], err, waits));
     end
-    reg_expect(REG_CTRL, 0, '1, "CTRL after unmapped writes");
+    reg_expect(REG_CTRL, 0, '1, "CTRL after writes to holes");
+    reg_expect(REG_IRQ_ENABLE, 0, '1, "IRQ_ENABLE after writes to holes");
+
+    // unused words of the stream table windows read 0 and ignore writes, with a normal response
+    for (int p = 0; p < 2; p++)
+      for (int e = 0; e < 8; e += 7)
+        for (int w = 4; w < 8; w += 3) begin
+          reg_write(stream_reg(p, e, w), 32'hFFFF_FFFF);
+          reg_expect(stream_reg(p, e, w), 0, '1, "unused stream entry word");
+        end
 
     // stream entries past STREAM_ENTRIES read 0 and ignore writes
     entries = 32;
@@ -1557,10 +1861,13 @@ module tsn_bridge_tb;
         entries = e;
       else if (value != 0 && entries < 32)
         bench_error($sformatf("stream entry %0d holds a value past the table of %0d", e, entries));
-      reg_write(stream_reg(0, e, 0), 0);
     end
-    if (entries != 16)
-      bench_error($sformatf("stream table of %0d entries, the default is 16", entries));
+    if (entries != 8)
+      bench_error($sformatf("stream table of %0d entries, the default is 8", entries));
+    for (int e = 0; e < 8; e++)
+      reg_expect(stream_reg(0, e, 0), 0, '1, "stream entry after writes past the table");
+    for (int e = 8; e < 32; e++)
+      reg_write(stream_reg(0, e, 0), 0);
   endtask
 
   // PCP map, lookup order, strict priority and RX_EN
@@ -1748,9 +2055,17 @@ module tsn_bridge_tb;
   endtask
 
   // pclk reset alone in mid-traffic: forwarding and configuration carry on
+  localparam bit [31:0] STREAM_WORD_MASK [4] = '{32'hFFFF_FFFF, 32'h8FFF_FFFF, 32'h07FF_001F, 32'h0FFF_FFFF};
+
+  // presetn after the setup phase begins: around the pclk edge that starts the access phase, then every
+  // 2 ns while the core takes the request over
+  localparam real PRESETN_DELAY_NS [12] = '{1.0, 18.9, 19.0, 19.1, 21.0, 23.0, 25.0, 27.0, 29.0, 31.0, 35.0, 60.0};
+
   task automatic run_reset_apb();
     int ticket;
     bit [31:0] rdata;
+    bit [31:0] value;
+    bit [31:0] table_words [2][8][4];
     bit err;
     int waits;
     standard_setup();
@@ -1792,6 +2107,61 @@ module tsn_bridge_tb;
     for (int w = 0; w < 4; w++)
       reg_expect(stream_reg(0, 1, w), stream_word(cfg.stream[0][1], w), '1, "stream entry after presetn");
     reg_write(REG_IRQ_ENABLE, 0);
+
+    // presetn at instants across a stream-table write: the word ends old or new, nothing else moves
+    for (int p = 0; p < 2; p++)
+      for (int e = 0; e < 8; e++)
+        for (int w = 0; w < 4; w++)
+          reg_read(stream_reg(p, e, w), table_words[p][e][w]);
+    for (int trial = 0; trial < $size(PRESETN_DELAY_NS); trial++) begin
+      int port;
+      int entry;
+      int word;
+      bit [15:0] addr;
+      bit [31:0] new_value;
+      bit [31:0] old_value;
+      real delay;
+      port = trial % 2;
+      entry = 4 + trial % 4;
+      word = trial % 4;
+      addr = stream_reg(port, entry, word);
+      old_value = table_words[port][entry][word];
+      new_value = (32'h5A00_0000 + 32'h0101_0101 * trial) & STREAM_WORD_MASK[word];
+      if (word == 1)
+        new_value[31] = 0;
+      delay = PRESETN_DELAY_NS[trial];
+      fork
+        apb_access(1, addr, new_value, rdata, err, waits);
+        begin
+          wait (psel === 1'b1);
+          #(delay);
+          presetn = 0;
+          apb_abort = 1;
+        end
+      join
+      apb_abort = 0;
+      repeat (5) @(posedge pclk);
+      #1;
+      presetn = 1;
+      repeat (2) @(posedge pclk);
+      for (int p = 0; p < 2; p++)
+        for (int e = 0; e < 8; e++)
+          for (int w = 0; w < 4; w++) begin
+            reg_read(stream_reg(p, e, w), value);
+            if (p == port && e == entry && w == word) begin
+              if (value == new_value)
+                $display("presetn %0.1f ns into a stream-table write: %04h reads the new value", delay, addr);
+              else if (value == old_value)
+                $display("presetn %0.1f ns into a stream-table write: %04h reads the old value", delay, addr);
+              if (value != old_value && value != new_value)
+                bench_error($sformatf("presetn %0.1f ns into a write of %08h over %08h at %04h: reads %08h",
+                                      delay, new_value, old_value, addr, value));
+            end else if (value != table_words[p][e][w])
+              bench_error($sformatf("presetn during a write to %04h: %04h changed from %08h to %08h", addr,
+                                    stream_reg(p, e, w), table_words[p][e][w], value));
+            table_words[p][e][w] = value;
+          end
+    end
 
     for (int i = 0; i < 10; i++) begin
       void'(send(cyclic_frame(1, i), PATH_CUT));
@@ -1951,7 +2321,12 @@ module tsn_bridge_tb;
     sb.final_check();
     $display("frames out: A %0d, B %0d; dropped: A %0d, B %0d", tx_count[0], tx_count[1], sb.dropped[0], sb.dropped[1]);
     if (bench_errors + sb.errors > 0) begin
-      $display("BENCH FAIL %s: %0d errors", test_name, bench_errors + sb.errors);
+      if (sb.errors > 0 && (bench_errors == 0 || sb.first_error_time < first_error_time)) begin
+        first_error = sb.first_error;
+        first_error_time = sb.first_error_time;
+      end
+      $display("BENCH FAIL %s: %0d errors, first at %0t: %s", test_name, bench_errors + sb.errors,
+               first_error_time, first_error);
       $error("run %s failed", test_name);
     end else
       $display("BENCH PASS");
@@ -1962,7 +2337,11 @@ module tsn_bridge_tb;
   initial begin
     wait (clocks_go);
     #(watchdog_us * 1000.0);
-    $display("BENCH FAIL %s: watchdog after %0.0f us", test_name, watchdog_us);
+    if (bench_errors > 0)
+      $display("BENCH FAIL %s: watchdog after %0.0f us, first error at %0t: %s", test_name, watchdog_us,
+               first_error_time, first_error);
+    else
+      $display("BENCH FAIL %s: watchdog after %0.0f us", test_name, watchdog_us);
     $error("watchdog");
     $finish;
   end

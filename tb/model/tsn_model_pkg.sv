@@ -55,7 +55,7 @@ package tsn_model_pkg;
     bit        rx_en[PORTS];
     bit        cut_through[PORTS];
     bit        exchange_en;
-    int        stream_entries = 16;
+    int        stream_entries = 8;
 
     function void clear_streams();
       stream_entry_t blank;
@@ -113,6 +113,7 @@ package tsn_model_pkg;
     fate_t         fate;
     bit            bad;
     bit            need_er;
+    bit            need_er_last;
     int            cut_at = -1;
     bit            may_truncate;
     bit            exchange;
@@ -274,6 +275,8 @@ package tsn_model_pkg;
     int            latency_count;
     int            max_report = 12;
     string         name = "scoreboard";
+    string         first_error;
+    realtime       first_error_time;
 
     function new(tsn_config configuration, tsn_ldi_model ldi);
       this.configuration = configuration;
@@ -282,6 +285,10 @@ package tsn_model_pkg;
 
     function void fail(string text);
       errors++;
+      if (errors == 1) begin
+        first_error = text;
+        first_error_time = $realtime;
+      end
       if (errors <= max_report)
         $display("BENCH ERROR %0t %s", $realtime, text);
     endfunction
@@ -312,9 +319,15 @@ package tsn_model_pkg;
       end else if (path == PATH_STORE || !e.cls.cyclic || !configuration.cut_through[e.egress]) begin
         e.fate = (err || runt || over) ? FATE_DROP : FATE_FORWARD;
       end else begin
-        e.fate = (path == PATH_CUT || !(err || runt || over)) ? FATE_FORWARD : FATE_EITHER;
         e.bad = err || runt || over;
-        e.need_er = runt || over || f.stop_clock_at >= 0;
+        e.fate = (path == PATH_CUT || !e.bad) ? FATE_FORWARD : FATE_EITHER;
+
+        // a bad frame that cuts through carries tx_er with its last byte; one that may have been
+        // stored and read out early only needs the inverted FCS
+        if (path == PATH_CUT) begin
+          e.need_er = e.bad;
+          e.need_er_last = err;
+        end
         e.may_truncate = f.stop_clock_at >= 0;
         if (over)
           e.cut_at = e.cls.max_len;
@@ -327,7 +340,7 @@ package tsn_model_pkg;
       return e;
     endfunction
 
-    function void check_bytes(tsn_expect e, byte unsigned out[$], bit er_seen, realtime t_start);
+    function void check_bytes(tsn_expect e, byte unsigned out[$], bit er_seen, bit er_last, realtime t_start);
       tsn_frame f;
       int n_out;
       int n_in;
@@ -416,7 +429,7 @@ package tsn_model_pkg;
         end
         added = corr_out - corr_in;
         residence = t_start - f.t_rx;
-        residence_ns = longint'(added >> 16);
+        residence_ns = longint'($signed(added) >>> 16);
         if (added[15:0] != 0 || residence_ns < residence - 16.0 || residence_ns > residence + 16.0)
           fail($sformatf("%s: correction grew by %0d ns (low bits %04h), residence at the pins %0.1f ns",
                          where, residence_ns, added[15:0], residence));
@@ -432,12 +445,15 @@ package tsn_model_pkg;
                        e.bad ? " (inverted)" : ""));
       if (e.need_er && !er_seen)
         fail($sformatf("%s: tx_er missing", where));
+      else if (e.need_er_last && !er_last)
+        fail($sformatf("%s: tx_er not asserted with the last byte", where));
       if (!e.bad && er_seen)
         fail($sformatf("%s: tx_er on a good frame", where));
     endfunction
 
     // a frame seen at a transmit port
-    function tsn_expect observe(int port, byte unsigned out[$], bit er_seen, realtime t_start, longint cycle_start);
+    function tsn_expect observe(int port, byte unsigned out[$], bit er_seen, bit er_last, realtime t_start,
+                                longint cycle_start);
       tsn_expect e;
       int unsigned id;
       int queue;
@@ -490,7 +506,7 @@ package tsn_model_pkg;
       e.cycle_tx = cycle_start;
       e.out_length = out.size();
       forwarded[port]++;
-      check_bytes(e, out, er_seen, t_start);
+      check_bytes(e, out, er_seen, er_last, t_start);
 
       if (e.latency_figure) begin
         real latency;

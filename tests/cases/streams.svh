@@ -8,6 +8,7 @@ localparam bit [47:0] DA_LIMITED      = 48'h01_00_5E_30_00_01;
 localparam bit [47:0] DA_TRANSIENT    = 48'h00_1B_19_00_00_42;
 localparam bit [47:0] DA_TSYNC        = 48'h01_1B_19_00_00_00;
 localparam bit [47:0] DA_LONG         = 48'h01_00_5E_40_00_01;
+localparam bit [47:0] DA_FIT          = 48'h01_00_5E_50_00_01;
 localparam int        VID_EXCHANGE    = 12'd5;
 
 function automatic stream_entry_t make_stream(bit [47:0] da, bit [11:0] vid, int queue, bit cyclic,
@@ -43,6 +44,13 @@ function automatic void load_streams(tsn_config cfg);
   cfg.stream[1][1] = make_stream(DA_EXCHANGE_B, VID_EXCHANGE, 6, 1, 256, 1, 6, 3, 8'h40, 8'h40);
   cfg.stream[1][2] = make_stream(DA_LIMITED, 0, 2, 0, 100);
   cfg.stream[1][3] = make_stream(DA_LONG, 0, 5, 1, 1522);
+endfunction
+
+// B to A, queue 5, for the cut-through fit against a closing gate
+localparam int FIT_STREAM = 4;
+
+function automatic void load_fit_stream(tsn_config cfg, int max_len);
+  cfg.stream[1][FIT_STREAM] = make_stream(DA_FIT, 0, 5, 1, max_len);
 endfunction
 
 // a shadowed entry: the lower index must win the lookup

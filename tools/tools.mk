@@ -54,5 +54,35 @@ eqcheck: $(SYNTH_NETLIST)
 
 # layout runs on the router; pictures come from OpenROAD
 PNR       ?= $(LAYPNR)
-PNR_FLAGS ?= -no_init -threads 4
+PNR_FLAGS ?= -no_init -threads 8
 OPENROAD  ?= openroad
+
+# The placed netlist against the RTL, in functional mode. Scan is held off and the scan
+# outputs, which the RTL ties low, are taken off both sides.
+PLACED_NETLIST := $(BUILD)/place/$(TOP).placed.v
+PLACED_REF     := $(BUILD)/place/$(TOP).ref.v
+PLACED_JOB     := $(BUILD)/place/$(TOP).eqcheck.yaml
+
+.PHONY: eqcheck-placed
+
+$(PLACED_NETLIST): $(BUILD)/place/$(TOP).placed.def scripts/write_netlist.tcl
+	DEF=$(abspath $<) NETLIST=$(abspath $@) $(OPENROAD) -no_init -exit scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	python3 scripts/drop_outputs.py $(PLACED_NETLIST) $(BUILD)/place/$(TOP).placed.noscan.v $(TOP) scan_out
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(BUILD)/place/$(TOP).findings.txt -o $(PLACED_REF) $(RTL) > $(BUILD)/place/ref.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/ref.log; exit 1; }
+	golden_x=free; \
+	grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD)/place/$(TOP).findings.txt && golden_x=dont_care; \
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|; s|,]|]|" \
+	    -e "s|@RESETS@|$(RESET_LEVELS)|" \
+	    -e "s|@CLOCKS@|$(foreach clock,$(CLOCK_PORTS),'$(clock)',)|; s|,]|]|" \
+	    tools/eqcheck_placed.yaml > $(PLACED_JOB)
+	cd $(realpath $(BUILD)) && $(EQCHECK) --config place/$(notdir $(PLACED_JOB)) > place/eqcheck.out 2>&1; \
+	  status=$$?; grep -h "Verdict" place/eqcheck.out || tail -20 place/eqcheck.out; exit $$status
+
+# netlist simulations of the project's own checks
+SIM ?= $(POPPY) sim -nospecify --seed 1 --threads 4 --build-threads 4

@@ -6,7 +6,9 @@ module apb_slave (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        psel,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        penable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        pwrite,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] paddr,
@@ -42,7 +44,7 @@ module apb_slave (
   } state_t;
 
   state_t     state;
-  logic       setup;
+  logic       transfer;
   logic       image_window;
   logic       local_window;
   logic       time_window;
@@ -65,7 +67,10 @@ module apb_slave (
   assign stream_window = paddr[15:11] == 5'h02;
   assign core_window   = local_window || time_window || gate_window || list_window || stream_window;
 
-  assign setup = psel && !penable;
+  // A transfer is normally taken in its setup phase. One whose setup phase fell in the first
+  // cycle after presetn is only seen in its access phase, because the reset synchronizer holds
+  // the slave two edges longer than the pin, so psel alone starts a transfer from IDLE.
+  assign transfer = psel && (state == IDLE);
 
   // acknowledge from the core
   sync_2ff u_ack_sync (
@@ -79,7 +84,7 @@ module apb_slave (
   // may still take a request that was cut off there, and the wait keeps a late
   // acknowledge of it from answering the next request at any ratio of the clocks.
   assign crossing_free = !cross_req && !ack_sync && (settle_count == 2'd0);
-  assign core_attempt  = ((state == IDLE) && setup && core_window) || (state == CORE_START);
+  assign core_attempt  = (transfer && core_window) || (state == CORE_START);
   assign load_crossing = core_attempt && !core_in_reset && crossing_free;
 
   // Holding registers without reset. A presetn that falls while the core samples them
@@ -114,7 +119,7 @@ module apb_slave (
 
       case (state)
         IDLE: begin
-          if (setup && image_window) begin
+          if (transfer && image_window) begin
             host_en    <= 1'b1;
             host_we    <= pwrite;
             host_image <= paddr[11];
@@ -126,7 +131,7 @@ module apb_slave (
             end else begin
               state <= IMAGE_READ_1;
             end
-          end else if (setup && (!core_window || core_in_reset)) begin
+          end else if (transfer && (!core_window || core_in_reset)) begin
             pready  <= 1'b1;
             pslverr <= 1'b1;
             prdata  <= '0;
@@ -134,7 +139,7 @@ module apb_slave (
           end else if (load_crossing) begin
             cross_req <= 1'b1;
             state     <= CORE_WAIT;
-          end else if (setup) begin
+          end else if (transfer) begin
             state <= CORE_START;
           end
         end

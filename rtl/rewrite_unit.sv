@@ -35,6 +35,7 @@ module rewrite_unit #(
   output logic        ldi_rd,
   output logic [7:0]  ldi_rd_addr,
   input  logic [31:0] ldi_rd_data,
+  input  logic        ldi_active,
   output logic        ldi_wr,
   output logic [7:0]  ldi_wr_addr,
   output logic [31:0] ldi_wr_data,
@@ -124,6 +125,8 @@ module rewrite_unit #(
   logic        ldi_on;
   logic        ldi_finish;
   logic        ldi_frame_good;
+  logic [1:0]  ldi_check;
+  logic        ldi_refused;
   logic        op_gap;
   logic        last_op_read;
   logic [5:0]  read_next;
@@ -421,7 +424,7 @@ module rewrite_unit #(
           staged_token    <= 1'b1;
           staged_then_fcs <= 1'b0;
           staged_bad      <= held_err || runt;
-          staged_er       <= runt;
+          staged_er       <= held_err || runt;
         end else if (over) begin
           staged_data     <= modified;
           staged_count    <= 2'(bytes_kept - 3'd1);
@@ -519,6 +522,8 @@ module rewrite_unit #(
       ldi_on         <= 1'b0;
       ldi_finish     <= 1'b0;
       ldi_frame_good <= 1'b0;
+      ldi_check      <= 2'd0;
+      ldi_refused    <= 1'b0;
       op_gap         <= 1'b0;
       last_op_read   <= 1'b0;
       read_next      <= 6'd0;
@@ -546,11 +551,22 @@ module rewrite_unit #(
         ldi_busy       <= 1'b1;
         ldi_finish     <= 1'b0;
         ldi_frame_good <= 1'b0;
+        ldi_refused    <= 1'b0;
         read_next      <= 6'd0;
         slot_done      <= 6'd0;
       end
-      if (accept && frame_active && (header_count == 2'd1) && header_exchange && (src_data[11:6] != 6'd0)) begin
+      if (accept && frame_active && (header_count == 2'd1) && header_exchange && (src_data[11:6] != 6'd0)
+          && !ldi_refused && !(ldi_check[1] && !ldi_active)) begin
         ldi_on <= 1'b1;
+      end
+
+      // The image control raises ldi_active two cycles after ldi_start if it took the exchange.
+      // If it did not (EXCHANGE_EN clear, stream out of range), the slot is sent as received and
+      // nothing is written. The answer comes before the first data beat enters the window.
+      ldi_check <= {ldi_check[0], ldi_start};
+      if (ldi_check[1] && !ldi_active) begin
+        ldi_refused <= 1'b1;
+        ldi_on      <= 1'b0;
       end
 
       // reads

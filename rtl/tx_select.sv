@@ -3,6 +3,7 @@
 // stream maximum fits before the gate closes and the line can take it after a gap of 8 bytes.
 // Otherwise the open queues whose head frame fits are picked by strict priority (queue 7 first).
 // A cyclic frame still held whole in the cut-through buffer is started from there (late start).
+// A stored cyclic frame is read while still being written (open frame) only with cut-through on.
 // Stored frames start STORED_LEAD cycles after their pick so that the buffer read can run ahead.
 module tx_select #(
   parameter int STORED_LEAD = 6
@@ -54,10 +55,11 @@ module tx_select #(
   assign own_busy  = cut_start || late_start || sel_start || tx_start || (lead_count != 3'd0);
   assign line_free = !tx_busy && !own_busy;
 
-  // Fits are registered from the previous cycle's time_left, which falls by one byte time per
-  // cycle while a gate stays open, so each need is compared with one byte time to spare. A fit
-  // holds only if the gate was open in both cycles. A gate that closes blocks at once, and one
-  // that opens is used a cycle later, because time_left before the opening means nothing.
+  // Fits are registered from the previous cycle's time_left, so every need is compared with two
+  // byte times to spare (need + 2 <= time_left). time_left falls by one byte time a cycle at the
+  // nominal rate, but by two now and then when the time increment is above 8 ns. A fit holds
+  // only if the gate was open in both cycles. A gate that closes blocks at once, and one that
+  // opens is used a cycle later, because time_left before the opening means nothing.
 
   // room for a cut-through frame
   logic [11:0] cut_room [8];
@@ -69,7 +71,7 @@ module tx_select #(
       end
     end else begin
       for (int q = 0; q < 8; q++) begin
-        cut_room[q] <= gate_open[q] ? {1'b0, time_left[11*q +: 11]} - 12'd9 : 12'hFFF;
+        cut_room[q] <= gate_open[q] ? {1'b0, time_left[11*q +: 11]} - 12'd10 : 12'hFFF;
       end
     end
   end
@@ -86,11 +88,11 @@ module tx_select #(
       late_fit <= 8'd0;
     end else begin
       for (int q = 0; q < 8; q++) begin
-        head_fit[q] <= gate_open[q] && (head_need[12*q +: 12] < {1'b0, time_left[11*q +: 11]});
-        open_fit[q] <= gate_open[q] && open_valid && (open_queue == 3'(q))
-                    && (open_need < {1'b0, time_left[11*q +: 11]});
+        head_fit[q] <= gate_open[q] && (head_need[12*q +: 12] + 12'd2 <= {1'b0, time_left[11*q +: 11]});
+        open_fit[q] <= gate_open[q] && open_valid && cut_through_en && (open_queue == 3'(q))
+                    && (open_need + 12'd2 <= {1'b0, time_left[11*q +: 11]});
         late_fit[q] <= gate_open[q] && late_valid && cut_through_en && (late_queue == 3'(q))
-                    && (late_need < {1'b0, time_left[11*q +: 11]});
+                    && (late_need + 12'd2 <= {1'b0, time_left[11*q +: 11]});
       end
     end
   end

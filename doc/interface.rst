@@ -252,9 +252,20 @@ Otherwise the frame is stored behind the frames of its queue. A stored frame
 of queue q is eligible when the gate of q is open and its 8 + length + 6 byte
 times fit before the gate of q closes. The 6 extra byte times are the read-out
 lead of a stored frame, which reaches the pins 6 cycles later than a frame
-that cuts through. For example, a 64-byte stored frame needs a window of at
-least 78 byte times (624 ns), and a 64-byte cyclic frame that cuts through
-with a max_len of 64 needs 72 (576 ns). A stored cyclic frame may start while
+that cuts through.
+
+The fit is decided in the cycle before a frame starts, with 2 byte times to
+spare, because the time left can fall by two byte times in a cycle when the
+time increment is above 8 ns. Measured against the gates as they act at the
+pins, where cycle_start_p marks them, this gives two rules that verification
+can check:
+
+* A stored frame is sent in a window of its gate only if the window holds at
+  least 8 + length + 9 byte times. A 64-byte frame needs 81 byte times
+  (648 ns), and one byte time less makes it wait for a later window.
+* A cyclic frame cuts through only if at least 8 + max_len + 2 byte times of
+  its window are left when its first preamble byte would leave. A max_len of
+  64 needs 74 byte times. A stored cyclic frame may start while
 it is still being received, but only while CTRL.CUT_THROUGH_p is set. With it
 clear, egress p stores every frame whole before sending it, so every bad frame
 is dropped. A transient frame is eligible only once it is

@@ -1,7 +1,7 @@
 // Gate control lists of the bench runs (gates, interval ns)
 
-// a stored frame needs 8 + length + 6 byte times before its gate closes, a cut-through one 8 + max_len
-localparam int STORED_LEAD_BYTES = 6;
+// a stored frame needs a window of 8 + length + 9 byte times, a cut-through one 8 + max_len + 2 left
+localparam int STORED_LEAD_BYTES = 9;
 
 function automatic longint stored_need_ns(int length);
   return 8 * (8 + length + STORED_LEAD_BYTES);

@@ -1,0 +1,52 @@
+# tsn_bridge: build, test and sign-off
+
+TOP     := tsn_bridge
+BUILD   := build
+RTL     := $(shell jq -r '.files[]' design.json)
+SIGNOFF := signoff
+CONFIG  := signoff/$(TOP).toml
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all test bench-signoff early checks check-floorplan check-floorplan-negative \
+        netlist-checks netlist-checks-negative signoff clean
+
+all: place
+
+# what every landing must pass
+test: bench-signoff synth eqcheck place eqcheck-placed early checks
+
+bench-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+checks: check-floorplan check-floorplan-negative netlist-checks netlist-checks-negative
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(LAYOUT_SETTINGS)
+
+NETCHECK := $(BUILD)/netcheck
+CHAINS   := $(BUILD)/place/$(TOP).stitched.chains.txt
+
+netlist-checks: $(PLACED_NETLIST)
+	SIM="$(SIM)" python3 scripts/scan_shift.py $(PLACED_NETLIST) $(CHAINS) --work $(NETCHECK)/scan_shift
+	SIM="$(SIM)" python3 scripts/reset_xcheck.py $(PLACED_NETLIST) --work $(NETCHECK)/reset_xcheck
+
+# Each own check must fail (exit 1, not 2) on its bad input.
+netlist-checks-negative: $(PLACED_NETLIST)
+	mkdir -p $(NETCHECK)
+	sed -f tests/cases/scan_inputs_swapped.sed $(PLACED_NETLIST) > $(NETCHECK)/scan_inputs_swapped.v
+	SIM="$(SIM)" python3 scripts/scan_shift.py $(NETCHECK)/scan_inputs_swapped.v $(CHAINS) \
+	  --work $(NETCHECK)/scan_shift_bad > $(NETCHECK)/scan_shift_bad.log 2>&1; test $$? -eq 1
+	sed -f tests/cases/pslverr_without_reset.sed $(PLACED_NETLIST) > $(NETCHECK)/pslverr_without_reset.v
+	SIM="$(SIM)" python3 scripts/reset_xcheck.py $(NETCHECK)/pslverr_without_reset.v \
+	  --work $(NETCHECK)/reset_xcheck_bad > $(NETCHECK)/reset_xcheck_bad.log 2>&1; test $$? -eq 1
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/*

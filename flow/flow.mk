@@ -1,4 +1,4 @@
-# Layout stages, from the synthesized netlist to the placed design
+# Layout stages, from the synthesized netlist to the routed design
 # PNR, PNR_FLAGS and OPENROAD come from the tool include.
 
 LAYOUT_NETLIST ?= build/synth/tsn_bridge.synth.v
@@ -14,13 +14,28 @@ STITCHED_DB := build/place/tsn_bridge.stitched.odb
 PLACED_DB := build/place/tsn_bridge.placed.odb
 PLACED_DEF := build/place/tsn_bridge.placed.def
 PLACED_PNG := build/place/tsn_bridge.placed.png
+CLOCKED_DB := build/cts/tsn_bridge.clocked.odb
+CTS_DB := build/cts/tsn_bridge.cts.odb
+GROUTED_DB := build/route/tsn_bridge.grouted.odb
+ROUTED_DB := build/route/tsn_bridge.routed.odb
+FINAL_DEF := build/route/tsn_bridge.final.def
+FINAL_GDS := build/route/tsn_bridge.gds
+ROUTED_PNG := build/route/tsn_bridge.routed.png
+KLAYOUT_TECH := build/route/tsn_bridge.lyt
+SRAM_KIT_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach macro,$(shell jq -r '.macros[]' design.json),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 
-.PHONY: floorplan pdn global_place place check-floorplan-negative
+.PHONY: floorplan pdn global_place place cts global_route route gds check-floorplan-negative clock-report clock-report-negative
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 global_place: $(GLOBAL_DB)
 place: $(PLACED_DB) $(PLACED_PNG)
+cts: $(CTS_DB)
+global_route: $(GROUTED_DB)
+route: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG)
+gds: $(FINAL_GDS)
 
 $(FLOORPLAN_DB): flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	@test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }
@@ -52,4 +67,53 @@ $(PLACED_PNG): flow/place.tcl $(PLACED_DEF)
 # The check must fail on a placed design with one pin on the wrong edge
 check-floorplan-negative: $(PLACED_DEF)
 	sed -f tests/cases/pin_on_wrong_side.sed $(PLACED_DEF) > build/place/pin_on_wrong_side.def
-	! python3 scripts/check_floorplan.py --def build/place/pin_on_wrong_side.def --settings $(LAYOUT_SETTINGS)
+	python3 scripts/check_floorplan.py --def build/place/pin_on_wrong_side.def --settings $(LAYOUT_SETTINGS) \
+	  > build/place/pin_on_wrong_side.log 2>&1; test $$? -eq 1 && grep "FAIL pin sides" build/place/pin_on_wrong_side.log
+
+# Clock trees, then timing repair against them
+$(CLOCKED_DB): flow/cts.tcl $(LAYOUT_SETTINGS) $(PLACED_DB)
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) CTS_STEP=tree $(PNR) $(PNR_FLAGS) -exit -log $(@D)/tree.log flow/cts.tcl
+
+$(CTS_DB): flow/cts.tcl $(LAYOUT_SETTINGS) $(CLOCKED_DB)
+	$(LAYOUT_ENV) CTS_STEP=repair $(PNR) $(PNR_FLAGS) -exit -log $(@D)/repair.log flow/cts.tcl
+
+# Global route stops on overflow; the detailed route starts only from a clean one.
+$(GROUTED_DB): flow/route.tcl $(LAYOUT_SETTINGS) $(CTS_DB)
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) ROUTE_STEP=global $(PNR) $(PNR_FLAGS) -exit -log $(@D)/global_route.log flow/route.tcl
+
+$(ROUTED_DB): flow/route.tcl $(LAYOUT_SETTINGS) $(GROUTED_DB)
+	$(LAYOUT_ENV) ROUTE_STEP=detail $(PNR) $(PNR_FLAGS) -exit -log $(@D)/detail_route.log flow/route.tcl
+
+$(FINAL_DEF): flow/route.tcl $(LAYOUT_SETTINGS) $(ROUTED_DB)
+	$(LAYOUT_ENV) ROUTE_STEP=finish $(PNR) $(PNR_FLAGS) -exit -log $(@D)/finish.log flow/route.tcl
+
+$(ROUTED_PNG): flow/route.tcl $(FINAL_DEF)
+	$(LAYOUT_ENV) ROUTE_STEP=picture QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(@D)/picture.log flow/route.tcl
+
+# The layer file finds its LEFs from the DEF's folder, so it is made there. The SRAMs'
+# LEFs name bit-cell kit cells that have no layout of their own, and the merge may leave
+# exactly those empty.
+$(KLAYOUT_TECH): $(FINAL_DEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $@ \
+	  --lef-files $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(shell jq -r '.macros[]' design.json),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	  --reference-dir $(abspath $(@D))
+
+$(FINAL_GDS): $(FINAL_DEF) $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='$(SRAM_KIT_CELLS)' klayout -zz -rd design_name=tsn_bridge -rd in_def=$(abspath $(FINAL_DEF)) \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(KLAYOUT_TECH)) \
+	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Clock limits on the routed design, and once with a limit no tree can meet
+clock-report: $(FINAL_DEF)
+	python3 scripts/clock_report.py --def $(FINAL_DEF)
+
+clock-report-negative: $(FINAL_DEF)
+	python3 scripts/clock_report.py --def $(FINAL_DEF) --corners slow --core-skew 0.01 \
+	  > build/route/clock_report_negative.log 2>&1; test $$? -eq 1 && grep -i "skew" build/route/clock_report_negative.log

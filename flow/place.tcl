@@ -2,13 +2,6 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-proc set_layer_limits {} {
-  set_routing_layers -signal Metal2-[lindex $::signal_layers end]
-  foreach {layer adjustment} $::route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-
 proc report_utilization {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -277,6 +270,326 @@ proc check_constraints {report {skip_scan_data 0}} {
   }
 }
 
+# Buffer chains
+# Placement repair strings buffers and inverter pairs between a pin and the
+# flops that it feeds. A chain is followed only while every cell in it has a
+# single load, and it is taken out only with an even number of inverters.
+proc chain_to_flops {net} {
+  set chain {}
+  set inverted 0
+  while {1} {
+    if {[$net getBTerms] ne {}} {
+      return {}
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set flops {}
+    foreach load $loads {
+      if {[regexp {^sg13g2_(s?df)} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+        lappend flops [$load getInst]
+      }
+    }
+    if {$flops ne {} && [llength $flops] == [llength $loads]} {
+      return [list $flops $chain $inverted]
+    }
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set cell [[lindex $loads 0] getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      return {}
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    lappend chain $cell
+    set net [[$cell findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+}
+
+proc remove_chain {chain} {
+  foreach cell $chain {
+    set nets {}
+    foreach iterm [$cell getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $cell
+    foreach net $nets {
+      if {[$net getITerms] eq {} && [$net getBTerms] eq {}} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# Rows beside a macro
+# Rows outside the macro's halo on the side of the given pin, nearest first.
+proc rows_beside {macro pin_y} {
+  set box [$macro getBBox]
+  set halo [expr {round($::macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set below [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2}]
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$below && [$row_box yMax] <= [$box yMin] - $halo} {
+      lappend found [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+    } elseif {!$below && [$row_box yMin] >= [$box yMax] + $halo} {
+      lappend found [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# Places in the rows beside a macro
+# Flops are taken in order of their pins, and each goes to whichever of the
+# nearest four rows leaves it closest to its pin.
+proc place_in_rows {rows requests} {
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set levels {}
+  foreach row $rows {
+    set y [[$row getBBox] yMin]
+    if {![dict exists $levels $y]} {
+      dict set levels $y {}
+    }
+    dict lappend levels $y $row
+  }
+  set ys [lrange [dict keys $levels] 0 3]
+  set next {}
+  foreach request [lsort -integer -index 1 $requests] {
+    lassign $request flop x
+    set width [[$flop getMaster] getWidth]
+    set x [expr {$x - $width / 2}]
+    set best {}
+    foreach y $ys {
+      set rise [expr {abs($y - [lindex $ys 0])}]
+      set start [expr {[dict exists $next $y] ? max($x, [dict get $next $y]) : $x}]
+      foreach row [dict get $levels $y] {
+        set box [$row getBBox]
+        set x0 [expr {max($start, [$box xMin])}]
+        set x0 [expr {[$box xMin] + (($x0 - [$box xMin] + $site - 1) / $site) * $site}]
+        if {$x0 + $width > [$box xMax]} {
+          continue
+        }
+        set cost [expr {abs($x0 - $x) + $rise}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+          set best [list $cost $x0 $y $row]
+        }
+        break
+      }
+    }
+    if {$best eq {}} {
+      utl::warn FLW 43 "No room beside its macro for [$flop getName]"
+      continue
+    }
+    lassign $best cost x0 y row
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x0 $y
+    $flop setPlacementStatus FIRM
+    dict set next $y [expr {$x0 + $width}]
+  }
+}
+
+# SRAM read capture flops
+# The macros' clock-to-output leaves a few hundred picoseconds for the wire,
+# so each flop that takes a DOUT bit is joined straight to the pin and placed
+# in the first rows outside the macro's halo, across from its pin. They stay
+# FIRM from here on.
+proc place_read_captures {} {
+  set block [ord::get_db_block]
+  set count 0
+  set removed 0
+  set captures {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach macro $macros {
+    set requests {}
+    set pin_y {}
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set found [chain_to_flops $net]
+      if {$found eq {}} {
+        utl::warn FLW 47 "[$macro getName]/[[$iterm getMTerm] getName] feeds more than flops"
+        continue
+      }
+      lassign $found flops chain inverted
+      if {$inverted} {
+        utl::warn FLW 44 "[$macro getName]/[[$iterm getMTerm] getName] reaches its flops inverted and keeps its chain"
+      } else {
+        foreach flop $flops {
+          set d [$flop findITerm D]
+          $d disconnect
+          $d connect $net
+        }
+        incr removed [llength $chain]
+        remove_chain $chain
+      }
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach flop $flops {
+        lappend requests [list $flop $pin_x]
+        lappend captures $flop
+      }
+    }
+    if {$requests eq {}} {
+      continue
+    }
+    place_in_rows [rows_beside $macro $pin_y] $requests
+    incr count [llength $requests]
+  }
+  puts "Read capture flops: $count placed beside their macros, $removed chain cells removed"
+  return $captures
+}
+
+# Transmit flops at the pins
+# The tx data pins carry no port buffer, so the flops that drive them are
+# joined straight to their ports and placed at the edge beside their pins.
+proc place_tx_flops {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port {a b} {
+    set requests {}
+    foreach name [get_ports [list tx_data_${port}* tx_en_${port} tx_er_${port}]] {
+      set bterm [$block findBTerm [get_full_name $name]]
+      set net [$bterm getNet]
+      set flop {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set flop [$iterm getInst]
+        }
+      }
+      if {$flop eq {}} {
+        utl::error FLW 45 "[$bterm getName] has no driver"
+      }
+      set chain {}
+      set inverted 0
+      if {![regexp {^sg13g2_(s?df)} [[$flop getMaster] getName]]} {
+        lassign [tx_chain_back $flop] flop chain inverted
+      }
+      if {$flop eq {} || $inverted} {
+        utl::error FLW 46 "[$bterm getName] is not driven by a flop through buffers"
+      }
+      # Other loads of the flop, such as the next scan flop, move to the port net.
+      if {$chain ne {}} {
+        set q [$flop findITerm Q]
+        foreach iterm [[$q getNet] getITerms] {
+          if {$iterm ne $q && [$iterm getInst] ne [lindex $chain 0]} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        $q disconnect
+        remove_chain $chain
+        $q connect $net
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend requests [list $flop [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin]]
+      incr count
+    }
+    tx_flop_columns $requests
+  }
+  puts "Transmit flops: $count at their pins"
+}
+
+proc tx_chain_back {cell} {
+  set chain {}
+  set inverted 0
+  while {![regexp {^sg13g2_(s?df)} [[$cell getMaster] getName]]} {
+    set master [[$cell getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      return {{} {} 0}
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set chain [linsert $chain 0 $cell]
+    set net [[$cell findITerm A] getNet]
+    set driver {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq {} || ($loads != 1 && ![regexp {^sg13g2_(s?df)} [[$driver getMaster] getName]])} {
+      return {{} {} 0}
+    }
+    set cell $driver
+  }
+  return [list $cell $chain $inverted]
+}
+
+# Two columns of five at the core edge facing the pins, in pin order, and one
+# column gap left free at the edge for the clock cells that come with the tree.
+proc tx_flop_columns {requests} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows $row
+  }
+  set requests [lsort -integer -index 1 $requests]
+  set first [lindex $requests 0]
+  set west [expr {[lindex $first 2] < ([$core xMin] + [$core xMax]) / 2}]
+  set middle [lindex [lindex $requests [expr {[llength $requests] / 2}]] 1]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set width [[[lindex [lindex $requests 0] 0] getMaster] getWidth]
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set clearance [expr {((round(8.0 * [$block getDbUnitsPerMicron]) + $site - 1) / $site) * $site}]
+  set half [expr {([llength $requests] + 1) / 2}]
+  set index 0
+  foreach request $requests {
+    set flop [lindex $request 0]
+    set column [expr {$index / $half}]
+    set level [expr {$index % $half - $half / 2}]
+    set target_y [expr {$middle + $level * $row_height}]
+    set best {}
+    foreach row $rows {
+      set box [$row getBBox]
+      if {$west && [$box xMin] != [$core xMin] || !$west && [$box xMax] != [$core xMax]} {
+        continue
+      }
+      set distance [expr {abs([$box yMin] - $target_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $row]
+      }
+    }
+    set row [lindex $best 1]
+    set box [$row getBBox]
+    if {$west} {
+      set x [expr {[$box xMin] + $clearance + $column * $width}]
+    } else {
+      set x [expr {[$box xMax] - $clearance - ($column + 1) * $width}]
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [$box yMin]
+    $flop setPlacementStatus FIRM
+    incr index
+  }
+}
+
 switch $::env(PLACE_STEP) {
   global {
     read_stage pdn
@@ -301,10 +614,22 @@ switch $::env(PLACE_STEP) {
     # Supplies of the scan cells added by the stitch
     global_connect
     check_constraints [file rootname [stage_file stitched odb]].unconstrained.rpt
+
+    place_read_captures
+    place_tx_flops
     estimate_parasitics -placement
     repair_design
     write_stage repaired
 
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    puts "Before timing repair"
+    report_worst_slack -max
+    report_tns
+    report_checks -path_delay max -group_path_count 4 -format end > [file rootname [stage_file repaired odb]].ends
+
+    repair_timing -setup -setup_margin $place_setup_margin
     detailed_placement
     check_placement -verbose
     check_macros
@@ -312,8 +637,10 @@ switch $::env(PLACE_STEP) {
     report_design_area
     report_utilization
     estimate_parasitics -placement
+    puts "After timing repair"
     report_worst_slack -max
     report_tns
+    report_checks -path_delay max -group_path_count 4 -format end > [file rootname [stage_file placed odb]].ends
     write_stage placed
   }
   picture {

@@ -23,6 +23,11 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 
@@ -35,7 +40,7 @@ if {[info exists ::env(NETLIST)]} {
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 } else {
-  set sdc_file $root_dir/constraints/$design.sdc
+  set sdc_file $root_dir/constraints/$design.func.sdc
 }
 
 # Floorplan
@@ -98,6 +103,32 @@ set scan_out_buffer sg13g2_buf_1
 set place_density 0.60
 set port_regions 1
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_setup_margin 0.1
+
+# Clock trees
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set read_capture_skew {0.2 0.3}
+set skew_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set rx_root sg13g2_buf_16
+set rx_middle sg13g2_buf_16
+set rx_leaf sg13g2_buf_8
+set tx_driver sg13g2_buf_8
+set tx_leaf sg13g2_buf_4
+set tx_delay sg13g2_dlygate4sd1_1
+set tx_inverter sg13g2_inv_4
+
+# Timing repair after the tree
+set repair_setup_margin 0.05
+set repair_hold_margin 0.03
+set sram_hold_margin 0.1
+
+# Routing
+set min_route_layer Metal2
+set max_route_layer Metal5
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # Stage files
 set stage_dirs {
@@ -108,6 +139,11 @@ set stage_dirs {
   stitched  place
   repaired  place
   placed    place
+  clocked   cts
+  cts       cts
+  grouted   route
+  routed    route
+  final     route
 }
 
 proc stage_file {stage ext} {
@@ -121,12 +157,68 @@ proc read_libraries {} {
   }
 }
 
+# Both corners, for the stages after the tree
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_stage_corners {stage} {
+  read_corner_libraries
+  read_db [stage_file $stage odb]
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use
+}
+
 proc read_stage {stage} {
   read_libraries
   read_db [stage_file $stage odb]
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
+}
+
+proc set_layer_limits {} {
+  set_routing_layers -signal $::min_route_layer-$::max_route_layer
+  foreach {layer adjustment} $::route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Worst and total slack of setup and hold at each loaded corner
+proc report_corners {tag} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "%s, %s corner: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f ns" $tag $corner {*}$figures]
+  }
+}
+
+# Hold into the SRAMs is repaired with more margin than elsewhere. The extra
+# margin is a hold uncertainty on their clock pins, on top of the constraints'
+# 0.05 ns, for this session only.
+proc widen_sram_hold_margin {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin {A_CLK B_CLK} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          lappend pins [get_pins [$inst getName]/$pin]
+        }
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin - $::repair_hold_margin}] $pins
 }
 
 proc write_stage {stage} {

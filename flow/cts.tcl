@@ -1,0 +1,489 @@
+# Clock trees and timing repair of tsn_bridge
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc new_cell {master name location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 60 "Cannot make $name ($master)"
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Forwarded clock of a port
+# One driver on clk_core feeds two leaves of five output flops each and a
+# branch of a leaf-matched buffer, a delay cell and the inverter at the pin.
+# Synthesis may share one inverter between the ports and buffer it to the
+# other pin, so a driver of the pin that is no inverter on clk_core is
+# replaced by a new one.
+proc build_tx_clock {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set clock_net [[$block findBTerm clk_core] getNet]
+  set pin_bterm [$block findBTerm tx_clk_$port]
+  set pin_net [$pin_bterm getNet]
+  set pin_box [[lindex [$pin_bterm getBPins] 0] getBBox]
+  set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
+
+  set flops {}
+  foreach port_object [get_ports [list tx_data_${port}* tx_en_${port} tx_er_${port}]] {
+    set net [[$block findBTerm [get_full_name $port_object]] getNet]
+    set flop [[driver_of $net] getInst]
+    if {![regexp {^sg13g2_s?df} [[$flop getMaster] getName]]} {
+      utl::error FLW 61 "[get_full_name $port_object] is driven by [$flop getName], not by a flop"
+    }
+    lappend flops $flop
+  }
+  if {[llength $flops] != 10} {
+    utl::error FLW 62 "Port $port has [llength $flops] transmit flops, not 10"
+  }
+  set flops [lsort -command {apply {{a b} {
+    set ax [[$a getBBox] xMin]
+    set bx [[$b getBBox] xMin]
+    if {$ax != $bx} {
+      return [expr {$ax < $bx ? -1 : 1}]
+    }
+    return [expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}]
+  }}} $flops]
+  if {!$west} {
+    set flops [concat [lrange $flops 5 end] [lrange $flops 0 4]]
+  }
+
+  # Cells stacked at the core edge beside the flops
+  set row_height [expr {round(3.78 * $dbu)}]
+  set y0 [[lindex $flops 2] getLocation]
+  set y0 [lindex $y0 1]
+  set x [expr {$west ? [$core xMin] : [$core xMax] - round(6.24 * $dbu)}]
+  set slot 0
+  set places {}
+  foreach offset {0 1 -1 2 -2 3} {
+    lappend places [list $x [expr {$y0 + $offset * $row_height}]]
+  }
+
+  set driver [new_cell $::tx_driver tx_clock_driver_$port [lindex $places 0]]
+  set root [new_net tx_clock_root_$port]
+  [$driver findITerm A] connect $clock_net
+  [$driver findITerm X] connect $root
+
+  foreach leaf {0 1} {
+    set cell [new_cell $::tx_leaf tx_clock_leaf_$port$leaf [lindex $places [expr {1 + $leaf}]]]
+    set net [new_net tx_clock_leaf_$port$leaf]
+    [$cell findITerm A] connect $root
+    [$cell findITerm X] connect $net
+    foreach flop [lrange $flops [expr {5 * $leaf}] [expr {5 * $leaf + 4}]] {
+      move_pin [$flop findITerm CLK] $net
+    }
+  }
+
+  set branch [new_cell $::tx_leaf tx_clock_branch_$port [lindex $places 3]]
+  set branch_net [new_net tx_clock_branch_$port]
+  [$branch findITerm A] connect $root
+  [$branch findITerm X] connect $branch_net
+  set delay [new_cell $::tx_delay tx_clock_delay_$port [lindex $places 4]]
+  set delayed [new_net tx_clock_delayed_$port]
+  [$delay findITerm A] connect $branch_net
+  [$delay findITerm X] connect $delayed
+
+  set old [[driver_of $pin_net] getInst]
+  set inverter_master [[ord::get_db] findMaster $::tx_inverter]
+  if {[string match sg13g2_inv_* [[$old getMaster] getName]] && [[$old findITerm A] getNet] eq $clock_net} {
+    $old swapMaster $inverter_master
+    set inverter $old
+    $inverter setLocation {*}[lindex $places 5]
+  } else {
+    odb::dbInst_destroy $old
+    set inverter [new_cell $::tx_inverter tx_clock_inverter_$port [lindex $places 5]]
+    [$inverter findITerm Y] connect $pin_net
+  }
+  move_pin [$inverter findITerm A] $delayed
+  puts "Port $port: tx clock structure with [$inverter getName] at the pin"
+  set cells [list [$driver getName] tx_clock_leaf_${port}0 tx_clock_leaf_${port}1 \
+    [$branch getName] [$delay getName] [$inverter getName]]
+  set nets [list tx_clock_root_$port tx_clock_leaf_${port}0 tx_clock_leaf_${port}1 \
+    tx_clock_branch_$port tx_clock_delayed_$port tx_clk_$port]
+  return [list $cells $nets]
+}
+
+# Clock muxes
+# The tree builder follows clk_core through the test input of each clock mux
+# and would put the receive and APB registers on the clk_core tree. Their test
+# inputs are cut while the trees are built, and are joined afterwards to the
+# nearest clk_core tree net with a free load.
+proc clock_muxes {} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk_core] getNet]
+  set muxes {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      set select [[$inst findITerm A0] getNet]
+      if {$select ne "NULL" && [$select getBTerms] ne {}} {
+        lappend muxes $inst
+      }
+    }
+  }
+  return $muxes
+}
+
+proc buffered_from {net port {through_gates 1}} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {$through_gates && [string match sg13g2_slgcp_* $master]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      return 0
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc rejoin_clock_muxes {muxes} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > $::cts_cluster_size} {
+      continue
+    }
+    if {[string match tx_clock_* [$net getName]] || ![buffered_from $net clk_core 0]} {
+      continue
+    }
+    lappend candidates $net
+  }
+  foreach mux $muxes {
+    set x [[$mux getBBox] xCenter]
+    set y [[$mux getBBox] yCenter]
+    set best {}
+    foreach net $candidates {
+      set box [[[driver_of $net] getInst] getBBox]
+      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    if {$best eq {}} {
+      utl::error FLW 64 "No clk_core tree net near [$mux getName]"
+    }
+    [$mux findITerm A1] connect [lindex $best 1]
+    set candidates [lsearch -all -inline -not -exact $candidates [lindex $best 1]]
+    puts [format "%s/A1 joined to %s, %.0f um away" [$mux getName] [[lindex $best 1] getName] \
+      [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# Receive clock trees
+# Each receive clock gets a tree of its own behind its clock mux, with exactly
+# three levels (root, middle, leaf) so that the insertion delay stays within
+# its limit. Sinks are split by location into groups of up to eight, and each
+# buffer sits at the middle of its loads. The mux moves to its clock pin and
+# the root goes beside it, since the mux is too weak for a long wire.
+proc split_by_place {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set cut [expr {(($groups + 1) / 2) * $size}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_by_place [lrange $sorted $cut end] $size]]
+}
+
+proc centre_of_group {group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc build_rx_tree {mux name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin_bterm [lindex [[[$mux findITerm A0] getNet] getBTerms] 0]
+  set pin_box [[lindex [$pin_bterm getBPins] 0] getBBox]
+  set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
+  set mux_x [expr {$west ? [$core xMin] : [$core xMax] - [[$mux getMaster] getWidth]}]
+  $mux setLocation $mux_x [$pin_box yCenter]
+  $mux setPlacementStatus PLACED
+
+  set top_net [[$mux findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$top_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
+  }
+
+  set loads $sinks
+  set cells {}
+  set nets {}
+  foreach master [list $::rx_leaf $::rx_middle $::rx_root] kind {leaf middle root} {
+    set size [expr {$kind eq "root" ? [llength $loads] : $::cts_cluster_size}]
+    set next {}
+    set index 0
+    foreach group [split_by_place $loads $size] {
+      set cell_name ${name}_${kind}_$index
+      set place [centre_of_group $group]
+      if {$kind eq "root"} {
+        set place [list [lindex [$mux getLocation] 0] [expr {[lindex [$mux getLocation] 1] + 3780}]]
+      }
+      set cell [new_cell $master $cell_name $place]
+      set net [new_net $cell_name]
+      [$cell findITerm X] connect $net
+      foreach item $group {
+        move_pin [lindex $item 0] $net
+      }
+      lappend cells $cell_name
+      lappend nets $cell_name
+      set box [$cell getBBox]
+      lappend next [list [$cell findITerm A] [$box xCenter] [$box yCenter]]
+      incr index
+    }
+    set loads $next
+  }
+  foreach item $loads {
+    move_pin [lindex $item 0] $top_net
+  }
+  puts "$name: [llength $sinks] sinks under [$mux getName], three levels"
+  return [list $cells $nets]
+}
+
+# Clock arrival of a pin, midway between early and late, at one corner
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    utl::error FLW 63 "No rising arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Read capture flops, by macro and clock pin
+proc read_captures {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^([AB])_DOUT} [[$iterm getMTerm] getName] -> side] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal] && [[$load getMTerm] getName] eq "D"} {
+          dict lappend found [list [$macro getName] ${side}_CLK] [$load getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Useful skew on the read capture flops
+# The tree builder ignores latencies on pins, so the delay is added after the
+# tree, one leaf net at a time, in front of the capture flops on that net. The
+# first cell of the ladder whose flops' mean arrival lands within the window
+# after the macro's clock pin at the slow corner is kept.
+proc delay_read_captures {} {
+  lassign $::read_capture_skew low high
+  set aim [expr {($low + $high) / 2}]
+  set added {}
+  set index 0
+  dict for {key flops} [read_captures] {
+    lassign $key macro clock_pin
+    set macro_pin [get_pins $macro/$clock_pin]
+    if {![buffered_from [[[[ord::get_db_block] findInst $macro] findITerm $clock_pin] getNet] clk_core]} {
+      continue
+    }
+    set macro_at [clock_arrival $macro_pin clk_core slow]
+    set leaves {}
+    foreach flop $flops {
+      set iterm [$flop findITerm CLK]
+      dict lappend leaves [[$iterm getNet] getName] [get_pins [$flop getName]/CLK]
+    }
+    dict for {leaf pins} $leaves {
+      set offsets [lmap pin $pins {expr {[clock_arrival $pin clk_core slow] - $macro_at}}]
+      set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {$mean >= $low} {
+        continue
+      }
+      set buffer [insert_buffer -buffer_cell [lindex $::skew_cells 0] -load_pins $pins \
+        -buffer_name read_skew_$index -net_name read_skew_$index]
+      incr index
+      set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+      set best {}
+      foreach master $::skew_cells {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set offsets [lmap pin $pins {expr {[clock_arrival $pin clk_core slow] - $macro_at}}]
+        set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        if {$best eq {} || abs($mean - $aim) < abs([lindex $best 0] - $aim)} {
+          set best [list $mean $master]
+        }
+        if {$mean >= $low && $mean <= $high} {
+          break
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      lappend added [$inst getName]
+      puts [format "Read skew: %s, %d flops on %s, %s, %.3f ns after the macro" \
+        $macro [llength $pins] $leaf [lindex $best 1] [lindex $best 0]]
+    }
+  }
+  return $added
+}
+
+proc report_read_skew {corner} {
+  set worst_low 1e9
+  set worst_high -1e9
+  dict for {key flops} [read_captures] {
+    lassign $key macro clock_pin
+    set macro_pin [get_pins $macro/$clock_pin]
+    if {![buffered_from [[[[ord::get_db_block] findInst $macro] findITerm $clock_pin] getNet] clk_core]} {
+      continue
+    }
+    set macro_at [clock_arrival $macro_pin clk_core $corner]
+    foreach flop $flops {
+      set offset [expr {[clock_arrival [get_pins [$flop getName]/CLK] clk_core $corner] - $macro_at}]
+      set worst_low [expr {min($worst_low, $offset)}]
+      set worst_high [expr {max($worst_high, $offset)}]
+    }
+  }
+  puts [format "Read capture flops at %s: %.3f to %.3f ns after their macro" $corner $worst_low $worst_high]
+}
+
+switch $::env(CTS_STEP) {
+  tree {
+    read_stage_corners placed
+    set_layer_limits
+
+    # Forwarded clocks
+    set fixed_cells {}
+    set fixed_nets {}
+    foreach port {a b} {
+      lassign [build_tx_clock $port] cells nets
+      lappend fixed_cells {*}$cells
+      lappend fixed_nets {*}$nets
+    }
+
+    # Receive clocks
+    set muxes [clock_muxes]
+    foreach mux $muxes {
+      set port [[lindex [[[$mux findITerm A0] getNet] getBTerms] 0] getName]
+      if {[string match rx_clk_* $port]} {
+        lassign [build_rx_tree $mux ${port}_tree] cells nets
+        lappend fixed_cells {*}$cells
+        lappend fixed_nets $port [[[$mux findITerm X] getNet] getName] {*}$nets
+      }
+    }
+
+    # Hand-built clock cells stay where they are and as they are.
+    global_connect
+    detailed_placement
+    set block [ord::get_db_block]
+    foreach name $fixed_cells {
+      [$block findInst $name] setPlacementStatus FIRM
+      set_dont_touch [get_cells $name]
+    }
+    foreach name $fixed_nets {
+      set_dont_touch [get_nets $name]
+    }
+    foreach mux $muxes {
+      $mux setPlacementStatus FIRM
+    }
+
+    # Trees
+    # The muxes are not copied, since their test inputs are open at this point.
+    foreach mux $muxes {
+      [$mux findITerm A1] disconnect
+    }
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+      -buf_list $clock_buffers -apply_ndr none -no_gate_clones
+    set_propagated_clock [all_clocks]
+    rejoin_clock_muxes $muxes
+    estimate_parasitics -placement
+    report_clock_skew
+    report_read_skew slow
+
+    # Read capture skew
+    set skew_cells [delay_read_captures]
+    foreach name $skew_cells {
+      set_dont_touch [get_cells $name]
+    }
+    detailed_placement
+    foreach name $skew_cells {
+      [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    }
+    estimate_parasitics -placement
+    report_read_skew slow
+    report_read_skew fast
+    report_corners "After the tree"
+    write_stage clocked
+  }
+  repair {
+    read_stage_corners clocked
+    set_layer_limits
+
+    # Constraints against the built tree
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_corners "Before repair"
+
+    widen_sram_hold_margin
+    repair_timing -setup -setup_margin $repair_setup_margin
+    repair_timing -hold -hold_margin $repair_hold_margin
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_corners "After repair"
+    report_read_skew slow
+    report_read_skew fast
+    report_checks -path_delay max -group_path_count 4 -format end > [file rootname [stage_file cts odb]].setup.ends
+    report_checks -path_delay min -group_path_count 4 -format end > [file rootname [stage_file cts odb]].hold.ends
+    write_stage cts
+  }
+}

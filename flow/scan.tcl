@@ -239,16 +239,27 @@ proc stitch_chains {report} {
     dict lappend trees $tree $inst
   }
 
-  # Trees are laid end to end, the largest first, so a chain changes tree
-  # at most where two trees meet inside it.
+  # The smaller trees are set into the largest one at even spacing, so every
+  # change of tree is a hop to or from clk_core. Functional mode bounds those
+  # crossings already, and no chain hops straight between two foreign clocks.
   set sizes {}
   dict for {tree members} $trees {
     lappend sizes [list $tree [llength $members]]
     puts "Clock tree $tree: [llength $members] scan flops"
   }
+  set sizes [lsort -integer -decreasing -index 1 $sizes]
+  set main [snake_order [dict get $trees [lindex $sizes 0 0]]]
+  set guests [lrange $sizes 1 end]
   set order {}
-  foreach item [lsort -integer -decreasing -index 1 $sizes] {
-    lappend order {*}[snake_order [dict get $trees [lindex $item 0]]]
+  set start 0
+  set slots [expr {[llength $guests] + 1}]
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    set end [expr {($slot + 1) * [llength $main] / $slots}]
+    lappend order {*}[lrange $main $start [expr {$end - 1}]]
+    set start $end
+    if {$slot < [llength $guests]} {
+      lappend order {*}[snake_order [dict get $trees [lindex $guests $slot 0]]]
+    }
   }
 
   set total [llength $order]

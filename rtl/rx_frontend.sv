@@ -85,9 +85,13 @@ module rx_frontend (
       byte_count <= '0;
       beat_full  <= 1'b0;
     end else if (frame_byte) begin
-      beat[8*byte_count +: 8] <= pin_data;
-      byte_count              <= byte_count + 1'b1;
-      beat_full               <= (byte_count == 2'd3);
+      for (int index = 0; index < 4; index++) begin
+        if (byte_count == 2'(index)) begin
+          beat[8*index +: 8] <= pin_data;
+        end
+      end
+      byte_count <= byte_count + 1'b1;
+      beat_full  <= (byte_count == 2'd3);
     end else begin
       byte_count <= '0;
       beat_full  <= 1'b0;

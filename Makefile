@@ -9,7 +9,7 @@ CONFIG  := signoff/$(TOP).toml
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all test bench-signoff early checks check-floorplan check-floorplan-negative \
+.PHONY: all test doc-picture bench-signoff early checks check-floorplan check-floorplan-negative \
         netlist-checks netlist-checks-negative signoff clean
 
 all: place
@@ -50,3 +50,7 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# the README's picture, from the routed design's picture
+doc-picture: $(ROUTED_PNG)
+	convert $(ROUTED_PNG) -resize 800x -colors 32 -strip doc/tsn_bridge_routed.png

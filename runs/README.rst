@@ -33,10 +33,20 @@ but the macros, fill and tap cells.
    * - `002 <002_first_placement.rst>`_
      - f32846f
      - detailed placement, 8 entries
-     - 76,580
+     - 88,452 placed
      - -2.59
      - -30.9
      - not run
      - not run
      - not run
+     - 4.66 (die)
+   * - `003 <003_first_full_pass.rst>`_
+     - 7a298e0
+     - routed, extracted, GDS
+     - 71,598 synthesized
+     - +0.203 (routed)
+     - 0.00
+     - +0.085 (fast)
+     - 0
+     - 0 router violations
      - 4.66 (die)

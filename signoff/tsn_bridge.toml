@@ -41,3 +41,6 @@ reason = "the scan flops, chains and lockup latches are added by the layout flow
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree, open while the launching clock is low"
+
+[decks]
+extra_rules = false

@@ -6,6 +6,10 @@ RTL     := $(shell jq -r '.files[]' design.json)
 SIGNOFF := signoff
 CONFIG  := signoff/$(TOP).toml
 
+# A stage depends on a content stamp of its committed inputs, so it is redone when
+# their content changes and not when a checkout renews their dates.
+stamp = $(shell python3 scripts/stamp.py $(BUILD)/stamps/$(1).sha256 $(2))
+
 include tools/tools.mk
 include flow/flow.mk
 
@@ -18,7 +22,7 @@ all: place
 test: bench-signoff synth eqcheck place eqcheck-placed early checks
 
 bench-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)

@@ -37,31 +37,31 @@ global_route: $(GROUTED_DB)
 route: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG)
 gds: $(FINAL_GDS)
 
-$(FLOORPLAN_DB): flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+$(FLOORPLAN_DB): $(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC)) $(LAYOUT_NETLIST)
 	@test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) $(PNR) $(PNR_FLAGS) -exit -log $(@D)/floorplan.log flow/floorplan.tcl
 
 # Flops become scan flops before the grid is built, since the swap fails after it
-$(SCAN_DB): flow/scan.tcl $(LAYOUT_SETTINGS) $(FLOORPLAN_DB)
+$(SCAN_DB): $(call stamp,scan,flow/scan.tcl $(LAYOUT_SETTINGS)) $(FLOORPLAN_DB)
 	$(LAYOUT_ENV) SCAN_STEP=replace $(PNR) $(PNR_FLAGS) -exit -log $(@D)/scan.log flow/scan.tcl
 
-$(PDN_DB): flow/pdn.tcl $(LAYOUT_SETTINGS) $(SCAN_DB)
+$(PDN_DB): $(call stamp,pdn,flow/pdn.tcl $(LAYOUT_SETTINGS)) $(SCAN_DB)
 	$(LAYOUT_ENV) $(PNR) $(PNR_FLAGS) -exit -log $(@D)/pdn.log flow/pdn.tcl
 
-$(GLOBAL_DB): flow/place.tcl $(LAYOUT_SETTINGS) $(PDN_DB)
+$(GLOBAL_DB): $(call stamp,place,flow/place.tcl $(LAYOUT_SETTINGS)) $(PDN_DB)
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) PLACE_STEP=global $(PNR) $(PNR_FLAGS) -exit -log $(@D)/global.log flow/place.tcl
 
-$(STITCHED_DB): flow/scan.tcl $(LAYOUT_SETTINGS) $(GLOBAL_DB)
+$(STITCHED_DB): $(call stamp,scan,flow/scan.tcl $(LAYOUT_SETTINGS)) $(GLOBAL_DB)
 	$(LAYOUT_ENV) SCAN_STEP=stitch $(PNR) $(PNR_FLAGS) -exit -log $(@D)/stitch.log flow/scan.tcl
 
-$(PLACED_DB): flow/place.tcl $(LAYOUT_SETTINGS) $(STITCHED_DB)
+$(PLACED_DB): $(call stamp,place,flow/place.tcl $(LAYOUT_SETTINGS)) $(STITCHED_DB)
 	$(LAYOUT_ENV) PLACE_STEP=detail $(PNR) $(PNR_FLAGS) -exit -log $(@D)/detail.log flow/place.tcl
 
 $(PLACED_DEF): $(PLACED_DB)
 
-$(PLACED_PNG): flow/place.tcl $(PLACED_DEF)
+$(PLACED_PNG): $(call stamp,place,flow/place.tcl $(LAYOUT_SETTINGS)) $(PLACED_DEF)
 	$(LAYOUT_ENV) PLACE_STEP=picture QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(@D)/picture.log flow/place.tcl
 
 # The check must fail on a placed design with one pin on the wrong edge
@@ -71,25 +71,25 @@ check-floorplan-negative: $(PLACED_DEF)
 	  > build/place/pin_on_wrong_side.log 2>&1; test $$? -eq 1 && grep "FAIL pin sides" build/place/pin_on_wrong_side.log
 
 # Clock trees, then timing repair against them
-$(CLOCKED_DB): flow/cts.tcl $(LAYOUT_SETTINGS) $(PLACED_DB)
+$(CLOCKED_DB): $(call stamp,cts,flow/cts.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC)) $(PLACED_DB)
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) CTS_STEP=tree $(PNR) $(PNR_FLAGS) -exit -log $(@D)/tree.log flow/cts.tcl
 
-$(CTS_DB): flow/cts.tcl $(LAYOUT_SETTINGS) $(CLOCKED_DB)
+$(CTS_DB): $(call stamp,cts,flow/cts.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC)) $(CLOCKED_DB)
 	$(LAYOUT_ENV) CTS_STEP=repair $(PNR) $(PNR_FLAGS) -exit -log $(@D)/repair.log flow/cts.tcl
 
 # Global route stops on overflow; the detailed route starts only from a clean one.
-$(GROUTED_DB): flow/route.tcl $(LAYOUT_SETTINGS) $(CTS_DB)
+$(GROUTED_DB): $(call stamp,route,flow/route.tcl $(LAYOUT_SETTINGS)) $(CTS_DB)
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) ROUTE_STEP=global $(PNR) $(PNR_FLAGS) -exit -log $(@D)/global_route.log flow/route.tcl
 
-$(ROUTED_DB): flow/route.tcl $(LAYOUT_SETTINGS) $(GROUTED_DB)
+$(ROUTED_DB): $(call stamp,route,flow/route.tcl $(LAYOUT_SETTINGS)) $(GROUTED_DB)
 	$(LAYOUT_ENV) ROUTE_STEP=detail $(PNR) $(PNR_FLAGS) -exit -log $(@D)/detail_route.log flow/route.tcl
 
-$(FINAL_DEF): flow/route.tcl $(LAYOUT_SETTINGS) $(ROUTED_DB)
+$(FINAL_DEF): $(call stamp,route,flow/route.tcl $(LAYOUT_SETTINGS)) $(ROUTED_DB)
 	$(LAYOUT_ENV) ROUTE_STEP=finish $(PNR) $(PNR_FLAGS) -exit -log $(@D)/finish.log flow/route.tcl
 
-$(ROUTED_PNG): flow/route.tcl $(FINAL_DEF)
+$(ROUTED_PNG): $(call stamp,route,flow/route.tcl $(LAYOUT_SETTINGS)) $(FINAL_DEF)
 	$(LAYOUT_ENV) ROUTE_STEP=picture QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(@D)/picture.log flow/route.tcl
 
 # The layer file finds its LEFs from the DEF's folder, so it is made there. The SRAMs'

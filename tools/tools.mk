@@ -25,7 +25,7 @@ EQCHECK_JOB   := $(SYNTH_DIR)/$(TOP).eqcheck.yaml
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) $(SYNTH_SDC) tools/synth.tcl design.json
+$(SYNTH_NETLIST): $(call stamp,synth,$(RTL) $(SYNTH_SDC) tools/synth.tcl design.json)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEF="$(SYNTH_LEF)" \
@@ -65,7 +65,7 @@ PLACED_JOB     := $(BUILD)/place/$(TOP).eqcheck.yaml
 
 .PHONY: eqcheck-placed
 
-$(PLACED_NETLIST): $(BUILD)/place/$(TOP).placed.def scripts/write_netlist.tcl
+$(PLACED_NETLIST): $(BUILD)/place/$(TOP).placed.def $(call stamp,netlist,scripts/write_netlist.tcl)
 	DEF=$(abspath $<) NETLIST=$(abspath $@) $(OPENROAD) -no_init -exit scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
 

@@ -13,8 +13,10 @@ proc new_cell {master name location} {
   return $inst
 }
 
+# A net never takes the name of the cell that drives it, because the netlist
+# written from the layout declares both in one name space.
 proc new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  return [odb::dbNet_create [ord::get_db_block] ${name}_net]
 }
 
 proc driver_of {net} {
@@ -121,8 +123,8 @@ proc build_tx_clock {port} {
   puts "Port $port: tx clock structure with [$inverter getName] at the pin"
   set cells [list [$driver getName] tx_clock_leaf_${port}0 tx_clock_leaf_${port}1 \
     [$branch getName] [$delay getName] [$inverter getName]]
-  set nets [list tx_clock_root_$port tx_clock_leaf_${port}0 tx_clock_leaf_${port}1 \
-    tx_clock_branch_$port tx_clock_delayed_$port tx_clk_$port]
+  set nets [list tx_clock_root_${port}_net tx_clock_leaf_${port}0_net tx_clock_leaf_${port}1_net \
+    tx_clock_branch_${port}_net tx_clock_delayed_${port}_net tx_clk_$port]
   return [list $cells $nets]
 }
 
@@ -275,7 +277,7 @@ proc build_rx_tree {mux name} {
         move_pin [lindex $item 0] $net
       }
       lappend cells $cell_name
-      lappend nets $cell_name
+      lappend nets ${cell_name}_net
       set box [$cell getBBox]
       lappend next [list [$cell findITerm A] [$box xCenter] [$box yCenter]]
       incr index

@@ -9,7 +9,7 @@ requirement in normal operation, medium when it breaks one in a corner case or
 eats a timing margin, and low when it affects accuracy only. The rows marked U
 are the reviewers' suspicions that were left to the specification to settle.
 
-A run is named with "planned" until it exists and passes.
+Every testbench run named below passed at commit 6d9c916 (sign-off bench check, all eleven runs). Layout rows name the run record under runs/ that shows the fix, and say where the sign-off check has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ A run is named with "planned" until it exists and passes.
      - Cut-through starts at a fixed offset from the ingress start. The gap
        ahead of a cut-through frame may shrink to 8 bytes, never below, and
        a transmitter in that gap counts as idle.
-     - ppm_plus, ppm_minus (planned)
+     - ppm_plus, ppm_minus
    * - R2
      - One bank bit for the whole inbound image. Streams in opposite
        directions publish each other's unwritten slots, and a bad frame is
@@ -39,7 +39,7 @@ A run is named with "planned" until it exists and passes.
      - A bank bit per stream, toggled at its own good frame end. The host
        reads under FREEZE. Each rewrite unit latches its outbound bank at
        frame start, and a swap waits until no exchange frame is in flight.
-     - ldi (planned)
+     - ldi
    * - R3
      - rx clock stops at byte 300 of a 1,000-byte frame that cuts through.
        Port B either holds tx_en until the clock returns or closes a short
@@ -48,7 +48,7 @@ A run is named with "planned" until it exists and passes.
      - A watchdog ends the frame after 16 idle cycles with tx_er and an
        inverted FCS, frees any stored copy, and reports RX_CLK_LOST in
        STATUS and on irq.
-     - rx_clock_stop (planned)
+     - rx_clock_stop
    * - R4
      - Core reset while the host writes outbound image N at word 20 of 64.
        The bank pointer returns to 0, and the next frames send words 0 to
@@ -57,7 +57,7 @@ A run is named with "planned" until it exists and passes.
      - Bank bits, FREEZE, the swap request and the masks survive a core
        reset. The reset clears EXCHANGE_EN, and the effect of each reset on
        the images is specified.
-     - reset_core (planned)
+     - reset_core
    * - R5
      - A 1,000-byte frame on a stream with a 128-byte maximum passes the
        guard band, holds port B for 8.2 us, and the next window's frame
@@ -66,7 +66,7 @@ A run is named with "planned" until it exists and passes.
      - The rewrite unit cuts a cut-through frame at max_len with tx_er and
        an inverted FCS, and ends runts the same way. Stored frames over
        max_len are dropped.
-     - errors (planned)
+     - errors
    * - R6
      - A cyclic frame that arrives one cycle before its window is stored and
        becomes eligible about 50 cycles later. The frames behind it find the
@@ -76,7 +76,7 @@ A run is named with "planned" until it exists and passes.
        cyclic frame whose gate is open is read out while still being
        written. The latency bound applies to frames whose gate is open and
        whose queue is empty.
-     - schedule, workload (planned)
+     - schedule, workload
    * - R7
      - A mean interval over the whole run cannot reach 84 cycles under a
        schedule. With two windows in 3,906 cycles, 45.6 of 46.5 frames get
@@ -85,7 +85,7 @@ A run is named with "planned" until it exists and passes.
      - The figure is taken within each line-rate burst, as the largest mean
        over bursts and directions. The generator keeps each burst inside
        its window, rx clocks run at 8.000 ns, and no frame may be lost.
-     - workload (planned)
+     - workload
    * - R8
      - Egress SRAMs face to face across an 80 um channel that is all halo.
        The nearest flop site for a DOUT bit is 814 um away (141 fF against
@@ -93,7 +93,7 @@ A run is named with "planned" until it exists and passes.
      - high
      - Macros in two rows along the south and north edges (2,414 um of
        2,530 um), every pin edge facing the logic.
-     - floorplan check in CI, placed timing report (planned)
+     - floorplan check in CI, runs 002 and 003
    * - R9
      - The tx_clk inverter on the same leaf as ten output flops is eleven
        loads, over the fanout limit of 8. Splitting it leaves one unshared
@@ -103,7 +103,7 @@ A run is named with "planned" until it exists and passes.
      - A scripted structure at the pins with one driver, two matched leaves
        of five flops, and an inverting branch of a leaf-matched buffer, a delay
        cell and the inverter. The budget gives +0.00 to +0.13 ns at slow.
-     - sign-off port budget check (planned)
+     - clock report of run 003 (+0.036 to +0.132 ns at slow); the sign-off port budget check is listed in signoff/pending until it passes
    * - R10
      - Port buffer, clock mux and three fanout-8 levels take about 0.94 ns
        at slow. A clock gate on the FIFO write side would pass the 1.0 ns
@@ -112,14 +112,14 @@ A run is named with "planned" until it exists and passes.
      - No clock gate in the rx domains and at most three levels after the
        clock mux. The specification derives the capture window at both
        corners.
-     - placed timing report, sign-off port budget check (planned)
+     - clock report of run 003 (0.64 ns insertion, 0.007 ns skew at slow)
    * - R11
      - SRAM read at slow: 6.86 ns x 1.05 + 0.24 ns + a scan flop's setup
        leaves about 0.18 ns before any wire.
      - medium
      - Capture flops within about 50 um of DOUT, clocked 0.2 to 0.3 ns after
        the macro by a script after the clock tree.
-     - placed timing report (planned)
+     - run 003 (capture flops 52 um from their pins, clocked 0.20 to 0.31 ns late; routed setup +0.203 ns)
    * - R12
      - Gate intervals counted in clk_core cycles drift from the
        synchronized cycle start when the host trims the rate or steps the
@@ -127,7 +127,7 @@ A run is named with "planned" until it exists and passes.
      - medium
      - Every entry end is a synchronized time compared with the time
        counter. A step restarts the list at a cycle boundary.
-     - schedule (planned)
+     - schedule
    * - S1
      - The host has frozen the inbound image. A first frame of a stream
        publishes its slot, and a second frame of the same stream then
@@ -135,7 +135,7 @@ A run is named with "planned" until it exists and passes.
      - high
      - While FREEZE is set the toggles are held, frames write only outside
        the snapshot, and a pending toggle is applied at the release.
-     - ldi (planned)
+     - ldi
    * - S2
      - A queue open over several entries, or across the wrap, closes later
        than the next entry shows. Reading one entry ahead either blocks
@@ -144,7 +144,7 @@ A run is named with "planned" until it exists and passes.
      - Look-ahead over the entries and the wrap gives a time left per
        queue, which may fall short while catching up but is never larger
        than the truth.
-     - schedule (planned)
+     - schedule
    * - S3
      - A transient frame read out before its end is known has no length for
        the guard band and cannot be dropped when its FCS turns out bad.
@@ -152,7 +152,7 @@ A run is named with "planned" until it exists and passes.
      - Early read-out only for cyclic frames, whose stream max_len is in the
        guard band. A transient frame is eligible only when stored whole
        with a good FCS.
-     - errors, schedule (planned)
+     - errors, schedule
    * - S4
      - A step of hours makes the list race through the missed cycles, and a
        step backwards leaves an entry end far ahead, so the schedule
@@ -160,13 +160,13 @@ A run is named with "planned" until it exists and passes.
      - high
      - One serial division finds the next cycle boundary, and the gates
        stay at IDLE_GATES until the list restarts there.
-     - schedule (planned)
+     - schedule
    * - S5
      - A time step during a frame's stay is added to its residence time, so
        the correctionField is off by the step.
      - medium
      - The residence counter follows the rate but never takes a step.
-     - schedule (planned)
+     - schedule
    * - S6
      - presetn asserts while the core samples a configuration write. Reset
        holding registers give a write with mixed address and data, and
@@ -175,21 +175,21 @@ A run is named with "planned" until it exists and passes.
      - Holding registers have no reset, only the request is reset, and a new
        request waits for the old acknowledge. The LDI host pins come from
        flops reset synchronously or not at all.
-     - reset_apb (planned)
+     - reset_apb
    * - U1
      - The ingress time is taken after the FIFO, so the residence time has
        one cycle of resolution.
      - low
      - Accepted. The residence time is specified within +-8 ns, and the
        stamps' reference points are set by fixed constants.
-     - workload (planned)
+     - workload
    * - U2
      - The frame stream must carry the classification and the ingress time
        across the die.
      - low
      - Header beats H0 to H2 carry the classification, the LDI slot and the
        ingress stamp.
-     - workload (planned)
+     - workload
    * - U3
      - An APB write answered with pslverr during a core reset must have no
        effect afterwards.
@@ -198,24 +198,24 @@ A run is named with "planned" until it exists and passes.
        leaves reset. A write to LDI_CTRL or a swap mask that reached the
        core first may stand, since those bits survive the reset, and the
        host reads them back.
-     - reset_core, apb (planned)
+     - reset_core, apb
    * - U4
      - rx_er must reach the egress with its frame.
      - medium
      - rx_er with rx_dv is folded into the error flag of the frame's last
        FIFO word.
-     - errors (planned)
+     - errors
    * - U5
      - Test mode must be left through a reset.
      - medium
      - test_mode changes only while both resets are asserted, and both stay
        asserted together after it ends, which also clears the LDI bank
        state.
-     - scan shift simulation (planned)
+     - scan shift check in CI (every chain flushed with test_mode and scan_en set)
    * - U6
      - The time left per queue across several open entries needs look-ahead
        in the single-port list.
      - medium
      - The 64 ns minimum interval gives eight cycles per entry, enough for
        the look-ahead and the host to share the SRAM.
-     - schedule (planned)
+     - schedule

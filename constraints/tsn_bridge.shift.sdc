@@ -25,6 +25,9 @@ set_load 0.010 [all_outputs]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Both resets stay deasserted while the chains shift, or every flop would clear.
+set_case_analysis 1 [get_ports {rst_core_n presetn}]
+
 source /opt/signoff/sdc.tcl
 
 # every other port at 40% of the period

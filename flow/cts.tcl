@@ -486,6 +486,21 @@ switch $::env(CTS_STEP) {
     report_read_skew fast
     report_checks -path_delay max -group_path_count 4 -format end > [file rootname [stage_file cts odb]].setup.ends
     report_checks -path_delay min -group_path_count 4 -format end > [file rootname [stage_file cts odb]].hold.ends
+
+    # Shift-mode hold
+    # In scan shift clk_core also clocks the receive and APB domains, and their
+    # inputs then need hold against it. The shift constraints are read on top of
+    # the functional ones, which redefines clk_core and the case analysis, and
+    # only hold is repaired. The routing stages read the functional set afresh.
+    read_sdc [file join $root_dir constraints $design.shift.sdc]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_corners "Shift mode before hold repair"
+    repair_timing -hold -hold_margin $repair_hold_margin
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_corners "Shift mode after hold repair"
     write_stage cts
   }
 }

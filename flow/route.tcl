@@ -88,7 +88,7 @@ switch $::env(ROUTE_STEP) {
     # Hold on extracted wires, with the SRAMs' wider margin as after the tree
     widen_sram_hold_margin
     define_process_corner -ext_model_index 0 X
-    repair_routed_timing -rounds 2 -hold_margin $repair_hold_margin \
+    repair_routed_timing -rounds 2 -setup_margin $routed_setup_margin -hold_margin $repair_hold_margin \
       -extract_args [list -ext_model_file $rcx_rules]
     detailed_route -check_only -output_drc [file rootname [stage_file routed odb]].drc.rpt
     write_stage routed

@@ -120,7 +120,10 @@ set tx_delay sg13g2_dlygate4sd1_1
 set tx_inverter sg13g2_inv_4
 
 # Timing repair after the tree
-set repair_setup_margin 0.05
+set repair_setup_margin 0.15
+# Extraction after routing is nominal, while sign-off's slow corner has 1.12 times
+# its capacitance, which cost up to 0.35 ns on the longest paths.
+set routed_setup_margin 0.35
 set repair_hold_margin 0.03
 set sram_hold_margin 0.1
 
@@ -152,8 +155,9 @@ proc stage_file {stage ext} {
 }
 
 proc read_libraries {} {
+  define_corners slow
   foreach lib $::slow_libs {
-    read_liberty $lib
+    read_liberty -corner slow $lib
   }
 }
 
@@ -168,11 +172,47 @@ proc read_corner_libraries {} {
   }
 }
 
+# Wire parasitics
+# The platform's layer values are nominal. Sign-off times the slow corner with
+# 1.12 times that capacitance and the fast one with 0.88, and every via with the
+# technology LEF's resistance (20 ohm on Via1 to Via4), ten times the platform's.
+# The flow uses the same figures, so that its repairs aim where sign-off looks.
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+set wire_rc {
+  signal 2.07259E-03 1.73072E-04
+  clock  2.48603E-03 1.44812E-04
+}
+set via_resistance {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022}
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc set_corner_rc {corners} {
+  foreach corner $corners {
+    set scale [dict get $::corner_capacitance $corner]
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$scale * $capacitance}]
+    }
+    foreach {kind resistance capacitance} $::wire_rc {
+      set_wire_rc -corner $corner -$kind -resistance $resistance \
+        -capacitance [expr {$scale * $capacitance}]
+    }
+    foreach {via resistance} $::via_resistance {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+  }
+}
+
 proc read_stage_corners {stage} {
   read_corner_libraries
   read_db [stage_file $stage odb]
   read_sdc $::sdc_file
-  source $::platform_dir/setRC.tcl
+  set_corner_rc {slow fast}
   set_dont_use $::dont_use
 }
 
@@ -180,7 +220,7 @@ proc read_stage {stage} {
   read_libraries
   read_db [stage_file $stage odb]
   read_sdc $::sdc_file
-  source $::platform_dir/setRC.tcl
+  set_corner_rc {slow}
   set_dont_use $::dont_use
 }
 

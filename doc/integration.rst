@@ -147,27 +147,76 @@ functional mode.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from a clean checkout and places them in
-``build/handoff/``.
+``make handoff`` writes the views of the routed block into ``build/handoff/``.
+Each file is also a make target of its own, so that a single view can be
+renewed (``make build/handoff/tsn_bridge.fast.lib``, for example). The views
+are read from the routed database after fill, the one that the GDS is streamed
+from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 50 20
 
    * - File
      - Contents
+     - Written by
    * - tsn_bridge.gds
      - Layout, merged with the standard cells and SRAM macros
+     - ``make gds``, copied by ``make handoff``
    * - tsn_bridge.lef
-     - Abstract with pins, obstructions and the TopMetal1 supply straps
+     - Abstract with the signal pins and their antenna data, the VDD and VSS
+       TopMetal1 straps as pins, and Metal1 to TopMetal1 obstructed over the
+       whole block
+     - ``make handoff``
+   * - tsn_bridge.v
+     - Gate-level netlist with scan chains and antenna diodes, without fill
+       cells
+     - ``make handoff``
+   * - tsn_bridge.pg.v
+     - The same with the fill cells and the supply connections, for LVS
+     - ``make handoff``
+   * - tsn_bridge.slow.spef, tsn_bridge.typ.spef, tsn_bridge.fast.spef
+     - Extracted parasitics at maximum, nominal and minimum capacitance
+     - ``make handoff``
    * - tsn_bridge.slow.lib, tsn_bridge.typ.lib, tsn_bridge.fast.lib
      - Timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
-   * - tsn_bridge.v
-     - Gate-level netlist with scan chains
-   * - tsn_bridge.spef
-     - Extracted parasitics of the routed block
+     - ``make handoff``
    * - tsn_bridge.func.sdc, tsn_bridge.shift.sdc
-     - Constraints of the functional and the scan shift mode
+     - Constraints of the functional and the scan shift mode, as committed
+     - ``make handoff``
    * - tsn_bridge.phy_timing.slow.rpt, tsn_bridge.phy_timing.fast.rpt
      - Timing of both PHY interfaces at the pins, receive window and
        transmit skew
+     - ``make handoff``
+
+The extraction rules of the kit are nominal only. The typical SPEF is the
+extraction itself, and the slow and fast files scale every capacitance by 1.12
+and 0.88 through their ``*C_UNIT`` line, the spread of the kit's other rule
+sets. Via resistance is taken from the technology LEF.
+
+Each timing model is written in a session with only its own corner loaded,
+from the extracted parasitics of that corner and with the clock tree
+propagated. The constraints for the models are the functional ones without
+``set_driving_cell``, because a driving cell on the inputs would be counted
+into every arc, the clock's included, on top of the chip's own drivers. The
+models carry the insertion delay of the block's trees in the clock arcs, so
+the chip tree is balanced against it. Both SDC files source the sign-off
+helper that places port budgets at the mean clock arrival, so they are read
+in the block's own environment and not at the chip level.
+
+The PHY views take the same parasitics with the functional constraints as
+they are, one session a corner. For each port a short table comes first,
+followed by the worst path of each check:
+
+* for every rx_data, rx_dv and rx_er input, the setup and hold slack against
+  its rx clock with the input window of 1.5 to 6.5 ns at the pin, and the
+  insertion delay of the rx clock at the capture flop (early and late);
+* for every tx_data, tx_en and tx_er output, the earliest and latest data
+  transition at the pin relative to the falling edge of tx_clk at its pin,
+  with the 5% derates and the common part of the two clock paths credited,
+  together with the setup and hold slack of the output checks of the SDC.
+
+As an example, a latest transition of +0.16 ns with the 0.24 ns setup
+uncertainty leaves 0.6 - 0.24 - 0.16 = 0.20 ns of setup slack. The step
+stops with an error if a port has no timed path or if the constraints give
+other windows than these.

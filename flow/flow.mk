@@ -117,3 +117,55 @@ clock-report: $(FINAL_DEF)
 clock-report-negative: $(FINAL_DEF)
 	python3 scripts/clock_report.py --def $(FINAL_DEF) --corners slow --core-skew 0.01 \
 	  > build/route/clock_report_negative.log 2>&1; test $$? -eq 1 && grep -i "skew" build/route/clock_report_negative.log
+
+# Hand-off views of the routed block. Each corner's timing model and PHY view is
+# written in a session of its own, since a session with several corners loaded
+# gives the fast view the slow corner's clock-to-output.
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_STAMP := $(call stamp,handoff,flow/handoff.tcl $(LAYOUT_SETTINGS))
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+MODEL_SDC := $(HANDOFF_WORK)/tsn_bridge.func.model.sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/tsn_bridge.,gds lef v pg.v func.sdc shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).spef) phy_timing.slow.rpt phy_timing.fast.rpt)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/tsn_bridge.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tsn_bridge.%.sdc: constraints/tsn_bridge.%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tsn_bridge.lef: $(HANDOFF_STAMP) $(FINAL_DEF)
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_STEP=abstract $(PNR) $(PNR_FLAGS) -exit -log $(HANDOFF_WORK)/abstract.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/tsn_bridge.v $(HANDOFF_DIR)/tsn_bridge.pg.v: $(HANDOFF_DIR)/tsn_bridge.lef
+
+$(HANDOFF_DIR)/tsn_bridge.typ.spef: $(HANDOFF_STAMP) $(FINAL_DEF)
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_STEP=extract $(PNR) $(PNR_FLAGS) -exit -log $(HANDOFF_WORK)/extract.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/tsn_bridge.slow.spef $(HANDOFF_DIR)/tsn_bridge.fast.spef: $(HANDOFF_DIR)/tsn_bridge.typ.spef
+
+# The models leave out the inputs' driving cell, which would count into every
+# arc, the clock port's too, and reach the chip on top of its own drivers.
+$(MODEL_SDC): $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	! grep -n "set_driving_cell" $@
+
+$(HANDOFF_DIR)/tsn_bridge.%.lib: $(HANDOFF_DIR)/tsn_bridge.%.spef $(MODEL_SDC) $(HANDOFF_STAMP)
+	$(HANDOFF_ENV) HANDOFF_STEP=model CORNER=$* MODEL_SDC=$(abspath $(MODEL_SDC)) \
+	  $(PNR) $(PNR_FLAGS) -exit -log $(HANDOFF_WORK)/model.$*.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/tsn_bridge.phy_timing.%.rpt: $(HANDOFF_DIR)/tsn_bridge.%.spef $(LAYOUT_SDC) $(HANDOFF_STAMP)
+	$(HANDOFF_ENV) HANDOFF_STEP=phy CORNER=$* $(PNR) $(PNR_FLAGS) -exit -log $(HANDOFF_WORK)/phy_timing.$*.log flow/handoff.tcl
+	sed -n '1,/^Path reports/p' $@

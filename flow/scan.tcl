@@ -262,7 +262,65 @@ proc stitch_chains {report} {
     }
   }
 
+  # A synchronizer's second stage follows its first one in the chain, so that
+  # the first stage feeds nothing but its own second stage.
+  set seconds {}
+  foreach inst $order {
+    if {[is_sync_first $inst $tree_of]} {
+      foreach iterm [[net_of $inst Q] getITerms] {
+        if {[$iterm isInputSignal]} {
+          dict set seconds $inst [$iterm getInst]
+        }
+      }
+    }
+  }
+  set moved {}
+  foreach second [dict values $seconds] {
+    dict set moved $second 1
+  }
+  set paired {}
+  foreach inst $order {
+    if {[dict exists $moved $inst]} {
+      continue
+    }
+    lappend paired $inst
+    if {[dict exists $seconds $inst]} {
+      lappend paired [dict get $seconds $inst]
+    }
+  }
+  set order $paired
+
+  # Every chain ends on a clk_core flop that is no synchronizer's first stage,
+  # because scan_out is timed against clk_core and a foreign or first-stage
+  # flop there would be a crossing in functional mode.
+  set main_tree [lindex $sizes 0 0]
+  set ends {}
   set total [llength $order]
+  set from 0
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set target [expr {($chain + 1) * $total / $::scan_chains - 1}]
+    set to $target
+    for {set step 0} {$step < $total} {incr step} {
+      foreach candidate [list [expr {$target - $step}] [expr {$target + $step}]] {
+        if {$candidate > $from && $candidate < $total
+            && [dict get $tree_of [lindex $order $candidate]] eq $main_tree
+            && ![dict exists $seconds [lindex $order $candidate]]} {
+          set to $candidate
+          break
+        }
+      }
+      if {$to != $target || ([dict get $tree_of [lindex $order $to]] eq $main_tree
+          && ![dict exists $seconds [lindex $order $to]])} {
+        break
+      }
+    }
+    if {$chain == $::scan_chains - 1} {
+      set to [expr {$total - 1}]
+    }
+    lappend ends [list $from $to]
+    set from [expr {$to + 1}]
+  }
+
   set chain_count $::scan_chains
   set first_stages 0
   set lockups 0
@@ -271,8 +329,7 @@ proc stitch_chains {report} {
   set buffer_master [$db findMaster $::scan_out_buffer]
   set out [open $report w]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set from [expr {$chain * $total / $chain_count}]
-    set to [expr {($chain + 1) * $total / $chain_count - 1}]
+    lassign [lindex $ends $chain] from to
     set members [lrange $order $from $to]
 
     # A chain must not end on a synchronizer's first stage: move the

@@ -110,7 +110,9 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set read_capture_skew {0.2 0.3}
-set skew_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Cells that delay a read capture leaf. Drive strength 1 cells left the clock slew
+# at the flops over 150 ps at the typical corner, so the weakest is a buf_2.
+set skew_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set rx_root sg13g2_buf_16
 set rx_middle sg13g2_buf_16
 set rx_leaf sg13g2_buf_8

@@ -44,3 +44,37 @@ reason = "lockup latches where a scan chain changes clock tree, open while the l
 
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are whole words, so the byte address bits are ignored, and the slave starts a transfer from psel so that a setup phase lost to the host reset synchronizer is not missed"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cross_req", "u_regs.cross_ack", "u_rx_fifo_a.rd_gray", "u_rx_fifo_a.wr_gray", "u_rx_fifo_b.rd_gray", "u_rx_fifo_b.wr_gray"]
+reason = "the APB request and acknowledge levels, and the Gray-coded pointers of the receive FIFOs, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "presetn", "u_core_reset.held"]
+reason = "both resets assert asynchronously and release through their reset synchronizers; the synchronized core reset also tells the APB side through two flops that the core is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cross_write", "u_apb.cross_wdata", "u_apb.cross_addr"]
+to = ["u_regs.write_q", "u_regs.wdata_q", "u_regs.addr_q"]
+reason = "held APB access, taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_err", "u_regs.cross_rdata"]
+to = ["u_apb.pslverr", "u_apb.prdata"]
+reason = "held answer of the core, taken by the APB side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo_a.storage", "u_rx_fifo_b.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"

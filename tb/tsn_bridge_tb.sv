@@ -709,6 +709,19 @@ module tsn_bridge_tb;
       bench_error($sformatf("cut-through latency varies by %0.2f cycles", jitter));
   endtask
 
+  // a cyclic frame with its gate open and its queue empty must cut through within 40 cycles
+  function automatic void expect_cut_latency(tsn_expect e, string what);
+    real latency;
+    if (!e.seen) begin
+      bench_error($sformatf("%s: frame %0d never sent", what, e.frame.id));
+      return;
+    end
+    latency = (e.t_tx - e.frame.t_rx) / core_period;
+    if (latency > 40.0)
+      bench_error($sformatf("%s: frame %0d left egress %s %0.1f cycles after it arrived, not cut through", what,
+                            e.frame.id, e.egress ? "B" : "A", latency));
+  endfunction
+
   // bring-up shared by the runs
   // Power-on reset is given twice: in a two-state simulator every variable starts at 0, so only the
   // second assertion makes a falling edge on the synchronized resets inside, which a flop on a stopped
@@ -1014,26 +1027,57 @@ module tsn_bridge_tb;
     send_spaced(new_frame(1, DA_CYCLIC_B, 0, 0, 0, 128), PATH_STORE);
     drain(50);
 
-    // buffer full: egress A holds 150 minimum frames behind closed gates
-    set_idle_gates(0, 8'h00);
-    for (int i = 0; i < 150; i++) begin
-      tsn_expect e;
-      e = send(new_frame(1, DA_TRANSIENT, 0, 0, 0, 64), PATH_STORE);
-      if (i >= 64)
-        relax(e);
-      held.push_back(e);
+    // in every queue of both egresses, a cyclic frame cuts through again once the stored one has left
+    for (int q = 0; q < 8; q++) begin
+      tsn_expect cut[$];
+      for (int p = 0; p < 2; p++) begin
+        cfg.stream[p][PROBE_STREAM] = make_stream(DA_PROBE, 0, q, 1, 128);
+        write_stream(p, PROBE_STREAM);
+      end
+      cfg.cut_through[0] = 0;
+      cfg.cut_through[1] = 0;
+      write_ctrl();
+      for (int p = 0; p < 2; p++)
+        send_spaced(new_frame(p, DA_PROBE, 0, 0, 0, 64), PATH_STORE);
+      drain(20);
+      cfg.cut_through[0] = 1;
+      cfg.cut_through[1] = 1;
+      write_ctrl();
+      for (int p = 0; p < 2; p++)
+        cut.push_back(send(new_frame(p, DA_PROBE, 0, 0, 0, 64), PATH_CUT));
+      drain(20);
+      foreach (cut[i])
+        expect_cut_latency(cut[i], $sformatf("queue %0d, cyclic frame after a stored one", q));
     end
+    cfg.cut_through[0] = 0;
+    write_ctrl();
+
+    // buffer full: each egress holds 150 minimum frames behind closed gates
+    set_idle_gates(0, 8'h00);
+    set_idle_gates(1, 8'h00);
+    for (int i = 0; i < 150; i++)
+      for (int p = 0; p < 2; p++) begin
+        tsn_expect e;
+        e = send(new_frame(1 - p, DA_TRANSIENT, 0, 0, 0, 64), PATH_STORE);
+        if (i >= 64)
+          relax(e);
+        held.push_back(e);
+      end
+    wait_rx_idle(0);
     wait_rx_idle(1);
     wait_ns(2000);
     set_idle_gates(0, 8'hFF);
+    set_idle_gates(1, 8'hFF);
     drain(200);
-    lost = 0;
-    foreach (held[i])
-      if (!held[i].seen)
-        lost++;
-    $display("full buffer: %0d of %0d frames dropped", lost, held.size());
-    if (lost == 0)
-      bench_error("150 frames behind closed gates all fitted the 8 KB buffer");
+    for (int p = 0; p < 2; p++) begin
+      lost = 0;
+      foreach (held[i])
+        if (held[i].egress == p && !held[i].seen)
+          lost++;
+      $display("full buffer on egress %s: %0d of 150 frames dropped", p ? "B" : "A", lost);
+      if (lost == 0)
+        bench_error($sformatf("egress %s: 150 frames behind closed gates all fitted the 8 KB buffer", p ? "B" : "A"));
+    end
 
     // transient frames on egress B, whose queue 0 closes for 4 us in every 24 us
     transient_list(gates, interval);
@@ -1229,6 +1273,7 @@ module tsn_bridge_tb;
     tsn_expect e_nofit;
     tsn_expect e_wrap;
     tsn_expect e_open;
+    tsn_expect opened[$];
     tsn_expect e_late;
     tsn_expect e_sync;
     realtime step_time;
@@ -1323,21 +1368,55 @@ module tsn_bridge_tb;
     gate_checks = 0;
     gate_model[1].running = 0;
 
-    // cyclic bursts from B reaching egress A around the opening of their window
+    // the exact fit in every queue of both egresses: a 64-byte frame in the window of its queue that it
+    // fills, a 65-byte frame one cycle later in the wider one
+    fit_list(gates, interval);
+    for (int p = 0; p < 2; p++)
+      load_gate_list(p, gates, interval, list_sum_ns(interval), 0);
+    for (int p = 0; p < 2; p++) begin
+      wait_config_done(p);
+      start_gate_model(p, gates, interval, list_sum_ns(interval));
+    end
+    gate_checks = 1;
+    wait_cycle_start(0, pulse);
+    for (int extra = 0; extra < 2; extra++) begin
+      tsn_expect fitted[$];
+      wait_cycle_start(0, pulse);
+      wait_ns(100);
+      for (int q = 0; q < 8; q++)
+        for (int p = 0; p < 2; p++)
+          fitted.push_back(send(new_frame(p, DA_TRANSIENT, 1, 3'(q), 12'd7, FIT_BYTES + extra), PATH_STORE));
+      drain(60);
+      foreach (fitted[i])
+        check_window($sformatf("egress %s queue %0d, %0d-byte frame", fitted[i].egress ? "B" : "A", fitted[i].cls.queue,
+                               FIT_BYTES + extra), fitted[i],
+                     entry_start_ns(interval, fit_entry(fitted[i].cls.queue, extra)),
+                     entry_start_ns(interval, fit_entry(fitted[i].cls.queue, extra) + 1), list_sum_ns(interval), 8);
+    end
+    gate_checks = 0;
+    gate_model[0].running = 0;
+    gate_model[1].running = 0;
+
+    // cyclic bursts reaching both egresses around the opening of their window
     edge_list(gates, interval);
-    load_gate_list(0, gates, interval, list_sum_ns(interval), 0);
-    wait_config_done(0);
-    start_gate_model(0, gates, interval, list_sum_ns(interval));
+    for (int p = 0; p < 2; p++)
+      load_gate_list(p, gates, interval, list_sum_ns(interval), 0);
+    for (int p = 0; p < 2; p++) begin
+      wait_config_done(p);
+      start_gate_model(p, gates, interval, list_sum_ns(interval));
+    end
     gate_checks = 1;
     wait_cycle_start(0, pulse);
     first_burst = burst_count;
     for (int lead = 44; lead >= 20; lead -= 2) begin
-      int burst;
       wait_cycle_start(0, pulse);
       wait_cycles(int'(pulse + 1000 - lead - core_cycle));
-      burst = burst_count++;
-      for (int i = 0; i < 4; i++)
-        add_to_burst(burst, send(new_frame(1, DA_CYCLIC_B, 0, 0, 0, 64), PATH_ANY));
+      for (int p = 0; p < 2; p++) begin
+        int burst;
+        burst = burst_count++;
+        for (int i = 0; i < 4; i++)
+          add_to_burst(burst, send(new_frame(1 - p, p ? DA_CYCLIC_A : DA_CYCLIC_B, 0, 0, 0, 64), PATH_ANY));
+      end
     end
     drain(40);
     for (int b = first_burst; b < burst_count; b++) begin
@@ -1350,22 +1429,40 @@ module tsn_bridge_tb;
                               (last.t_tx - first.t_tx) / 3.0 / core_period));
     end
 
-    // queue 0 open in every entry: a 1,522-byte frame goes as soon as it is stored
+    // queue 0 open in every entry of egress A, and in the first entry of egress B, which the cycle cuts
+    // short: a 1,522-byte frame goes as soon as it is stored
     always_open_list(gates, interval);
     load_gate_list(0, gates, interval, ALWAYS_CYCLE_NS, 0);
-    wait_config_done(0);
+    overlong_list(gates, interval);
+    load_gate_list(1, gates, interval, OVERLONG_CYCLE_NS, 0);
+    for (int p = 0; p < 2; p++)
+      wait_config_done(p);
+    always_open_list(gates, interval);
     start_gate_model(0, gates, interval, ALWAYS_CYCLE_NS);
+    overlong_list(gates, interval);
+    start_gate_model(1, gates, interval, OVERLONG_CYCLE_NS);
     wait_cycle_start(0, pulse);
     wait_ns(3000);
-    f = new_frame(1, DA_TRANSIENT, 0, 0, 0, NORMAL_MAX);
-    e_open = send(f, PATH_STORE);
+    for (int p = 0; p < 2; p++) begin
+      f = new_frame(1 - p, DA_TRANSIENT, 0, 0, 0, NORMAL_MAX);
+      e_open = send(f, PATH_STORE);
+      opened.push_back(e_open);
+    end
     drain(60);
-    if (e_open.seen)
-      $display("1,522-byte frame under a gate that never closes: sent %0.0f ns after its last byte",
-               e_open.t_tx - f.t_rx - (PREAMBLE_BYTES + NORMAL_MAX) * rx_period[1]);
-    if (e_open.seen && e_open.t_tx > f.t_rx + (PREAMBLE_BYTES + NORMAL_MAX) * rx_period[1] + 1000.0)
-      bench_error($sformatf("1,522-byte frame %0d under a gate that never closes left %0.0f ns after its end", f.id,
-                            e_open.t_tx - f.t_rx - (PREAMBLE_BYTES + NORMAL_MAX) * rx_period[1]));
+    foreach (opened[i]) begin
+      realtime stored;
+      e_open = opened[i];
+      stored = e_open.frame.t_rx + (PREAMBLE_BYTES + NORMAL_MAX) * rx_period[e_open.frame.ingress];
+      if (e_open.seen)
+        $display("egress %s, 1,522-byte frame under a gate that never closes: sent %0.0f ns after its last byte",
+                 e_open.egress ? "B" : "A", e_open.t_tx - stored);
+      if (e_open.seen && e_open.t_tx > stored + 1000.0)
+        bench_error($sformatf("egress %s: 1,522-byte frame %0d under a gate that never closes left %0.0f ns %s",
+                              e_open.egress ? "B" : "A", e_open.frame.id, e_open.t_tx - stored, "after its end"));
+    end
+    gate_model[1].running = 0;
+    load_gate_list(1, short_gates, short_interval, SHORT_CYCLE_NS, base);
+    wait_config_done(1);
 
     // queue 0 closes after a 64 ns entry: a 1,000-byte frame stored 3 us before the end of the long entry
     // must wait for the next cycle
@@ -1932,6 +2029,27 @@ module tsn_bridge_tb;
     for (int i = 0; i < 3; i++)
       void'(send(transient_frame(0, i), PATH_STORE));
     drain(40);
+
+    // time-sync frames of a cyclic stream cut through with their correctionField updated
+    cfg.cut_through[0] = 1;
+    cfg.cut_through[1] = 1;
+    write_ctrl();
+    cfg.stream[0][7] = make_stream(DA_TSYNC, 0, 5, 1, 128);
+    cfg.stream[1][6] = make_stream(DA_TSYNC, 0, 5, 1, 128);
+    write_stream(0, 7);
+    write_stream(1, 6);
+    begin
+      tsn_expect cut[$];
+      for (int i = 0; i < 2; i++)
+        for (int p = 0; p < 2; p++) begin
+          f = new_frame(p, DA_TSYNC, i, 3'(2 * i), 0, 90, ETHERTYPE_TSYNC);
+          f.gap = 200;
+          cut.push_back(send(f, PATH_CUT));
+        end
+      drain(20);
+      foreach (cut[i])
+        expect_cut_latency(cut[i], "time-sync frame of a cyclic stream");
+    end
   endtask
 
   // core reset alone in mid-traffic, with a host LDI sequence across it
@@ -2052,6 +2170,31 @@ module tsn_bridge_tb;
     end
     drain(60);
     check_inbound_fronts();
+
+    // core resets while a stored frame leaves each egress; the next frames must be whole
+    for (int k = 0; k < 2; k++) begin
+      for (int p = 0; p < 2; p++)
+        void'(send(new_frame(p, DA_TRANSIENT, 0, 0, 0, 600), PATH_STORE));
+      wait (tx_en[0] === 1'b1 && tx_en[1] === 1'b1);
+      wait_cycles(150 + 3 * k);
+      sb.forgive_all();
+      rst_core_n = 0;
+      wait_ns(200);
+      @(posedge clk_core);
+      #1;
+      rst_core_n = 1;
+      do
+        apb_access(0, REG_ID, 0, rdata, err, waits);
+      while (err);
+      cfg.clear_streams();
+      cfg.pcp_map = 24'hFAC688;
+      cfg.exchange_en = 0;
+      write_ctrl();
+      for (int i = 0; i < 3; i++)
+        for (int p = 0; p < 2; p++)
+          void'(send(transient_frame(p, i), PATH_STORE));
+      drain(40);
+    end
   endtask
 
   // pclk reset alone in mid-traffic: forwarding and configuration carry on

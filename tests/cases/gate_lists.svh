@@ -52,6 +52,24 @@ endfunction
 localparam longint SHORT_CYCLE_NS = 5_000 + 64 + 64 + 600 + 1_000 + FIT_WINDOW_NS + 3_000 + FIT_WINDOW_NS + 80
                                     + 1_000 + 5_000;
 
+// every queue in turn: after 6 us closed, a window that a stored 64-byte frame fills exactly, then
+// after all eight a window one byte time wider, each followed by 200 ns closed
+function automatic void fit_list(output bit [7:0] gates[$], output longint interval[$]);
+  gates = '{8'h00};
+  interval = '{6_000};
+  for (int wide = 0; wide < 2; wide++)
+    for (int q = 0; q < 8; q++) begin
+      gates.push_back(8'(1 << q));
+      interval.push_back(FIT_WINDOW_NS + 80 * wide);
+      gates.push_back(8'h00);
+      interval.push_back(200);
+    end
+endfunction
+
+function automatic int fit_entry(int queue, int wide);
+  return 1 + 16 * wide + 2 * queue;
+endfunction
+
 // list used before the change: everything open but queue 4
 localparam longint PLAIN_CYCLE_NS = 12_000;
 
@@ -60,7 +78,7 @@ function automatic void plain_list(output bit [7:0] gates[$], output longint int
   interval = '{6_000, 6_000};
 endfunction
 
-// egress A for cyclic bursts around the opening of queues 6 and 7
+// cyclic bursts around the opening of queues 6 and 7
 function automatic void edge_list(output bit [7:0] gates[$], output longint interval[$]);
   gates = '{8'hC0, 8'h3F};
   interval = '{4_000, 4_000};
@@ -72,6 +90,14 @@ localparam longint ALWAYS_CYCLE_NS = 20_000;
 function automatic void always_open_list(output bit [7:0] gates[$], output longint interval[$]);
   gates = '{8'h81, 8'h41, 8'h21, 8'h11};
   interval = '{5_000, 5_000, 5_000, 5_000};
+endfunction
+
+// egress B: entry 0 is longer than the cycle, so entry 1 never runs and queue 0 never closes
+localparam longint OVERLONG_CYCLE_NS = 2_000;
+
+function automatic void overlong_list(output bit [7:0] gates[$], output longint interval[$]);
+  gates = '{8'h01, 8'h00};
+  interval = '{OVERLONG_CYCLE_NS + 1_000, 1_000};
 endfunction
 
 // queue 0 open for 10 us and one more entry of 64 ns, then closed

@@ -9,6 +9,7 @@ localparam bit [47:0] DA_TRANSIENT    = 48'h00_1B_19_00_00_42;
 localparam bit [47:0] DA_TSYNC        = 48'h01_1B_19_00_00_00;
 localparam bit [47:0] DA_LONG         = 48'h01_00_5E_40_00_01;
 localparam bit [47:0] DA_FIT          = 48'h01_00_5E_50_00_01;
+localparam bit [47:0] DA_PROBE        = 48'h01_00_5E_60_00_01;
 localparam int        VID_EXCHANGE    = 12'd5;
 
 function automatic stream_entry_t make_stream(bit [47:0] da, bit [11:0] vid, int queue, bit cyclic,
@@ -52,6 +53,9 @@ localparam int FIT_STREAM = 4;
 function automatic void load_fit_stream(tsn_config cfg, int max_len);
   cfg.stream[1][FIT_STREAM] = make_stream(DA_FIT, 0, 5, 1, max_len);
 endfunction
+
+// both ports, a cyclic stream whose queue each check sets
+localparam int PROBE_STREAM = 4;
 
 // a shadowed entry: the lower index must win the lookup
 function automatic void load_shadow_streams(tsn_config cfg);

@@ -13,7 +13,7 @@ stamp = $(shell python3 scripts/stamp.py $(BUILD)/stamps/$(1).sha256 $(2))
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all test doc-picture bench-signoff early checks check-floorplan check-floorplan-negative \
+.PHONY: all test doc-picture routed-checks bench-signoff early checks check-floorplan check-floorplan-negative \
         netlist-checks netlist-checks-negative signoff clean
 
 all: place
@@ -49,7 +49,20 @@ netlist-checks-negative: $(PLACED_NETLIST)
 	SIM="$(SIM)" python3 scripts/reset_xcheck.py $(NETCHECK)/pslverr_without_reset.v \
 	  --work $(NETCHECK)/reset_xcheck_bad > $(NETCHECK)/reset_xcheck_bad.log 2>&1; test $$? -eq 1
 
-signoff:
+# Full sign-off: the layout to GDS, the project's own checks on the routed design,
+# then every check of the sign-off command.
+FINAL_NETLIST := $(BUILD)/route/$(TOP).final.v
+
+$(FINAL_NETLIST): $(FINAL_DEF) $(call stamp,netlist,scripts/write_netlist.tcl)
+	DEF=$(abspath $(FINAL_DEF)) NETLIST=$(abspath $@) $(OPENROAD) -no_init -exit scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+routed-checks: $(FINAL_DEF) $(FINAL_NETLIST) clock-report clock-report-negative
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS)
+	SIM="$(SIM)" python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHAINS) --work $(NETCHECK)/scan_shift_routed
+	SIM="$(SIM)" python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --work $(NETCHECK)/reset_xcheck_routed
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
 	$(SIGNOFF) run $(CONFIG)
 
 clean:

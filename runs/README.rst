@@ -50,3 +50,13 @@ but the macros, fill and tap cells.
      - 0
      - 0 router violations
      - 4.66 (die)
+   * - `004 <004_first_signoff.rst>`_
+     - 6d9c916
+     - whole sign-off
+     - 90,226 placed
+     - -0.320 (sign-off, slow, max RC)
+     - -0.42
+     - +0.075 func fast, -0.577 shift
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4.71 (die)

@@ -35,9 +35,10 @@ proc move_pin {iterm net} {
 
 # Forwarded clock of a port
 # One driver on clk_core feeds two leaves of five output flops each and a
-# branch of a leaf-matched buffer, a delay cell and the inverter at the pin.
-# Synthesis may share one inverter between the ports and buffer it to the
-# other pin, so a driver of the pin that is no inverter on clk_core is
+# branch of a leaf-matched buffer, a delay cell, an inverter and a port buffer
+# like those of the data pins, so that clock and data leave through the same
+# last stage. Synthesis may share one inverter between the ports and buffer it
+# to the other pin, so a driver of the pin that is no inverter on clk_core is
 # replaced by a new one.
 proc build_tx_clock {port} {
   set block [ord::get_db_block]
@@ -53,6 +54,9 @@ proc build_tx_clock {port} {
   foreach port_object [get_ports [list tx_data_${port}* tx_en_${port} tx_er_${port}]] {
     set net [[$block findBTerm [get_full_name $port_object]] getNet]
     set flop [[driver_of $net] getInst]
+    if {[[$flop getMaster] getName] eq $::port_buffer} {
+      set flop [[driver_of [[$flop findITerm A] getNet]] getInst]
+    }
     if {![regexp {^sg13g2_s?df} [[$flop getMaster] getName]]} {
       utl::error FLW 61 "[get_full_name $port_object] is driven by [$flop getName], not by a flop"
     }
@@ -73,16 +77,22 @@ proc build_tx_clock {port} {
     set flops [concat [lrange $flops 5 end] [lrange $flops 0 4]]
   }
 
-  # Cells stacked at the core edge beside the flops
+  # Cells stacked between the port buffers and the flops, with the inverter and
+  # the clock's own port buffer in the row beyond the data buffers on the side
+  # of the pin
   set row_height [expr {round(3.78 * $dbu)}]
   set y0 [[lindex $flops 2] getLocation]
   set y0 [lindex $y0 1]
-  set x [expr {$west ? [$core xMin] : [$core xMax] - round(6.24 * $dbu)}]
-  set slot 0
+  set side [expr {[$pin_box yCenter] < $y0 ? -1 : 1}]
+  set buffer_width [[[ord::get_db] findMaster $::port_buffer] getWidth]
+  set edge [expr {$::tx_buffer_slots * $buffer_width}]
+  set x [expr {$west ? [$core xMin] + $edge : [$core xMax] - $edge - round(6.24 * $dbu)}]
   set places {}
-  foreach offset {0 1 -1 2 -2 3} {
+  foreach offset [list 0 1 -1 [expr {-2 * $side}] [expr {2 * $side}] [expr {3 * $side}]] {
     lappend places [list $x [expr {$y0 + $offset * $row_height}]]
   }
+  set x [expr {$west ? [$core xMin] : [$core xMax] - $buffer_width}]
+  lappend places [list $x [expr {$y0 + 3 * $side * $row_height}]]
 
   set driver [new_cell $::tx_driver tx_clock_driver_$port [lindex $places 0]]
   set root [new_net tx_clock_root_$port]
@@ -120,11 +130,17 @@ proc build_tx_clock {port} {
     [$inverter findITerm Y] connect $pin_net
   }
   move_pin [$inverter findITerm A] $delayed
-  puts "Port $port: tx clock structure with [$inverter getName] at the pin"
+
+  set buffer [new_cell $::port_buffer tx_clock_port_$port [lindex $places 6]]
+  set inverted [new_net tx_clock_inverted_$port]
+  move_pin [$inverter findITerm Y] $inverted
+  [$buffer findITerm A] connect $inverted
+  [$buffer findITerm X] connect $pin_net
+  puts "Port $port: tx clock structure with [$inverter getName] and [$buffer getName] at the pin"
   set cells [list [$driver getName] tx_clock_leaf_${port}0 tx_clock_leaf_${port}1 \
-    [$branch getName] [$delay getName] [$inverter getName]]
+    [$branch getName] [$delay getName] [$inverter getName] [$buffer getName]]
   set nets [list tx_clock_root_${port}_net tx_clock_leaf_${port}0_net tx_clock_leaf_${port}1_net \
-    tx_clock_branch_${port}_net tx_clock_delayed_${port}_net tx_clk_$port]
+    tx_clock_branch_${port}_net tx_clock_delayed_${port}_net tx_clock_inverted_${port}_net tx_clk_$port]
   return [list $cells $nets]
 }
 
@@ -492,11 +508,27 @@ switch $::env(CTS_STEP) {
     # inputs then need hold against it. The shift constraints are read on top of
     # the functional ones, which redefines clk_core and the case analysis, and
     # only hold is repaired. The routing stages read the functional set afresh.
+    # Their repair then took these delay cells down to buf_1 for setup margin,
+    # which brought the shift hold misses back, so the cells added here are
+    # dont_touch.
     read_sdc [file join $root_dir constraints $design.shift.sdc]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     report_corners "Shift mode before hold repair"
+    set block [ord::get_db_block]
+    set existing {}
+    foreach inst [$block getInsts] {
+      dict set existing [$inst getName] 1
+    }
     repair_timing -hold -hold_margin $repair_hold_margin
+    set added 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $existing [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr added
+      }
+    }
+    puts "Shift mode hold cells kept as they are: $added"
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement

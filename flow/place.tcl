@@ -461,12 +461,101 @@ proc place_read_captures {} {
   return $captures
 }
 
+# Port buffers
+# Every port that switches meets a buffer of its own at its pin, and the logic
+# stays behind it. Buffer and port net are dont_touch, so that repair neither
+# resizes nor removes the buffer and puts nothing between it and the pin.
+proc port_buffer_name {port} {
+  return port_buffer_[string trim [regsub -all {[^A-Za-z0-9_]+} $port _] _]
+}
+
+proc insert_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name [port_buffer_name [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $port_net
+  }
+  $buffer setDoNotTouch 1
+  $port_net setDoNotTouch 1
+  return $buffer
+}
+
+# The buffer goes straight across from its pin, just inside the core, and the
+# legalizer then finds it the nearest free site.
+proc place_at_pin {cell bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$cell getMaster] getWidth]
+  set height [[$cell getMaster] getHeight]
+  set x [expr {min(max([$box xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$box yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+# Clock inputs and forwarded clocks are left out, as are inputs that reach
+# nothing and outputs held by a tie cell. The tree stage buffers the forwarded
+# clocks itself.
+proc buffer_port_pins {done} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs 0
+  set outputs 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || $name in $clock_ports || $name in $done} {
+      continue
+    }
+    set driver {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {$loads == 0} {
+        continue
+      }
+      incr inputs
+    } else {
+      if {$driver eq {} || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        continue
+      }
+      incr outputs
+    }
+    place_at_pin [insert_port_buffer $bterm] $bterm
+  }
+  puts "Port buffers: $inputs inputs and $outputs outputs at their pins, clocks left out: [lsort $clock_ports]"
+}
+
 # Transmit flops at the pins
-# The tx data pins carry no port buffer, so the flops that drive them are
-# joined straight to their ports and placed at the edge beside their pins.
+# Synthesis may leave buffers between a tx flop and its pin. They are taken
+# out, and the flop drives the pin through its port buffer alone. Flops and
+# buffers are placed at the edge beside their pins.
 proc place_tx_flops {} {
   set block [ord::get_db_block]
   set count 0
+  set ports {}
   foreach port {a b} {
     set requests {}
     foreach name [get_ports [list tx_data_${port}* tx_en_${port} tx_er_${port}]] {
@@ -502,13 +591,20 @@ proc place_tx_flops {} {
         remove_chain $chain
         $q connect $net
       }
+      # The flop's own net stays as built too. Under the ideal clocks of placement
+      # the pins look late by the clock cells still to come, and repair would
+      # otherwise put buffers between flop and port buffer to chase that.
+      set buffer [insert_port_buffer $bterm]
+      [[$buffer findITerm A] getNet] setDoNotTouch 1
       set box [[lindex [$bterm getBPins] 0] getBBox]
-      lappend requests [list $flop [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin]]
+      lappend requests [list $flop [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] $buffer]
+      lappend ports [$bterm getName]
       incr count
     }
     tx_flop_columns $requests
   }
-  puts "Transmit flops: $count at their pins"
+  puts "Transmit flops: $count at their pins, each behind a $::port_buffer"
+  return $ports
 }
 
 proc tx_chain_back {cell} {
@@ -541,8 +637,31 @@ proc tx_chain_back {cell} {
   return [list $cell $chain $inverted]
 }
 
-# Two columns of five at the core edge facing the pins, in pin order, and one
-# column gap left free at the edge for the clock cells that come with the tree.
+# At the core edge facing the pins a column of the port buffers, two to a row,
+# then a gap left free for the clock cells that come with the tree, then two
+# columns of five flops. Flops and buffers go in pin order.
+proc edge_row {rows west target_y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set best {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {$west && [$box xMin] != [$core xMin] || !$west && [$box xMax] != [$core xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $target_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc put_in_row {cell row x} {
+  $cell setOrient [$row getOrient]
+  $cell setLocation $x [[$row getBBox] yMin]
+  $cell setPlacementStatus FIRM
+}
+
 proc tx_flop_columns {requests} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -555,37 +674,35 @@ proc tx_flop_columns {requests} {
   set west [expr {[lindex $first 2] < ([$core xMin] + [$core xMax]) / 2}]
   set middle [lindex [lindex $requests [expr {[llength $requests] / 2}]] 1]
   set row_height [[[lindex $rows 0] getSite] getHeight]
-  set width [[[lindex [lindex $requests 0] 0] getMaster] getWidth]
+  set width [[[lindex $first 0] getMaster] getWidth]
+  set buffer_width [[[lindex $first 3] getMaster] getWidth]
   set site [[[lindex $rows 0] getSite] getWidth]
-  set clearance [expr {((round(8.0 * [$block getDbUnitsPerMicron]) + $site - 1) / $site) * $site}]
+  set edge [expr {$::tx_buffer_slots * $buffer_width}]
+  set clearance [expr {$edge + ((round(8.0 * [$block getDbUnitsPerMicron]) + $site - 1) / $site) * $site}]
   set half [expr {([llength $requests] + 1) / 2}]
+  set buffer_rows [expr {([llength $requests] + $::tx_buffer_slots - 1) / $::tx_buffer_slots}]
   set index 0
   foreach request $requests {
-    set flop [lindex $request 0]
+    lassign $request flop pin_y pin_x buffer
     set column [expr {$index / $half}]
     set level [expr {$index % $half - $half / 2}]
-    set target_y [expr {$middle + $level * $row_height}]
-    set best {}
-    foreach row $rows {
-      set box [$row getBBox]
-      if {$west && [$box xMin] != [$core xMin] || !$west && [$box xMax] != [$core xMax]} {
-        continue
-      }
-      set distance [expr {abs([$box yMin] - $target_y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $row]
-      }
-    }
-    set row [lindex $best 1]
+    set row [edge_row $rows $west [expr {$middle + $level * $row_height}]]
     set box [$row getBBox]
     if {$west} {
-      set x [expr {[$box xMin] + $clearance + $column * $width}]
+      put_in_row $flop $row [expr {[$box xMin] + $clearance + $column * $width}]
     } else {
-      set x [expr {[$box xMax] - $clearance - ($column + 1) * $width}]
+      put_in_row $flop $row [expr {[$box xMax] - $clearance - ($column + 1) * $width}]
     }
-    $flop setOrient [$row getOrient]
-    $flop setLocation $x [$box yMin]
-    $flop setPlacementStatus FIRM
+
+    set slot [expr {$index % $::tx_buffer_slots}]
+    set level [expr {$index / $::tx_buffer_slots - $buffer_rows / 2}]
+    set row [edge_row $rows $west [expr {$middle + $level * $row_height}]]
+    set box [$row getBBox]
+    if {$west} {
+      put_in_row $buffer $row [expr {[$box xMin] + $slot * $buffer_width}]
+    } else {
+      put_in_row $buffer $row [expr {[$box xMax] - ($slot + 1) * $buffer_width}]
+    }
     incr index
   }
 }
@@ -616,7 +733,10 @@ switch $::env(PLACE_STEP) {
     check_constraints [file rootname [stage_file stitched odb]].unconstrained.rpt
 
     place_read_captures
-    place_tx_flops
+    buffer_port_pins [place_tx_flops]
+
+    # Supplies of the port buffers
+    global_connect
     estimate_parasitics -placement
     repair_design
     write_stage repaired

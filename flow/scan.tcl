@@ -290,9 +290,10 @@ proc stitch_chains {report} {
   }
   set order $paired
 
-  # Every chain ends on a clk_core flop that is no synchronizer's first stage,
-  # because scan_out is timed against clk_core and a foreign or first-stage
-  # flop there would be a crossing in functional mode.
+  # Every chain starts and ends on a clk_core flop, and ends on no
+  # synchronizer's first stage, because scan_in and scan_out are timed against
+  # clk_core and a foreign or first-stage flop there would be a crossing in
+  # functional mode.
   set main_tree [lindex $sizes 0 0]
   set ends {}
   set total [llength $order]
@@ -302,15 +303,19 @@ proc stitch_chains {report} {
     set to $target
     for {set step 0} {$step < $total} {incr step} {
       foreach candidate [list [expr {$target - $step}] [expr {$target + $step}]] {
+        set next [expr {$candidate + 1}]
         if {$candidate > $from && $candidate < $total
             && [dict get $tree_of [lindex $order $candidate]] eq $main_tree
-            && ![dict exists $seconds [lindex $order $candidate]]} {
+            && ![dict exists $seconds [lindex $order $candidate]]
+            && ($next >= $total || [dict get $tree_of [lindex $order $next]] eq $main_tree)} {
           set to $candidate
           break
         }
       }
+      set next [expr {$to + 1}]
       if {$to != $target || ([dict get $tree_of [lindex $order $to]] eq $main_tree
-          && ![dict exists $seconds [lindex $order $to]])} {
+          && ![dict exists $seconds [lindex $order $to]]
+          && ($next >= $total || [dict get $tree_of [lindex $order $next]] eq $main_tree))} {
         break
       }
     }

@@ -105,6 +105,12 @@ set port_regions 1
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_setup_margin 0.1
 
+# Port buffers
+# The transmit outputs and forwarded clocks take this cell too, two to a row in
+# a column at the core edge, so that data and clock leave through the same stage.
+set port_buffer sg13g2_buf_4
+set tx_buffer_slots 2
+
 # Clock trees
 set cts_cluster_size 8
 set cts_max_skew 0.15

@@ -420,8 +420,11 @@ def main():
     def is_buffer(component):
         return re.match(r"sg13g2_(buf|dlygate)", components[component]["master"]) is not None
 
+    def is_inverter(component):
+        return re.match(r"sg13g2_inv_", components[component]["master"]) is not None
+
     def next_element(net_name):
-        """Scan element that a net reaches through buffers: a flop, a latch or a port."""
+        """Scan element that a net reaches through buffers and inverters: a flop, a latch or a port."""
         hits = []
         seen = set()
         work = [net_name]
@@ -441,6 +444,9 @@ def main():
                     hits.append(("latch", component))
                 elif is_buffer(component) and pin == "A" and (component, "X") in pin_net:
                     work.append(pin_net[(component, "X")])
+                elif is_inverter(component) and pin == "A" and (component, "Y") in pin_net:
+                    # repair may split a long scan wire with a pair of inverters
+                    work.append(pin_net[(component, "Y")])
         return hits
 
     chain_count = int(settings["scan_chains"])

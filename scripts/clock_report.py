@@ -47,7 +47,7 @@ foreach clock {clk_core rx_clk_a rx_clk_b} {
     puts [format "SINK %s %s %.4f" $clock $pin $value]
   }
 }
-# Flops whose D comes from a receive data pin, through buffers at most
+# Flops whose D comes from a receive data pin, through buffers and hold delay cells at most
 proc captures_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -58,7 +58,7 @@ proc captures_of {net} {
     set master [[$inst getMaster] getName]
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
       lappend found [$inst getName]
-    } elseif {[regexp {^sg13g2_buf_} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       lappend found {*}[captures_of [[$inst findITerm X] getNet]]
     }
   }

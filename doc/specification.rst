@@ -680,8 +680,21 @@ For comparison, a single inverter on the driver gives a skew of +0.43 to
 +0.51 ns at the slow corner. That is inside the bare +-0.6 ns window but fails
 it by 0.15 ns once the uncertainty is taken, which is why the branch is
 balanced against the leaves. The structure holds at every corner because both
-sides scale alike with process, voltage and temperature. The output ports get
-no port buffer, and the flops sit within about 20 um of their pins.
+sides scale alike with process, voltage and temperature.
+
+Every switching port has a port buffer, as sign-off requires. At the transmit
+pins each data output and tx_clk_p end in the same sg13g2_buf_4 beside the
+pin, so the last stage is common to both sides and does not move the skew. The
+output flops sit within about 55 um of their pins. The layout of run 005 in
+runs/ measures +0.030 to +0.159 ns at the slow corner and +0.013 to +0.067 ns
+at the fast corner (clock report of the routed design).
+
+The output checks compare data and tx_clk_p on the clk_core edge that launches
+both (a multicycle of 0 for setup and -1 for hold). That is right because the
+data flops and the inverted clock start from the same rising edge of clk_core,
+so the falling edge of tx_clk_p is the launch edge itself and not the next one.
+The testbench asserts it: every change of a tx output must fall in the time
+step of a falling tx_clk_p edge.
 
 References
 ==========

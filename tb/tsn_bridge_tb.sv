@@ -294,6 +294,22 @@ module tsn_bridge_tb;
   tsn_expect tx_order [2][$];
   bit      tx_capture_order;
 
+  // Transmit launch edge
+  // The constraints check the tx outputs against the falling edge of tx_clk on
+  // the same clk_core edge that launches them (multicycle 0 for setup, -1 for
+  // hold). That holds only while every change of tx_data, tx_en and tx_er falls
+  // in the time step of a falling tx_clk edge, which this check asserts.
+  for (genvar p = 0; p < 2; p++) begin : g_tx_launch
+    realtime last_fall;
+    initial last_fall = -1.0;
+    always @(negedge tx_clk[p]) last_fall = $realtime;
+    always @(tx_data[p] or tx_en[p] or tx_er[p]) begin
+      if (rst_core_n === 1'b1 && checks_on && $realtime != last_fall)
+        bench_error($sformatf("port %s: tx outputs changed at %0t, away from a falling tx_clk edge",
+                              p ? "B" : "A", $realtime));
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_tx_monitor
     initial begin
       byte unsigned bytes[$];

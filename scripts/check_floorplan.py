@@ -177,8 +177,12 @@ def parse_section(design, section, body):
             terms = []
             layers = set()
             position = 2
+            wiring = False
             while position < len(words):
-                if words[position] == "(" and position + 3 < len(words) and words[position + 3] == ")":
+                # connections come first; after the first "+" only routing points follow
+                if words[position] == "+":
+                    wiring = True
+                if not wiring and words[position] == "(" and position + 3 < len(words) and words[position + 3] == ")":
                     terms.append((words[position + 1], words[position + 2]))
                     position += 4
                     continue

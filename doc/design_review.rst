@@ -103,7 +103,7 @@ Every testbench run named below passed at commit 6d9c916 (sign-off bench check, 
      - A scripted structure at the pins with one driver, two matched leaves
        of five flops, and an inverting branch of a leaf-matched buffer, a delay
        cell and the inverter. The budget gives +0.00 to +0.13 ns at slow.
-     - clock report of run 003 (+0.036 to +0.132 ns at slow); the sign-off port budget check is listed in signoff/pending until it passes
+     - PHY timing views of run 005 (+0.05 to +0.23 ns at slow, +0.02 to +0.09 ns at fast); the sign-off slack and clock checks of run 005 pass
    * - R10
      - Port buffer, clock mux and three fanout-8 levels take about 0.94 ns
        at slow. A clock gate on the FIFO write side would pass the 1.0 ns
@@ -112,14 +112,14 @@ Every testbench run named below passed at commit 6d9c916 (sign-off bench check, 
      - No clock gate in the rx domains and at most three levels after the
        clock mux. The specification derives the capture window at both
        corners.
-     - clock report of run 003 (0.64 ns insertion, 0.007 ns skew at slow)
+     - clock report of run 005 (0.66 ns insertion, 0.007 ns skew at slow)
    * - R11
      - SRAM read at slow: 6.86 ns x 1.05 + 0.24 ns + a scan flop's setup
        leaves about 0.18 ns before any wire.
      - medium
      - Capture flops within about 50 um of DOUT, clocked 0.2 to 0.3 ns after
        the macro by a script after the clock tree.
-     - run 003 (capture flops 52 um from their pins, clocked 0.20 to 0.31 ns late; routed setup +0.203 ns)
+     - runs 003 and 005 (capture flops about 52 um from their pins, clocked 0.20 to 0.31 ns late; sign-off setup +0.128 ns in run 005)
    * - R12
      - Gate intervals counted in clk_core cycles drift from the
        synchronized cycle start when the host trims the rate or steps the

@@ -2,7 +2,8 @@
 Runs
 ====
 
-One row per run that decided something. Slacks are setup at the slow corner
+``signoff.csv`` holds the main figures of run 005, written by the sign-off
+command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
 placement unless the stage says otherwise. Cells count every placed instance
 but the macros, fill and tap cells.
@@ -57,6 +58,16 @@ but the macros, fill and tap cells.
      - -0.320 (sign-off, slow, max RC)
      - -0.42
      - +0.075 func fast, -0.577 shift
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4.71 (die)
+   * - `005 <005_final_pass.rst>`_
+     - 0cca1ba
+     - whole sign-off, SIGNOFF PASS
+     - 92,142 placed
+     - +0.128 (sign-off, slow, max RC)
+     - 0.00
+     - +0.075 (shift, fast)
      - 0
      - 0 (DRC and LVS pass)
      - 4.71 (die)

@@ -201,8 +201,8 @@ propagated. The constraints for the models are the functional ones without
 into every arc, the clock's included, on top of the chip's own drivers. The
 models carry the insertion delay of the block's trees in the clock arcs, so
 the chip tree is balanced against it. Both SDC files source the sign-off
-helper that places port budgets at the mean clock arrival, so they are read
-in the block's own environment and not at the chip level.
+command's procedure that places port budgets at the mean clock arrival, so
+they are read in the block's own environment and not at the chip level.
 
 The PHY views take the same parasitics with the functional constraints as
 they are, one session a corner. For each port a short table comes first,

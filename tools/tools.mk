@@ -21,7 +21,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_REF     := $(SYNTH_DIR)/$(TOP).ref.v
 EQCHECK_JOB   := $(SYNTH_DIR)/$(TOP).eqcheck.yaml
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence check-tools
 
 synth: $(SYNTH_NETLIST)
 
@@ -38,7 +38,7 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(RTL) $(SYNTH_SDC) tools/synth.tcl design.
 # Where the RTL leaves values open (x, undriven, full or parallel case) the reference's x
 # may take any value. The checker refuses inputs in its working folder and paths through
 # a link, so it runs in the real build folder with everything one folder below.
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
 	  --findings $(SYNTH_DIR)/$(TOP).findings.txt -o $(SYNTH_REF) $(RTL) > $(SYNTH_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/ref.log; exit 1; }
@@ -63,13 +63,13 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP).placed.v
 PLACED_REF     := $(BUILD)/place/$(TOP).ref.v
 PLACED_JOB     := $(BUILD)/place/$(TOP).eqcheck.yaml
 
-.PHONY: eqcheck-placed
+.PHONY: equivalence-placed
 
 $(PLACED_NETLIST): $(BUILD)/place/$(TOP).placed.def $(call stamp,netlist,scripts/write_netlist.tcl)
 	DEF=$(abspath $<) NETLIST=$(abspath $@) $(OPENROAD) -no_init -exit scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	python3 scripts/drop_outputs.py $(PLACED_NETLIST) $(BUILD)/place/$(TOP).placed.noscan.v $(TOP) scan_out
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(BUILD)/place/$(TOP).findings.txt -o $(PLACED_REF) $(RTL) > $(BUILD)/place/ref.log 2>&1 \
@@ -86,3 +86,9 @@ eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 
 # netlist simulations of the project's own checks
 SIM ?= $(POPPY) sim -nospecify --seed 1 --threads 4 --build-threads 4
+
+# every tool of the flow must be installed
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff verilator openroad yosys klayout; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

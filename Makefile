@@ -19,7 +19,7 @@ include flow/flow.mk
 all: place
 
 # what every landing must pass
-test: bench-signoff synth eqcheck place eqcheck-placed early checks
+test: check-tools bench-signoff synth equivalence place equivalence-placed early checks
 
 bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants

@@ -103,3 +103,9 @@ max = 40.0
 [[goal]]
 figure = "bench_max_cut_through_jitter_cycles"
 max = 1.0
+
+# outline fixed at RTL freeze: 53% utilization of the frozen cell and macro area,
+# 2:1 east-west, a 3067.2 x 1534.7 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4710000.0

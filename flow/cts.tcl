@@ -147,8 +147,7 @@ proc build_tx_clock {port} {
 # Clock muxes
 # The tree builder follows clk_core through the test input of each clock mux
 # and would put the receive and APB registers on the clk_core tree. Their test
-# inputs are cut while the trees are built, and are joined afterwards to the
-# nearest clk_core tree net with a free load.
+# inputs are cut while the trees are built, and are fed afterwards.
 proc clock_muxes {} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm clk_core] getNet]
@@ -189,8 +188,51 @@ proc buffered_from {net port {through_gates 1}} {
   return 0
 }
 
-proc rejoin_clock_muxes {muxes} {
+# Clock pins below a net, through buffers, inverters and clock gates
+proc clock_sinks {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend nets [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+      } elseif {[string match sg13g2_slgcp_* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins clock corner} {
+  set times [lmap pin $pins {clock_arrival $pin $clock $corner}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Test clock feeds
+# In test mode clk_core reaches the receive and APB registers through the clock
+# mux and the domain's own tree, which add about 0.9 ns at the slow corner. So
+# the test input is fed from a point of the clk_core tree that much earlier,
+# through a chain of clock buffers laid along the way, and the last stage is
+# sized so that the domain's registers come out just ahead of the mean clk_core
+# arrival, which the shift constraints refer to. Otherwise the hold repair of
+# shift mode delays the receive inputs and costs receive setup in the
+# functional mode. The lead leaves these inputs their own hold margin, and
+# moves the repair to the synchronizers' first stages, which have 6 ns to spare.
+proc feed_clock_muxes {muxes} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::clock_tree_built 1
+  set core_mean [mean_clock_arrival clk_core slow]
+
   set candidates {}
   foreach net [$block getNets] {
     set driver [driver_of $net]
@@ -200,26 +242,176 @@ proc rejoin_clock_muxes {muxes} {
     if {[string match tx_clock_* [$net getName]] || ![buffered_from $net clk_core 0]} {
       continue
     }
-    lappend candidates $net
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set box [[$driver getInst] getBBox]
+    lappend candidates [list $net [clock_arrival $pin clk_core slow] [$box xCenter] [$box yCenter]]
   }
+
+  set cells {}
+  set nets {}
   foreach mux $muxes {
-    set x [[$mux getBBox] xCenter]
-    set y [[$mux getBBox] yCenter]
+    set name [string map {. _} [lindex [split [$mux getName] .] 0]]
+    set own_clock [get_full_name [get_clocks [source_port [[$mux findITerm A0] getNet]]]]
+    set sinks [clock_sinks [[$mux findITerm X] getNet]]
+    set through [expr {[mean_arrival $sinks $own_clock slow] - [clock_arrival [get_pins [$mux getName]/A0] $own_clock slow]}]
+    set target [expr {$core_mean - $::feed_lead - $through}]
+    set a1 [get_pins [$mux getName]/A1]
+
+    # The few sources whose estimate comes nearest are each tried with the last
+    # stage sized, and the chain that lands nearest the target is kept.
+    set ranked [lsort -real -index 0 [lmap item $candidates {
+      lassign $item net arrival x y
+      set stages [feed_stages $mux $x $y]
+      set estimate [expr {$arrival + $stages * $::feed_stage_delay}]
+      list [expr {$estimate <= $target ? $target - $estimate : 2 * ($estimate - $target)}] {*}$item
+    }]]
     set best {}
-    foreach net $candidates {
-      set box [[[driver_of $net] getInst] getBBox]
-      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+    foreach item [lrange $ranked 0 [expr {$::feed_tries - 1}]] {
+      lassign $item miss source source_arrival x y
+      set chain [feed_chain $mux $name $source $x $y [feed_stages $mux $x $y]]
+      lassign [size_last_stage $chain $a1 $target] arrival master
+      if {$best eq {} || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $arrival $master $source $x $y]
+      }
+      remove_chain $mux $chain
+    }
+    lassign $best arrival master source x y
+    set stages [feed_stages $mux $x $y]
+    set chain [feed_chain $mux $name $source $x $y $stages]
+    set last [[ord::get_db_block] findInst [lindex $chain end 0]]
+    $last swapMaster [[ord::get_db] findMaster $master]
+    set arrival [clock_arrival $a1 clk_core slow]
+    foreach item $chain {
+      lappend cells [lindex $item 0]
+      lappend nets [lindex $item 1]
+    }
+    puts [format "%s/A1 fed from %s through %d stages, last %s: %.3f ns at slow for a target of %.3f (domain %.3f ns below the mux, clk_core mean %.3f)" \
+      [$mux getName] [$source getName] $stages $master $arrival $target $through $core_mean]
+  }
+  return [list $cells $nets]
+}
+
+proc source_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  utl::error FLW 65 "No port found ahead of [$net getName]"
+}
+
+proc feed_stages {mux x y} {
+  set box [$mux getBBox]
+  set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [expr {max(1, int(ceil($distance / $::feed_span)))}]
+}
+
+# Chain of feed buffers along an L from the source's driver to the mux
+proc feed_chain {mux name source x y stages} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set mux_box [$mux getBBox]
+  set x1 [$mux_box xCenter]
+  set y1 [expr {[$mux_box yMax] + round(3.78 * $dbu)}]
+  set run [expr {abs($x1 - $x) + abs($y1 - $y)}]
+
+  set chain {}
+  set net $source
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {double($stage) / $stages * $run}]
+    if {$along <= abs($x1 - $x)} {
+      set place [list [expr {round($x + ($x1 > $x ? 1 : -1) * $along)}] $y]
+    } else {
+      set place [list $x1 [expr {round($y + ($y1 > $y ? 1 : -1) * ($along - abs($x1 - $x)))}]]
+    }
+    set cell [new_cell $::feed_buffer ${name}_test_feed_$stage $place]
+    set out [new_net ${name}_test_feed_$stage]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    lappend chain [list [$cell getName] [$out getName]]
+    set net $out
+  }
+  [$mux findITerm A1] connect $net
+  estimate_parasitics -placement
+  return $chain
+}
+
+# The last stage's size that brings the mux input nearest the target
+proc size_last_stage {chain pin target} {
+  set last [[ord::get_db_block] findInst [lindex $chain end 0]]
+  set best {}
+  foreach master $::feed_last_cells {
+    $last swapMaster [[ord::get_db] findMaster $master]
+    set arrival [clock_arrival $pin clk_core slow]
+    if {$best eq {} || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $arrival $master]
+    }
+  }
+  return $best
+}
+
+proc remove_chain {mux chain} {
+  set block [ord::get_db_block]
+  [$mux findITerm A1] disconnect
+  foreach item $chain {
+    odb::dbInst_destroy [$block findInst [lindex $item 0]]
+    odb::dbNet_destroy [$block findNet [lindex $item 1]]
+  }
+}
+
+proc test_fed_muxes {} {
+  set muxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A1] getNet]
+      if {$net ne "NULL" && [string match *_test_feed_* [$net getName]]} {
+        lappend muxes $inst
       }
     }
-    if {$best eq {}} {
-      utl::error FLW 64 "No clk_core tree net near [$mux getName]"
+  }
+  return $muxes
+}
+
+# Last stage of each test feed against the shift-mode clk_core mean
+# The tree step aims the feeds with the functional constraints, and its mean
+# came out about 0.13 ns below the one that this session reads. Here the
+# domains are clocked by clk_core, so the last stage is sized again against the
+# mean arrival that the shift constraints refer to.
+proc balance_test_feeds {} {
+  set core_mean [mean_clock_arrival clk_core slow]
+  foreach mux [test_fed_muxes] {
+    set sinks [clock_sinks [[$mux findITerm X] getNet]]
+    set last [[[$mux findITerm A1] getNet] getName]
+    set last [[driver_of [[ord::get_db_block] findNet $last]] getInst]
+    $last setDoNotTouch 0
+    set best {}
+    foreach master $::feed_last_cells {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      set offset [expr {[mean_arrival $sinks clk_core slow] - $core_mean}]
+      if {$best eq {} || abs($offset + $::feed_lead) < abs([lindex $best 0] + $::feed_lead)} {
+        set best [list $offset $master]
+      }
     }
-    [$mux findITerm A1] connect [lindex $best 1]
-    set candidates [lsearch -all -inline -not -exact $candidates [lindex $best 1]]
-    puts [format "%s/A1 joined to %s, %.0f um away" [$mux getName] [[lindex $best 1] getName] \
-      [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    $last setDoNotTouch 1
+    puts [format "%s: last feed stage %s, %+.3f ns from the clk_core mean at slow" \
+      [$mux getName] [lindex $best 1] [lindex $best 0]]
+  }
+}
+
+# Mean arrival of each test-fed domain against the clk_core mean, in shift mode
+proc report_test_feeds {} {
+  foreach corner {slow fast} {
+    set core_mean [mean_clock_arrival clk_core $corner]
+    foreach mux [test_fed_muxes] {
+      set mean [mean_arrival [clock_sinks [[$mux findITerm X] getNet]] clk_core $corner]
+      puts [format "Test clock at %s under %s: %.3f ns, clk_core mean %.3f, %+.3f ns" \
+        $corner [$mux getName] $mean $core_mean [expr {$mean - $core_mean}]]
+    }
   }
 }
 
@@ -460,7 +652,6 @@ switch $::env(CTS_STEP) {
     clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
       -buf_list $clock_buffers -apply_ndr none -no_gate_clones
     set_propagated_clock [all_clocks]
-    rejoin_clock_muxes $muxes
     estimate_parasitics -placement
     report_clock_skew
     report_read_skew slow
@@ -472,6 +663,20 @@ switch $::env(CTS_STEP) {
     }
     detailed_placement
     foreach name $skew_cells {
+      [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    }
+
+    # Test clock feeds, aimed on the legal placement
+    estimate_parasitics -placement
+    lassign [feed_clock_muxes $muxes] feed_cells feed_nets
+    foreach name $feed_cells {
+      set_dont_touch [get_cells $name]
+    }
+    foreach name $feed_nets {
+      set_dont_touch [get_nets $name]
+    }
+    detailed_placement
+    foreach name $feed_cells {
       [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     }
     estimate_parasitics -placement
@@ -514,6 +719,8 @@ switch $::env(CTS_STEP) {
     read_sdc [file join $root_dir constraints $design.shift.sdc]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+    balance_test_feeds
+    report_test_feeds
     report_corners "Shift mode before hold repair"
     set block [ord::get_db_block]
     set existing {}
@@ -521,14 +728,17 @@ switch $::env(CTS_STEP) {
       dict set existing [$inst getName] 1
     }
     repair_timing -hold -hold_margin $repair_hold_margin
-    set added 0
+    set added {}
     foreach inst [$block getInsts] {
       if {![dict exists $existing [$inst getName]]} {
         $inst setDoNotTouch 1
-        incr added
+        lappend added [$inst getName]
       }
     }
-    puts "Shift mode hold cells kept as they are: $added"
+    set channel [open [file rootname [stage_file cts odb]].shift_hold.txt w]
+    puts $channel [join $added \n]
+    close $channel
+    puts "Shift mode hold cells kept as they are: [llength $added]"
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement

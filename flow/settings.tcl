@@ -46,8 +46,8 @@ if {[info exists ::env(SDC_FILE)]} {
 # Floorplan
 set utilization 53.0
 set aspect_ratio 0.5
-# core width in um once the outline is frozen, empty while it follows the netlist
-set frozen_core_width {}
+# core width in um, frozen with the RTL: 53% of the cell and macro area at freeze
+set frozen_core_width 3047.04
 set core_margin 10.0
 set macro_halo 40.0
 set gcl_channel 40.0
@@ -126,6 +126,16 @@ set tx_driver sg13g2_buf_8
 set tx_leaf sg13g2_buf_4
 set tx_delay sg13g2_dlygate4sd1_1
 set tx_inverter sg13g2_inv_4
+# Test clock feeds of the clock muxes: a buffer every 650 um, each about
+# 0.22 ns at slow, the number of sources tried, and the sizes tried for the
+# last stage, slowest last
+set feed_buffer sg13g2_buf_16
+set feed_span 650.0
+set feed_stage_delay 0.22
+set feed_tries 4
+# the test-fed domains lead the clk_core mean by this much at slow
+set feed_lead 0.2
+set feed_last_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 # Timing repair after the tree
 set repair_setup_margin 0.15

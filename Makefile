@@ -13,7 +13,7 @@ stamp = $(shell python3 scripts/stamp.py $(BUILD)/stamps/$(1).sha256 $(2))
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all test doc-picture routed-checks bench-signoff early checks check-floorplan check-floorplan-negative \
+.PHONY: all test doc-picture routed-checks cell-breakdown bench-signoff early checks check-floorplan check-floorplan-negative \
         netlist-checks netlist-checks-negative signoff clean
 
 all: place
@@ -62,8 +62,22 @@ routed-checks: $(FINAL_DEF) $(FINAL_NETLIST) clock-report clock-report-negative
 	SIM="$(SIM)" python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHAINS) --work $(NETCHECK)/scan_shift_routed
 	SIM="$(SIM)" python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --work $(NETCHECK)/reset_xcheck_routed
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+
+# cells of each layout stage by kind, and registers by unit
+STAGE_DEFS := floorplan=$(BUILD)/floorplan/$(TOP).floorplan.def global=$(BUILD)/place/$(TOP).global.def \
+  stitched=$(BUILD)/place/$(TOP).stitched.def repaired=$(BUILD)/place/$(TOP).repaired.def \
+  placed=$(BUILD)/place/$(TOP).placed.def clocked=$(BUILD)/cts/$(TOP).clocked.def \
+  cts=$(BUILD)/cts/$(TOP).cts.def grouted=$(BUILD)/route/$(TOP).grouted.def final=$(FINAL_DEF)
+CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(shell jq -r '.macros[]' design.json),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+cell-breakdown: $(FINAL_DEF)
+	python3 scripts/cell_breakdown.py --synth $(SYNTH_NETLIST) --lef $(CELL_LEFS) \
+	  --shift-hold $(BUILD)/cts/$(TOP).cts.shift_hold.txt $(STAGE_DEFS)
+	python3 scripts/unit_area.py $(SYNTH_NETLIST) --lef $(CELL_LEFS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -110,12 +110,15 @@ $(FINAL_GDS): $(FINAL_DEF) $(KLAYOUT_TECH)
 	  -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-# Clock limits on the routed design, and once with a limit no tree can meet
-clock-report: $(FINAL_DEF)
-	python3 scripts/clock_report.py --def $(FINAL_DEF)
+# Clock limits on the routed design with the hand-off parasitics of each corner,
+# and once with a limit no tree can meet
+CORNER_SPEFS := build/handoff/tsn_bridge.slow.spef build/handoff/tsn_bridge.fast.spef
 
-clock-report-negative: $(FINAL_DEF)
-	python3 scripts/clock_report.py --def $(FINAL_DEF) --corners slow --core-skew 0.01 \
+clock-report: $(FINAL_DEF) $(CORNER_SPEFS)
+	python3 scripts/clock_report.py --def $(FINAL_DEF) --spef-dir build/handoff
+
+clock-report-negative: $(FINAL_DEF) $(CORNER_SPEFS)
+	python3 scripts/clock_report.py --def $(FINAL_DEF) --spef-dir build/handoff --corners slow --core-skew 0.01 \
 	  > build/route/clock_report_negative.log 2>&1; test $$? -eq 1 && grep -i "skew" build/route/clock_report_negative.log
 
 # Hand-off views of the routed block. Each corner's timing model and PHY view is

@@ -24,12 +24,14 @@ foreach lib {@LIBS@} {
 read_def @DEF@
 set ::clock_tree_built 1
 read_sdc @SDC@
-source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-if {@EXTRACT@} {
+if {"@SPEF@" ne ""} {
+  read_spef @SPEF@
+} elseif {@EXTRACT@} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 } else {
+  source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
 
@@ -88,6 +90,7 @@ def parse_args():
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/tsn_bridge.func.sdc"))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--estimate", action="store_true", help="estimate wires instead of extracting them (placed layouts)")
+    parser.add_argument("--spef-dir", help="read each corner's parasitics from DIR/tsn_bridge.CORNER.spef instead")
     parser.add_argument("--core-insertion", type=float, default=2.7)
     parser.add_argument("--core-skew", type=float, default=0.6)
     parser.add_argument("--rx-insertion", type=float, default=1.0)
@@ -117,6 +120,8 @@ def measure(args, corner):
               .replace("@LIBS@", " ".join(libraries(corner)))
               .replace("@DEF@", os.path.abspath(args.def_file))
               .replace("@SDC@", os.path.abspath(args.sdc))
+              .replace("@SPEF@", os.path.abspath(os.path.join(args.spef_dir, f"tsn_bridge.{corner}.spef"))
+                       if args.spef_dir else "")
               .replace("@EXTRACT@", "0" if args.estimate else "1"))
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)

@@ -13,7 +13,7 @@ stamp = $(shell python3 scripts/stamp.py $(BUILD)/stamps/$(1).sha256 $(2))
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all test doc-picture routed-checks cell-breakdown bench-signoff early checks check-floorplan check-floorplan-negative \
+.PHONY: all test doc-picture routed-checks cell-breakdown phy-timing-doc bench-signoff early checks check-floorplan check-floorplan-negative \
         netlist-checks netlist-checks-negative signoff clean
 
 all: place
@@ -65,6 +65,11 @@ routed-checks: $(FINAL_DEF) $(FINAL_NETLIST) clock-report clock-report-negative
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+
+# doc/phy_timing.rst from the hand-off run's PHY timing reports, RUN naming that run
+phy-timing-doc: $(HANDOFF_DIR)/tsn_bridge.phy_timing.slow.rpt $(HANDOFF_DIR)/tsn_bridge.phy_timing.fast.rpt
+	test -n "$(RUN)" || { echo "RUN must name the run that made the reports"; exit 1; }
+	python3 scripts/phy_timing_doc.py --run "$(RUN)" --reports $(HANDOFF_DIR) --output doc/phy_timing.rst
 
 # cells of each layout stage by kind, and registers by unit
 STAGE_DEFS := floorplan=$(BUILD)/floorplan/$(TOP).floorplan.def global=$(BUILD)/place/$(TOP).global.def \

@@ -199,8 +199,9 @@ module tsn_bridge_tb;
     core_cycle <= core_cycle + 1;
 
   // receive clocks run from an absolute edge count, so +-100 ppm holds over a whole run
-  bit rx_run [2];
-  bit rx_stop_request [2];
+  bit  rx_run [2];
+  bit  rx_stop_request [2];
+  real rx_pause_ns [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_rx_clock
     initial begin
@@ -219,7 +220,12 @@ module tsn_bridge_tb;
         #(origin + edges * half - $realtime);
         if (rx_clk[p] && rx_stop_request[p]) begin
           rx_run[p] = 0;
-          wait (!rx_stop_request[p]);
+          if (rx_pause_ns[p] > 0.0) begin
+            #(rx_pause_ns[p]);
+            rx_pause_ns[p] = 0.0;
+            rx_stop_request[p] = 0;
+          end else
+            wait (!rx_stop_request[p]);
           rx_run[p] = 1;
           origin = $realtime;
           edges = 0;
@@ -266,6 +272,10 @@ module tsn_bridge_tb;
             end
             if (f.stop_clock_at >= 0 && at == f.stop_clock_at)
               rx_stop_request[p] = 1;
+            if (f.pause_at >= 0 && at == f.pause_at) begin
+              rx_pause_ns[p] = f.pause_ns;
+              rx_stop_request[p] = 1;
+            end
           end
           @(negedge rx_clk[p]);
           rx_dv[p] = 0;
@@ -683,7 +693,8 @@ module tsn_bridge_tb;
     burst_members[burst].push_back(e);
   endfunction
 
-  function automatic real largest_burst_interval();
+  // the slowest burst, over bursts that leave on the given egress, or on either
+  function automatic real largest_burst_interval(int egress = -1);
     real largest;
     largest = 0.0;
     foreach (burst_members[b]) begin
@@ -694,7 +705,7 @@ module tsn_bridge_tb;
       for (int i = 0; i < burst_members[b].size(); i++) begin
         tsn_expect e;
         e = burst_members[b][i];
-        if (!e.seen)
+        if (!e.seen || (egress >= 0 && e.egress != egress))
           continue;
         if (count == 0 || e.t_tx < first)
           first = e.t_tx;
@@ -719,6 +730,12 @@ module tsn_bridge_tb;
     $display("FIGURE cut_through_jitter_cycles %0.2f", jitter);
     $display("cut-through latency over %0d frames: %0.2f to %0.2f cycles", sb.latency_count,
              sb.latency_min, sb.latency_max);
+    for (int egress = 0; egress < 2; egress++)
+      if (sb.latency_count_to[egress] > 0)
+        $display("cut-through latency %s to %s over %0d frames: %0.2f to %0.2f cycles, jitter %0.2f",
+                 egress ? "A" : "B", egress ? "B" : "A", sb.latency_count_to[egress],
+                 sb.latency_min_to[egress], sb.latency_max_to[egress],
+                 sb.latency_max_to[egress] - sb.latency_min_to[egress]);
     if (check_bound && sb.latency_max > 40.0)
       bench_error($sformatf("cut-through latency %0.2f cycles over the bound of 40", sb.latency_max));
     if (check_bound && jitter > 1.01)
@@ -835,6 +852,9 @@ module tsn_bridge_tb;
 
     interval_figure = largest_burst_interval();
     $display("FIGURE frame_interval_cycles %0.2f", interval_figure);
+    for (int egress = 0; egress < 2; egress++)
+      $display("frame interval of the bursts leaving port %s: %0.2f cycles", egress ? "B" : "A",
+               largest_burst_interval(egress));
     if (interval_figure > 84.05)
       bench_error($sformatf("forwarded bursts run at %0.2f cycles a frame, line rate is 84", interval_figure));
     print_latency_figures();
@@ -1065,6 +1085,19 @@ module tsn_bridge_tb;
       foreach (cut[i])
         expect_cut_latency(cut[i], $sformatf("queue %0d, cyclic frame after a stored one", q));
     end
+    // A bad cyclic frame follows a transient one after 12 to 19 idle bytes. It is stored while the
+    // transient frame is sent, and its read-out is picked about when its last word is written, so it
+    // must leave whole with its FCS inverted or not at all.
+    for (int gap = 12; gap < 20; gap++) begin
+      for (int p = 0; p < 2; p++) begin
+        void'(send(new_frame(p, DA_TRANSIENT, 0, 0, 0, 64), PATH_STORE));
+        f = new_frame(p, p ? DA_CYCLIC_B : DA_CYCLIC_A, 0, 0, 0, 64, 16'h0800, 1);
+        f.gap = gap;
+        void'(send(f, PATH_ANY));
+      end
+      drain(10);
+    end
+
     cfg.cut_through[0] = 0;
     write_ctrl();
 
@@ -1449,13 +1482,13 @@ module tsn_bridge_tb;
     // short: a 1,522-byte frame goes as soon as it is stored
     always_open_list(gates, interval);
     load_gate_list(0, gates, interval, ALWAYS_CYCLE_NS, 0);
-    overlong_list(gates, interval);
+    overlong_list(gates, interval, OVERLONG_CYCLE_NS);
     load_gate_list(1, gates, interval, OVERLONG_CYCLE_NS, 0);
     for (int p = 0; p < 2; p++)
       wait_config_done(p);
     always_open_list(gates, interval);
     start_gate_model(0, gates, interval, ALWAYS_CYCLE_NS);
-    overlong_list(gates, interval);
+    overlong_list(gates, interval, OVERLONG_CYCLE_NS);
     start_gate_model(1, gates, interval, OVERLONG_CYCLE_NS);
     wait_cycle_start(0, pulse);
     wait_ns(3000);
@@ -1573,7 +1606,49 @@ module tsn_bridge_tb;
     if (next - pulse != SHORT_CYCLE_NS / 8)
       bench_error($sformatf("back at 8 ns a cycle, cycle starts are %0d cycles apart", next - pulse));
 
+    start_behind_idle_gates();
     cut_through_fit();
+  endtask
+
+  // A 1,522-byte frame waits behind IDLE_GATES 0x00 on each egress while a list starts whose first entry
+  // outlasts its 10 us cycle. Queue 0 never closes, but the frame needs more than the 1,250 byte times
+  // of one cycle, so the look-ahead must read one entry past the start. A frame that fits at once starts
+  // at most 9 cycles after the cycle start, and one entry takes the look-ahead at most 8 cycles.
+  task automatic start_behind_idle_gates();
+    bit [7:0] gates[$];
+    longint interval[$];
+    tsn_expect waiting[2];
+    for (int p = 0; p < 2; p++)
+      set_idle_gates(p, 8'h00);
+    for (int p = 0; p < 2; p++)
+      waiting[p] = send(new_frame(p, DA_TRANSIENT, 0, 0, 0, NORMAL_MAX), PATH_STORE);
+    wait_rx_idle(0);
+    wait_rx_idle(1);
+    wait_ns(1000);
+
+    overlong_list(gates, interval, LOOKAHEAD_CYCLE_NS);
+    for (int p = 0; p < 2; p++)
+      load_gate_list(p, gates, interval, LOOKAHEAD_CYCLE_NS, 0, 8'h00);
+    for (int p = 0; p < 2; p++)
+      wait_config_done(p);
+    drain(40);
+
+    foreach (waiting[i]) begin
+      tsn_expect e;
+      longint pulse;
+      e = waiting[i];
+      if (!e.seen)
+        continue;
+      pulse = last_pulse_before(e.egress, e.cycle_tx);
+      $display("egress %s, 1,522-byte frame waiting for the list: sent %0d cycles after the cycle start",
+               e.egress ? "B" : "A", e.cycle_tx - pulse);
+      if (pulse < 0 || e.cycle_tx - pulse > 9 + 8)
+        bench_error($sformatf("egress %s: frame %0d waiting for the list left %0d cycles after the cycle start",
+                              e.egress ? "B" : "A", e.frame.id, e.cycle_tx - pulse));
+    end
+
+    for (int p = 0; p < 2; p++)
+      set_idle_gates(p, 8'hFF);
   endtask
 
   function automatic longint last_pulse_before(int port, longint cycle);
@@ -1983,6 +2058,68 @@ module tsn_bridge_tb;
       reg_write(stream_reg(0, e, 0), 0);
   endtask
 
+  // Every PCP gets a queue of its own and each queue is opened alone, so a frame must leave while
+  // the queue that its PCP maps to is the only open one. Half of the frames hold the rx clock for one
+  // cycle inside the word after the tag, so the classifier gets that word a cycle later than usual.
+  task automatic queue_per_pcp();
+    bit [23:0] map;
+    int held [2][8];
+    for (int p = 0; p < 8; p++) begin
+      map[3 * p +: 3] = 3'((5 * p + 3) % 8);
+      held[0][p] = 0;
+      held[1][p] = 0;
+    end
+    cfg.pcp_map = map;
+    reg_write(REG_PCP_MAP, {8'd0, map});
+
+    // two frames of every PCP from each port wait behind closed gates
+    set_idle_gates(0, 8'h00);
+    set_idle_gates(1, 8'h00);
+    for (int paused = 0; paused < 2; paused++)
+      for (int p = 0; p < 8; p++)
+        for (int port = 0; port < 2; port++) begin
+          tsn_frame f;
+          tsn_expect e;
+          f = new_frame(port, DA_TRANSIENT, 1, 3'(p), 12'd7, 64);
+          if (paused) begin
+            f.pause_at = 17;
+            f.pause_ns = core_period;
+          end
+          e = send(f, PATH_STORE);
+          held[e.egress][e.cls.queue]++;
+        end
+    wait_rx_idle(0);
+    wait_rx_idle(1);
+    wait_ns(1000);
+
+    // one queue open at a time on both egresses
+    tx_capture_order = 1;
+    for (int q = 0; q < 8; q++) begin
+      tx_order[0] = {};
+      tx_order[1] = {};
+      set_idle_gates(0, 8'(1 << q));
+      set_idle_gates(1, 8'(1 << q));
+      wait_ns(2500);
+      set_idle_gates(0, 8'h00);
+      set_idle_gates(1, 8'h00);
+      wait_ns(1000);
+      for (int egress = 0; egress < 2; egress++) begin
+        foreach (tx_order[egress][i])
+          if (tx_order[egress][i].cls.queue != q)
+            bench_error($sformatf("egress %s: frame %0d (PCP %0d, queue %0d) left while only queue %0d was open",
+                                  egress ? "B" : "A", tx_order[egress][i].frame.id,
+                                  tx_order[egress][i].frame.data[14][7:5], tx_order[egress][i].cls.queue, q));
+        if (tx_order[egress].size() != held[egress][q])
+          bench_error($sformatf("egress %s: %0d frames left while only queue %0d was open, %0d expected",
+                                egress ? "B" : "A", tx_order[egress].size(), q, held[egress][q]));
+      end
+    end
+    tx_capture_order = 0;
+    set_idle_gates(0, 8'hFF);
+    set_idle_gates(1, 8'hFF);
+    drain(20);
+  endtask
+
   // PCP map, lookup order, strict priority and RX_EN
   task automatic run_classify();
     bit [23:0] map;
@@ -2021,6 +2158,7 @@ module tsn_bridge_tb;
         bench_error($sformatf("egress %s: %0d of 12 held frames sent", egress ? "B" : "A", tx_order[egress].size()));
       tx_capture_order = 0;
     end
+    queue_per_pcp();
 
     // with EXCHANGE_EN clear the slot of an exchange stream passes unchanged
     for (int i = 0; i < 3; i++) begin

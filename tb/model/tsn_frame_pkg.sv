@@ -30,6 +30,8 @@ package tsn_frame_pkg;
     int er_first = -1;
     int er_count = 0;
     int stop_clock_at = -1;
+    int pause_at = -1;
+    real pause_ns;
     int gap = 12;
 
     // filled in by the driver

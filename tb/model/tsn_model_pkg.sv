@@ -273,6 +273,9 @@ package tsn_model_pkg;
     real           latency_max = -1.0;
     real           latency_min = 1.0e9;
     int            latency_count;
+    real           latency_max_to[PORTS] = '{-1.0, -1.0};
+    real           latency_min_to[PORTS] = '{1.0e9, 1.0e9};
+    int            latency_count_to[PORTS];
     int            max_report = 12;
     string         name = "scoreboard";
     string         first_error;
@@ -516,6 +519,11 @@ package tsn_model_pkg;
           latency_max = latency;
         if (latency < latency_min)
           latency_min = latency;
+        latency_count_to[port]++;
+        if (latency > latency_max_to[port])
+          latency_max_to[port] = latency;
+        if (latency < latency_min_to[port])
+          latency_min_to[port] = latency;
       end
       return e;
     endfunction

@@ -92,12 +92,14 @@ function automatic void always_open_list(output bit [7:0] gates[$], output longi
   interval = '{5_000, 5_000, 5_000, 5_000};
 endfunction
 
-// egress B: entry 0 is longer than the cycle, so entry 1 never runs and queue 0 never closes
+// entry 0 is longer than the cycle, so entry 1 never runs and queue 0 never closes
 localparam longint OVERLONG_CYCLE_NS = 2_000;
+localparam longint LOOKAHEAD_CYCLE_NS = 10_000;
 
-function automatic void overlong_list(output bit [7:0] gates[$], output longint interval[$]);
+function automatic void overlong_list(output bit [7:0] gates[$], output longint interval[$],
+                                      input longint cycle_ns);
   gates = '{8'h01, 8'h00};
-  interval = '{OVERLONG_CYCLE_NS + 1_000, 1_000};
+  interval = '{cycle_ns + 1_000, 1_000};
 endfunction
 
 // queue 0 open for 10 us and one more entry of 64 ns, then closed

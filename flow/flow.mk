@@ -127,22 +127,27 @@ clock-report-negative: $(FINAL_DEF) $(CORNER_SPEFS)
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+CHECK_CORNERS := slow fast
 HANDOFF_STAMP := $(call stamp,handoff,flow/handoff.tcl $(LAYOUT_SETTINGS))
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_OPENROAD = $(OPENROAD) -no_init -threads 4 -exit
+STA ?= sta
 MODEL_SDC := $(HANDOFF_WORK)/tsn_bridge.func.model.sdc
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/tsn_bridge.$(mode).sdc)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/tsn_bridge.,gds lef v pg.v func.sdc shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).spef) phy_timing.slow.rpt phy_timing.fast.rpt)
+READBACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/tsn_bridge.readback.$(mode).$(corner)))
+MODEL_REPORT := $(HANDOFF_DIR)/tsn_bridge.model_check.rpt
 
-.PHONY: handoff
+.PHONY: handoff check-lef handoff-negative
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/tsn_bridge.$(mode).$(corner).references))
 
-handoff: $(HANDOFF_VIEWS)
-	ls -l $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(READBACKS) $(MODEL_REPORT) check-lef
+	ls -l $(HANDOFF_VIEWS) $(MODEL_REPORT)
+	cat $(READBACKS)
 
 $(HANDOFF_DIR)/tsn_bridge.gds: $(FINAL_GDS)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/tsn_bridge.%.sdc: constraints/tsn_bridge.%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -172,3 +177,80 @@ $(HANDOFF_DIR)/tsn_bridge.%.lib: $(HANDOFF_DIR)/tsn_bridge.%.spef $(MODEL_SDC) $
 $(HANDOFF_DIR)/tsn_bridge.phy_timing.%.rpt: $(HANDOFF_DIR)/tsn_bridge.%.spef $(LAYOUT_SDC) $(HANDOFF_STAMP)
 	$(HANDOFF_ENV) HANDOFF_STEP=phy CORNER=$* $(PNR) $(PNR_FLAGS) -exit -log $(HANDOFF_WORK)/phy_timing.$*.log flow/handoff.tcl
 	sed -n '1,/^Path reports/p' $@
+
+# Reference pins of the port budgets, found on the routed block one corner a
+# session. The fast corner also places the slow corner's pins.
+$(HANDOFF_WORK)/tsn_bridge.%.slow.references: constraints/tsn_bridge.%.sdc $(HANDOFF_DIR)/tsn_bridge.slow.spef $(HANDOFF_STAMP)
+	$(HANDOFF_ENV) HANDOFF_STEP=reference MODE=$* CORNER=slow $(HANDOFF_OPENROAD) flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/reference.$*.slow.log 2>&1 || { tail -20 $(HANDOFF_WORK)/reference.$*.slow.log; exit 1; }
+	grep -h "corner:" $(HANDOFF_WORK)/reference.$*.slow.log
+
+$(HANDOFF_WORK)/tsn_bridge.%.fast.references: constraints/tsn_bridge.%.sdc $(HANDOFF_DIR)/tsn_bridge.fast.spef \
+    $(HANDOFF_WORK)/tsn_bridge.%.slow.references $(HANDOFF_STAMP)
+	$(HANDOFF_ENV) HANDOFF_STEP=reference MODE=$* CORNER=fast $(HANDOFF_OPENROAD) flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/reference.$*.fast.log 2>&1 || { tail -20 $(HANDOFF_WORK)/reference.$*.fast.log; exit 1; }
+	grep -h "corner:\|lies" $(HANDOFF_WORK)/reference.$*.fast.log
+
+# The hand-off SDC names those pins, so the chip reads it without the sign-off installation
+$(HANDOFF_DIR)/tsn_bridge.%.sdc: constraints/tsn_bridge.%.sdc $(HANDOFF_WORK)/tsn_bridge.%.slow.references \
+    $(HANDOFF_WORK)/tsn_bridge.%.fast.references
+	$(HANDOFF_ENV) HANDOFF_STEP=sdc MODE=$* $(OPENROAD) -no_init -exit flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/sdc.$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/sdc.$*.log; exit 1; }
+	grep -n "reference_pin" $@
+
+# Each hand-off SDC read back on the hand-off netlist and parasitics alone, one
+# mode and corner a session. The functional mode also gives the flat interface
+# figures that the models are held to.
+$(HANDOFF_WORK)/tsn_bridge.readback.%: $(HANDOFF_SDCS) $(HANDOFF_DIR)/tsn_bridge.v \
+    $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_DIR)/tsn_bridge.$(corner).spef) $(HANDOFF_STAMP)
+	$(HANDOFF_ENV) HANDOFF_STEP=readback MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
+	  $(STA) -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/readback.$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/readback.$*.log; exit 1; }
+
+# Each timing model as the chip reads it, under a wrapper with the chip-side view
+# of the interfaces
+$(HANDOFF_WORK)/tsn_bridge.model_check.%: $(HANDOFF_WORK)/tsn_bridge.readback.func.% $(HANDOFF_DIR)/tsn_bridge.%.lib \
+    $(HANDOFF_DIR)/tsn_bridge.lef $(HANDOFF_STAMP)
+	$(HANDOFF_ENV) HANDOFF_STEP=model_check CORNER=$* $(HANDOFF_OPENROAD) flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/model_check.$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_check.$*.log; exit 1; }
+
+# A failed report is kept aside, so that the next run makes it again
+$(MODEL_REPORT): $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/tsn_bridge.model_check.$(corner))
+	$(HANDOFF_ENV) HANDOFF_STEP=model_report $(OPENROAD) -no_init -exit flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/model_report.log 2>&1 \
+	  || { sed -n '/^Interface/,$$p' $@; mv $@ $(HANDOFF_WORK)/tsn_bridge.model_check.failed.rpt; exit 1; }
+	sed -n '/^Interface/,/^$$/p' $@
+
+check-lef: $(HANDOFF_DIR)/tsn_bridge.lef $(FINAL_DEF)
+	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/tsn_bridge.lef --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS)
+
+# Each hand-off check must fail (exit 1) on its bad input
+HANDOFF_BAD := $(HANDOFF_DIR)/negative
+
+handoff-negative: $(HANDOFF_VIEWS) $(READBACKS) $(MODEL_REPORT)
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/work
+	sed -f tests/cases/lef_pin_on_wrong_edge.sed $(HANDOFF_DIR)/tsn_bridge.lef > $(HANDOFF_BAD)/pin_on_wrong_edge.lef
+	python3 scripts/check_lef.py --lef $(HANDOFF_BAD)/pin_on_wrong_edge.lef --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS) \
+	  > $(HANDOFF_BAD)/pin_on_wrong_edge.log 2>&1; test $$? -eq 1 && grep "FAIL pin edges" $(HANDOFF_BAD)/pin_on_wrong_edge.log
+	sed -f tests/cases/lef_supply_on_metal5.sed $(HANDOFF_DIR)/tsn_bridge.lef > $(HANDOFF_BAD)/supply_on_metal5.lef
+	python3 scripts/check_lef.py --lef $(HANDOFF_BAD)/supply_on_metal5.lef --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS) \
+	  > $(HANDOFF_BAD)/supply_on_metal5.log 2>&1; test $$? -eq 1 && grep "FAIL supply pins" $(HANDOFF_BAD)/supply_on_metal5.log
+	cp $(HANDOFF_WORK)/tsn_bridge.func.slow.references $(HANDOFF_BAD)/work/
+	sed -f tests/cases/reference_pin_off_mean.sed $(HANDOFF_WORK)/tsn_bridge.func.fast.references \
+	  > $(HANDOFF_BAD)/work/tsn_bridge.func.fast.references
+	$(HANDOFF_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_BAD)) HANDOFF_STEP=sdc MODE=func $(OPENROAD) -no_init -exit flow/handoff.tcl \
+	  > $(HANDOFF_BAD)/reference_pin_off_mean.log 2>&1; test $$? -eq 1 && grep "FLW-0085" $(HANDOFF_BAD)/reference_pin_off_mean.log
+	sed -f tests/cases/sdc_port_matches_nothing.sed $(HANDOFF_DIR)/tsn_bridge.func.sdc > $(HANDOFF_BAD)/tsn_bridge.func.sdc
+	$(HANDOFF_ENV) HANDOFF_SDC=$(abspath $(HANDOFF_BAD))/tsn_bridge.func.sdc HANDOFF_STEP=readback MODE=func CORNER=slow \
+	  $(STA) -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_BAD)/sdc_port_matches_nothing.log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL.*not found" $(HANDOFF_BAD)/sdc_port_matches_nothing.log
+	sed -f tests/cases/model_without_rx_dv_a_arcs.sed $(HANDOFF_DIR)/tsn_bridge.slow.lib > $(HANDOFF_BAD)/tsn_bridge.slow.lib
+	$(HANDOFF_ENV) MODEL_LIB=$(abspath $(HANDOFF_BAD))/tsn_bridge.slow.lib HANDOFF_STEP=model_check CORNER=slow \
+	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_BAD)/model_without_rx_dv_a_arcs.log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL.*no setup arc" $(HANDOFF_BAD)/model_without_rx_dv_a_arcs.log
+	cp $(HANDOFF_WORK)/tsn_bridge.model_check.fast $(HANDOFF_BAD)/work/
+	sed -f tests/cases/model_slack_over_flat.sed $(HANDOFF_WORK)/tsn_bridge.model_check.slow \
+	  > $(HANDOFF_BAD)/work/tsn_bridge.model_check.slow
+	$(HANDOFF_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_BAD)) HANDOFF_STEP=model_report $(OPENROAD) -no_init -exit flow/handoff.tcl \
+	  > $(HANDOFF_BAD)/model_slack_over_flat.log 2>&1; test $$? -eq 1 && grep -A3 "^Failed" $(HANDOFF_BAD)/model_slack_over_flat.log

@@ -196,6 +196,34 @@ def parse_section(design, section, body):
                     design["special_layers"].add(words[position + 1])
 
 
+def pin_sides(settings):
+    """Die edge of each pin pattern of the settings."""
+    sides = {}
+    for pattern in settings["core_pins"] + settings["scan_out_pins"]:
+        sides[pattern] = "south"
+    for pattern in settings["apb_pins"] + settings["host_pins"]:
+        sides[pattern] = "north"
+    for pattern in settings["port_pins"]:
+        sides[pattern.replace("@", "a")] = "west"
+        sides[pattern.replace("@", "b")] = "east"
+    return sides
+
+
+def side_of_pin(name, sides):
+    return next((side for pattern, side in sides.items() if fnmatch.fnmatchcase(name, pattern)), None)
+
+
+def nearest_edge(x, y, die):
+    x1, y1, x2, y2 = die
+    distances = {"west": x - x1, "east": x2 - x, "south": y - y1, "north": y2 - y}
+    return min(distances, key=distances.get)
+
+
+def edge_layer(settings, side):
+    """Pin layer of a die edge, as the floorplan places them: wires leave west and east along x."""
+    return settings["pin_layer_horizontal"] if side in ("west", "east") else settings["pin_layer_vertical"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
@@ -340,14 +368,7 @@ def main():
                  f"{len(intruders)} cells within {halo:.0f} um of a macro" + (f", such as {intruders[:3]}" if intruders else ""))
 
     # Pin sides
-    sides = {}
-    for pattern in settings["core_pins"] + settings["scan_out_pins"]:
-        sides[pattern] = "south"
-    for pattern in settings["apb_pins"] + settings["host_pins"]:
-        sides[pattern] = "north"
-    for pattern in settings["port_pins"]:
-        sides[pattern.replace("@", "a")] = "west"
-        sides[pattern.replace("@", "b")] = "east"
+    sides = pin_sides(settings)
     edge_macros = {"south": [], "north": [], "west": [], "east": []}
     for name, item in macros.items():
         x1, y1, x2, y2 = box_of(item)
@@ -363,7 +384,7 @@ def main():
     unmatched = []
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     for name, pin in sorted(signal_pins.items()):
-        want = next((side for pattern, side in sides.items() if fnmatch.fnmatchcase(name, pattern)), None)
+        want = side_of_pin(name, sides)
         if want is None:
             unmatched.append(name)
             continue
@@ -371,8 +392,7 @@ def main():
             misplaced.append(f"{name} unplaced")
             continue
         x, y = microns(pin["x"]), microns(pin["y"])
-        distances = {"west": x - die_x1, "east": die_x2 - x, "south": y - die_y1, "north": die_y2 - y}
-        side = min(distances, key=distances.get)
+        side = nearest_edge(x, y, (die_x1, die_y1, die_x2, die_y2))
         along = x if side in ("south", "north") else y
         if side != want:
             misplaced.append(f"{name} on the {side} edge, not {want}")

@@ -1,0 +1,4 @@
+# rx_dv_a loses its setup and hold arcs in the timing model
+/^    pin("rx_dv_a") {$/,/^    }$/{
+  /^      timing() {$/,/^      }$/d
+}

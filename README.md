@@ -67,14 +67,19 @@ own check once more on a bad input where it must fail.
 design (clock limits, floorplan, scan shift, reset) and then the whole
 sign-off. `make handoff` writes the hand-off views (GDS, LEF, Liberty for each
 corner, netlists, SPEF, SDC of each mode, and the timing views of both PHY
-interfaces) into `build/handoff/`. `build/` holds every result and starts
+interfaces) into `build/handoff/` and checks them as the chip will read them:
+the SDC files read back on the netlist and parasitics alone, the timing models
+against the flat netlist, and the LEF against the floorplan.
+`make handoff-negative` shows each of those checks failing on a bad input.
+`build/` holds every result and starts
 empty, and a stage is redone when the content of its committed inputs
 changes.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
 equivalence tools that `tools/README.rst` names with their versions, OpenROAD
-for pictures and netlists, KLayout for the GDS merge, Verilator, ImageMagick's
+for pictures, netlists and the hand-off checks, OpenSTA (`sta`) for reading the
+hand-off SDC back, KLayout for the GDS merge, Verilator, ImageMagick's
 `convert` for the README picture, `jq` and Python 3.
 
 ## Repository

@@ -189,7 +189,7 @@ $(HANDOFF_WORK)/tsn_bridge.%.fast.references: constraints/tsn_bridge.%.sdc $(HAN
     $(HANDOFF_WORK)/tsn_bridge.%.slow.references $(HANDOFF_STAMP)
 	$(HANDOFF_ENV) HANDOFF_STEP=reference MODE=$* CORNER=fast $(HANDOFF_OPENROAD) flow/handoff.tcl \
 	  > $(HANDOFF_WORK)/reference.$*.fast.log 2>&1 || { tail -20 $(HANDOFF_WORK)/reference.$*.fast.log; exit 1; }
-	grep -h "corner:\|lies" $(HANDOFF_WORK)/reference.$*.fast.log
+	grep -h "corner:\|nearest" $(HANDOFF_WORK)/reference.$*.fast.log
 
 # The hand-off SDC names those pins, so the chip reads it without the sign-off installation
 $(HANDOFF_DIR)/tsn_bridge.%.sdc: constraints/tsn_bridge.%.sdc $(HANDOFF_WORK)/tsn_bridge.%.slow.references \

@@ -25,10 +25,12 @@ set capacitance_scale {slow 1.12 typ 1 fast 0.88}
 set rx_window {1.5 6.5}
 set tx_window 0.6
 
-# The hand-off SDC names the slow corner's reference pins. Where the fast corner
-# picks another register, the slow pin must lie within this many ns of the fast
-# mean arrival, so that no budget there moves by more than that.
+# Each corner's mean arrival falls on a register of its own, and the hand-off
+# SDC names one register for both. It is the one nearest the mean at both
+# corners among the registers nearest the slow mean, and it must lie within this
+# many ns of each mean, so that no budget moves by more than that.
 set reference_tolerance 0.005
+set reference_candidates 200
 
 # Chip-side view of the interfaces for the model check. The PHY samples on the
 # rising edge of tx_clk, and clock and data take the same wire to it. The clock
@@ -297,6 +299,23 @@ proc pin_arrivals {pin clock} {
     error "$clock reaches [get_full_name $pin] with no rising edge"
   }
   return [list $early $late]
+}
+
+# The registers of a clock nearest its mean arrival, as names and offsets in ns
+proc nearest_registers {clock mean count} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    lappend ranked [list [expr {abs(1e9 * [lindex [dict values $corners] 0] - $mean)}] [get_full_name $pin]]
+  }
+  if {$ranked eq {}} {
+    utl::error FLW 88 "No register arrivals for $clock"
+  }
+  set found {}
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+    lappend found [lindex $item 1] [lindex $item 0]
+  }
+  return $found
 }
 
 proc pin_latency {pin clock} {
@@ -574,7 +593,8 @@ switch $::env(HANDOFF_STEP) {
     read_sdc $constraints
     set_propagated_clock [all_clocks]
 
-    # The fast corner also places the slow corner's pins, which the hand-off SDC names
+    # The slow corner lists the registers nearest its mean, and the fast corner
+    # takes the one of them that lies nearest the mean at both corners.
     if {$corner ne "slow"} {
       set slow [text_of [work_file $mode.slow.references]]
     }
@@ -590,11 +610,22 @@ switch $::env(HANDOFF_STEP) {
         offset [expr {abs([pin_latency $pin $clock] - $mean)}]]
       puts [format "%s, %s mode, %s corner: %s, %.1f ps from the mean arrival of %.4f ns" \
         $clock $mode $corner [dict get $entry pin] [expr {1000 * [dict get $entry offset]}] $mean]
-      if {[info exists slow]} {
-        set slow_pin [get_pins [dict get $slow $clock pin]]
-        dict set entry slow_pin_offset [expr {abs([pin_latency $slow_pin $clock] - $mean)}]
-        puts [format "  the slow corner's pin %s lies %.1f ps from it" [dict get $slow $clock pin] \
-          [expr {1000 * [dict get $entry slow_pin_offset]}]]
+      if {![info exists slow]} {
+        dict set entry candidates [nearest_registers $clock $mean $reference_candidates]
+      } else {
+        set best {}
+        foreach {name slow_offset} [dict get $slow $clock candidates] {
+          set offset [expr {abs([pin_latency [get_pins $name] $clock] - $mean)}]
+          set worst [expr {max($offset, $slow_offset)}]
+          if {$best eq {} || $worst < [lindex $best 0]} {
+            set best [list $worst $name $slow_offset $offset]
+          }
+        }
+        lassign $best worst name slow_offset offset
+        dict set entry both_pin $name
+        dict set entry slow_pin_offset $worst
+        puts [format "  nearest at both corners: %s, %.1f ps at slow and %.1f ps at fast" \
+          $name [expr {1000 * $slow_offset}] [expr {1000 * $offset}]]
       }
       dict set found $clock $entry
     }
@@ -614,17 +645,14 @@ switch $::env(HANDOFF_STEP) {
       if {![dict exists $slow $clock] || ![dict exists $fast $clock]} {
         utl::error FLW 84 "$clock has no reference pin at both corners"
       }
-      set pin [dict get $slow $clock pin]
-      set fast_pin [dict get $fast $clock pin]
+      set pin [dict get $fast $clock both_pin]
       set offset [expr {1000 * [dict get $fast $clock slow_pin_offset]}]
       set limit [expr {1000 * $reference_tolerance}]
-      if {$pin eq $fast_pin} {
-        lappend notes "$clock: $pin, the fast corner's choice too"
-      } elseif {$offset <= $limit} {
-        lappend notes [format "%s: %s, %.1f ps from the mean at the fast corner" $clock $pin $offset]
+      if {$offset <= $limit} {
+        lappend notes [format "%s: %s, at most %.1f ps from the mean at either corner" $clock $pin $offset]
       } else {
-        utl::error FLW 85 [format "%s: the slow corner's reference pin %s lies %.1f ps from the fast corner's mean arrival, over %.1f ps (the fast corner picks %s)" \
-          $clock $pin $offset $limit $fast_pin]
+        utl::error FLW 85 [format "%s: the reference pin %s lies %.1f ps from the mean arrival at one corner, over %.1f ps (the corners pick %s and %s)" \
+          $clock $pin $offset $limit [dict get $slow $clock pin] [dict get $fast $clock pin]]
       }
       lappend replacements "\[at_mean_arrival $clock\]" "{[list -clock $clock -reference_pin $pin]}"
       puts [lindex $notes end]
@@ -637,7 +665,7 @@ switch $::env(HANDOFF_STEP) {
           utl::error FLW 86 "$constraints sources $sourced, which has no resolved form"
         }
         lappend lines "# Port budgets count from the mean clock arrival at the block's registers. The" \
-          "# reference pins are the registers nearest that mean at the slow corner."
+          "# reference pins are the registers nearest that mean at both corners."
         foreach note $notes {
           lappend lines "#   $note"
         }

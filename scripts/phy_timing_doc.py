@@ -133,8 +133,10 @@ block and the PHY as skew between clock and data:
 
   PHY hold margin = {HALF_PERIOD:.1f} + earliest - {WIRE:.1f} - {PHY_HOLD:.1f}
 
-A duty-cycle error of clk_core moves the rising edge of tx_clk and comes off
-one of the two margins.
+The wire is counted as skew, as in the budget of the specification. Where
+clock and data are routed together, as the integration notes ask, the wire
+delays both alike and its 0.4 ns comes back. A duty-cycle error of clk_core
+moves the rising edge of tx_clk and comes off one of the two margins.
 """)
     for port in PORTS:
         rows = []

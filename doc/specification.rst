@@ -270,6 +270,11 @@ numbers are estimates until the RTL is measured in simulation.
 This leaves five cycles of margin. Any stage that is added for timing must come
 out of that margin, so the latency is measured in the workload run at every
 landing.
+In run 007 the workload run measures 36.23 cycles from port A to port B and
+35.69 cycles from B to A, and the ppm runs, whose rx clocks drift against
+clk_core, measure 35.50 to 36.50 cycles in each direction. The difference
+between the directions comes from the phase of each rx clock against clk_core
+in the simulation.
 
 The egress never runs dry once a frame has started. Frame byte k is due at the
 tx pins at cycle 35 + 8 + k. The head start is smallest for the first data
@@ -429,8 +434,9 @@ There are two modes, ``func`` and ``shift``. The design has full scan with
 eight chains (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``).
 In test_mode the ``clock_mux`` wrappers put clk_core on the rx and pclk
 domains and the reset synchronizers pass the reset pins straight through, so
-shift runs at 25 MHz on the clk_core pin. With about 6,500 flops (estimate)
-each chain holds about 810, and one load takes 810 x 40 ns = 32 us.
+shift runs at 25 MHz on the clk_core pin. The stitched design of run 006 has
+14,325 scan flops in chains of 1,642 to 1,939 flops, so one load of the
+longest chain takes 1,939 x 40 ns = 77.6 us.
 
 Chains are stitched by location after placement. A chain that passes from one
 clock tree to another does so only through a lockup latch (sg13g2_dllrq_1),
@@ -445,25 +451,96 @@ Outline
 -------
 
 The outline follows from the cell area at 53% utilization and a 2:1 aspect
-ratio running east-west. We estimate 6,500 scan flops at
-64 um2 (sg13g2_sdfrbpq_1 is 63.5 um2) and 24,500 other cells at 11 um2, which
-is 0.69 mm2. The stream table moves this most, because each entry costs about
-105 flops and a 61-bit compare, about 0.0077 mm2 per entry and port. The 16
-planned entries on both ports take about 0.25 mm2 of the 0.69 mm2. The macros
-add 1.00 mm2.
+ratio running east-west. It was fixed at RTL freeze from the synthesized
+netlist, with every flop counted as its scan twin (sg13g2_sdfrbpq_1 is
+63.5 um2). Synthesis of the frozen RTL gives 72,543 cells with 14,325
+registers, 1.459 mm2 of standard cells with the scan flops, and 1.001 mm2 of
+macros.
 
-  core area = (0.69 + 1.00) mm2 / 0.53 = 3.19 mm2
+  core area = (1.459 + 1.001) mm2 / 0.53 = 4.642 mm2
 
-  width = sqrt(2 x 3.19 mm2) = 2,530 um, height = 1,265 um
+  width = sqrt(2 x 4.642 mm2) = 3,047 um, height = 1,523 um
 
-These are estimates. The outline is fixed at RTL freeze with the same rule from
-the cell area that synthesis measures, and it is then added to the locked
-limits.
+The core is 3,047.04 um wide (``frozen_core_width``), and its height is
+snapped to 400 rows of 3.78 um, 1,512 um. With a margin of about 10 um the
+die is 3,067.20 x 1,534.68 um, 4.707 mm2, which the locked limits hold as the
+outline. At the floorplan this is 53.4% utilization. The layout adds 25,548
+cells (clock trees, port buffers, repair and hold cells, tie cells and antenna
+diodes) and removes 6,141 of the synthesized buffers, and the routed design of
+run 006 fills 57.0% of the core.
+
+The floorplan check allows the routed utilization to lie from 3 points below
+to 6 points above the 53% target. The outline is sized from the synthesized
+netlist, so the cells that the layout adds (about 7% of the area in this
+design, 3.6 points) land above the target, and a core that is widened to fit
+the macro rows may fall below it.
+
+The plan estimated 31,000 cells and 6,500 scan flops. The registers of the
+frozen design, by unit, are these (run 006). Synthesis keeps the unit in the
+names of registers and macros only, so the area column gives registers and
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Registers
+     - Macros
+     - Area (mm2)
+   * - Egress A and B, each
+     - 2,984
+     - 2
+     - 0.448
+   * - Gate sequencers A and B, each
+     - 1,464
+     - 1
+     - 0.121
+   * - LDI control
+     - 366
+     - 2
+     - 0.319
+   * - Stream tables A and B, each
+     - 984
+     - 0
+     - 0.049
+   * - Time counter
+     - 851
+     - 0
+     - 0.042
+   * - Classifiers A and B, each
+     - 459
+     - 0
+     - 0.022
+   * - Register bank
+     - 361
+     - 0
+     - 0.018
+   * - Receive FIFOs A and B, each
+     - 328
+     - 0
+     - 0.016
+   * - APB slave
+     - 133
+     - 0
+     - 0.007
+   * - Receive units A and B, each
+     - 81
+     - 0
+     - 0.004
+   * - Reset synchronizers and the rest
+     - 14
+     - 0
+     - 0.001
+   * - Combinational logic, by generated name
+     - 0
+     - 0
+     - 0.543
 
 The macros stand in two rows along the south and north edges. Each row is
 784.48 + 80 + 685.49 + 80 + 784.48 = 2,414 um wide with the 40 um halos, which
-leaves 116 um of the 2,530 um width. The egress SRAMs sit flush with the
-corners, so each gap beside a centre macro is 138 um wide and holds pins and a
+leaves 633 um of the 3,047 um width. The egress SRAMs sit flush with the
+corners, so each gap beside a centre macro is 396 um wide and holds pins and a
 routing channel. Every macro has its pin edge facing the logic.
 
 .. list-table::
@@ -489,13 +566,14 @@ routing channel. Every macro has its pin edge facing the logic.
      - West and east edges, below egress A1 and B1, above the port pins
      - A R0 (pins down), B mirrored
 
-Between the rows the core is 1,265 - 2 x 219.77 = 825 um high at the centre
-and 882 um at the sides. Each port's units sit in the band between its two
+Between the rows the core is 1,512 - 2 x 219.77 = 1,072 um high at the centre
+and 1,129 um at the sides. Each port's units sit in the band between its two
 egress SRAMs, with the buffer registers along the SRAM pin edges and the rx
 and tx logic at the pins. The time counter, register bank, APB slave and LDI
-control sit in the centre, between the two LDI SRAMs. After the macros and
-their halos (about 0.32 mm2) the standard cells fill only about 37% of the free
-area, so the placer tends to spread a port's logic across the die. The port
+control sit in the centre, between the two LDI SRAMs. The standard cells of
+the frozen netlist take 1.46 mm2 of the 3.61 mm2 that the macros leave, about
+40% before the halos, so the placer tends to spread a port's logic across the
+die. The port
 bands are held by placement regions where the first placement shows the need.
 
 Pins

@@ -4,52 +4,68 @@ Integration notes
 
 ``tsn_bridge`` is delivered as a hard block that sits between the two on-die
 gigabit PHYs, with port A facing PHY A on its west edge and port B facing PHY
-B on its east edge. It is a 2:1 rectangle running east-west. The outline is
-about 2,530 by 1,265 um (an estimate), and the final figure is fixed at RTL
-freeze and given in the LEF. The ports and registers are specified in
-``doc/interface.rst``, and the design and its budgets in
-``doc/specification.rst``.
+B on its east edge. The LEF gives an outline of 3,067.20 x 1,534.68 um
+(4.707 mm2), a 2:1 rectangle running east-west, fixed at RTL freeze. The
+ports and registers are specified in ``doc/interface.rst``, the design and its
+budgets in ``doc/specification.rst``, and the timing of both PHY interfaces in
+``doc/phy_timing.rst``. Unless a figure names another run, it comes from
+run 007, the release run (``runs/007_release.rst``).
 
 Ports and sides
 ===============
 
+Every signal pin is a 0.20 x 1.00 um shape at the die edge, on Metal3 on the
+west and east edges and on Metal2 on the north and south edges. Positions are
+pin centres from the LEF, in um from the lower left corner of the die.
+
 .. list-table::
    :header-rows: 1
-   :widths: 44 18 38
+   :widths: 44 14 42
 
    * - Ports
-     - Edge
+     - Edge, layer
      - Place
-   * - rx_clk_a, rx_data_a, rx_dv_a, rx_er_a, tx_clk_a, tx_data_a, tx_en_a,
-       tx_er_a
-     - West
-     - Middle of the edge, between the egress SRAMs
+   * - rx_clk_a, rx_data_a[7:0], rx_dv_a, rx_er_a, tx_clk_a, tx_data_a[7:0],
+       tx_en_a, tx_er_a
+     - West, Metal3
+     - y = 590.52 (rx_clk_a) to 625.80 (tx_er_a), in this order, on a
+       1.68 um pitch
    * - The same with _b
-     - East
-     - Mirrored from port A
-   * - APB (pclk to pslverr), cycle_start_a, cycle_start_b, irq
-     - North
-     - Either side of the LDI out SRAM
-   * - clk_core, rst_core_n, test_mode, scan_en, scan_in, scan_out
-     - South
-     - Either side of the LDI in SRAM
+     - East, Metal3
+     - The same heights as port A
+   * - pclk, presetn, psel, penable, pwrite, paddr[15:0], pwdata[23:0]
+     - North, Metal2
+     - x = 950.40 to 1034.88, west of the LDI out SRAM
+   * - pwdata[31:24], prdata[31:0], pready, pslverr, cycle_start_a,
+       cycle_start_b, irq
+     - North, Metal2
+     - x = 2032.32 to 2116.80, east of the LDI out SRAM
+   * - clk_core, rst_core_n, test_mode, scan_en, scan_in[7:0]
+     - South, Metal2
+     - x = 982.08 (clk_core) to 1003.20, west of the LDI in SRAM
+   * - scan_out[7:0]
+     - South, Metal2
+     - x = 2067.84 to 2081.28, east of the LDI in SRAM
 
-Pin layers and exact positions are in the LEF. Keep the wires to each PHY
-short and matched, because the transmit budget assumes 0.4 ns of wire with
-clock and data routed together.
+Keep the wires to each PHY short and matched, because the transmit budget
+assumes 0.4 ns of wire with clock and data routed together.
 
 Supplies
 ========
 
-VDD and VSS are vertical TopMetal1 straps across the whole block, and these
-straps are the block's supply pins. The chip connects to them from its own
-grid, normally with TopMetal2 straps running east-west over the block.
-TopMetal2 is free over the block, and the block uses no layer above TopMetal1.
-Signals inside the block use Metal1 to Metal5.
+VDD and VSS are vertical TopMetal1 straps, 4.0 um wide and 1,512.44 um long,
+across the whole core at a pitch of 75.6 um for each net (40 for VDD, 41 for
+VSS), and these straps are the block's supply pins. The chip connects to them
+from its own grid, normally with TopMetal2 straps running east-west over the
+block, and it must check that its TopVia2 cuts land on them. TopMetal2 is free
+over the block, and the block uses no layer above TopMetal1. The LEF obstructs
+Metal1 to TopMetal1 over the whole outline. Signals inside the block use
+Metal1 to Metal5.
 
 The static IR drop limit of 2.5% per rail is shared between the levels. The
 block keeps its own drop within 1.0% from its TopMetal1 straps, so the chip
-grid and the package may use 1.5% up to those straps.
+grid and the package may use 1.5% up to those straps. Sign-off measures 0.07%
+(0.84 mV) at the workload, with ideal supplies at the TopMetal1 straps.
 
 Clocks and constraints
 ======================
@@ -63,9 +79,10 @@ Clocks and constraints
      - At the chip level
    * - clk_core
      - 8.0 ns
-     - From the chip PLL. The block's own tree has up to 2.7 ns of insertion
-       delay, which the Liberty model carries, so the chip tree is balanced
-       against it. 40 ns in scan shift.
+     - From the chip PLL. 40 ns in scan shift. The block's own tree has a
+       mean insertion delay of 1.726 ns at the slow corner and 0.771 ns at
+       the fast one, which the Liberty models carry, so the chip tree is
+       balanced against them.
    * - rx_clk_a, rx_clk_b
      - 7.999 ns
      - From each PHY, 125 MHz + 100 ppm, asynchronous to every other clock
@@ -75,6 +92,14 @@ Clocks and constraints
    * - tx_clk_a, tx_clk_b
      - 8.0 ns
      - Generated clocks at the block's output pins, clk_core inverted
+
+The clk_core insertion above is the mean arrival at the block's registers
+that sign-off measures. The arrivals spread over 0.290 ns at slow and 0.107 ns
+at fast, up to 1.931 and 0.848 ns (clock report of the release run). The PHY
+sees the receive clock at the capture flops from 0.813 to 0.935 ns (port A)
+and 0.656 to 0.816 ns (port B) after rx_clk at the pin at the slow corner, and
+from 0.374 to 0.422 ns and 0.273 to 0.334 ns at the fast one, early to late
+with the 5% derates (``doc/phy_timing.rst``).
 
 The four sources (clk_core with the tx clocks, rx_clk_a, rx_clk_b, pclk) are
 asynchronous to each other. Every crossing between them inside the block goes
@@ -98,9 +123,11 @@ Setup uncertainty is 0.24 ns and hold uncertainty 0.05 ns for every clock.
        min against the falling edge, checked against the same edge (setup
        multicycle 0, hold -1).
    * - APB inputs and outputs
-     - 9.0 ns max, 0.0 ns min against pclk at the block pin
+     - 9.0 ns max, 0.0 ns min against the mean arrival of pclk at the
+       block's registers
    * - cycle_start_a, cycle_start_b, irq
-     - 3.6 ns max, 0.0 ns min against clk_core at the block pin
+     - 3.6 ns max, 0.0 ns min against the mean arrival of clk_core at the
+       block's registers
    * - scan_in, scan_out, test_mode, scan_en
      - 40% of the clock period
 
@@ -133,16 +160,25 @@ Scan
 ====
 
 The block has full scan with eight chains, scan_in[7:0] to scan_out[7:0] on
-the south edge. test_mode is held at 1 for the whole test, and scan_en
-selects shift. Shift runs at 25 MHz on the clk_core pin, and in test mode the
-block puts clk_core on its rx and pclk domains itself, so no PHY clock is
-needed. Chains cross between the block's clock trees only through lockup
-latches. Each chain holds about 810 flops (an estimate), and the exact chain
-lengths are in the scan report of the build.
+the south edge, which hold all 14,325 registers. Chains 0 to 7 hold 1,790,
+1,939, 1,642, 1,689, 1,893, 1,790, 1,791 and 1,791 flops. They are stitched by
+location after placement, and where a chain passes from one clock tree to
+another it does so through one of six lockup latches (sg13g2_dllrq_1), open
+while the launching clock is low.
+
+test_mode is held at 1 for the whole test. It puts clk_core on the rx and
+pclk domains through their clock muxes and passes the reset pins straight
+through the reset synchronizers, so no PHY clock is needed. scan_en at 1
+selects shift, which runs at 25 MHz (40 ns) on the clk_core pin, and scan_en
+at 0 captures. One load of the longest chain takes 1,939 x 40 ns = 77.6 us.
+The scan ports are timed at 40% of the period against the mean clk_core
+arrival, and in shift mode sign-off gives 17.33 ns of setup and 0.072 ns of
+hold slack. The build lists every chain in order in
+``build/place/tsn_bridge.stitched.chains.txt``.
 
 test_mode may change only while rst_core_n and presetn are both asserted, and
 both stay asserted together after the test until the clocks are back in
-functional mode.
+functional mode. Both resets stay deasserted while the chains shift.
 
 Hand-off views
 ==============
@@ -182,11 +218,16 @@ from.
      - Timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
      - ``make handoff``
    * - tsn_bridge.func.sdc, tsn_bridge.shift.sdc
-     - Constraints of the functional and the scan shift mode, as committed
+     - Constraints of the functional and the scan shift mode, with the
+       reference pins of the port budgets written out
      - ``make handoff``
    * - tsn_bridge.phy_timing.slow.rpt, tsn_bridge.phy_timing.fast.rpt
      - Timing of both PHY interfaces at the pins, receive window and
        transmit skew
+     - ``make handoff``
+   * - tsn_bridge.model_check.rpt
+     - Interface slacks of the timing models against the flat netlist, and
+       what the chip must do where a model falls short
      - ``make handoff``
 
 The extraction rules of the kit are nominal only. The typical SPEF is the
@@ -200,9 +241,21 @@ propagated. The constraints for the models are the functional ones without
 ``set_driving_cell``, because a driving cell on the inputs would be counted
 into every arc, the clock's included, on top of the chip's own drivers. The
 models carry the insertion delay of the block's trees in the clock arcs, so
-the chip tree is balanced against it. Both SDC files source the sign-off
-command's procedure that places port budgets at the mean clock arrival, so
-they are read in the block's own environment and not at the chip level.
+the chip tree is balanced against it.
+
+The committed SDC files count the APB, host and scan budgets from the mean
+clock arrival at the block's registers, through a procedure of the sign-off
+installation that names the register nearest that mean as the reference pin.
+The hand-off SDC files hold the result as plain words instead, so the chip
+reads them with nothing else installed. The reference pins are found on the
+routed block in one openroad session for each mode and corner, with the
+extracted parasitics and the clock tree propagated. The mean arrival of
+each corner falls on a register of its own, so the slow corner lists the 200
+registers nearest its mean, and the hand-off files name the one of them that
+lies nearest the mean at both corners. The step stops unless that register
+lies within 5 ps of the mean at each corner, so that no budget moves by more.
+Each file's first line says that it is generated, and a comment lists the
+pins with their distance from the means.
 
 The PHY views take the same parasitics with the functional constraints as
 they are, one session a corner. For each port a short table comes first,
@@ -220,3 +273,67 @@ As an example, a latest transition of +0.16 ns with the 0.24 ns setup
 uncertainty leaves 0.6 - 0.24 - 0.16 = 0.20 ns of setup slack. The step
 stops with an error if a port has no timed path or if the constraints give
 other windows than these.
+
+Checks of the views
+-------------------
+
+``make handoff`` also checks the views as the chip will read them, and
+stops on any miss.
+
+* Each hand-off SDC is read back in a fresh OpenSTA session for both modes at
+  the slow and fast corners, with only the kit's Liberty files, the hand-off
+  netlist and that corner's SPEF. Any error or warning while reading, a net
+  with loads but without parasitics, a missing clock, an unclocked register
+  or a reference pin that is no register clock pin fails the step. Each
+  session prints its clocks and worst setup and hold slack. In the functional
+  mode these are held within 0.05 ns of the routed run's own figures, which
+  come from the router's extraction.
+* Each timing model is read in an openroad session of its own with the
+  technology, cell and block LEF, as the only instance of a wrapper module
+  that the step writes. The chip-side view of the interfaces is put on the
+  wrapper's ports: the receive window of the table above, the transmit side
+  as the PHY sees it (2.0 ns setup and 0.5 ns hold on the rising edge of
+  tx_clk_p, after 0.4 ns of wire on clock and data), and the APB and host
+  budgets counted from the reference registers' clock arrival. The pins are
+  driven by a sg13g2_buf_4 and loaded with 10 fF, and cells are derated by 5%,
+  as in the block's own constraints. The same interfaces are timed flat on
+  the hand-off netlist with the hand-off SDC, the transmit side again as the
+  PHY sees it. A port that the flat netlist times but the model does not, a
+  model that does not read, or a difference of more than 0.025 ns fails the
+  check. The one exception is the transmit side, where the model may read
+  less slack by the pessimism removal of the shared clock tree, which it
+  cannot show. The report gives the table, the tolerance and the notes for
+  the chip.
+* ``scripts/check_lef.py`` holds the LEF to the routed die, to the pin edges
+  and layers of the floorplan settings (Metal3 on the west and east edges,
+  Metal2 on the north and south), to VDD and VSS on TopMetal1 alone, and to a
+  free TopMetal2.
+
+``make handoff-negative`` shows each of these checks failing once, on inputs
+that ``tests/cases/`` changes: a LEF pin moved to the wrong edge, a supply pin
+on Metal5, a slow reference pin 50 ps from the fast mean, an SDC port that
+matches nothing, a model without the arcs of rx_dv_a, and a model slack above
+the flat one.
+
+Checks left to the chip
+=======================
+
+Sign-off passed the block as a whole, but some checks do not look inside it
+or were not run at this size, and the chip must cover them.
+
+* DRC and LVS take the SRAM macros as black boxes. Their layouts come from the
+  kit as they are, and the chip's own DRC on the merged GDS is the first to
+  look inside them.
+* The kit's extra DRC rules and its density rules were not run. The sign-off
+  command leaves the extra rules out for a design of over 10,000 cells, also
+  in a release, and the block has no metal fill, so density must be met with
+  the chip's fill over the block.
+* The stricter antenna deck, which counts a driver joined only by a higher
+  metal, was not run. The block's own antenna check and the sign-off antenna
+  check pass.
+* The views were read back in the block's own sessions (see above), not at a
+  real chip level, and the typical corner's model and SPEF were not checked.
+  Shift-mode timing is in the hand-off SDC and the SPEF, but no timing model of
+  shift mode is written.
+* The TopMetal1 supply pins are 4.0 um wide straps. The chip must check that
+  its TopVia2 cuts land on them.

@@ -2,7 +2,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of run 005, written by the sign-off
+``signoff.csv`` holds the main figures of run 006, written by the sign-off
 command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
 placement unless the stage says otherwise. Cells count every placed instance
@@ -68,6 +68,26 @@ but the macros, fill and tap cells.
      - +0.128 (sign-off, slow, max RC)
      - 0.00
      - +0.075 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4.71 (die)
+   * - `006 <006_closure.rst>`_
+     - 505cc64
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - 91,942 placed
+     - +0.114 (sign-off, slow, max RC)
+     - 0.00
+     - +0.072 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4.71 (die)
+   * - `007 <007_release.rst>`_
+     - 6d5792f
+     - release 1.0, ``--release`` and hand-off, SIGNOFF PASS
+     - 91,942 placed
+     - +0.114 (sign-off, slow, max RC)
+     - 0.00
+     - +0.072 (shift, fast)
      - 0
      - 0 (DRC and LVS pass)
      - 4.71 (die)

@@ -23,6 +23,16 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# release 1.1: power and area recovered on the released outline and pins
+# (release 1.0, run 007: 87.08 mW at the workload, 91,942 placed cells)
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "placed_cells"
+max = 84000
+
 [[mutants.keep]]
 module = "clock_gate"
 reason = "a wrapper around one kit clock-gate cell, with no logic of its own to mutate"

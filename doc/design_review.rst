@@ -219,3 +219,108 @@ Every testbench run named below passed at commit 6d9c916 (sign-off bench check, 
      - The 64 ns minimum interval gives eight cycles per entry, enough for
        the look-ahead and the host to share the SRAM.
      - schedule
+
+Register clock gating
+=====================
+
+The register clock-gating plan of release 1.1 (specification, Register clock
+gating) was reviewed before its RTL by two reviewers who had no part in it and
+got only the requirements and the plan. The rows marked G are their faults,
+and those marked V their suspicions that the RTL settles. Each fix is in the
+plan as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - queue_head, queue_tail and queue_count of a queue share one gate
+       opened by enqueue, dequeue or a learned head. An enqueue to a queue
+       that holds frames opens it, and queue_head, which has lost its hold
+       multiplexer, loads the next link, so a stored frame is skipped and
+       its cells are never freed.
+     - high
+     - Only a register whose own write condition equals the gate's enable
+       loses its hold multiplexer. Registers written under a narrower
+       condition keep their own ``if``.
+     - workload, schedule, and the register comparison of the run record
+   * - G2
+     - The table gave enables with extra terms (not during a read abort,
+       not during a rollback). If the RTL writes the entry in that cycle, the
+       gated design keeps a stale beat and sends it with a good FCS.
+     - high
+     - Every enable is the RTL's own write term, with the priorities of the
+       branches around it. push_low and push_high already exclude a read
+       abort, and the cut buffer's write term is cut_write without a
+       rollback.
+     - errors, rx_clock_stop, and the register comparison of the run record
+   * - G3
+     - The enable timing left out the gate's own delay and the leaf level
+       below it (0.45 to 0.75 ns at slow, not 0.2 to 0.35 ns), and the
+       removed multiplexer and flop setup on the other side.
+     - medium
+     - Corrected. The slack of an enable changes by about -0.26 to +0.13 ns
+       against its old select path. Every new gate needs clock-gating setup
+       and hold slack of zero or more, and the record lists the worst
+       enable paths before and after.
+     - sign-off timing of the release run
+   * - G4
+     - scan_index has 7 flops a gate, below the plan's own rule of eight.
+     - low
+     - Left on the free clock.
+     - none needed
+   * - G5
+     - The LDI control is one unit for both ports but was counted per port,
+       so the per-port and block totals disagreed.
+     - low
+     - Listed once, for the block. The totals are 1,948 flops and 62 gates
+       a port, 3,960 and 126 in the block.
+     - none needed
+   * - G6
+     - The rate column counts cycles in which a value changed, not cycles in
+       which the enable is high (frame_mask 0.01% against about 27 stored
+       frames).
+     - low
+     - The column says so and is a lower bound. The run record gives the
+       measured enable duty.
+     - run record
+   * - G7
+     - The tree saving of 6 mW did not follow from its basis (7.6 mW over
+       all sinks), and the cell saving of 4,100 ignored the new gates, the
+       leaf buffers below them and the registers that keep their
+       multiplexers.
+     - low
+     - 22 to 26 mW and about 3,500 cells, with the basis stated.
+     - run record
+   * - G8
+     - The grid section still took 50 mA per rail, against 72.6 mA at the
+       power of run 007.
+     - low
+     - The measured current is stated. The drops scale by 1.45 and stay far
+       below the block's share.
+     - sign-off IR check
+   * - V1
+     - head_need is not written on a dequeue, so a stale length might let a
+       long frame start.
+     - none
+     - A dequeue clears head_ok of the queue, and the stored head is used
+       only with head_ok, as in release 1.0. The gate changes nothing here.
+     - schedule, workload
+   * - V2
+     - wr_data_pend might be on pclk or drive the LDI host port.
+     - none
+     - It is a clk_core register that feeds the core side of the LDI SRAMs,
+       so a clk_core gate is right and its reset is unchanged.
+     - ldi
+   * - V3
+     - An enable decoded from unknown SRAM data turns X into clock edges in
+       a four-state simulation.
+     - none
+     - No enable depends on SRAM data. The enables are decoded from
+       pointers, flags and strobes that reset to known values.
+     - reset X check of the netlist

@@ -613,7 +613,8 @@ block over longer distances. The block's own share is 1.0% per rail (12 mV at
 1.2 V), measured from its TopMetal1 straps, and the chip keeps 1.5%.
 
 The block's share is easy to keep. Take 50 mA per rail as an estimate until the
-workload gives the activity. Over the 1.9 mm2 of free area that is about
+workload gives the activity (run 007 measured 87.08 mW, or 72.6 mA at 1.2 V,
+which scales the drops below by 1.45 and changes no conclusion). Over the 1.9 mm2 of free area that is about
 1e-7 A per um of row. A Metal1 followpin of 0.44 um has 0.31 ohm/um, and fed
 from straps at a pitch P from both sides it drops j R P^2 / 8. With the
 TopMetal1 straps at 75.6 um that is 0.02 mV, and even at 200 um it would be
@@ -695,6 +696,200 @@ buffer.
 The hold window would close at an insertion delay of about 1.7 ns at the slow
 corner, so the 1.0 ns limit leaves 0.7 ns for the tree to grow in layout. Setup
 has more than 1.4 ns at both corners and does not depend on the tree.
+
+Register clock gating
+---------------------
+
+Most of the clk_core registers are written once per word, header or frame and
+hold their value through a feedback multiplexer in every other cycle. Release
+1.0 clocked about 9,900 of its 14,300 flops every cycle, and at the workload
+(run 007) flops and latches drew 53.9 mW of the 87.08 mW, the clock tree 26.6
+mW and the 217 existing gates 0.4 mW. A flop whose clock pin toggles every
+cycle draws about 5 uW, a gated one under 1 uW, and a gate about 1.8 uW. The
+existing gates already cover about 4,400 flops: the stream-table entries, the
+register bank, the LDI bank masks, the time counter's step registers and the
+next-cell tables.
+
+We gate a register group when it is written in at most a few percent of the
+workload cycles and a gate serves eight flops or more. Each gate is a
+``clock_gate`` wrapper (sg13g2_slgcp_1) on clk_core beside its group, and the
+group moves into an ``always_ff`` block on the gated clock. The enable is the
+RTL's own write term of the group, taken with the priorities of the branches
+around it (an abort or rollback branch that takes precedence over the write
+is part of that term), so every register takes the same value in every cycle
+as before. A register whose own write condition equals the gate's enable
+loses its hold multiplexer. A register that shares a gate but is written
+under a narrower condition keeps its own ``if`` and so its hold multiplexer.
+It still saves clock power, since its flops are clocked only when the gate
+opens.
+
+The rates below are the fraction of clk_core cycles in which the group's
+value changed in an RTL run of the workload (25,045 cycles). That is a lower
+bound on how often the enable is high, since a write of an equal value does
+not show, and the run record gives the measured enable duty of each gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 9 9 26 8
+
+   * - Unit
+     - Group
+     - Flops per port
+     - Gates per port
+     - Enable (the RTL's write term)
+     - Change rate
+   * - queue_manager
+     - read_fifo, one gate per entry
+     - 296
+     - 8
+     - push_low at that write pointer, or push_high at the next one (both
+       are already low during a read abort)
+     - 0.9%
+   * - queue_manager
+     - cut_fifo, one gate per entry
+     - 296
+     - 8
+     - cut_write and no rollback, at that write pointer
+     - 0.6%
+   * - queue_manager
+     - write_buffer, one gate per entry
+     - 148
+     - 4
+     - write_buffer_push at that write pointer
+     - 1.7%
+   * - queue_manager
+     - head_need, one gate per queue
+     - 96
+     - 8
+     - enqueue to that queue without a link, or a learned head length
+     - 0.01%
+   * - queue_manager
+     - queue_head, queue_tail and queue_count, one gate per queue; each
+       register keeps its own hold multiplexer
+     - 152
+     - 8
+     - enqueue to or dequeue from that queue, or a learned head
+     - 0.5%
+   * - queue_manager
+     - frame_mask
+     - 64
+     - 1
+     - every branch that writes frame_mask (a cell opened or added)
+     - 0.01%
+   * - classifier
+     - queue_data and queue_flags, one gate per entry
+     - 296
+     - 8
+     - queue_push at that tail
+     - 1.2%
+   * - rewrite_unit
+     - prefetch_data, one gate per entry
+     - 128
+     - 4
+     - capture at that tail
+     - 0.01%
+   * - rewrite_unit
+     - write_addr and write_data, one gate per entry
+     - 80
+     - 2
+     - the write into that entry of the write queue (slot_pop)
+     - 0.2%
+   * - rewrite_unit
+     - ingress_stamp, egress_stamp, ldi_wr_data with ldi_wr_addr
+     - 104
+     - 3
+     - each register's load term
+     - 0.6%
+   * - gate_sequencer
+     - calc_time, one gate per half
+     - 64
+     - 2
+     - every branch that loads that half in the start calculation
+     - 0.3%
+   * - gate_sequencer
+     - start_duration with start_cycle_left, walk_cycle_left,
+       fetch_cycle_left, calc_rem, host_wdata
+     - 192
+     - 5
+     - each register's load term
+     - 0.1%
+   * - stream_table
+     - write_data
+     - 32
+     - 1
+     - a host write taken
+     - 0.06%
+
+The LDI control is one unit for both ports. Its two pending write words
+(wr_data_pend, 64 flops) get one gate each, enabled by a host write taken for
+that image.
+
+That is 1,948 flops behind 62 gates a port, and 3,960 flops behind 126 gates
+in the block. At about 4.5 uW a gated flop, less 1.8 uW a gate, the flops save
+about 17.6 mW. The tree saves too, since the leaf buffers below a gate stop
+with it. Spread over its 14,300 sinks the tree's 26.6 mW is 1.9 uW a sink, so
+the 3,960 flops carry about 7.4 mW of it, of which the leaf level is the
+larger part. We expect 5 to 8 mW there, 22 to 26 mW in all, or about 61 to 65
+mW at the workload. Each flop that loses its hold multiplexer saves a cell,
+less one for each gate and about one leaf buffer for each gate, so we expect
+about 3,500 fewer cells.
+
+Some groups stay on the free clock, for these reasons:
+
+* scan_front, scan_end, entry_left and next_left in the gate sequencer,
+  time_left and cut_room count down by the time increment in 41 to 94% of
+  the workload cycles, so a gate would be open almost always.
+* scan_index has 7 flops a queue, below the eight that a gate must serve.
+* The time counter's running registers change every cycle, and its fraction
+  registers do too once the host trims the rate.
+* The SRAM read capture registers (capture) are the leaves that the tree
+  delays by 0.2 to 0.3 ns on purpose, because the SRAM read path binds at
+  the slow corner. A gate there would become part of that skew, and is left
+  for a later release.
+* The receive domains keep no gate, for the insertion-delay reason under rx
+  capture window above, and the pclk domain has too few registers to pay.
+* Registers that the RTL assigns every cycle from other registers (for
+  example residence and stamp_difference in the rewrite unit, and the
+  register-read outputs cfg_rdata) have no write condition to reuse.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate sits above its registers in the tree. A group of more than eight
+flops needs at least one level of leaf buffers below its gate, because of the
+kit's fanout limit, so the edge reaches the gate's latch earlier than the
+flops by the gate's own delay and a leaf level, about 0.45 to 0.75 ns at the
+slow corner. Against that, the enable no longer passes the hold multiplexer
+(about 0.2 ns), and the latch needs about 0.1 ns of setup where the flop
+needed 0.34 ns. Compared with the old path into the multiplexer select, the
+slack of an enable changes by about -0.26 to +0.13 ns. Most enables are a
+pointer compare and a few gates. The deeper ones are the read abort and a
+dequeue in the queue manager, which depend on the transmit selection, and
+the load terms in the gate sequencer's start calculation, which follow an
+adder. The layout places each gate beside its group. Every new gate must have
+a clock-gating setup slack of zero or more at the slow corner and hold slack
+at the fast corner in func mode, and the run record gives the worst enable
+paths at the slow corner before and after.
+
+Scan, reset and the first cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate takes scan_en on its test input, like the existing ones. In
+shift the gate is transparent and the gated flops shift on every clk_core
+edge, and in capture (scan_en low, test_mode high) the functional enable
+decides, as for any flop with an enable. The gated branches are part of the
+one balanced clk_core tree, so a chain that passes through them needs no new
+lockup latch.
+
+The asynchronous reset reaches every gated flop directly, never through the
+gate, so a reset in the middle of a write clears the group whatever the
+latch holds. The latch itself has no reset. During reset it takes an enable
+decoded from registers held at their reset values, and the gated flops ignore
+their clock while the reset is asserted. The reset is released synchronously
+to clk_core, so at the first edge after release the latch holds an enable
+decoded from the reset state and the inputs of that cycle. That is exactly
+the write condition that the RTL evaluated before, so the first write after a
+reset lands in the same cycle and entry as in release 1.0.
 
 tx skew budget
 --------------

@@ -221,8 +221,10 @@ $(MODEL_REPORT): $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/tsn_bridge.mo
 	  || { sed -n '/^Interface/,$$p' $@; mv $@ $(HANDOFF_WORK)/tsn_bridge.model_check.failed.rpt; exit 1; }
 	sed -n '/^Interface/,/^$$/p' $@
 
+# The outline and pins stay as released, since the chip floorplans with them
 check-lef: $(HANDOFF_DIR)/tsn_bridge.lef $(FINAL_DEF)
 	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/tsn_bridge.lef --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS)
+	python3 scripts/compare_pins.py --reference flow/released_pins.txt --lef $(HANDOFF_DIR)/tsn_bridge.lef
 
 # Each hand-off check must fail (exit 1) on its bad input
 HANDOFF_BAD := $(HANDOFF_DIR)/negative
@@ -233,6 +235,9 @@ handoff-negative: $(HANDOFF_VIEWS) $(READBACKS) $(MODEL_REPORT)
 	sed -f tests/cases/lef_pin_on_wrong_edge.sed $(HANDOFF_DIR)/tsn_bridge.lef > $(HANDOFF_BAD)/pin_on_wrong_edge.lef
 	python3 scripts/check_lef.py --lef $(HANDOFF_BAD)/pin_on_wrong_edge.lef --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS) \
 	  > $(HANDOFF_BAD)/pin_on_wrong_edge.log 2>&1; test $$? -eq 1 && grep "FAIL pin edges" $(HANDOFF_BAD)/pin_on_wrong_edge.log
+	sed -f tests/cases/lef_pin_moved.sed $(HANDOFF_DIR)/tsn_bridge.lef > $(HANDOFF_BAD)/pin_moved.lef
+	python3 scripts/compare_pins.py --reference flow/released_pins.txt --lef $(HANDOFF_BAD)/pin_moved.lef \
+	  > $(HANDOFF_BAD)/pin_moved.log 2>&1; test $$? -eq 1 && grep "FAIL pin rx_data_a\[3\]" $(HANDOFF_BAD)/pin_moved.log
 	sed -f tests/cases/lef_supply_on_metal5.sed $(HANDOFF_DIR)/tsn_bridge.lef > $(HANDOFF_BAD)/supply_on_metal5.lef
 	python3 scripts/check_lef.py --lef $(HANDOFF_BAD)/supply_on_metal5.lef --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS) \
 	  > $(HANDOFF_BAD)/supply_on_metal5.log 2>&1; test $$? -eq 1 && grep "FAIL supply pins" $(HANDOFF_BAD)/supply_on_metal5.log

@@ -11,6 +11,7 @@ module classifier #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rd_valid,
   input  logic [31:0] rd_data,
@@ -280,16 +281,30 @@ module classifier #(
   assign push_data  = cut ? 32'd0 : rd_data;
   assign push_flags = cut ? 5'b01111 : {rd_sof, rd_eof, rd_eof && rd_err, rd_nbytes};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_data[i]  <= '0;
-        queue_flags[i] <= '0;
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue_entry
+    logic        entry_clk;
+    logic [31:0] data;
+    logic [4:0]  flags;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (queue_push && queue_tail == 3'(e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data  <= '0;
+        flags <= '0;
+      end else begin
+        data  <= push_data;
+        flags <= push_flags;
       end
-    end else if (queue_push) begin
-      queue_data[queue_tail]  <= push_data;
-      queue_flags[queue_tail] <= push_flags;
     end
+
+    assign queue_data[e]  = data;
+    assign queue_flags[e] = flags;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

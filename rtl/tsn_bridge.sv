@@ -313,6 +313,7 @@ module tsn_bridge #(
   ) u_classifier_a (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .rd_valid       (rx_rd_valid_a),
     .rd_data        (rx_rd_word_a[31:0]),
     .rd_sof         (rx_rd_word_a[32]),
@@ -446,6 +447,7 @@ module tsn_bridge #(
   ) u_classifier_b (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .rd_valid       (rx_rd_valid_b),
     .rd_data        (rx_rd_word_b[31:0]),
     .rd_sof         (rx_rd_word_b[32]),

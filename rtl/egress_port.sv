@@ -156,6 +156,7 @@ module egress_port #(
   ) u_rewrite_unit (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .src_valid   (src_valid),
     .src_sof     (src_sof),
     .src_eof     (src_eof),

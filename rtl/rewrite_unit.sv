@@ -9,6 +9,7 @@ module rewrite_unit #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        src_valid,
   input  logic        src_sof,
@@ -261,7 +262,6 @@ module rewrite_unit #(
       slot_length     <= 6'd0;
       in_base         <= 8'd0;
       out_base        <= 8'd0;
-      ingress_stamp   <= 32'd0;
     end else if (accept && !(frame_active && header_count == 2'd3)) begin
       if (src_sof) begin
         header_count    <= 2'd1;
@@ -275,8 +275,7 @@ module rewrite_unit #(
         in_base      <= src_data[19:12];
         out_base     <= src_data[27:20];
       end else if (header_count == 2'd2) begin
-        header_count  <= 2'd3;
-        ingress_stamp <= src_data;
+        header_count <= 2'd3;
       end
     end else if (frame_done) begin
       header_count <= 2'd0;
@@ -284,15 +283,48 @@ module rewrite_unit #(
   end
 
   // stamps
+  logic ingress_load;
+  logic ingress_clk;
+  logic egress_clk;
+
+  assign ingress_load = accept && !src_sof && header_count == 2'd2;
+
+  clock_gate u_ingress_gate (
+    .clk     (clk),
+    .enable  (ingress_load),
+    .scan_en (scan_en),
+    .gclk    (ingress_clk)
+  );
+
+  always_ff @(posedge ingress_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_stamp <= 32'd0;
+    end else begin
+      ingress_stamp <= src_data;
+    end
+  end
+
+  clock_gate u_egress_gate (
+    .clk     (clk),
+    .enable  (tx_start),
+    .scan_en (scan_en),
+    .gclk    (egress_clk)
+  );
+
+  always_ff @(posedge egress_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egress_stamp <= 32'd0;
+    end else begin
+      egress_stamp <= res_ns;
+    end
+  end
+
+  // residence time
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      egress_stamp     <= 32'd0;
       stamp_difference <= 32'd0;
       residence        <= 32'd0;
     end else begin
-      if (tx_start) begin
-        egress_stamp <= res_ns;
-      end
       stamp_difference <= egress_stamp - ingress_stamp;
       residence        <= stamp_difference + STAMP_OFFSET;
     end
@@ -514,8 +546,6 @@ module rewrite_unit #(
       ldi_rd         <= 1'b0;
       ldi_rd_addr    <= 8'd0;
       ldi_wr         <= 1'b0;
-      ldi_wr_addr    <= 8'd0;
-      ldi_wr_data    <= 32'd0;
       ldi_end        <= 1'b0;
       ldi_good       <= 1'b0;
       ldi_busy       <= 1'b0;
@@ -576,8 +606,6 @@ module rewrite_unit #(
         last_op_read <= 1'b1;
       end
       if (issue_write) begin
-        ldi_wr_addr  <= write_addr[write_head];
-        ldi_wr_data  <= write_data[write_head];
         write_head   <= !write_head;
         last_op_read <= 1'b0;
       end
@@ -620,25 +648,74 @@ module rewrite_unit #(
     end
   end
 
-  // prefetch and write queues
-  always_ff @(posedge clk or negedge rst_n) begin
+  // LDI write port
+  logic ldi_write_clk;
+
+  clock_gate u_ldi_write_gate (
+    .clk     (clk),
+    .enable  (issue_write),
+    .scan_en (scan_en),
+    .gclk    (ldi_write_clk)
+  );
+
+  always_ff @(posedge ldi_write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        prefetch_data[i] <= 32'd0;
-      end
-      for (int i = 0; i < 2; i++) begin
-        write_addr[i] <= 8'd0;
-        write_data[i] <= 32'd0;
-      end
+      ldi_wr_addr <= 8'd0;
+      ldi_wr_data <= 32'd0;
     end else begin
-      if (capture) begin
-        prefetch_data[prefetch_tail] <= ldi_rd_data;
-      end
-      if (slot_pop) begin
-        write_addr[write_tail] <= in_base + {2'd0, held_slot_word};
-        write_data[write_tail] <= held_data;
+      ldi_wr_addr <= write_addr[write_head];
+      ldi_wr_data <= write_data[write_head];
+    end
+  end
+
+  // prefetch queue
+  for (genvar e = 0; e < 4; e++) begin : g_prefetch
+    logic        entry_clk;
+    logic [31:0] data;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (capture && prefetch_tail == 2'(e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= 32'd0;
+      end else begin
+        data <= ldi_rd_data;
       end
     end
+
+    assign prefetch_data[e] = data;
+  end
+
+  // write queue
+  for (genvar e = 0; e < 2; e++) begin : g_write
+    logic        entry_clk;
+    logic [7:0]  addr;
+    logic [31:0] data;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (slot_pop && write_tail == 1'(e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr <= 8'd0;
+        data <= 32'd0;
+      end else begin
+        addr <= in_base + {2'd0, held_slot_word};
+        data <= held_data;
+      end
+    end
+
+    assign write_addr[e] = addr;
+    assign write_data[e] = data;
   end
 
 endmodule

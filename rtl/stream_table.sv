@@ -76,7 +76,6 @@ module stream_table #(
       write_pending <= 1'b0;
       write_entry   <= '0;
       write_word    <= '0;
-      write_data    <= '0;
       write_ack     <= 1'b0;
     end else begin
       write_pending <= cfg_wr && in_window && entry_exists && !addr_word[2];
@@ -84,8 +83,25 @@ module stream_table #(
       if (cfg_wr && in_window) begin
         write_entry <= addr_entry;
         write_word  <= addr_word[1:0];
-        write_data  <= cfg_wdata;
       end
+    end
+  end
+
+  // host write data
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (cfg_wr && in_window),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= cfg_wdata;
     end
   end
 

@@ -284,8 +284,6 @@ module ldi_control #(
       rd_addr_pend[UNIT_B] <= '0;
       wr_addr_pend[UNIT_A] <= '0;
       wr_addr_pend[UNIT_B] <= '0;
-      wr_data_pend[UNIT_A] <= '0;
-      wr_data_pend[UNIT_B] <= '0;
       read_issued          <= '0;
     end else begin
       slot        <= !slot;
@@ -301,12 +299,34 @@ module ldi_control #(
         if (wr_in[u]) begin
           wr_pend[u]      <= 1'b1;
           wr_addr_pend[u] <= wr_addr_in[u];
-          wr_data_pend[u] <= wr_data_in[u];
         end else if (wr_serve[u]) begin
           wr_pend[u] <= 1'b0;
         end
       end
     end
+  end
+
+  // pending write words, one gate per unit
+  for (genvar u = 0; u < 2; u++) begin : g_pending_write
+    logic        pending_clk;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (wr_in[u]),
+      .scan_en (scan_en),
+      .gclk    (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= wr_data_in[u];
+      end
+    end
+
+    assign wr_data_pend[u] = value;
   end
 
   // core port of both memories

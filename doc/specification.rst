@@ -821,8 +821,8 @@ not show, and the run record gives the measured enable duty of each gate.
      - 0.06%
 
 The LDI control is one unit for both ports. Its two pending write words
-(wr_data_pend, 64 flops) get one gate each, enabled by a host write taken for
-that image.
+(wr_data_pend, 64 flops) get one gate each, enabled by the LDI write request
+of that port's rewrite unit.
 
 That is 1,948 flops behind 62 gates a port, and 3,960 flops behind 126 gates
 in the block. At about 4.5 uW a gated flop, less 1.8 uW a gate, the flops save

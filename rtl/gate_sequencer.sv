@@ -301,6 +301,8 @@ module gate_sequencer #(
   logic [3:0]  calc_phase;
   logic [5:0]  calc_count;
   logic        calc_carry;
+  logic [31:0] calc_time_low;
+  logic [31:0] calc_time_high;
   logic [63:0] calc_time;
   logic [31:0] calc_rem;
   logic        calc_go;
@@ -373,7 +375,6 @@ module gate_sequencer #(
       calc_phase <= CALC_IDLE;
       calc_count <= '0;
       calc_carry <= 1'b0;
-      calc_time  <= '0;
       calc_rem   <= '0;
       start_new  <= 1'b0;
     end else if (abort || started) begin
@@ -382,29 +383,24 @@ module gate_sequencer #(
       case (calc_phase)
         CALC_IDLE: begin
           if (calc_go) begin
-            calc_time  <= {time_ns[63:32], add_sum[31:0]};
             calc_carry <= add_sum[32];
             start_new  <= config_pending;
             calc_phase <= CALC_TIME_HIGH;
           end
         end
         CALC_TIME_HIGH: begin
-          calc_time[63:32] <= add_sum[31:0];
-          calc_phase       <= CALC_DIFF_LOW;
+          calc_phase <= CALC_DIFF_LOW;
         end
         CALC_DIFF_LOW: begin
-          calc_time[31:0] <= add_sum[31:0];
-          calc_carry      <= add_sum[32];
-          calc_phase      <= CALC_DIFF_HIGH;
+          calc_carry <= add_sum[32];
+          calc_phase <= CALC_DIFF_HIGH;
         end
         CALC_DIFF_HIGH: begin
           calc_rem   <= '0;
           calc_count <= '0;
           if (add_sum[32]) begin
-            calc_time[63:32] <= add_sum[31:0];
-            calc_phase       <= CALC_DIVIDE;
+            calc_phase <= CALC_DIVIDE;
           end else begin
-            calc_time  <= next_base;
             calc_phase <= CALC_SETTLE;
           end
         end
@@ -414,7 +410,6 @@ module gate_sequencer #(
           end else begin
             calc_rem <= divide_shifted[31:0];
           end
-          calc_time  <= {calc_time[62:0], calc_time[63]};
           calc_count <= calc_count + 6'd1;
           if (calc_count == 6'd63) begin
             calc_phase <= CALC_MARGIN;
@@ -425,17 +420,14 @@ module gate_sequencer #(
           calc_phase <= CALC_BASE_LOW;
         end
         CALC_BASE_LOW, CALC_START_LOW: begin
-          calc_time[31:0] <= add_sum[31:0];
-          calc_carry      <= add_sum[32];
-          calc_phase      <= calc_phase + 4'd1;
+          calc_carry <= add_sum[32];
+          calc_phase <= calc_phase + 4'd1;
         end
         CALC_BASE_HIGH: begin
-          calc_time[63:32] <= add_sum[31:0];
-          calc_phase       <= CALC_START_LOW;
+          calc_phase <= CALC_START_LOW;
         end
         CALC_START_HIGH: begin
-          calc_time[63:32] <= add_sum[31:0];
-          calc_phase       <= CALC_SETTLE;
+          calc_phase <= CALC_SETTLE;
         end
         CALC_SETTLE: begin
           calc_phase <= CALC_ARMED;
@@ -446,6 +438,70 @@ module gate_sequencer #(
       endcase
     end
   end
+
+  // calc_time halves on gated clocks
+  logic calc_step;
+  logic calc_low_load;
+  logic calc_high_load;
+  logic calc_low_clk;
+  logic calc_high_clk;
+
+  // The low half takes B in CALC_DIFF_HIGH only when B >= T, so its enable depends on the
+  // adder's carry out.
+  assign calc_step      = ~(abort | started);
+  assign calc_low_load  = calc_step & (calc_go
+                                       | (calc_phase == CALC_DIFF_LOW)
+                                       | ((calc_phase == CALC_DIFF_HIGH) & ~add_sum[32])
+                                       | (calc_phase == CALC_DIVIDE)
+                                       | (calc_phase == CALC_BASE_LOW)
+                                       | (calc_phase == CALC_START_LOW));
+  assign calc_high_load = calc_step & (calc_go
+                                       | (calc_phase == CALC_TIME_HIGH)
+                                       | (calc_phase == CALC_DIFF_HIGH)
+                                       | (calc_phase == CALC_DIVIDE)
+                                       | (calc_phase == CALC_BASE_HIGH)
+                                       | (calc_phase == CALC_START_HIGH));
+
+  clock_gate u_calc_low_gate (
+    .clk     (clk),
+    .enable  (calc_low_load),
+    .scan_en (scan_en),
+    .gclk    (calc_low_clk)
+  );
+
+  clock_gate u_calc_high_gate (
+    .clk     (clk),
+    .enable  (calc_high_load),
+    .scan_en (scan_en),
+    .gclk    (calc_high_clk)
+  );
+
+  always_ff @(posedge calc_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      calc_time_low <= '0;
+    end else begin
+      case (calc_phase)
+        CALC_DIFF_HIGH: calc_time_low <= next_base[31:0];
+        CALC_DIVIDE:    calc_time_low <= {calc_time_low[30:0], calc_time_high[31]};
+        default:        calc_time_low <= add_sum[31:0];
+      endcase
+    end
+  end
+
+  always_ff @(posedge calc_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      calc_time_high <= '0;
+    end else begin
+      case (calc_phase)
+        CALC_IDLE:      calc_time_high <= time_ns[63:32];
+        CALC_DIFF_HIGH: calc_time_high <= add_sum[32] ? add_sum[31:0] : next_base[63:32];
+        CALC_DIVIDE:    calc_time_high <= {calc_time_high[30:0], calc_time_low[31]};
+        default:        calc_time_high <= add_sum[31:0];
+      endcase
+    end
+  end
+
+  assign calc_time = {calc_time_high, calc_time_low};
 
   // while S is being computed it is known to be at least now + 1024 ns
   logic [11:0] calc_floor;

@@ -375,7 +375,6 @@ module gate_sequencer #(
       calc_phase <= CALC_IDLE;
       calc_count <= '0;
       calc_carry <= 1'b0;
-      calc_rem   <= '0;
       start_new  <= 1'b0;
     end else if (abort || started) begin
       calc_phase <= CALC_IDLE;
@@ -396,7 +395,6 @@ module gate_sequencer #(
           calc_phase <= CALC_DIFF_HIGH;
         end
         CALC_DIFF_HIGH: begin
-          calc_rem   <= '0;
           calc_count <= '0;
           if (add_sum[32]) begin
             calc_phase <= CALC_DIVIDE;
@@ -405,18 +403,12 @@ module gate_sequencer #(
           end
         end
         CALC_DIVIDE: begin
-          if (divide_fits) begin
-            calc_rem <= divide_rest;
-          end else begin
-            calc_rem <= divide_shifted[31:0];
-          end
           calc_count <= calc_count + 6'd1;
           if (calc_count == 6'd63) begin
             calc_phase <= CALC_MARGIN;
           end
         end
         CALC_MARGIN: begin
-          calc_rem   <= add_sum[31:0];
           calc_phase <= CALC_BASE_LOW;
         end
         CALC_BASE_LOW, CALC_START_LOW: begin
@@ -439,12 +431,14 @@ module gate_sequencer #(
     end
   end
 
-  // calc_time halves on gated clocks
+  // calc_time halves and calc_rem on gated clocks
   logic calc_step;
   logic calc_low_load;
   logic calc_high_load;
+  logic calc_rem_load;
   logic calc_low_clk;
   logic calc_high_clk;
+  logic calc_rem_clk;
 
   // The low half takes B in CALC_DIFF_HIGH only when B >= T, so its enable depends on the
   // adder's carry out.
@@ -461,6 +455,9 @@ module gate_sequencer #(
                                        | (calc_phase == CALC_DIVIDE)
                                        | (calc_phase == CALC_BASE_HIGH)
                                        | (calc_phase == CALC_START_HIGH));
+  assign calc_rem_load  = calc_step & ((calc_phase == CALC_DIFF_HIGH)
+                                       | (calc_phase == CALC_DIVIDE)
+                                       | (calc_phase == CALC_MARGIN));
 
   clock_gate u_calc_low_gate (
     .clk     (clk),
@@ -474,6 +471,13 @@ module gate_sequencer #(
     .enable  (calc_high_load),
     .scan_en (scan_en),
     .gclk    (calc_high_clk)
+  );
+
+  clock_gate u_calc_rem_gate (
+    .clk     (clk),
+    .enable  (calc_rem_load),
+    .scan_en (scan_en),
+    .gclk    (calc_rem_clk)
   );
 
   always_ff @(posedge calc_low_clk or negedge rst_n) begin
@@ -502,6 +506,18 @@ module gate_sequencer #(
   end
 
   assign calc_time = {calc_time_high, calc_time_low};
+
+  always_ff @(posedge calc_rem_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      calc_rem <= '0;
+    end else begin
+      case (calc_phase)
+        CALC_DIFF_HIGH: calc_rem <= '0;
+        CALC_DIVIDE:    calc_rem <= divide_fits ? divide_rest : divide_shifted[31:0];
+        default:        calc_rem <= add_sum[31:0];
+      endcase
+    end
+  end
 
   // while S is being computed it is known to be at least now + 1024 ns
   logic [11:0] calc_floor;
@@ -851,19 +867,37 @@ module gate_sequencer #(
   assign read_host            = read_valid & (read_kind == OP_HOST);
 
   // host access to the admin bank
+  logic host_load;
+  logic host_clk;
+
+  assign host_load = (cfg_wr | cfg_rd) & gcl_hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
       host_write   <= 1'b0;
       host_index   <= '0;
-      host_wdata   <= '0;
-    end else if ((cfg_wr || cfg_rd) && gcl_hit) begin
+    end else if (host_load) begin
       host_pending <= 1'b1;
       host_write   <= cfg_wr;
       host_index   <= cfg_addr[8:2];
-      host_wdata   <= cfg_wdata;
     end else if (pick_host) begin
       host_pending <= 1'b0;
+    end
+  end
+
+  clock_gate u_host_gate (
+    .clk     (clk),
+    .enable  (host_load),
+    .scan_en (scan_en),
+    .gclk    (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_wdata <= '0;
+    end else begin
+      host_wdata <= cfg_wdata;
     end
   end
 
@@ -873,9 +907,7 @@ module gate_sequencer #(
       start_fetched    <= 1'b0;
       start_busy       <= 1'b0;
       start_gates      <= '0;
-      start_duration   <= '0;
       start_index      <= '0;
-      start_cycle_left <= '0;
       start_lap        <= 1'b0;
       start_settle     <= '0;
     end else if (!armed || kill) begin
@@ -887,17 +919,38 @@ module gate_sequencer #(
         start_busy <= 1'b1;
       end
       if (read_start) begin
-        start_fetched    <= 1'b1;
-        start_busy       <= 1'b0;
-        start_gates      <= read_word[31:24];
-        start_duration   <= read_duration;
-        start_index      <= read_index_next;
-        start_cycle_left <= read_cycle_left_next;
-        start_lap        <= read_cut;
+        start_fetched <= 1'b1;
+        start_busy    <= 1'b0;
+        start_gates   <= read_word[31:24];
+        start_index   <= read_index_next;
+        start_lap     <= read_cut;
       end
       if (start_fetched && !start_settle[1]) begin
         start_settle <= start_settle + 2'd1;
       end
+    end
+  end
+
+  // start duration and cycle rest
+  logic start_load;
+  logic start_clk;
+
+  assign start_load = armed & ~kill & read_start;
+
+  clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (start_load),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_duration   <= '0;
+      start_cycle_left <= '0;
+    end else begin
+      start_duration   <= read_duration;
+      start_cycle_left <= read_cycle_left_next;
     end
   end
 
@@ -911,13 +964,11 @@ module gate_sequencer #(
       walk_issue_index <= '0;
       walk_issued_all  <= 1'b0;
       walk_index       <= '0;
-      walk_cycle_left  <= '0;
     end else if (started) begin
       cut_known        <= start_lap;
       walk_issue_index <= start_index;
       walk_issued_all  <= 1'b0;
       walk_index       <= start_index;
-      walk_cycle_left  <= start_cycle_left;
     end else begin
       if (pick_walk) begin
         walk_issue_index <= walk_issue_index + 7'd1;
@@ -927,10 +978,32 @@ module gate_sequencer #(
         if (read_cut) begin
           cut_known <= 1'b1;
         end else begin
-          walk_index      <= read_index_next;
-          walk_cycle_left <= read_cycle_left_next;
+          walk_index <= read_index_next;
         end
       end
+    end
+  end
+
+  // cycle rest of the walk
+  logic walk_cycle_load;
+  logic walk_cycle_clk;
+
+  assign walk_cycle_load = started | (read_walk & ~cut_known & ~read_cut);
+
+  clock_gate u_walk_cycle_gate (
+    .clk     (clk),
+    .enable  (walk_cycle_load),
+    .scan_en (scan_en),
+    .gclk    (walk_cycle_clk)
+  );
+
+  always_ff @(posedge walk_cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_cycle_left <= '0;
+    end else if (started) begin
+      walk_cycle_left <= start_cycle_left;
+    end else begin
+      walk_cycle_left <= read_cycle_left_next;
     end
   end
 
@@ -957,21 +1030,19 @@ module gate_sequencer #(
       next_cycle_start <= 1'b0;
       entry_index      <= '0;
       fetch_index      <= '0;
-      fetch_cycle_left <= '0;
       gate_state       <= '0;
     end else if (abort) begin
       running    <= 1'b0;
       next_valid <= 1'b0;
       run_busy   <= 1'b0;
     end else if (started) begin
-      running          <= 1'b1;
-      next_valid       <= 1'b0;
-      run_busy         <= 1'b0;
-      entry_left       <= start_left - delta;
-      entry_index      <= '0;
-      gate_state       <= start_gates;
-      fetch_index      <= start_index;
-      fetch_cycle_left <= start_cycle_left;
+      running     <= 1'b1;
+      next_valid  <= 1'b0;
+      run_busy    <= 1'b0;
+      entry_left  <= start_left - delta;
+      entry_index <= '0;
+      gate_state  <= start_gates;
+      fetch_index <= start_index;
     end else begin
       if (advance) begin
         entry_left  <= next_left - delta;
@@ -989,13 +1060,35 @@ module gate_sequencer #(
         next_index       <= read_index;
         next_cycle_start <= read_index == 7'd0;
         fetch_index      <= read_index_next;
-        fetch_cycle_left <= read_cycle_left_next;
       end else begin
         next_left <= next_left - delta;
         if (pick_run) begin
           run_busy <= 1'b1;
         end
       end
+    end
+  end
+
+  // cycle rest of the next fetch
+  logic fetch_cycle_load;
+  logic fetch_cycle_clk;
+
+  assign fetch_cycle_load = ~abort & (started | read_run);
+
+  clock_gate u_fetch_cycle_gate (
+    .clk     (clk),
+    .enable  (fetch_cycle_load),
+    .scan_en (scan_en),
+    .gclk    (fetch_cycle_clk)
+  );
+
+  always_ff @(posedge fetch_cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_cycle_left <= '0;
+    end else if (started) begin
+      fetch_cycle_left <= start_cycle_left;
+    end else begin
+      fetch_cycle_left <= read_cycle_left_next;
     end
   end
 

@@ -236,14 +236,26 @@ module queue_manager (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < CUT_DEPTH; i++) begin
-        cut_fifo[i] <= 37'd0;
+  for (genvar i = 0; i < CUT_DEPTH; i++) begin : g_cut_fifo
+    logic        entry_clk;
+    logic [36:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (cut_write && !rollback && (cut_wr_ptr == 3'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 37'd0;
+      end else begin
+        entry <= {in_sof, in_eof, in_nbytes, in_err, in_data};
       end
-    end else if (cut_write && !rollback) begin
-      cut_fifo[cut_wr_ptr] <= {in_sof, in_eof, in_nbytes, in_err, in_data};
     end
+
+    assign cut_fifo[i] = entry;
   end
 
   // write buffer

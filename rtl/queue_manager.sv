@@ -283,13 +283,9 @@ module queue_manager (
       write_buffer_count  <= 3'd0;
       write_route         <= 1'b0;
       write_queue         <= 3'd0;
-      for (int i = 0; i < 4; i++) begin
-        write_buffer[i] <= 37'd0;
-      end
     end else begin
       if (write_buffer_push) begin
-        write_buffer[write_buffer_wr_ptr] <= {stage_sof, stage_eof, stage_nbytes, stage_err, stage_data};
-        write_buffer_wr_ptr               <= write_buffer_wr_ptr + 2'd1;
+        write_buffer_wr_ptr <= write_buffer_wr_ptr + 2'd1;
       end
       if (write_buffer_pop) begin
         write_buffer_rd_ptr <= write_buffer_rd_ptr + 2'd1;
@@ -303,6 +299,28 @@ module queue_manager (
         write_route <= 1'b0;
       end
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_write_buffer
+    logic        entry_clk;
+    logic [36:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (write_buffer_push && (write_buffer_wr_ptr == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 37'd0;
+      end else begin
+        entry <= {stage_sof, stage_eof, stage_nbytes, stage_err, stage_data};
+      end
+    end
+
+    assign write_buffer[i] = entry;
   end
 
   // buffer access, reads before writes

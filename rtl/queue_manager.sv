@@ -1012,24 +1012,45 @@ module queue_manager (
       read_fifo_wr_ptr <= 3'd0;
       read_fifo_rd_ptr <= 3'd0;
       read_fifo_count  <= 4'd0;
-      for (int i = 0; i < READ_DEPTH; i++) begin
-        read_fifo[i] <= 37'd0;
-      end
     end else if (read_abort) begin
       read_fifo_wr_ptr <= 3'd0;
       read_fifo_rd_ptr <= 3'd0;
       read_fifo_count  <= 4'd0;
     end else begin
-      if (push_low) begin
-        read_fifo[read_fifo_wr_ptr] <= {tag_sof[2], tag_eof_low[2], tag_nbytes[2], tag_err[2], capture[tag_side][31:0]};
-      end
-      if (push_high) begin
-        read_fifo[read_fifo_wr_ptr + 3'd1] <= {1'b0, tag_eof_high[2], tag_nbytes[2], tag_err[2], capture[tag_side][63:32]};
-      end
       read_fifo_wr_ptr <= read_fifo_wr_ptr + {2'd0, push_low} + {2'd0, push_high};
       read_fifo_rd_ptr <= read_fifo_rd_ptr + {2'd0, read_fifo_pop};
       read_fifo_count  <= read_fifo_count + {3'd0, push_low} + {3'd0, push_high} - {3'd0, read_fifo_pop};
     end
+  end
+
+  // The low word goes to the write pointer and the high word to the entry after it.
+  for (genvar i = 0; i < READ_DEPTH; i++) begin : g_read_fifo
+    logic        low_hit;
+    logic        high_hit;
+    logic        entry_clk;
+    logic [36:0] entry;
+
+    assign low_hit  = push_low && (read_fifo_wr_ptr == 3'(i));
+    assign high_hit = push_high && ((read_fifo_wr_ptr + 3'd1) == 3'(i));
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (low_hit || high_hit),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 37'd0;
+      end else if (low_hit) begin
+        entry <= {tag_sof[2], tag_eof_low[2], tag_nbytes[2], tag_err[2], capture[tag_side][31:0]};
+      end else begin
+        entry <= {1'b0, tag_eof_high[2], tag_nbytes[2], tag_err[2], capture[tag_side][63:32]};
+      end
+    end
+
+    assign read_fifo[i] = entry;
   end
 
   // beats to the rewrite unit

@@ -711,16 +711,14 @@ module queue_manager (
         queue_tail[q]  <= 6'd0;
       end
       head_ok      <= 8'd0;
-      head_need    <= 96'd0;
       link_pending <= 8'd0;
     end else begin
       for (int q = 0; q < 8; q++) begin
         if (enqueue && (frame_queue == 3'(q))) begin
           queue_tail[q] <= frame_first;
           if (!needs_link) begin
-            queue_head[q]         <= frame_first;
-            head_need[12*q +: 12] <= eof_length + STORED_OVERHEAD;
-            head_ok[q]            <= 1'b1;
+            queue_head[q] <= frame_first;
+            head_ok[q]    <= 1'b1;
           end else begin
             link_pending[q] <= 1'b1;
           end
@@ -739,14 +737,43 @@ module queue_manager (
           queue_head[q] <= learned;
         end
         if (fetched && (next_queue == 3'(q))) begin
-          head_need[12*q +: 12] <= {1'b0, capture[0][10:0]} + STORED_OVERHEAD;
-          head_ok[q]            <= 1'b1;
+          head_ok[q] <= 1'b1;
         end
         if (grant && write_req_link && (write_req_queue == 3'(q))) begin
           link_pending[q] <= 1'b0;
         end
       end
     end
+  end
+
+  for (genvar q = 0; q < 8; q++) begin : g_queue
+    logic        enqueue_here;
+    logic        fetched_here;
+    logic        need_clk;
+    logic [11:0] need;
+
+    assign enqueue_here = enqueue && (frame_queue == 3'(q));
+    assign fetched_here = fetched && (next_queue == 3'(q));
+
+    // head length, from the enqueued frame or from the refilled head's H0
+    clock_gate u_need_gate (
+      .clk     (clk),
+      .enable  ((enqueue_here && !needs_link) || fetched_here),
+      .scan_en (scan_en),
+      .gclk    (need_clk)
+    );
+
+    always_ff @(posedge need_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        need <= 12'd0;
+      end else if (fetched_here) begin
+        need <= {1'b0, capture[0][10:0]} + STORED_OVERHEAD;
+      end else begin
+        need <= eof_length + STORED_OVERHEAD;
+      end
+    end
+
+    assign head_need[12*q +: 12] = need;
   end
 
   // heads as seen by transmission selection

@@ -705,36 +705,19 @@ module queue_manager (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int q = 0; q < 8; q++) begin
-        queue_count[q] <= 7'd0;
-        queue_head[q]  <= 6'd0;
-        queue_tail[q]  <= 6'd0;
-      end
       head_ok      <= 8'd0;
       link_pending <= 8'd0;
     end else begin
       for (int q = 0; q < 8; q++) begin
         if (enqueue && (frame_queue == 3'(q))) begin
-          queue_tail[q] <= frame_first;
           if (!needs_link) begin
-            queue_head[q] <= frame_first;
-            head_ok[q]    <= 1'b1;
+            head_ok[q] <= 1'b1;
           end else begin
             link_pending[q] <= 1'b1;
           end
         end
         if (dequeue && (sel_queue == 3'(q)) && !(enqueue && (frame_queue == 3'(q)) && !needs_link)) begin
           head_ok[q] <= 1'b0;
-        end
-        if (enqueue && (frame_queue == 3'(q)) && !(dequeue && (sel_queue == 3'(q)))) begin
-          queue_count[q] <= queue_count[q] + 7'd1;
-        end else if (dequeue && (sel_queue == 3'(q)) && !(enqueue && (frame_queue == 3'(q)))) begin
-          queue_count[q] <= queue_count[q] - 7'd1;
-        end
-
-        // head of a list refilled from the buffer after a dequeue
-        if (learn && (next_queue == 3'(q))) begin
-          queue_head[q] <= learned;
         end
         if (fetched && (next_queue == 3'(q))) begin
           head_ok[q] <= 1'b1;
@@ -748,12 +731,59 @@ module queue_manager (
 
   for (genvar q = 0; q < 8; q++) begin : g_queue
     logic        enqueue_here;
+    logic        dequeue_here;
+    logic        learn_here;
     logic        fetched_here;
+    logic        list_clk;
     logic        need_clk;
+    logic [6:0]  count;
+    logic [5:0]  head;
+    logic [5:0]  tail;
     logic [11:0] need;
 
     assign enqueue_here = enqueue && (frame_queue == 3'(q));
+    assign dequeue_here = dequeue && (sel_queue == 3'(q));
+    assign learn_here   = learn && (next_queue == 3'(q));
     assign fetched_here = fetched && (next_queue == 3'(q));
+
+    // list pointers and frame count
+    clock_gate u_list_gate (
+      .clk     (clk),
+      .enable  (enqueue_here || dequeue_here || learn_here),
+      .scan_en (scan_en),
+      .gclk    (list_clk)
+    );
+
+    // The three registers share one gate but have their own write conditions, so each keeps its
+    // own if. An enqueue behind stored frames, for example, moves the tail and not the head.
+    always_ff @(posedge list_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 7'd0;
+        head  <= 6'd0;
+        tail  <= 6'd0;
+      end else begin
+        if (enqueue_here) begin
+          tail <= frame_first;
+          if (!needs_link) begin
+            head <= frame_first;
+          end
+        end
+        if (enqueue_here && !dequeue_here) begin
+          count <= count + 7'd1;
+        end else if (dequeue_here && !enqueue_here) begin
+          count <= count - 7'd1;
+        end
+
+        // head of a list refilled from the buffer after a dequeue
+        if (learn_here) begin
+          head <= learned;
+        end
+      end
+    end
+
+    assign queue_count[q] = count;
+    assign queue_head[q]  = head;
+    assign queue_tail[q]  = tail;
 
     // head length, from the enqueued frame or from the refilled head's H0
     clock_gate u_need_gate (

@@ -534,7 +534,6 @@ module queue_manager (
       frame_max_len   <= 11'd0;
       last_beat       <= 9'd0;
       last_bytes      <= 2'd0;
-      frame_mask      <= 64'd0;
       frame_selected  <= 1'b0;
       stored_length   <= 11'd0;
       link_target     <= 6'd0;
@@ -622,7 +621,6 @@ module queue_manager (
             frame_beats     <= beat + 9'd1;
             if (need_cell) begin
               frame_cell <= free_cell;
-              frame_mask <= frame_mask | (64'd1 << free_cell);
             end
             if (buffered_eof) begin
               write_state   <= (enqueue && needs_link) ? W_LENGTH : W_IDLE;
@@ -648,7 +646,6 @@ module queue_manager (
           // beat and byte that hold the last byte allowed by the stream maximum
           last_beat       <= 9'd3 + 9'(open_limit[10:2]);
           last_bytes      <= open_limit[1:0];
-          frame_mask      <= 64'd1 << free_cell;
           frame_selected  <= 1'b0;
           write_req_valid <= 1'b1;
           write_req_sram  <= 1'b0;
@@ -664,6 +661,27 @@ module queue_manager (
           write_state <= W_IDLE;
         end
       end
+    end
+  end
+
+  // Cells of the frame being stored, written at each allocation. The first cell of a frame
+  // starts a new mask.
+  logic frame_mask_clk;
+
+  clock_gate u_frame_mask_gate (
+    .clk     (clk),
+    .enable  (alloc),
+    .scan_en (scan_en),
+    .gclk    (frame_mask_clk)
+  );
+
+  always_ff @(posedge frame_mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_mask <= 64'd0;
+    end else if (write_state == W_STORE) begin
+      frame_mask <= frame_mask | (64'd1 << free_cell);
+    end else begin
+      frame_mask <= 64'd1 << free_cell;
     end
   end
 

@@ -236,14 +236,26 @@ module queue_manager (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < CUT_DEPTH; i++) begin
-        cut_fifo[i] <= 37'd0;
+  for (genvar i = 0; i < CUT_DEPTH; i++) begin : g_cut_fifo
+    logic        entry_clk;
+    logic [36:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (cut_write && !rollback && (cut_wr_ptr == 3'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 37'd0;
+      end else begin
+        entry <= {in_sof, in_eof, in_nbytes, in_err, in_data};
       end
-    end else if (cut_write && !rollback) begin
-      cut_fifo[cut_wr_ptr] <= {in_sof, in_eof, in_nbytes, in_err, in_data};
     end
+
+    assign cut_fifo[i] = entry;
   end
 
   // write buffer
@@ -271,13 +283,9 @@ module queue_manager (
       write_buffer_count  <= 3'd0;
       write_route         <= 1'b0;
       write_queue         <= 3'd0;
-      for (int i = 0; i < 4; i++) begin
-        write_buffer[i] <= 37'd0;
-      end
     end else begin
       if (write_buffer_push) begin
-        write_buffer[write_buffer_wr_ptr] <= {stage_sof, stage_eof, stage_nbytes, stage_err, stage_data};
-        write_buffer_wr_ptr               <= write_buffer_wr_ptr + 2'd1;
+        write_buffer_wr_ptr <= write_buffer_wr_ptr + 2'd1;
       end
       if (write_buffer_pop) begin
         write_buffer_rd_ptr <= write_buffer_rd_ptr + 2'd1;
@@ -291,6 +299,28 @@ module queue_manager (
         write_route <= 1'b0;
       end
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_write_buffer
+    logic        entry_clk;
+    logic [36:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (write_buffer_push && (write_buffer_wr_ptr == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 37'd0;
+      end else begin
+        entry <= {stage_sof, stage_eof, stage_nbytes, stage_err, stage_data};
+      end
+    end
+
+    assign write_buffer[i] = entry;
   end
 
   // buffer access, reads before writes
@@ -504,7 +534,6 @@ module queue_manager (
       frame_max_len   <= 11'd0;
       last_beat       <= 9'd0;
       last_bytes      <= 2'd0;
-      frame_mask      <= 64'd0;
       frame_selected  <= 1'b0;
       stored_length   <= 11'd0;
       link_target     <= 6'd0;
@@ -592,7 +621,6 @@ module queue_manager (
             frame_beats     <= beat + 9'd1;
             if (need_cell) begin
               frame_cell <= free_cell;
-              frame_mask <= frame_mask | (64'd1 << free_cell);
             end
             if (buffered_eof) begin
               write_state   <= (enqueue && needs_link) ? W_LENGTH : W_IDLE;
@@ -618,7 +646,6 @@ module queue_manager (
           // beat and byte that hold the last byte allowed by the stream maximum
           last_beat       <= 9'd3 + 9'(open_limit[10:2]);
           last_bytes      <= open_limit[1:0];
-          frame_mask      <= 64'd1 << free_cell;
           frame_selected  <= 1'b0;
           write_req_valid <= 1'b1;
           write_req_sram  <= 1'b0;
@@ -634,6 +661,27 @@ module queue_manager (
           write_state <= W_IDLE;
         end
       end
+    end
+  end
+
+  // Cells of the frame being stored, written at each allocation. The first cell of a frame
+  // starts a new mask.
+  logic frame_mask_clk;
+
+  clock_gate u_frame_mask_gate (
+    .clk     (clk),
+    .enable  (alloc),
+    .scan_en (scan_en),
+    .gclk    (frame_mask_clk)
+  );
+
+  always_ff @(posedge frame_mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_mask <= 64'd0;
+    end else if (write_state == W_STORE) begin
+      frame_mask <= frame_mask | (64'd1 << free_cell);
+    end else begin
+      frame_mask <= 64'd1 << free_cell;
     end
   end
 
@@ -675,22 +723,13 @@ module queue_manager (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int q = 0; q < 8; q++) begin
-        queue_count[q] <= 7'd0;
-        queue_head[q]  <= 6'd0;
-        queue_tail[q]  <= 6'd0;
-      end
       head_ok      <= 8'd0;
-      head_need    <= 96'd0;
       link_pending <= 8'd0;
     end else begin
       for (int q = 0; q < 8; q++) begin
         if (enqueue && (frame_queue == 3'(q))) begin
-          queue_tail[q] <= frame_first;
           if (!needs_link) begin
-            queue_head[q]         <= frame_first;
-            head_need[12*q +: 12] <= eof_length + STORED_OVERHEAD;
-            head_ok[q]            <= 1'b1;
+            head_ok[q] <= 1'b1;
           end else begin
             link_pending[q] <= 1'b1;
           end
@@ -698,25 +737,91 @@ module queue_manager (
         if (dequeue && (sel_queue == 3'(q)) && !(enqueue && (frame_queue == 3'(q)) && !needs_link)) begin
           head_ok[q] <= 1'b0;
         end
-        if (enqueue && (frame_queue == 3'(q)) && !(dequeue && (sel_queue == 3'(q)))) begin
-          queue_count[q] <= queue_count[q] + 7'd1;
-        end else if (dequeue && (sel_queue == 3'(q)) && !(enqueue && (frame_queue == 3'(q)))) begin
-          queue_count[q] <= queue_count[q] - 7'd1;
-        end
-
-        // head of a list refilled from the buffer after a dequeue
-        if (learn && (next_queue == 3'(q))) begin
-          queue_head[q] <= learned;
-        end
         if (fetched && (next_queue == 3'(q))) begin
-          head_need[12*q +: 12] <= {1'b0, capture[0][10:0]} + STORED_OVERHEAD;
-          head_ok[q]            <= 1'b1;
+          head_ok[q] <= 1'b1;
         end
         if (grant && write_req_link && (write_req_queue == 3'(q))) begin
           link_pending[q] <= 1'b0;
         end
       end
     end
+  end
+
+  for (genvar q = 0; q < 8; q++) begin : g_queue
+    logic        enqueue_here;
+    logic        dequeue_here;
+    logic        learn_here;
+    logic        fetched_here;
+    logic        list_clk;
+    logic        need_clk;
+    logic [6:0]  count;
+    logic [5:0]  head;
+    logic [5:0]  tail;
+    logic [11:0] need;
+
+    assign enqueue_here = enqueue && (frame_queue == 3'(q));
+    assign dequeue_here = dequeue && (sel_queue == 3'(q));
+    assign learn_here   = learn && (next_queue == 3'(q));
+    assign fetched_here = fetched && (next_queue == 3'(q));
+
+    // list pointers and frame count
+    clock_gate u_list_gate (
+      .clk     (clk),
+      .enable  (enqueue_here || dequeue_here || learn_here),
+      .scan_en (scan_en),
+      .gclk    (list_clk)
+    );
+
+    // The three registers share one gate but have their own write conditions, so each keeps its
+    // own if. An enqueue behind stored frames, for example, moves the tail and not the head.
+    always_ff @(posedge list_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 7'd0;
+        head  <= 6'd0;
+        tail  <= 6'd0;
+      end else begin
+        if (enqueue_here) begin
+          tail <= frame_first;
+          if (!needs_link) begin
+            head <= frame_first;
+          end
+        end
+        if (enqueue_here && !dequeue_here) begin
+          count <= count + 7'd1;
+        end else if (dequeue_here && !enqueue_here) begin
+          count <= count - 7'd1;
+        end
+
+        // head of a list refilled from the buffer after a dequeue
+        if (learn_here) begin
+          head <= learned;
+        end
+      end
+    end
+
+    assign queue_count[q] = count;
+    assign queue_head[q]  = head;
+    assign queue_tail[q]  = tail;
+
+    // head length, from the enqueued frame or from the refilled head's H0
+    clock_gate u_need_gate (
+      .clk     (clk),
+      .enable  ((enqueue_here && !needs_link) || fetched_here),
+      .scan_en (scan_en),
+      .gclk    (need_clk)
+    );
+
+    always_ff @(posedge need_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        need <= 12'd0;
+      end else if (fetched_here) begin
+        need <= {1'b0, capture[0][10:0]} + STORED_OVERHEAD;
+      end else begin
+        need <= eof_length + STORED_OVERHEAD;
+      end
+    end
+
+    assign head_need[12*q +: 12] = need;
   end
 
   // heads as seen by transmission selection
@@ -982,24 +1087,45 @@ module queue_manager (
       read_fifo_wr_ptr <= 3'd0;
       read_fifo_rd_ptr <= 3'd0;
       read_fifo_count  <= 4'd0;
-      for (int i = 0; i < READ_DEPTH; i++) begin
-        read_fifo[i] <= 37'd0;
-      end
     end else if (read_abort) begin
       read_fifo_wr_ptr <= 3'd0;
       read_fifo_rd_ptr <= 3'd0;
       read_fifo_count  <= 4'd0;
     end else begin
-      if (push_low) begin
-        read_fifo[read_fifo_wr_ptr] <= {tag_sof[2], tag_eof_low[2], tag_nbytes[2], tag_err[2], capture[tag_side][31:0]};
-      end
-      if (push_high) begin
-        read_fifo[read_fifo_wr_ptr + 3'd1] <= {1'b0, tag_eof_high[2], tag_nbytes[2], tag_err[2], capture[tag_side][63:32]};
-      end
       read_fifo_wr_ptr <= read_fifo_wr_ptr + {2'd0, push_low} + {2'd0, push_high};
       read_fifo_rd_ptr <= read_fifo_rd_ptr + {2'd0, read_fifo_pop};
       read_fifo_count  <= read_fifo_count + {3'd0, push_low} + {3'd0, push_high} - {3'd0, read_fifo_pop};
     end
+  end
+
+  // The low word goes to the write pointer and the high word to the entry after it.
+  for (genvar i = 0; i < READ_DEPTH; i++) begin : g_read_fifo
+    logic        low_hit;
+    logic        high_hit;
+    logic        entry_clk;
+    logic [36:0] entry;
+
+    assign low_hit  = push_low && (read_fifo_wr_ptr == 3'(i));
+    assign high_hit = push_high && ((read_fifo_wr_ptr + 3'd1) == 3'(i));
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (low_hit || high_hit),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 37'd0;
+      end else if (low_hit) begin
+        entry <= {tag_sof[2], tag_eof_low[2], tag_nbytes[2], tag_err[2], capture[tag_side][31:0]};
+      end else begin
+        entry <= {1'b0, tag_eof_high[2], tag_nbytes[2], tag_err[2], capture[tag_side][63:32]};
+      end
+    end
+
+    assign read_fifo[i] = entry;
   end
 
   // beats to the rewrite unit

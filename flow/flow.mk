@@ -26,7 +26,8 @@ SRAM_KIT_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(foreach macro,$(shell jq -r '.macros[]' design.json),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 
-.PHONY: floorplan pdn global_place place cts global_route route gds check-floorplan-negative clock-report clock-report-negative
+.PHONY: floorplan pdn global_place place cts global_route route gds check-floorplan-negative clock-report clock-report-negative \
+        enable-paths
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
@@ -120,6 +121,18 @@ clock-report: $(FINAL_DEF) $(CORNER_SPEFS)
 clock-report-negative: $(FINAL_DEF) $(CORNER_SPEFS)
 	python3 scripts/clock_report.py --def $(FINAL_DEF) --spef-dir build/handoff --corners slow --core-skew 0.01 \
 	  > build/route/clock_report_negative.log 2>&1; test $$? -eq 1 && grep -i "skew" build/route/clock_report_negative.log
+
+# Worst setup paths into the clock gates' enables at the slow corner
+ENABLE_REPORT := build/route/tsn_bridge.enable_paths.rpt
+
+enable-paths: $(ENABLE_REPORT)
+
+$(ENABLE_REPORT): $(FINAL_DEF) build/handoff/tsn_bridge.slow.spef scripts/enable_paths.tcl
+	DB=$(abspath build/route/tsn_bridge.final.odb) SPEF=$(abspath build/handoff/tsn_bridge.slow.spef) \
+	  SDC=$(abspath $(LAYOUT_SDC)) $(PNR) $(PNR_FLAGS) -exit scripts/enable_paths.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep -v '^\[' $@.log > $@
+	sed -n '/^Clock gates/,/^Startpoint/p' $@
 
 # Hand-off views of the routed block. Each corner's timing model and PHY view is
 # written in a session of its own, since a session with several corners loaded

@@ -122,7 +122,7 @@ clock-report-negative: $(FINAL_DEF) $(CORNER_SPEFS)
 	python3 scripts/clock_report.py --def $(FINAL_DEF) --spef-dir build/handoff --corners slow --core-skew 0.01 \
 	  > build/route/clock_report_negative.log 2>&1; test $$? -eq 1 && grep -i "skew" build/route/clock_report_negative.log
 
-# Worst setup paths into the clock gates' enables at the slow corner
+# Worst setup paths into the clock gates' enables at the slow corner, without OCV
 ENABLE_REPORT := build/route/tsn_bridge.enable_paths.rpt
 
 enable-paths: $(ENABLE_REPORT)

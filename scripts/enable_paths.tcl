@@ -1,4 +1,5 @@
 # Worst setup paths into the clock gates' enables, on a routed database with its extracted parasitics
+# The router's timer leaves set_timing_derate without effect here, so these slacks carry no OCV.
 # DB, SPEF and SDC come from the environment; the slow corner's libraries from the settings.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -8,8 +9,6 @@ read_db $::env(DB)
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 
 set enables {}
 foreach inst [get_cells -hierarchical *] {

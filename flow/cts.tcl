@@ -229,7 +229,6 @@ proc mean_arrival {pins clock corner} {
 # moves the repair to the synchronizers' first stages, which have 6 ns to spare.
 proc feed_clock_muxes {muxes} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set ::clock_tree_built 1
   set core_mean [mean_clock_arrival clk_core slow]
 

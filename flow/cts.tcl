@@ -217,6 +217,11 @@ proc mean_arrival {pins clock corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+proc report_core_mean {tag} {
+  puts [format "%s: clk_core mean %.3f ns at slow, %.3f ns at fast" $tag \
+    [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+}
+
 # Test clock feeds
 # In test mode clk_core reaches the receive and APB registers through the clock
 # mux and the domain's own tree, which add about 0.9 ns at the slow corner. So
@@ -230,7 +235,7 @@ proc mean_arrival {pins clock corner} {
 proc feed_clock_muxes {muxes} {
   set block [ord::get_db_block]
   set ::clock_tree_built 1
-  set core_mean [mean_clock_arrival clk_core slow]
+  set bare_mean [mean_clock_arrival clk_core slow]
 
   set candidates {}
   foreach net [$block getNets] {
@@ -246,6 +251,7 @@ proc feed_clock_muxes {muxes} {
     lappend candidates [list $net [clock_arrival $pin clk_core slow] [$box xCenter] [$box yCenter]]
   }
 
+  set core_mean $bare_mean
   set cells {}
   set nets {}
   foreach mux $muxes {
@@ -253,32 +259,41 @@ proc feed_clock_muxes {muxes} {
     set own_clock [get_full_name [get_clocks [source_port [[$mux findITerm A0] getNet]]]]
     set sinks [clock_sinks [[$mux findITerm X] getNet]]
     set through [expr {[mean_arrival $sinks $own_clock slow] - [clock_arrival [get_pins [$mux getName]/A0] $own_clock slow]}]
-    set target [expr {$core_mean - $::feed_lead - $through}]
     set a1 [get_pins [$mux getName]/A1]
 
     # The few sources whose estimate comes nearest are each tried with the last
     # stage sized, and the chain that lands nearest the target is kept.
+    set estimate_target [expr {$bare_mean - $::feed_lead - $through}]
     set ranked [lsort -real -index 0 [lmap item $candidates {
       lassign $item net arrival x y
       set stages [feed_stages $mux $x $y]
       set estimate [expr {$arrival + $stages * $::feed_stage_delay}]
-      list [expr {$estimate <= $target ? $target - $estimate : 2 * ($estimate - $target)}] {*}$item
+      list [expr {$estimate <= $estimate_target ? $estimate_target - $estimate : 2 * ($estimate - $estimate_target)}] {*}$item
     }]]
+
+    # A chain loads the tree net that it taps, and with it every register below
+    # that net. The first stage's wire and pin doubled the load of the tree's
+    # top nets and put the mean 0.13 ns later at slow, so each try takes the
+    # mean with its chain in place.
     set best {}
     foreach item [lrange $ranked 0 [expr {$::feed_tries - 1}]] {
       lassign $item miss source source_arrival x y
       set chain [feed_chain $mux $name $source $x $y [feed_stages $mux $x $y]]
-      lassign [size_last_stage $chain $a1 $target] arrival master
-      if {$best eq {} || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-        set best [list $arrival $master $source $x $y]
+      set core_mean [mean_clock_arrival clk_core slow]
+      set target [expr {$core_mean - $::feed_lead - $through}]
+      lassign [size_last_stage [lindex $chain end 0] $a1 $target] arrival master
+      if {$best eq {} || abs($arrival - $target) < abs([lindex $best 0])} {
+        set best [list [expr {$arrival - $target}] $master $source $x $y]
       }
       remove_chain $mux $chain
     }
-    lassign $best arrival master source x y
+    lassign $best miss master source x y
     set stages [feed_stages $mux $x $y]
     set chain [feed_chain $mux $name $source $x $y $stages]
     set last [[ord::get_db_block] findInst [lindex $chain end 0]]
     $last swapMaster [[ord::get_db] findMaster $master]
+    set core_mean [mean_clock_arrival clk_core slow]
+    set target [expr {$core_mean - $::feed_lead - $through}]
     set arrival [clock_arrival $a1 clk_core slow]
     foreach item $chain {
       lappend cells [lindex $item 0]
@@ -287,6 +302,7 @@ proc feed_clock_muxes {muxes} {
     puts [format "%s/A1 fed from %s through %d stages, last %s: %.3f ns at slow for a target of %.3f (domain %.3f ns below the mux, clk_core mean %.3f)" \
       [$mux getName] [$source getName] $stages $master $arrival $target $through $core_mean]
   }
+  puts [format "clk_core mean at slow: %.3f ns before the feeds, %.3f ns with them" $bare_mean $core_mean]
   return [list $cells $nets]
 }
 
@@ -340,8 +356,8 @@ proc feed_chain {mux name source x y stages} {
 }
 
 # The last stage's size that brings the mux input nearest the target
-proc size_last_stage {chain pin target} {
-  set last [[ord::get_db_block] findInst [lindex $chain end 0]]
+proc size_last_stage {cell pin target} {
+  set last [[ord::get_db_block] findInst $cell]
   set best {}
   foreach master $::feed_last_cells {
     $last swapMaster [[ord::get_db] findMaster $master]
@@ -376,10 +392,10 @@ proc test_fed_muxes {} {
 }
 
 # Last stage of each test feed against the shift-mode clk_core mean
-# The tree step aims the feeds with the functional constraints, and its mean
-# came out about 0.13 ns below the one that this session reads. Here the
-# domains are clocked by clk_core, so the last stage is sized again against the
-# mean arrival that the shift constraints refer to.
+# The tree step aims the feeds with the functional constraints, through an
+# estimate of the domain's delay below the mux, and before the last
+# legalization. Here the domains are clocked by clk_core, so the last stage is
+# sized again against the mean arrival that the shift constraints refer to.
 proc balance_test_feeds {} {
   set core_mean [mean_clock_arrival clk_core slow]
   foreach mux [test_fed_muxes] {
@@ -682,6 +698,7 @@ switch $::env(CTS_STEP) {
     report_read_skew slow
     report_read_skew fast
     report_corners "After the tree"
+    report_core_mean "After the tree, functional mode"
     write_stage clocked
   }
   repair {
@@ -694,6 +711,7 @@ switch $::env(CTS_STEP) {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     report_corners "Before repair"
+    report_core_mean "Before repair, functional mode"
 
     widen_sram_hold_margin
     repair_timing -setup -setup_margin $repair_setup_margin

@@ -433,9 +433,14 @@ proc report_test_feeds {} {
 # Receive clock trees
 # Each receive clock gets a tree of its own behind its clock mux, with exactly
 # three levels (root, middle, leaf) so that the insertion delay stays within
-# its limit. Sinks are split by location into groups of up to eight, and each
-# buffer sits at the middle of its loads. The mux moves to its clock pin and
-# the root goes beside it, since the mux is too weak for a long wire.
+# its limit. The capture flops of the port's inputs stand in two columns beside
+# their pins, in pin order, and take a middle and two leaves of their own. The
+# mux, the root and the capture buffers fill a column between the port buffers
+# and the flops, with the root beside the mux, which is too weak for a long
+# wire. All these places count from the core edge on the port's side, so the
+# trees of the two ports are mirror images. The other sinks are split by
+# location into groups of up to eight, and each buffer sits at the middle of its
+# loads.
 proc split_by_place {items size} {
   if {[llength $items] <= $size} {
     return [list $items]
@@ -460,17 +465,133 @@ proc centre_of_group {group} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
-proc build_rx_tree {mux name} {
+# Flops whose D comes from a port, through buffers and delay cells
+proc capture_flops {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Rows that reach the core edge on one side, a number of them centred on a
+# height, from the bottom up
+proc edge_rows {west y count} {
+  set core [[ord::get_db_block] getCoreArea]
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$west ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+  set distances [lmap row $rows {expr {abs([[$row getBBox] yCenter] - $y)}}]
+  set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  set first [expr {max(0, $nearest - ($count - 1) / 2)}]
+  return [lrange $rows $first [expr {$first + $count - 1}]]
+}
+
+# A cell in a row, its near side this far from the core edge
+proc place_from_edge {inst row depth west} {
+  set core [[ord::get_db_block] getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$west ? [$core xMin] + $depth : [$core xMax] - $depth - $width}] [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
+proc build_rx_tree {mux name port} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set pin_bterm [lindex [[[$mux findITerm A0] getNet] getBTerms] 0]
-  set pin_box [[lindex [$pin_bterm getBPins] 0] getBBox]
-  set west [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
-  set mux_x [expr {$west ? [$core xMin] : [$core xMax] - [[$mux getMaster] getWidth]}]
-  $mux setLocation $mux_x [$pin_box yCenter]
-  $mux setPlacementStatus PLACED
-
   set top_net [[$mux findITerm X] getNet]
+  set clock_box [[lindex [[lindex [[[$mux findITerm A0] getNet] getBTerms] 0] getBPins] 0] getBBox]
+  set west [expr {[$clock_box xMin] < ([$core xMin] + [$core xMax]) / 2}]
+
+  # Capture flops in pin order
+  set captures {}
+  set low [$clock_box yCenter]
+  set high $low
+  foreach port_object [get_ports [list rx_data_${port}* rx_dv_$port rx_er_$port]] {
+    set bterm [$block findBTerm [get_full_name $port_object]]
+    set y [[[lindex [$bterm getBPins] 0] getBBox] yCenter]
+    set low [expr {min($low, $y)}]
+    set high [expr {max($high, $y)}]
+    foreach flop [capture_flops $bterm] {
+      if {[[$flop findITerm CLK] getNet] ne $top_net} {
+        utl::error FLW 66 "[$flop getName] captures [$bterm getName] but is not clocked by [$mux getName]"
+      }
+      lappend captures [list $flop $y]
+    }
+  }
+  set captures [lmap item [lsort -integer -index 1 $captures] {lindex $item 0}]
+  set per_leaf [expr {([llength $captures] + 1) / 2}]
+  if {$per_leaf == 0 || $per_leaf > $::cts_cluster_size} {
+    utl::error FLW 67 "Port $port has [llength $captures] capture flops, which two leaves cannot take"
+  }
+
+  # Capture branch
+  set cells {}
+  set nets {}
+  set root [new_cell $::rx_root ${name}_root {0 0}]
+  set middle [new_cell $::rx_middle ${name}_capture_middle {0 0}]
+  set middle_net [new_net ${name}_capture_middle]
+  [$middle findITerm X] connect $middle_net
+  lappend cells [$root getName] [$middle getName]
+  lappend nets ${name}_root_net [$middle_net getName]
+  set leaves {}
+  foreach index {0 1} {
+    set leaf [new_cell $::rx_leaf ${name}_capture_leaf_$index {0 0}]
+    set net [new_net [$leaf getName]]
+    [$leaf findITerm A] connect $middle_net
+    [$leaf findITerm X] connect $net
+    foreach flop [lrange $captures [expr {$index * $per_leaf}] [expr {($index + 1) * $per_leaf - 1}]] {
+      move_pin [$flop findITerm CLK] $net
+    }
+    lappend leaves $leaf
+    lappend cells [$leaf getName]
+    lappend nets [$net getName]
+  }
+
+  # The port buffers keep two slots at the edge, as on the transmit side. The
+  # clock column starts from the row nearest the clock pin.
+  set column [list $mux $root $middle {*}$leaves]
+  set column_width [tcl::mathfunc::max {*}[lmap cell $column {[$cell getMaster] getWidth}]]
+  set flop_width [tcl::mathfunc::max {*}[lmap flop $captures {[$flop getMaster] getWidth}]]
+  set edge [expr {$::tx_buffer_slots * [[[ord::get_db] findMaster $::port_buffer] getWidth]}]
+  set count [expr {max([llength $column], $per_leaf)}]
+  set rows [edge_rows $west [expr {($low + $high) / 2}] $count]
+  if {[llength $rows] < $count} {
+    utl::error FLW 68 "No $count rows at the core edge beside the pins of port $port"
+  }
+  set column_rows [expr {[$clock_box yCenter] <= ($low + $high) / 2 ? $rows : [lreverse $rows]}]
+  foreach cell $column row [lrange $column_rows 0 [expr {[llength $column] - 1}]] {
+    place_from_edge $cell $row $edge $west
+  }
+  set first [expr {($count - $per_leaf) / 2}]
+  set index 0
+  foreach flop $captures {
+    set depth [expr {$edge + $column_width + ($index / $per_leaf) * $flop_width}]
+    place_from_edge $flop [lindex $rows [expr {$first + $index % $per_leaf}]] $depth $west
+    incr index
+  }
+
+  # Other sinks
   set sinks {}
   foreach iterm [$top_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -479,21 +600,13 @@ proc build_rx_tree {mux name} {
     set box [$iterm getBBox]
     lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
   }
-
   set loads $sinks
-  set cells {}
-  set nets {}
-  foreach master [list $::rx_leaf $::rx_middle $::rx_root] kind {leaf middle root} {
-    set size [expr {$kind eq "root" ? [llength $loads] : $::cts_cluster_size}]
+  foreach master [list $::rx_leaf $::rx_middle] kind {leaf middle} {
     set next {}
     set index 0
-    foreach group [split_by_place $loads $size] {
+    foreach group [split_by_place $loads $::cts_cluster_size] {
       set cell_name ${name}_${kind}_$index
-      set place [centre_of_group $group]
-      if {$kind eq "root"} {
-        set place [list [lindex [$mux getLocation] 0] [expr {[lindex [$mux getLocation] 1] + 3780}]]
-      }
-      set cell [new_cell $master $cell_name $place]
+      set cell [new_cell $master $cell_name [centre_of_group $group]]
       set net [new_net $cell_name]
       [$cell findITerm X] connect $net
       foreach item $group {
@@ -507,10 +620,15 @@ proc build_rx_tree {mux name} {
     }
     set loads $next
   }
+
+  set root_net [new_net ${name}_root]
+  [$root findITerm X] connect $root_net
   foreach item $loads {
-    move_pin [lindex $item 0] $top_net
+    move_pin [lindex $item 0] $root_net
   }
-  puts "$name: [llength $sinks] sinks under [$mux getName], three levels"
+  [$middle findITerm A] connect $root_net
+  [$root findITerm A] connect $top_net
+  puts "$name: [llength $sinks] sinks and [llength $captures] capture flops under [$mux getName], three levels"
   return [list $cells $nets]
 }
 
@@ -637,8 +755,8 @@ switch $::env(CTS_STEP) {
     set muxes [clock_muxes]
     foreach mux $muxes {
       set port [[lindex [[[$mux findITerm A0] getNet] getBTerms] 0] getName]
-      if {[string match rx_clk_* $port]} {
-        lassign [build_rx_tree $mux ${port}_tree] cells nets
+      if {[regexp {^rx_clk_(\w+)$} $port -> side]} {
+        lassign [build_rx_tree $mux ${port}_tree $side] cells nets
         lappend fixed_cells {*}$cells
         lappend fixed_nets $port [[[$mux findITerm X] getNet] getName] {*}$nets
       }

@@ -173,6 +173,7 @@ def main():
             if not latency or not flops:
                 raise SystemExit(f"clock_report: no capture flops found for {clock}")
             judge(f"{clock} insertion", max(latency.values()), args.rx_insertion)
+            judge(f"{clock} insertion, capture flops", max(flops), args.rx_insertion)
             judge(f"{clock} skew, {len(flops)} capture flops", max(flops) - min(flops), args.rx_skew)
             print(f"  {clock + ' skew, all registers':<34} {max(latency.values()) - min(latency.values()):7.3f} ns")
         for port, slacks in sorted(tx.items()):

@@ -139,13 +139,14 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/tsn_bridge.,gds lef v pg.v func.sdc 
   $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).spef) phy_timing.slow.rpt phy_timing.fast.rpt)
 READBACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/tsn_bridge.readback.$(mode).$(corner)))
 MODEL_REPORT := $(HANDOFF_DIR)/tsn_bridge.model_check.rpt
+UNLOADED_CHECK := $(HANDOFF_WORK)/tsn_bridge.unloaded
 
 .PHONY: handoff check-lef handoff-negative
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/tsn_bridge.$(mode).$(corner).references))
 
-handoff: $(HANDOFF_VIEWS) $(READBACKS) $(MODEL_REPORT) check-lef
+handoff: $(HANDOFF_VIEWS) $(READBACKS) $(MODEL_REPORT) $(UNLOADED_CHECK) check-lef
 	ls -l $(HANDOFF_VIEWS) $(MODEL_REPORT)
-	cat $(READBACKS)
+	cat $(READBACKS) $(UNLOADED_CHECK)
 
 $(HANDOFF_DIR)/tsn_bridge.gds: $(FINAL_GDS)
 	mkdir -p $(@D)
@@ -221,6 +222,12 @@ $(MODEL_REPORT): $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/tsn_bridge.mo
 	  || { sed -n '/^Interface/,$$p' $@; mv $@ $(HANDOFF_WORK)/tsn_bridge.model_check.failed.rpt; exit 1; }
 	sed -n '/^Interface/,/^$$/p' $@
 
+# No cell of the hand-off netlist may drive nothing
+$(UNLOADED_CHECK): $(HANDOFF_DIR)/tsn_bridge.v $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_STEP=unloaded $(STA) -no_init -no_splash -exit flow/handoff.tcl \
+	  > $(HANDOFF_WORK)/unloaded.log 2>&1 || { tail -5 $(HANDOFF_WORK)/unloaded.log; exit 1; }
+
 check-lef: $(HANDOFF_DIR)/tsn_bridge.lef $(FINAL_DEF)
 	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/tsn_bridge.lef --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS)
 
@@ -254,3 +261,7 @@ handoff-negative: $(HANDOFF_VIEWS) $(READBACKS) $(MODEL_REPORT)
 	  > $(HANDOFF_BAD)/work/tsn_bridge.model_check.slow
 	$(HANDOFF_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_BAD)) HANDOFF_STEP=model_report $(OPENROAD) -no_init -exit flow/handoff.tcl \
 	  > $(HANDOFF_BAD)/model_slack_over_flat.log 2>&1; test $$? -eq 1 && grep -A3 "^Failed" $(HANDOFF_BAD)/model_slack_over_flat.log
+	sed -f tests/cases/netlist_inverter_drives_nothing.sed $(HANDOFF_DIR)/tsn_bridge.v > $(HANDOFF_BAD)/tsn_bridge.v
+	$(HANDOFF_ENV) HANDOFF_NETLIST=$(abspath $(HANDOFF_BAD))/tsn_bridge.v HANDOFF_STEP=unloaded \
+	  $(STA) -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_BAD)/inverter_drives_nothing.log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL.*drive nothing" $(HANDOFF_BAD)/inverter_drives_nothing.log

@@ -386,6 +386,32 @@ proc unannotated_nets {} {
   return [list $nets $floating]
 }
 
+# Cells with outputs of which none drives a load
+proc unloaded_cells {} {
+  set found {}
+  foreach inst [sta::network_leaf_instances] {
+    set outputs 0
+    set loaded 0
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      incr outputs
+      set net [$pin net]
+      if {$net ne "NULL" && [llength [sta::net_load_pins $net]]} {
+        set loaded 1
+      }
+    }
+    $pins finish
+    if {$outputs && !$loaded} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 # Worst setup and hold slack of the paths from or to a port, with the pessimism
 # removal that each was credited; a check without a path is left out
 proc port_slacks {port direction} {
@@ -788,6 +814,29 @@ switch $::env(HANDOFF_STEP) {
       write_text [work_file flat.$corner] "[dict create periods $periods references $references ports [interface_figures]]\n"
     }
     write_text [work_file readback.$mode.$corner] $summary
+  }
+  unloaded {
+    if {[info exists ::env(HANDOFF_NETLIST)]} {
+      set netlist $::env(HANDOFF_NETLIST)
+    } else {
+      set netlist $handoff_dir/$design.v
+    }
+    foreach lib [dict get $corner_libs slow] {
+      read_liberty $lib
+    }
+    read_verilog $netlist
+    link_design $design
+    set cells [unloaded_cells]
+    if {[llength $cells]} {
+      set names [lmap inst $cells {format "%s (%s)" [get_full_name $inst] [get_property $inst ref_name]}]
+      puts "FAIL [file tail $netlist]: [llength $cells] of its cells drive nothing: [join $names {, }]"
+      exit 1
+    }
+    set text "[file tail $netlist]: every cell with outputs drives a load ([sta::network_leaf_instance_count] cells)\n"
+    puts -nonewline $text
+    if {![info exists ::env(HANDOFF_NETLIST)]} {
+      write_text [work_file unloaded] $text
+    }
   }
   model_check {
     set corner $::env(CORNER)

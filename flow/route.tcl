@@ -48,6 +48,96 @@ proc protect_macro_pins {} {
   puts "Antenna diodes at the macros: $count"
 }
 
+# Cells that drive nothing
+# Repair can leave a cell whose output reaches no load, such as the inverter
+# with an open output in release 1.0. Such cells go, and so do the cells that
+# fed only them, and the nets that lost a pin are routed again.
+proc unloaded_cells {} {
+  set unloaded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getBTerms] ne {}} {
+        set loaded 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          set loaded 1
+        }
+      }
+    }
+    if {$outputs && !$loaded} {
+      lappend unloaded $inst
+    }
+  }
+  return $unloaded
+}
+
+proc remove_unloaded_cells {} {
+  set block [ord::get_db_block]
+  set unloaded [unloaded_cells]
+  if {$unloaded eq {}} {
+    puts "Cells that drive nothing: none"
+    return
+  }
+  set removed {}
+  set touched {}
+  global_route -start_incremental
+  while {$unloaded ne {}} {
+    foreach inst $unloaded {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[$net getITerms] eq {} && [$net getBTerms] eq {}} {
+          dict unset touched [$net getName]
+          odb::dbNet_destroy $net
+        } else {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+    set unloaded [unloaded_cells]
+  }
+  puts "Cells that drove nothing, removed: [join $removed {, }]"
+
+  # Wire to a removed pin would be left hanging, so those nets are routed anew.
+  set kept {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::min_route_layer -top_routing_layer $::max_route_layer
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+}
+
 switch $::env(ROUTE_STEP) {
   global {
     read_stage_corners cts
@@ -90,6 +180,7 @@ switch $::env(ROUTE_STEP) {
     define_process_corner -ext_model_index 0 X
     repair_routed_timing -rounds 2 -setup_margin $routed_setup_margin -hold_margin $repair_hold_margin \
       -extract_args [list -ext_model_file $rcx_rules]
+    remove_unloaded_cells
     detailed_route -check_only -output_drc [file rootname [stage_file routed odb]].drc.rpt
     write_stage routed
   }

@@ -412,6 +412,7 @@ proc balance_test_feeds {} {
       }
     }
     $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    $last setPlacementStatus PLACED
     $last setDoNotTouch 1
     puts [format "%s: last feed stage %s, %+.3f ns from the clk_core mean at slow" \
       [$mux getName] [lindex $best 1] [lindex $best 0]]

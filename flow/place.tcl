@@ -707,6 +707,48 @@ proc tx_flop_columns {requests} {
   }
 }
 
+# Each clock gate at the centre of the registers that it clocks, so that its
+# enable is timed against an edge near theirs and the gated tree stays short
+proc place_clock_gates {} {
+  set moved 0
+  set distance 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved > 0} {
+    puts [format "Clock gates moved to their registers: %d, %.0f um on average" $moved [expr {$distance / $moved}]]
+  }
+}
+
 switch $::env(PLACE_STEP) {
   global {
     read_stage pdn
@@ -733,6 +775,7 @@ switch $::env(PLACE_STEP) {
     check_constraints [file rootname [stage_file stitched odb]].unconstrained.rpt
 
     place_read_captures
+    place_clock_gates
     buffer_port_pins [place_tx_flops]
 
     # Supplies of the port buffers

@@ -104,6 +104,7 @@ set place_density 0.60
 set port_regions 1
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_setup_margin 0.1
+set clock_gate_cell sg13g2_slgcp_1
 
 # Port buffers
 # The transmit outputs and forwarded clocks take this cell too, two to a row in

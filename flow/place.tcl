@@ -757,7 +757,11 @@ switch $::env(PLACE_STEP) {
     if {$port_regions} {
       set regions [guide_port_bands]
     }
-    global_placement -timing_driven -density $place_density
+
+    # The placer's own repairs are not kept, because they size and buffer a
+    # half-spread placement and the detail step took most of that out again.
+    # Timing here only weights the nets.
+    global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
     remove_regions $regions
     report_port_spread
     check_macros

@@ -749,6 +749,217 @@ proc place_clock_gates {} {
   }
 }
 
+# Reset and scan enable trees
+# The resets after their synchronizers and scan_en reach thousands of pins.
+# Left to repair, such a net gets buffers strung along its wires, up to 40
+# stages deep, and more on those stages against noise. Each of these nets
+# gets a tree planned from the placement instead: groups of at most
+# tree_fanout pins that lie close, a buffer at the centre of each, level by
+# level up to the driver. The tree is dont_touch, so that no repair takes it
+# apart. The net from the driver to the top of the tree stays open to
+# repair, as do loads of other kinds, which stay on that net.
+proc tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set loads 0
+    set held 0
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tied [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]
+        continue
+      }
+      incr loads
+      if {[[$iterm getMTerm] getName] in $::tree_pins} {
+        incr held
+      }
+    }
+    if {!$tied && $held > $::tree_fanout && $held >= 0.9 * $loads} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc bounds {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Groups of at most tree_fanout items within a half perimeter of span, cut
+# along the longer side so that every group but one is full
+proc tree_groups {items span} {
+  set groups {}
+  set work [list $items]
+  while {$work ne {}} {
+    set work [lassign $work items]
+    set count [llength $items]
+    lassign [bounds $items] x1 y1 x2 y2
+    if {$count <= $::tree_fanout && ($x2 - $x1) + ($y2 - $y1) <= $span} {
+      lappend groups $items
+      continue
+    }
+    set axis [expr {($x2 - $x1) >= ($y2 - $y1) ? 0 : 1}]
+    set items [lsort -integer -index $axis $items]
+    set full [expr {($count + $::tree_fanout - 1) / $::tree_fanout}]
+    if {$full > 1} {
+      set cut [expr {(($full + 1) / 2) * $::tree_fanout}]
+    } else {
+      set cut [expr {($count + 1) / 2}]
+    }
+    lappend work [lrange $items 0 $cut-1] [lrange $items $cut end]
+  }
+  return $groups
+}
+
+proc macro_boxes {} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+# A buffer whose group centre falls on a macro or its halo goes to the
+# nearest point outside, so that legalization does not carry it far.
+proc clear_of_macros {x y boxes} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
+      continue
+    }
+    set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc library_figure {master pin property} {
+  if {![dict exists $::library_figures $master/$pin/$property]} {
+    dict set ::library_figures $master/$pin/$property \
+      [get_property [lindex [get_lib_pins */$master/$pin] 0] $property]
+  }
+  return [dict get $::library_figures $master/$pin/$property]
+}
+
+set library_figures {}
+
+# The smallest buffer whose drive, with half the wire's resistance, charges
+# the group's pins and wire within tree_stage_rc at the slow corner. The wire
+# is taken as 1.5 times the half perimeter.
+proc tree_buffer {items half_perimeter} {
+  set index [lsearch -exact $::wire_rc signal]
+  lassign [lrange $::wire_rc $index+1 $index+2] resistance capacitance
+  set length [expr {1.5 * $half_perimeter / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set load [expr {$length * $capacitance * [dict get $::corner_capacitance slow]}]
+  foreach item $items {
+    set iterm [lindex $item 2]
+    set master [[[$iterm getInst] getMaster] getName]
+    set load [expr {$load + [library_figure $master [[$iterm getMTerm] getName] capacitance]}]
+  }
+  foreach master $::tree_buffers {
+    set drive [library_figure $master X drive_resistance]
+    if {($drive + 0.5 * $length * $resistance) * $load <= $::tree_stage_rc} {
+      break
+    }
+  }
+  return $master
+}
+
+proc plant_tree {net prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set core [$block getCoreArea]
+  set boxes [macro_boxes]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] in $::tree_pins} {
+      set box [[$iterm getInst] getBBox]
+      lappend items [list [$box xCenter] [$box yCenter] $iterm]
+    }
+  }
+
+  # Where the pins of a level lie further apart than the span, it is doubled
+  # until the level at least halves their count.
+  set span [expr {round($::tree_span * [$block getDbUnitsPerMicron])}]
+  set buffers {}
+  set levels 0
+  while {[llength $items] > $::tree_fanout} {
+    set groups [tree_groups $items $span]
+    while {[llength $groups] > ([llength $items] + 1) / 2} {
+      set span [expr {2 * $span}]
+      set groups [tree_groups $items $span]
+    }
+    set next {}
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach item $group {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+      }
+      set x [expr {min(max($x / [llength $group], [$core xMin]), [$core xMax])}]
+      set y [expr {min(max($y / [llength $group], [$core yMin]), [$core yMax])}]
+      lassign [clear_of_macros $x $y $boxes] x y
+      lassign [bounds [concat $group [list [list $x $y]]]] x1 y1 x2 y2
+      set master [tree_buffer $group [expr {$x2 - $x1 + $y2 - $y1}]]
+
+      set name ${prefix}_[incr ::tree_buffer_count]
+      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend buffers $buffer
+      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    set items $next
+    incr levels
+  }
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+
+  # A dont_touch cell can no longer be wired, so this comes last.
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+  }
+  puts "Tree of [$net getName]: [llength $buffers] buffers in $levels levels, [llength $items] on the driver's net"
+}
+
+set tree_buffer_count 0
+
+proc plant_trees {} {
+  foreach net [tree_nets] {
+    set prefix reset_buffer
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCE"} {
+        set prefix scan_enable_buffer
+        break
+      }
+    }
+    plant_tree $net $prefix
+  }
+}
+
 switch $::env(PLACE_STEP) {
   global {
     read_stage pdn
@@ -781,8 +992,9 @@ switch $::env(PLACE_STEP) {
     place_read_captures
     place_clock_gates
     buffer_port_pins [place_tx_flops]
+    plant_trees
 
-    # Supplies of the port buffers
+    # Supplies of the port and tree buffers
     global_connect
     estimate_parasitics -placement
     repair_design

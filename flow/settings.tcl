@@ -105,6 +105,14 @@ set port_regions 1
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_setup_margin 0.1
 set clock_gate_cell sg13g2_slgcp_1
+# Nets to these pins get a planned buffer tree, with at most the Liberty
+# fanout limit of 8 on each net. A stage charges its load within
+# tree_stage_rc (ns) at slow, for slews near a fifth of the 2.5 ns limit.
+set tree_pins {RESET_B SET_B SCE}
+set tree_fanout 8
+set tree_span 500.0
+set tree_stage_rc 0.25
+set tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Port buffers
 # The transmit outputs and forwarded clocks take this cell too, two to a row in

@@ -749,6 +749,38 @@ proc place_clock_gates {} {
   }
 }
 
+# Synthesis buffers
+# Synthesis builds buffer trees from the logic alone. They are taken out
+# before global placement, which then places the logic alone, and repair
+# buffers each net once, where its cells lie. Buffers at ports and behind
+# tie cells stay, because the port and scan steps look for them.
+proc remove_synthesis_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getBTerms] ne {} || [$output getBTerms] ne {}} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      lappend names [$inst getName]
+    }
+  }
+  puts "Synthesis buffers taken out: [llength $names]"
+  if {$names ne {}} {
+    remove_buffers {*}$names
+  }
+}
+
 # Reset and scan enable trees
 # The resets after their synchronizers and scan_en reach thousands of pins.
 # Left to repair, such a net gets buffers strung along its wires, up to 40
@@ -964,6 +996,9 @@ switch $::env(PLACE_STEP) {
   global {
     read_stage pdn
     set_layer_limits
+
+    remove_synthesis_buffers
+
     set regions {}
     if {$port_regions} {
       set regions [guide_port_bands]

@@ -162,19 +162,42 @@ proc port_members {} {
 # repair buffers, which join no region, are legalized where they are put.
 proc guide_port_bands {} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
   set members [port_members]
   set regions {}
   dict for {port box} [port_bands] {
+    # The receive front end and FIFO stay near their pins, because every
+    # micron between them and the pin column lengthens the receive tree.
+    lassign $box x1 y1 x2 y2
+    set depth [expr {round($::rx_band_width * $dbu)}]
+    set half [expr {round($::rx_band_height * $dbu / 2)}]
+    set pin_y [[[lindex [[$block findBTerm rx_clk_$port] getBPins] 0] getBBox] yCenter]
+    set low [expr {max($y1, $pin_y - $half)}]
+    set high [expr {min($y2, $pin_y + $half)}]
+    if {$port eq "a"} {
+      set receive_box [list $x1 $low [expr {min($x2, [$core xMin] + $depth)}] $high]
+    } else {
+      set receive_box [list [expr {max($x1, [$core xMax] - $depth)}] $low $x2 $high]
+    }
+    set receive [odb::dbRegion_create $block receive_$port]
+    $receive setRegionType INCLUSIVE
+    odb::dbBox_create $receive {*}$receive_box
     set region [odb::dbRegion_create $block port_$port]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}$box
     foreach inst [dict get $members $port] {
-      if {![[$inst getMaster] isBlock]} {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[regexp "^u_rx_(fifo_)?$port\\." [$inst getName]]} {
+        $receive addInst $inst
+      } else {
         $region addInst $inst
       }
     }
-    puts "Region port_$port: [llength [$region getRegionInsts]] cells"
-    lappend regions $region
+    puts "Region receive_$port: [llength [$receive getRegionInsts]] cells, port_$port: [llength [$region getRegionInsts]] cells"
+    lappend regions $receive $region
   }
   return $regions
 }

@@ -102,6 +102,10 @@ set scan_out_buffer sg13g2_buf_1
 # Placement
 set place_density 0.60
 set port_regions 1
+# depth from the core edge and height around the rx clock pin of the receive
+# side's placement region, in um
+set rx_band_width 500.0
+set rx_band_height 700.0
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_setup_margin 0.1
 set clock_gate_cell sg13g2_slgcp_1

@@ -2,7 +2,7 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of run 006, written by the sign-off
+``signoff.csv`` holds the main figures of run 008, written by the sign-off
 command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
 placement unless the stage says otherwise. Cells count every placed instance
@@ -88,6 +88,16 @@ but the macros, fill and tap cells.
      - +0.114 (sign-off, slow, max RC)
      - 0.00
      - +0.072 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4.71 (die)
+   * - `008 <008_release_1_1.rst>`_
+     - 733f3f5
+     - release 1.1, whole sign-off with ``--record``, SIGNOFF PASS
+     - 83,907 placed
+     - +0.125 (sign-off, slow, max RC)
+     - 0.00
+     - +0.077 (shift, fast)
      - 0
      - 0 (DRC and LVS pass)
      - 4.71 (die)

@@ -2,17 +2,17 @@ name,figure,value
 tsn_bridge,bench_cut_through_jitter_cycles,0.55
 tsn_bridge,bench_cut_through_latency_cycles,36.23
 tsn_bridge,bench_frame_interval_cycles,84
-tsn_bridge,cell_area_um2,1.62666e+06
+tsn_bridge,cell_area_um2,1.58463e+06
 tsn_bridge,core_area_um2,4.60712e+06
 tsn_bridge,die_area_um2,4.70717e+06
-tsn_bridge,excepted_endpoints,2112
+tsn_bridge,excepted_endpoints,2144
 tsn_bridge,exceptions,19
-tsn_bridge,hold_slack_ns,0.071581
+tsn_bridge,hold_slack_ns,0.076965
 tsn_bridge,max_delays_ns,10
 tsn_bridge,multicycles,-1
 tsn_bridge,period_ns,8
-tsn_bridge,power_mw,87.0789
-tsn_bridge,setup_slack_ns,0.113845
-tsn_bridge,synth_cells,72535
-tsn_bridge,timed_endpoints,73672
-tsn_bridge,wire_length_um,6.00714e+06
+tsn_bridge,power_mw,62.2025
+tsn_bridge,setup_slack_ns,0.124953
+tsn_bridge,synth_cells,65801
+tsn_bridge,timed_endpoints,73924
+tsn_bridge,wire_length_um,5.71584e+06

@@ -9,7 +9,9 @@ B on its east edge. The LEF gives an outline of 3,067.20 x 1,534.68 um
 ports and registers are specified in ``doc/interface.rst``, the design and its
 budgets in ``doc/specification.rst``, and the timing of both PHY interfaces in
 ``doc/phy_timing.rst``. Unless a figure names another run, it comes from
-run 007, the release run (``runs/007_release.rst``).
+run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``). The
+outline, every pin and the supplies are those of release 1.0, so a chip
+floorplan made with release 1.0's LEF holds.
 
 Ports and sides
 ===============
@@ -64,8 +66,8 @@ Metal1 to Metal5.
 
 The static IR drop limit of 2.5% per rail is shared between the levels. The
 block keeps its own drop within 1.0% from its TopMetal1 straps, so the chip
-grid and the package may use 1.5% up to those straps. Sign-off measures 0.07%
-(0.84 mV) at the workload, with ideal supplies at the TopMetal1 straps.
+grid and the package may use 1.5% up to those straps. Sign-off measures 0.08%
+(0.91 mV) at the workload, with ideal supplies at the TopMetal1 straps.
 
 Clocks and constraints
 ======================
@@ -80,7 +82,7 @@ Clocks and constraints
    * - clk_core
      - 8.0 ns
      - From the chip PLL. 40 ns in scan shift. The block's own tree has a
-       mean insertion delay of 1.726 ns at the slow corner and 0.771 ns at
+       mean insertion delay of 1.670 ns at the slow corner and 0.723 ns at
        the fast one, which the Liberty models carry, so the chip tree is
        balanced against them.
    * - rx_clk_a, rx_clk_b
@@ -94,12 +96,13 @@ Clocks and constraints
      - Generated clocks at the block's output pins, clk_core inverted
 
 The clk_core insertion above is the mean arrival at the block's registers
-that sign-off measures. The arrivals spread over 0.290 ns at slow and 0.107 ns
-at fast, up to 1.931 and 0.848 ns (clock report of the release run). The PHY
-sees the receive clock at the capture flops from 0.813 to 0.935 ns (port A)
-and 0.656 to 0.816 ns (port B) after rx_clk at the pin at the slow corner, and
-from 0.374 to 0.422 ns and 0.273 to 0.334 ns at the fast one, early to late
-with the 5% derates (``doc/phy_timing.rst``).
+that sign-off measures. The arrivals spread over 0.319 ns at slow and 0.138 ns
+at fast, up to 1.892 and 0.815 ns (clock report of run 008). About half of
+the registers sit behind clock gates, which the tree balances with the rest.
+The PHY sees the receive clock at the capture flops from 0.642 to 0.711 ns
+(port A) and 0.622 to 0.690 ns (port B) after rx_clk at the pin at the slow
+corner, and from 0.253 to 0.280 ns and 0.249 to 0.277 ns at the fast one,
+early to late with the 5% derates (``doc/phy_timing.rst``).
 
 The four sources (clk_core with the tx clocks, rx_clk_a, rx_clk_b, pclk) are
 asynchronous to each other. Every crossing between them inside the block goes
@@ -172,7 +175,7 @@ through the reset synchronizers, so no PHY clock is needed. scan_en at 1
 selects shift, which runs at 25 MHz (40 ns) on the clk_core pin, and scan_en
 at 0 captures. One load of the longest chain takes 1,939 x 40 ns = 77.6 us.
 The scan ports are timed at 40% of the period against the mean clk_core
-arrival, and in shift mode sign-off gives 17.33 ns of setup and 0.072 ns of
+arrival, and in shift mode sign-off gives 17.59 ns of setup and 0.077 ns of
 hold slack. The build lists every chain in order in
 ``build/place/tsn_bridge.stitched.chains.txt``.
 
@@ -308,12 +311,18 @@ stops on any miss.
   and layers of the floorplan settings (Metal3 on the west and east edges,
   Metal2 on the north and south), to VDD and VSS on TopMetal1 alone, and to a
   free TopMetal2.
+* ``scripts/compare_pins.py`` holds the LEF's size and every signal pin's
+  layer and rectangle to ``flow/released_pins.txt``, the pins of a floorplan
+  built from release 1.0 (commit 6d5792f), so that a change of the chip's
+  floorplan is never needed.
+* The hand-off netlist may hold no cell whose outputs drive nothing.
 
 ``make handoff-negative`` shows each of these checks failing once, on inputs
-that ``tests/cases/`` changes: a LEF pin moved to the wrong edge, a supply pin
-on Metal5, a slow reference pin 50 ps from the fast mean, an SDC port that
-matches nothing, a model without the arcs of rx_dv_a, and a model slack above
-the flat one.
+that ``tests/cases/`` changes: a LEF pin moved to the wrong edge, a LEF pin
+moved along its edge, a supply pin on Metal5, a slow reference pin 50 ps from
+the fast mean, an SDC port that matches nothing, a model without the arcs of
+rx_dv_a, a model slack above the flat one, and an inverter that drives
+nothing.
 
 Checks left to the chip
 =======================

@@ -467,7 +467,8 @@ die is 3,067.20 x 1,534.68 um, 4.707 mm2, which the locked limits hold as the
 outline. At the floorplan this is 53.4% utilization. The layout adds 25,548
 cells (clock trees, port buffers, repair and hold cells, tie cells and antenna
 diodes) and removes 6,141 of the synthesized buffers, and the routed design of
-run 006 fills 57.0% of the core.
+run 006 fills 57.0% of the core. Release 1.1 keeps that outline. Its gated
+RTL fills 52.2% at the floorplan, and the routed design of run 008 56.1%.
 
 The floorplan check allows the routed utilization to lie from 3 points below
 to 6 points above the 53% target. The outline is sized from the synthesized
@@ -833,6 +834,11 @@ larger part. We expect 5 to 8 mW there, 22 to 26 mW in all, or about 61 to 65
 mW at the workload. Each flop that loses its hold multiplexer saves a cell,
 less one for each gate and about one leaf buffer for each gate, so we expect
 about 3,500 fewer cells.
+
+In run 008 the gated design drew 62.20 mW at the workload, the flops 18.1 mW
+and the clock tree 6.8 mW less than in run 007, and synthesis gave 65,801
+cells against 72,543, since the write decode of each entry also became
+simpler. The gates open in 0.01 to 1.71% of the workload's cycles.
 
 Some groups stay on the free clock, for these reasons:
 

@@ -11,10 +11,28 @@ images over APB3.
 
 ![routed layout](doc/tsn_bridge_routed.png)
 
-The picture is the routed design of run 007 (`runs/007_release.rst`), drawn
-by the flow's picture step and reduced by `make doc-picture`.
+The picture is the routed design of run 008 (`runs/008_release_1_1.rst`),
+drawn by the flow's picture step and reduced by `make doc-picture`.
 
-## Release 1.0
+## Release 1.1
+
+Release 1.1 recovers power and area on release 1.0's outline, pins, supplies
+and PHY interface timing. About half of the registers now sit behind clock
+gates (3,960 more flops behind 126 more gates, each enabled by its group's own
+write term), the resets and scan_en get planned buffer trees, and placement
+no longer buffers for a timing picture that it later throws away. Power at
+the workload fell from 87.08 to 62.20 mW and the placed cells from 91,942 to
+83,907, against the release's own goals of 65 mW and 84,000 cells in
+`signoff/tsn_bridge.toml`. `runs/008_release_1_1.rst` gives the causes and
+the before-and-after figures.
+
+Run 008 built commit 733f3f5 from a clean checkout with an empty build folder
+and `make signoff SIGNOFF_FLAGS=--record` ended **SIGNOFF PASS**, which renewed
+`runs/signoff.csv`. The release run with `--release` is the next step, and
+until it passes release 1.0 (commit 6d5792f) stands as the signed-off
+release.
+
+## Release 1.0 (previous release)
 
 Release 1.0 is commit 6d5792f. Run 007 built it from a clean checkout with an
 empty build folder (`make signoff SIGNOFF_FLAGS=--release`, then `make handoff`
@@ -28,38 +46,41 @@ interfaces.
 
 ## Targets and results
 
-All figures come from run 007: its sign-off report, the project's own checks
-on the routed design, the PHY timing reports and the testbench logs.
+All figures come from run 008 (`runs/008_release_1_1.rst`): its sign-off
+report, the project's own checks on the same routed design, the PHY timing
+reports and the testbench logs. The run record compares each row with
+release 1.0 (run 007).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| placed cells | about 31,000 (plan) | 72,543 synthesized, 91,942 placed | over the plan's estimate, within the size bar |
-| utilization at the floorplan | 53% | 53.4% of the frozen core, synthesized cells and macros | met |
-| utilization after routing | 53%, -3 to +6 points | 57.0%, with the clock trees, repair and hold cells, ties and diodes | met |
-| outline | at most 4,710,000 um2, 2:1 east-west | 3,067.2 x 1,534.68 um die, 4,707,170 um2 | met |
-| setup, every mode and corner | no negative slack | +0.114 ns (func, slow, max RC) | met |
-| hold, every mode and corner | no negative slack | +0.072 ns (shift, fast, min RC) | met |
+| power at the workload (goal of release 1.1) | at most 65 mW | 62.20 mW, typical corner (87.08 in release 1.0) | met |
+| placed cells (goal of release 1.1) | at most 84,000 | 83,907 (91,942 in release 1.0) | met |
+| placed cells | about 31,000 (plan) | 65,801 synthesized, 83,907 placed | over the plan's estimate, within the size bar |
+| utilization at the floorplan | 53% | 52.2% of the frozen core, synthesized cells and macros | met, outline of release 1.0 |
+| utilization after routing | 53%, -3 to +6 points | 56.1%, with the clock trees, repair and hold cells, ties and diodes | met |
+| outline and pins | at most 4,710,000 um2, 2:1 east-west, pins as released | 3,067.2 x 1,534.68 um die, 4,707,170 um2, every pin equal to release 1.0's | met |
+| setup, every mode and corner | no negative slack | +0.125 ns (func, slow, max RC) | met |
+| hold, every mode and corner | no negative slack | +0.077 ns (shift, fast, min RC) | met |
 | cut-through latency, A to B | at most 40 cycles | 36.23 cycles in the workload, 36.50 in the ppm runs | met |
 | cut-through latency, B to A | at most 40 cycles | 35.69 cycles in the workload, 36.50 in the ppm runs | met |
 | cut-through jitter, each direction | at most 1 cycle | 0.00 in the workload, 1.00 in the ppm runs (A to B and B to A) | met |
 | frame interval at line rate, port A and port B | at most 84 cycles | 84.00 and 84.00 cycles | met |
 | same bench on the final netlist | pass | all 11 bench runs pass on the final netlist from four start states (sign-off gatesim) | met |
-| clk_core insertion / skew | 2.7 ns / 0.6 ns | 1.931 / 0.290 ns slow, 0.848 / 0.107 ns fast (mean 1.726 and 0.771) | met |
-| rx clock insertion, port A / B | 1.0 ns | 0.813 to 0.935 / 0.656 to 0.816 ns slow, early to late | met |
-| rx capture skew, port A / B | 0.15 ns | 0.035 / 0.087 ns slow, 0.007 / 0.031 ns fast | met |
-| rx capture setup, port A / B | positive at both corners | 1.559 / 1.194 ns slow, 1.414 / 1.246 ns fast | met |
-| rx capture hold, port A / B | positive at both corners | 0.881 / 1.149 ns slow, 1.174 / 1.324 ns fast | met |
-| tx data-to-clock skew at the pins, port A | within +-0.6 ns | +0.060 to +0.249 ns slow, +0.023 to +0.095 ns fast | met |
-| tx data-to-clock skew at the pins, port B | within +-0.6 ns | +0.049 to +0.232 ns slow, +0.019 to +0.090 ns fast | met |
-| static IR drop | 2.5% per rail, 1.0% the block's share | 0.07% (0.84 mV), fed at the TopMetal1 pins | met |
+| clk_core insertion / skew | 2.7 ns / 0.6 ns | 1.892 / 0.319 ns slow, 0.815 / 0.138 ns fast (mean 1.670 and 0.723) | met |
+| rx clock insertion, port A / B | 1.0 ns | 0.890 / 0.799 ns slow over every register, 0.642 to 0.711 / 0.622 to 0.690 ns at the capture flops | met |
+| rx capture skew, port A / B | 0.15 ns | 0.001 / 0.003 ns slow, 0.001 / 0.001 ns fast | met |
+| rx capture setup, port A / B | positive at both corners | 1.434 / 1.410 ns slow, 1.324 / 1.320 ns fast | met |
+| rx capture hold, port A / B | positive at both corners | 1.074 / 1.100 ns slow, 1.309 / 1.314 ns fast | met |
+| tx data-to-clock skew at the pins, port A | within +-0.6 ns | +0.059 to +0.240 ns slow, +0.022 to +0.092 ns fast | met |
+| tx data-to-clock skew at the pins, port B | within +-0.6 ns | +0.054 to +0.233 ns slow, +0.021 to +0.090 ns fast | met |
+| static IR drop | 2.5% per rail, 1.0% the block's share | 0.08% (0.91 mV), fed at the TopMetal1 pins | met |
 | DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes) | met, extra rules not run |
-| coverage | 90% of lines and branches | 97.2% lines, 96.6% branches | met |
+| coverage | 90% of lines and branches | 97.3% lines, 96.8% branches | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | met |
-| power at the workload | none set | 87.08 mW, typical corner | recorded |
 
 The cut-through latency and jitter of each direction are those that the
 testbench prints for the workload run (`+test=workload`) and the two ppm runs
-of run 007. The jitter bound holds in each direction. Taken over both
+of run 008. The jitter bound holds in each direction. Taken over both
 directions together the workload's latencies span 0.55 cycles, which is the
 figure that the sign-off command records.
 
@@ -67,10 +88,13 @@ The RTL was frozen at commit 6d9c916. At freeze the synthesized design has
 72,543 cells (14,325 registers) and 2.46 mm2 of cells and macros with the scan
 flops, so 53% utilization gives a 3,047.04 x 1,512.00 um core in a
 3,067.20 x 1,534.68 um die, now a goal in the locked limits. From then on an
-RTL change needs a reason from a report, a review or a failing test, and none
-has been made. The cell count is more than twice the plan's estimate of 31,000:
-`runs/001_first_synthesis.rst` gives the breakdown, and
-`runs/006_closure.rst` the cells that the layout adds, by stage and kind.
+RTL change needs a reason from a report, a review or a failing test. The one
+change since, the register clock gating of release 1.1, has run 007's power
+report as its reason, and its plan was reviewed first (`doc/design_review.rst`).
+It kept the registers and the outline, and took the synthesized design to
+65,801 cells. The cell count is more than twice the plan's estimate of
+31,000: `runs/001_first_synthesis.rst` gives the breakdown, and
+`runs/008_release_1_1.rst` the cells that the layout adds, by stage and kind.
 
 ## Building and testing
 
@@ -95,8 +119,10 @@ checks them as the chip will read them: the SDC files read back on the
 netlist and parasitics alone, the timing models against the flat netlist, and
 the LEF against the floorplan. `make handoff-negative` shows each of those
 checks failing on a bad input. `make phy-timing-doc RUN="run NNN"` writes
-`doc/phy_timing.rst` from the PHY timing reports, and `make cell-breakdown`
-counts the cells of each layout stage by kind and the registers of each unit.
+`doc/phy_timing.rst` from the PHY timing reports, `make cell-breakdown`
+counts the cells of each layout stage by kind and the registers of each unit,
+and `make enable-paths` lists the worst setup paths into the clock gates'
+enables.
 `build/` holds every result and starts empty, and a stage is redone when the
 content of its committed inputs changes.
 

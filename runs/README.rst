@@ -101,3 +101,13 @@ but the macros, fill and tap cells.
      - 0
      - 0 (DRC and LVS pass)
      - 4.71 (die)
+   * - `009 <009_release_1_1.rst>`_
+     - 1b9b492
+     - release 1.1, ``--release`` and hand-off, SIGNOFF PASS
+     - 83,907 placed
+     - +0.125 (sign-off, slow, max RC)
+     - 0.00
+     - +0.077 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4.71 (die)

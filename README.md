@@ -26,11 +26,15 @@ the workload fell from 87.08 to 62.20 mW and the placed cells from 91,942 to
 `signoff/tsn_bridge.toml`. `runs/008_release_1_1.rst` gives the causes and
 the before-and-after figures.
 
-Run 008 built commit 733f3f5 from a clean checkout with an empty build folder
-and `make signoff SIGNOFF_FLAGS=--record` ended **SIGNOFF PASS**, which renewed
-`runs/signoff.csv`. The release run with `--release` is the next step, and
-until it passes release 1.0 (commit 6d5792f) stands as the signed-off
-release.
+Release 1.1 is commit 1b9b492. Run 008 built commit 733f3f5 from a clean
+checkout with an empty build folder, and `make signoff SIGNOFF_FLAGS=--record`
+ended **SIGNOFF PASS**, which renewed `runs/signoff.csv`. Commit 1b9b492 adds
+only those figures, the documents and a report script. Run 009 built it from
+a clean checkout with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` ended **SIGNOFF PASS** with 30 checks, and
+`make handoff` and `make handoff-negative` exited 0
+(`runs/009_release_1_1.rst`). `signoff/pending` is empty. Release 1.0
+(commit 6d5792f) is the previous release.
 
 ## Release 1.0 (previous release)
 

@@ -12,6 +12,8 @@ stamp = $(shell python3 scripts/stamp.py $(BUILD)/stamps/$(1).sha256 $(2))
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: all test doc-picture routed-checks cell-breakdown phy-timing-doc bench-signoff early checks check-floorplan check-floorplan-negative \
         netlist-checks netlist-checks-negative signoff clean

@@ -326,6 +326,17 @@ Every dropped frame counts in DROPS_p of the egress and sets
 IRQ_STATUS.DROP_p. Every bad frame received counts in FCS_ERRORS_p of the
 ingress port. FRAMES_OUT_p counts every frame started on the tx pins.
 
+DROPS_p and FCS_ERRORS_p stop at 0xFFFFFFFF. A further event leaves them at
+that value until a core reset (rst_core_n), so the host reads 0xFFFFFFFF as at
+least that many frames. FRAMES_OUT_p wraps to 0 after 0xFFFFFFFF, because the
+host takes frame rates from the difference of two reads, modulo 2^32. For
+example, a read of 0xFFFFFFF0 followed by a read of 0x00000010 means that 0x20
+frames were sent in between.
+
+Bits [7:0] of ID number the design revision, which is 2 from release 1.2.
+Release 1.1 and earlier read revision 1 (ID 0x54534E01) and wrap all six
+counters.
+
 Residence time
 --------------
 
@@ -352,8 +363,8 @@ W1C bits are cleared by writing 1, and reads of a WO register return 0.
    * - 0x0000
      - ID
      - RO
-     - 0x54534E01
-     -
+     - 0x54534E02
+     - [31:8] 0x54534E, [7:0] design revision (2)
    * - 0x0004
      - CTRL
      - RW
@@ -400,7 +411,7 @@ W1C bits are cleared by writing 1, and reads of a WO register return 0.
      - DROPS_A
      - RO
      - 0
-     - Frames dropped by egress A
+     - Frames dropped by egress A (stops at 0xFFFFFFFF)
    * - 0x002C
      - DROPS_B
      - RO
@@ -410,7 +421,7 @@ W1C bits are cleared by writing 1, and reads of a WO register return 0.
      - FCS_ERRORS_A
      - RO
      - 0
-     - Frames received on A with err
+     - Frames received on A with err (stops at 0xFFFFFFFF)
    * - 0x0034
      - FCS_ERRORS_B
      - RO

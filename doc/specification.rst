@@ -187,6 +187,23 @@ cycle and the crossing adds up to one cycle of uncertainty. We accept this,
 because 8 ns is the accuracy the correction field needs here, and the stamps
 only need a common time base, which the residence counter gives.
 
+Event counters and revision
+---------------------------
+
+``reg_bank`` keeps six 32-bit event counters (FRAMES_OUT_p, DROPS_p and
+FCS_ERRORS_p). Each sits behind its own clock gate and is clocked only when
+its event comes. FRAMES_OUT_p wraps, because the host takes frame rates from
+the difference of two reads. DROPS_p and FCS_ERRORS_p stop at 0xFFFFFFFF,
+where the enable of their gate is held low. A further event then leaves the
+value unchanged until a core reset (rst_core_n), and the host reads
+0xFFFFFFFF as at least that many frames.
+
+Bits [7:0] of the ID register number the design revision. Release 1.1 and
+earlier wrap all six counters and read revision 1 (ID 0x54534E01). Release
+1.2 stops the four error counters and reads revision 2 (ID 0x54534E02). It
+makes this change as an ECO on release 1.1's routed database, and its RTL
+change is kept as a patch in ``eco/`` (``eco/rtl.patch``).
+
 Time and schedule
 =================
 

@@ -10,6 +10,7 @@ KINDS = [
     "port buffers",
     "scan lockup latches",
     "tie cells",
+    "reset and scan_en tree buffers",
     "placement repair buffers",
     "clock tree",
     "read capture delay",
@@ -21,6 +22,9 @@ KINDS = [
 ]
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+
+# named by the place step's planned trees
+TREE_BUFFER = re.compile(r"^(reset|scan_enable)_buffer_\d+$")
 
 
 def read_components(path):
@@ -79,6 +83,8 @@ def classify(name, master, synthesized, first_seen, shift_hold):
         return "antenna diodes"
     if base in synthesized:
         return "synthesized"
+    if TREE_BUFFER.match(base):
+        return "reset and scan_en tree buffers"
     if leaf.startswith("scan_lockup"):
         return "scan lockup latches" if "_tie" not in leaf else "tie cells"
     if master.startswith(("sg13g2_tiehi", "sg13g2_tielo")):

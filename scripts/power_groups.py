@@ -16,8 +16,13 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 FILL = re.compile(r"^sg13g2_(fill|decap)")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload)|_tree_|_test_feed|_read_skew|_clock_|clk_core_")
 
+# named by the place step's planned trees
+TREE_BUFFER = re.compile(r"^(reset|scan_enable)_buffer_\d+$")
+
 
 def group_of(instance, cell, clock_nets):
+    if TREE_BUFFER.match(instance.replace("\\", "")):
+        return "reset and scan_en tree buffers"
     for name, pattern in GROUPS:
         if pattern.match(cell):
             return name

@@ -15,16 +15,26 @@ include flow/flow.mk
 include eco/eco.mk
 include tools/eco.mk
 
+ifndef ECO_NESTED
+handoff: eco-handoff
+handoff-negative: eco-handoff-negative
+endif
+
 .PHONY: all test doc-picture routed-checks cell-breakdown phy-timing-doc bench-signoff early checks check-floorplan check-floorplan-negative \
-        netlist-checks netlist-checks-negative signoff clean
+        netlist-checks netlist-checks-negative signoff clean eco-bench-signoff
 
 all: place
 
 # what every landing must pass
-test: check-tools bench-signoff synth equivalence place equivalence-placed early checks
+test: check-tools bench-signoff synth equivalence place equivalence-placed early checks \
+  eco-bench-signoff eco-synth eco-equivalence
 
 bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# the patched testbench on the patched RTL of release 1.2
+eco-bench-signoff: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
@@ -65,8 +75,14 @@ routed-checks: $(FINAL_DEF) $(FINAL_NETLIST) clock-report clock-report-negative
 	SIM="$(SIM)" python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --work $(NETCHECK)/reset_xcheck_routed
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
+# Release 1.1's database is signed off first, then the ECO of release 1.2 on it.
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+
+signoff-eco: eco eco-timing eco-checks eco-synth | signoff-frozen
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 # doc/phy_timing.rst from the hand-off run's PHY timing reports, RUN naming that run
 phy-timing-doc: $(HANDOFF_DIR)/tsn_bridge.phy_timing.slow.rpt $(HANDOFF_DIR)/tsn_bridge.phy_timing.fast.rpt

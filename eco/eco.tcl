@@ -100,7 +100,7 @@ proc add_counter_limit {counter} {
 
   set groups {}
   for {set group 0} {$group < $::counter_bits / 4} {incr group} {
-    set net [add_net eco_count${counter}_group$group]
+    set net [add_net eco_count${counter}_group${group}_out]
     set pins [list Y $net]
     foreach pin {A B C D} offset {0 1 2 3} {
       set bit [expr {4 * $group + $offset}]
@@ -112,7 +112,7 @@ proc add_counter_limit {counter} {
 
   set halves {}
   foreach half {0 1} {
-    set net [add_net eco_count${counter}_half$half]
+    set net [add_net eco_count${counter}_half${half}_out]
     set pins [list Y $net]
     foreach pin {A B C D} group [lrange $groups [expr {4 * $half}] [expr {4 * $half + 3}]] {
       lappend pins $pin $group
@@ -121,10 +121,10 @@ proc add_counter_limit {counter} {
     lappend halves $net
   }
 
-  set room [add_net eco_count${counter}_room]
+  set room [add_net eco_count${counter}_room_out]
   add_cell sg13g2_nand2_1 eco_count${counter}_room [list A [lindex $halves 0] B [lindex $halves 1] Y $room]
 
-  set enable [add_net eco_count${counter}_enable]
+  set enable [add_net eco_count${counter}_enable_out]
   set event [move_load $enable_pin $enable]
   add_cell sg13g2_and2_1 eco_count${counter}_enable [list A $event B $room X $enable]
   puts "ECO: counter $counter enable [$event getName] now passes through eco_count${counter}_enable"
@@ -134,7 +134,7 @@ proc add_counter_limit {counter} {
 proc add_id_revision {} {
   set zeros {}
   foreach group $::id_zero_groups index {0 1 2 3} {
-    set net [add_net eco_id_zero$index]
+    set net [add_net eco_id_zero${index}_out]
     set pins [list Y $net]
     foreach pin {A B C D} register $group {
       lappend pins $pin [register_output u_regs.$register]
@@ -143,16 +143,16 @@ proc add_id_revision {} {
     lappend zeros $net
   }
 
-  set address [add_net eco_id_address]
+  set address [add_net eco_id_address_out]
   add_cell sg13g2_and4_1 eco_id_address [list A [lindex $zeros 0] B [lindex $zeros 1] \
     C [lindex $zeros 2] D [lindex $zeros 3] X $address]
-  set not_read [add_net eco_id_read_n]
+  set not_read [add_net eco_id_read_n_out]
   add_cell sg13g2_nand2_1 eco_id_read_n [list A $address B [register_output u_regs.state\[0\]] Y $not_read]
 
   # bit 0 is cleared and bit 1 set on a read of ID
   foreach bit {0 1} master {sg13g2_and2_1 sg13g2_nand2b_1} {
     set flop [dict get $::registers u_regs.cross_rdata\[$bit\]]
-    set data [add_net eco_id_bit$bit]
+    set data [add_net eco_id_bit${bit}_out]
     set old [move_load [$flop findITerm D] $data]
     if {$bit == 0} {
       add_cell $master eco_id_bit$bit [list A $old B $not_read X $data]
@@ -380,9 +380,9 @@ switch $::env(ECO_STEP) {
   finish {
     read_corner_libraries
     read_db [eco_file routed odb]
+    set ::clock_tree_built 1
     read_sdc $sdc_file
     set_corner_rc {slow fast}
-    set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
     check_placement -verbose
 
@@ -391,7 +391,7 @@ switch $::env(ECO_STEP) {
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -for_timing -ext_model_file $rcx_rules
-    report_corners "ECO, func mode, routed and extracted"
+    report_corners "Routed and extracted"
     report_new_paths "ECO, func mode"
     report_checks -path_delay max -group_path_count 4 -format end > [eco_file eco setup.ends]
     report_checks -path_delay min -group_path_count 4 -format end > [eco_file eco hold.ends]
@@ -399,9 +399,9 @@ switch $::env(ECO_STEP) {
   timing {
     read_corner_libraries
     read_db [eco_file eco odb]
+    set ::clock_tree_built 1
     read_sdc $::env(MODE_SDC)
     set_corner_rc {slow fast}
-    set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -for_timing -ext_model_file $rcx_rules
@@ -415,23 +415,26 @@ switch $::env(ECO_STEP) {
       read_lef $sram_dir/lef/$master.lef
     }
     read_def [eco_file eco def]
-    set dbu [[block] getDbUnitsPerMicron]
+
+    # cell outlines alone, the new cells highlighted
     set xs {}
     set ys {}
     foreach inst [[block] getInsts] {
       if {[string match eco_* [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
+        gui::highlight_inst [$inst getName] 0
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
       }
     }
-    set margin [expr {40 * $dbu}]
-    set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] {expr {$value / double($dbu)}}]
-    select -type Inst -name eco_* -highlight 0
-    save_image -area $area -resolution 0.05 \
-      -display_option {Rows/CoreSite false} \
-      -display_option {Layers/TopMetal1 false} \
-      $eco_dir/$design.eco_region.png
+    set dbu [[block] getDbUnitsPerMicron]
+    set area [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu) - 20}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu) - 20}] \
+      [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 20}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + 20}]]
+    set options [list -display_option {Rows/CoreSite false} -display_option [list "Instances/Physical/Fill cell" false]]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+      lappend options -display_option [list Layers/$layer false]
+    }
+    save_image -area $area -width 1600 {*}$options $eco_dir/$design.eco_region.png
+    exit
   }
 }

@@ -3,10 +3,13 @@ design = "build/eco/design.json"
 
 # Release 1.2, a functional ECO on release 1.1's routed database: the patched
 # RTL's netlist, and the layout that the ECO stage writes
+[vars]
+layout = "build/eco"
+
 [files]
 synth = "build/eco/synth/tsn_bridge.synth.v"
-def = "build/eco/tsn_bridge.eco.def"
-gds = "build/eco/tsn_bridge.eco.gds"
+def = "$layout/tsn_bridge.eco.def"
+gds = "$layout/tsn_bridge.eco.gds"
 
 [frozen]
 start = "build/route/tsn_bridge.final.def"

@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/compare.mk
 
 ifndef ECO_NESTED
 handoff: eco-handoff
@@ -81,7 +82,7 @@ signoff: signoff-frozen signoff-eco
 signoff-frozen: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-eco: eco eco-timing eco-checks eco-synth | signoff-frozen
+signoff-eco: eco eco-timing eco-checks eco-synth compare | signoff-frozen
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 # doc/phy_timing.rst from the hand-off run's PHY timing reports, RUN naming that run

@@ -15,6 +15,7 @@ include flow/flow.mk
 include eco/eco.mk
 include tools/eco.mk
 include tools/compare.mk
+include tools/eco_tests.mk
 
 ifndef ECO_NESTED
 handoff: eco-handoff
@@ -28,7 +29,7 @@ all: place
 
 # what every landing must pass
 test: check-tools bench-signoff synth equivalence place equivalence-placed early checks \
-  eco-bench-signoff eco-synth eco-equivalence
+  eco-bench-signoff eco-counter-test eco-counter-test-negative eco-synth eco-equivalence
 
 bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants

@@ -55,7 +55,7 @@ $(ECO_ROUTED): $(ECO_STAMP) $(ECO_EDITED)
 
 $(ECO_DEF): $(ECO_STAMP) $(ECO_ROUTED)
 	$(ECO_ENV) ECO_STEP=finish $(PNR) $(PNR_FLAGS) -exit -log $(@D)/finish.log eco/eco.tcl
-	grep "^Routed and extracted\|through the new cells\|slack (" $(@D)/finish.log
+	grep "^Routed and extracted\|through the \|slack (" $(@D)/finish.log
 
 $(ECO_DB): $(ECO_DEF)
 
@@ -64,7 +64,7 @@ $(ECO_SHIFT): $(ECO_STAMP) $(ECO_DEF) constraints/$(TOP).shift.sdc
 	$(ECO_ENV) ECO_STEP=timing MODE=shift MODE_SDC=$(abspath constraints/$(TOP).shift.sdc) \
 	  $(PNR) $(PNR_FLAGS) -exit -log $(@D)/timing.shift.log eco/eco.tcl
 	grep -v "^\[\|^read \|^wrote " $(@D)/timing.shift.log > $@
-	grep "^Routed and extracted\|through the new cells\|slack (" $@
+	grep "routed and extracted\|through the \|slack (" $@
 
 eco-timing: $(ECO_SHIFT)
 

@@ -311,11 +311,13 @@ proc place_new_cells {} {
 }
 
 proc report_new_paths {tag} {
-  foreach corner [lmap scene [sta::scenes] {$scene name}] {
-    foreach side {max min} {
-      puts "$tag, $corner corner, [expr {$side eq {max} ? {setup} : {hold}}] through the new cells:"
-      report_checks -path_delay $side -through [get_pins -of_objects [get_cells eco_*]] -corner $corner \
-        -format full_clock_expanded -fields {fanout cap slew} -digits 3
+  foreach {group pattern} {"counter limits" eco_count* "ID revision" eco_id*} {
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+      foreach side {max min} {
+        puts "$tag, $corner corner, [expr {$side eq {max} ? {setup} : {hold}}] through the $group:"
+        report_checks -path_delay $side -through [get_pins -of_objects [get_cells $pattern]] -corner $corner \
+          -format full_clock_expanded -fields {fanout cap slew} -digits 3
+      }
     }
   }
 }

@@ -10,6 +10,8 @@ CONFIG  := signoff/$(TOP).toml
 # their content changes and not when a checkout renews their dates.
 stamp = $(shell python3 scripts/stamp.py $(BUILD)/stamps/$(1).sha256 $(2))
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
@@ -25,7 +27,7 @@ endif
 .PHONY: all test doc-picture routed-checks cell-breakdown phy-timing-doc bench-signoff early checks check-floorplan check-floorplan-negative \
         netlist-checks netlist-checks-negative signoff clean eco-bench-signoff
 
-all: place
+all: eco
 
 # what every landing must pass
 test: check-tools bench-signoff synth equivalence place equivalence-placed early checks \

@@ -20,7 +20,7 @@ include tools/compare.mk
 include tools/eco_tests.mk
 
 ifndef ECO_NESTED
-handoff: eco-handoff
+handoff: eco-handoff eco-sdc-readback
 handoff-negative: eco-handoff-negative
 endif
 

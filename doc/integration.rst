@@ -13,6 +13,43 @@ run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``). The
 outline, every pin and the supplies are those of release 1.0, so a chip
 floorplan made with release 1.0's LEF holds.
 
+Release 1.2
+===========
+
+Release 1.2 is a functional ECO on release 1.1's routed block: the four error
+counters stop at 0xFFFFFFFF and ID reads 0x54534E02 (``doc/interface.rst``).
+It adds 56 logic cells in free sites inside the block and moves no placed
+cell, so the outside of the block is release 1.1's. A chip that holds release
+1.1 must take these views of release 1.2 from ``build/eco/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - GDS
+     - changed (the new cells and their wires)
+   * - netlists (``tsn_bridge.v``, ``tsn_bridge.pg.v``)
+     - changed
+   * - SPEF of each corner
+     - changed
+   * - Liberty of each corner
+     - written again from the ECO's layout
+   * - LEF, pins and outline
+     - unchanged (``make check-lef`` compares them with release 1.0's)
+   * - SDC of each mode
+     - release 1.1's stays valid
+
+Port timing is unchanged by the ECO, because no new cell lies on a path to or
+from a port. The Liberty models are written again all the same, since they
+are made from the layout that the chip's timing reads. The hand-off SDC
+counts the APB and host budgets from the register nearest the mean clock
+arrival, and the ECO's wires moved that mean by less than half a picosecond,
+so the SDC written from release 1.2's layout names other reference registers
+for pclk and clk_core, with the same budgets. Release 1.1's SDC of both modes
+reads back clean on release 1.2's netlist and SPEF at both corners
+(``make eco-sdc-readback``), so a chip can keep it.
+
 Ports and sides
 ===============
 

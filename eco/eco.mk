@@ -105,7 +105,7 @@ $(ECO_ROOT_DEF): $(ECO_DEF)
 	ln -sfn ../../finish.log $(@D)/finish.log
 	ln -sfn ../../$(TOP).eco.def $@
 
-.PHONY: eco-handoff eco-handoff-negative eco-spef eco-clock-report signoff-frozen signoff-eco
+.PHONY: eco-handoff eco-handoff-negative eco-sdc-readback eco-spef eco-clock-report signoff-frozen signoff-eco doc-eco-picture
 
 eco-spef: $(ECO_ROOT_DEF) $(ECO_GDS)
 	+$(ECO_HANDOFF) $(ECO_HANDOFF_DIR)/$(TOP).slow.spef $(ECO_HANDOFF_DIR)/$(TOP).fast.spef
@@ -116,10 +116,28 @@ eco-handoff: $(ECO_ROOT_DEF) $(ECO_GDS)
 eco-handoff-negative: eco-handoff
 	+$(ECO_HANDOFF) handoff-negative
 
+# The hand-off SDC names the registers nearest the mean clock arrival, which the
+# ECO's wires move by a fraction of a picosecond. Release 1.1's SDC is read back
+# on release 1.2's netlist and parasitics, mode by mode and corner by corner, so
+# that a chip may keep it.
+eco-sdc-readback: eco-handoff
+	for mode in $(HANDOFF_MODES); do for corner in $(CHECK_CORNERS); do \
+	  BUILD_DIR=$(abspath $(ECO_ROOT)) NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	  HANDOFF_DIR=$(abspath $(ECO_HANDOFF_DIR)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$(TOP).$$mode.sdc \
+	  HANDOFF_STEP=readback MODE=$$mode CORNER=$$corner $(STA) -no_init -no_splash -exit flow/handoff.tcl \
+	    > $(ECO_HANDOFF_DIR)/work/release_1_1_sdc.$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_HANDOFF_DIR)/work/release_1_1_sdc.$$mode.$$corner.log; exit 1; }; \
+	  grep -h "mode, $$corner corner:" $(ECO_HANDOFF_DIR)/work/release_1_1_sdc.$$mode.$$corner.log; \
+	done; done
+
 # Own checks on the ECO's routed design: floorplan and pins, clock limits,
 # scan shift through every chain and the four-state reset check
 eco-clock-report: eco-spef
 	python3 scripts/clock_report.py --def $(ECO_DEF) --spef-dir $(ECO_HANDOFF_DIR)
+
+# the run record's picture of the ECO's region
+doc-eco-picture: $(ECO_PNG)
+	convert $(ECO_PNG) -resize 1000x -colors 32 -strip doc/$(TOP)_eco_region.png
 
 eco-checks: $(ECO_DEF) $(ECO_NETLIST) eco-clock-report
 	python3 scripts/check_floorplan.py --def $(ECO_DEF) --settings $(LAYOUT_SETTINGS)

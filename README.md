@@ -14,7 +14,28 @@ images over APB3.
 The picture is the routed design of run 008 (`runs/008_release_1_1.rst`),
 drawn by the flow's picture step and reduced by `make doc-picture`.
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 is a functional ECO on release 1.1's routed database. DROPS_A,
+DROPS_B, FCS_ERRORS_A and FCS_ERRORS_B stop at 0xFFFFFFFF until a core reset,
+FRAMES_OUT_A and FRAMES_OUT_B keep wrapping, and ID reads 0x54534E02, whose
+bits [7:0] number the design revision (`doc/interface.rst`). The RTL and
+testbench changes are patches in `eco/` that make applies to a copy under
+`build/eco/src`, and `eco/eco.tcl` makes the change on
+`build/route/tsn_bridge.final.odb`: 56 cells in free sites beside the
+counters and the register bank's answer register, with the clock tree, pins,
+outline and every placed cell as in release 1.1. `rtl/`, `tb/`, `flow/`,
+`constraints/`, `tools/synth.tcl` and `design.json` stay at release 1.1's
+content, so `make` still rebuilds release 1.1's routed database, and
+`signoff/tsn_bridge.toml` still signs it off. The ECO has its own sign-off
+configuration, `signoff/tsn_bridge_eco.toml`, with the same locked limits, a
+`[frozen]` table that starts from release 1.1's routed DEF, and its own goals
+(at most 150 cells added, 1,000 nets rerouted and 65 mW).
+`runs/010_release_1_2_eco.rst` gives the planned and the measured cells.
+
+@RELEASE_1_2_STATE@
+
+## Release 1.1 (previous release)
 
 Release 1.1 recovers power and area on release 1.0's outline, pins, supplies
 and PHY interface timing. About half of the registers now sit behind clock
@@ -106,27 +127,38 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis and the equivalence of its netlist to the RTL, the layout
-through placement and the equivalence of the placed netlist to the RTL, the
-sign-off command's early check on the placed design, the floorplan and scan
-check, and the scan shift and reset simulations of the placed netlist, each
-own check once more on a bad input where it must fail.
+`make` with no goal builds release 1.1's layout and the ECO of release 1.2
+on it. The checks of each release run in these targets:
 
-`make signoff` builds the layout to GDS, runs the own checks on the routed
-design (clock limits, floorplan, scan shift, reset) and then the whole
-sign-off. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+| Check | Release 1.1 (frozen design) | Release 1.2 (ECO) |
+|---|---|---|
+| sign-off lock, design and bench | `make test` | `make test`, patched bench on the patched RTL |
+| sign-off coverage and mutants | `make test` | `make signoff` |
+| synthesis and its equivalence to the RTL | `make test` | `make test`, the patched copy with the frozen synthesis script |
+| counter-limit test and its two bad inputs | | `make test` (RTL only) |
+| layout through placement, placed netlist equivalence, early sign-off | `make test` | |
+| floorplan and scan check, scan shift and reset simulations | `make test` (placed), `make signoff` (routed) | `make signoff` (ECO's routed design) |
+| clock limits | `make signoff` | `make signoff` |
+| register comparison (`make compare`) | release 1.0 against 1.1 | release 1.1 against the patched RTL |
+| whole sign-off | `make signoff`, `signoff/tsn_bridge.toml` | `make signoff`, `signoff/tsn_bridge_eco.toml` |
+| hand-off views and their checks | `make handoff`, `build/handoff/` | `make handoff`, `build/eco/handoff/` |
+
+Each own check in these targets also runs once on a bad input where it must
+fail. `make signoff` builds the layout to GDS, runs the own checks on the
+routed design and the whole sign-off of release 1.1, then the ECO, its own
+checks, the patched synthesis and the register comparison, and the whole
+sign-off of the ECO. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty for each corner, netlists, SPEF, SDC of each
-mode, and the timing views of both PHY interfaces) into `build/handoff/` and
+mode, and the timing views of both PHY interfaces) of both releases and
 checks them as the chip will read them: the SDC files read back on the
 netlist and parasitics alone, the timing models against the flat netlist, and
-the LEF against the floorplan. `make handoff-negative` shows each of those
-checks failing on a bad input. `make phy-timing-doc RUN="run NNN"` writes
-`doc/phy_timing.rst` from the PHY timing reports, `make cell-breakdown`
-counts the cells of each layout stage by kind and the registers of each unit,
-and `make enable-paths` lists the worst setup paths into the clock gates'
-enables.
+the LEF against the floorplan and against release 1.0's pins.
+`make handoff-negative` shows each of those checks failing on a bad input.
+`make phy-timing-doc RUN="run NNN"` writes `doc/phy_timing.rst` from the PHY
+timing reports, `make cell-breakdown` counts the cells of each layout stage
+by kind and the registers of each unit, and `make enable-paths` lists the
+worst setup paths into the clock gates' enables.
 `build/` holds every result and starts empty, and a stage is redone when the
 content of its committed inputs changes.
 
@@ -145,7 +177,8 @@ hand-off SDC back, KLayout for the GDS merge, Verilator, ImageMagick's
 | `tb/`, `tests/` | the self-checking testbench and its reference model, the netlist checks' testbenches, and the inputs the project writes (`tests/cases/`) |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and hand-off scripts |
-| `tools/` | the tool-specific make include, synthesis script and versions |
+| `eco/` | release 1.2's RTL and testbench patches, the ECO script and its make rules |
+| `tools/` | the tool-specific make includes, synthesis script and versions |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, PHY timing, design review, integration notes |

@@ -33,7 +33,8 @@ configuration, `signoff/tsn_bridge_eco.toml`, with the same locked limits, a
 (at most 150 cells added, 1,000 nets rerouted and 65 mW).
 `runs/010_release_1_2_eco.rst` gives the planned and the measured cells.
 
-@RELEASE_1_2_STATE@
+`runs/010_release_1_2_eco.rst` records the ECO and its sign-off, and
+`runs/README.rst` lists the runs of release 1.2.
 
 ## Release 1.1 (previous release)
 
@@ -71,21 +72,24 @@ interfaces.
 
 ## Targets and results
 
-All figures come from run 008 (`runs/008_release_1_1.rst`): its sign-off
-report, the project's own checks on the same routed design, the PHY timing
-reports and the testbench logs. The run record compares each row with
-release 1.0 (run 007).
+All figures come from release 1.2's sign-off of the ECO
+(`runs/010_release_1_2_eco.rst`): its sign-off report, the project's own
+checks on the same routed design, the hand-off reports and the testbench
+logs. The rows of release 1.1's goals give release 1.1's figures (run 008)
+beside them, and the run record compares every row with run 008.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| power at the workload (goal of release 1.1) | at most 65 mW | 62.20 mW, typical corner (87.08 in release 1.0) | met |
-| placed cells (goal of release 1.1) | at most 84,000 | 83,907 (91,942 in release 1.0) | met |
-| placed cells | about 31,000 (plan) | 65,801 synthesized, 83,907 placed | over the plan's estimate, within the size bar |
+| cells added by the ECO (goal of release 1.2) | at most 150 | 56 | met |
+| nets rerouted by the ECO (goal of release 1.2) | at most 1,000 | 243 | met |
+| power at the workload (goal of releases 1.1 and 1.2) | at most 65 mW | 62.21 mW, typical corner (62.20 in release 1.1, 87.08 in release 1.0) | met |
+| placed cells (goal of release 1.1) | at most 84,000 | 83,907 in release 1.1; release 1.2 adds 56, so 83,963 | met in release 1.1, not a goal of release 1.2 |
+| placed cells | about 31,000 (plan) | 65,493 synthesized from the patched RTL, 83,963 placed | over the plan's estimate, within the size bar |
 | utilization at the floorplan | 53% | 52.2% of the frozen core, synthesized cells and macros | met, outline of release 1.0 |
 | utilization after routing | 53%, -3 to +6 points | 56.1%, with the clock trees, repair and hold cells, ties and diodes | met |
 | outline and pins | at most 4,710,000 um2, 2:1 east-west, pins as released | 3,067.2 x 1,534.68 um die, 4,707,170 um2, every pin equal to release 1.0's | met |
 | setup, every mode and corner | no negative slack | +0.125 ns (func, slow, max RC) | met |
-| hold, every mode and corner | no negative slack | +0.077 ns (shift, fast, min RC) | met |
+| hold, every mode and corner | no negative slack | +0.076 ns (shift, fast, min RC) | met |
 | cut-through latency, A to B | at most 40 cycles | 36.23 cycles in the workload, 36.50 in the ppm runs | met |
 | cut-through latency, B to A | at most 40 cycles | 35.69 cycles in the workload, 36.50 in the ppm runs | met |
 | cut-through jitter, each direction | at most 1 cycle | 0.00 in the workload, 1.00 in the ppm runs (A to B and B to A) | met |

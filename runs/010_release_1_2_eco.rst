@@ -8,6 +8,24 @@ routed database (run 008 and 009, routed DEF
 0xFFFFFFFF, and ID reads 0x54534E02. The RTL change is ``eco/rtl.patch``, and
 ``eco/eco.tcl`` makes the same change in the routed database.
 
+Run 010 is the record run of release 1.2. From a clean checkout of commit
+98d977e with an empty build folder it ran
+``make signoff SIGNOFF_FLAGS=--record``, which rebuilt release 1.1's database
+and the ECO and ended **SIGNOFF PASS** on both configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsn_bridge: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tsn_bridge_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It took 127 minutes. The routed DEF that make rebuilds for release 1.1 has
+the SHA-256 7a970edf99a5511419643bc659d78207fb123e1ae795aaaf8872809ebabeb331,
+that of runs 008 and 009, and ``signoff/tsn_bridge.toml`` recorded the same
+figures as run 008. The ECO's DEF (f84b17f4ebe6128c...) and every recorded
+figure equal those of the ECO's sign-off in the working build before it,
+which had written the ECO's rows of ``runs/signoff.csv``, so the record run
+left that file unchanged.
+
 Plan
 ====
 
@@ -220,3 +238,134 @@ hold path runs from ``u_regs.state[0]`` through ``eco_id_read_n`` and
 ``eco_id_bit1`` into the same register. The block's worst slacks (setup
 +0.125 ns at slow in the functional mode, hold +0.076 ns at fast in shift
 mode) are release 1.1's, on paths that the ECO does not touch.
+
+Tests
+=====
+
+The patched testbench (``eco/tb.patch``) expects ID 0x54534E02, and all 11
+runs of the sign-off bench pass on the patched RTL, on its synthesized netlist
+and on the ECO's final netlist from four start states (sign-off ``bench`` and
+``gatesim``). Coverage is 97.3% of lines and 96.8% of branches, and the
+mutants are caught 28 of 30 and 17 of 20, as in release 1.1: the draw is the
+same, and none of its mutants lies in the new logic.
+
+No bench run counts four billion frames, and the sign-off bench may not
+reach inside the design, so the counters' limits have a testbench of their
+own, ``tests/counter_limits_tb.sv`` (``make eco-counter-test``). It loads
+FRAMES_OUT_A/B at 0xFFFFFFFE and the four error counters at 0xFFFFFFFD, then
+gives each counter one event per step. FRAMES_OUT reads FFFFFFFF, 0, 1 and 2,
+the error counters FFFFFFFE, FFFFFFFF, FFFFFFFF and FFFFFFFF, and all six
+read 0 after a core reset and 1 after one more step. The loads name RTL
+registers, so this test runs on the RTL only, and the equivalence of each
+netlist to the patched RTL carries it to the netlists. Its bad inputs, a
+register bank whose counters all wrap and one whose FRAMES_OUT counters stop,
+fail it (``make eco-counter-test-negative``). The sign-off command's mutants
+check cannot build this testbench, because it reaches inside the design, so a
+mutant of the new logic that the sign-off bench cannot see (``full`` stuck at
+0) would survive there, and only this test catches it.
+
+``make compare`` runs the locked testbench on two RTL versions and compares
+1,417 registers (14,327 bits) at every edge of their own clocks over all 11
+runs, with the inputs of both sides recorded and compared too. Release 1.0
+against release 1.1 differs in no register, which is the comparison that
+release 1.1's record gave from outside the repository. Release 1.1 against
+the patched RTL differs only in ``u_regs.cross_rdata`` and ``u_apb.prdata``,
+in the reads of ID of the reset_core and apb runs. The counters never reach
+their limit in the locked bench, so this comparison says nothing about the
+limit itself. A release 1.1 copy whose queue-head clock gate lost its refill
+term differs in 60 registers and fails.
+
+What failed on the way
+======================
+
+* The first timing of the ECO's database read hold at -1.245 ns (slow) and
+  -0.635 ns (fast) on paths the ECO had not touched. The session had read
+  the constraints before setting ``::clock_tree_built``, which the SDC reads
+  to choose between estimated and propagated clock latencies. With the flag
+  set first the figures equal release 1.1's finish step.
+* The first sign-off of the ECO failed ``frozen``, ``gatesim`` and
+  ``parasitics``: each new net had the name of the cell that drives it, which
+  a Verilog netlist can't hold and which left 56 nets without parasitics. The
+  nets now end in ``_out``.
+* The locked testbench fails the apb and reset_core runs on the patched RTL
+  (ID 0x54534E02 where it expects 0x54534E01), as it must. The ECO's
+  configuration runs the patched testbench.
+* The region picture needs the GUI's highlight, which batch mode refuses, so
+  the picture step runs in the GUI on an offscreen display.
+* The hand-off SDC written from the ECO's layout names other reference
+  registers for pclk and clk_core (the mean clock arrival moved by 0.1 to
+  0.4 ps). Release 1.1's SDC reads back clean on release 1.2's views
+  (``make eco-sdc-readback``), so the chip can keep it.
+
+Run times
+=========
+
+On this machine, with 8 threads for the router: the four ECO stages, the
+GDS, the netlist and the picture take 1 minute 50 seconds (detailed routing
+4.3 s), the ECO's own checks 8 minutes, and the ECO's sign-off 49 minutes
+(13 GB at most). ``make test`` took 20 minutes in CI's form (``.ci/run`` with
+an empty HOME on a clean clone) while a sign-off ran beside it.
+
+Against run 008
+===============
+
+Each row of the README's targets table, release 1.1 (run 008) against the
+ECO of release 1.2 (run 010):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run 008
+     - Run 010
+   * - power at the workload
+     - 62.20 mW
+     - 62.21 mW (the new cells draw 0.003 mW)
+   * - cells added, nets rerouted (goals of release 1.2)
+     - none
+     - 56, 243
+   * - placed cells
+     - 83,907
+     - 83,963
+   * - synthesized cells
+     - 65,801
+     - 65,493 from the patched RTL (the layout keeps release 1.1's netlist and adds 56)
+   * - utilization after routing
+     - 56.1%
+     - 56.1%
+   * - outline and pins
+     - as release 1.0
+     - as release 1.0 (``frozen``: ports, pins, pin order, outline)
+   * - setup, every mode and corner
+     - +0.125 ns (func, slow)
+     - +0.125 ns (func, slow)
+   * - hold, every mode and corner
+     - +0.0770 ns (shift, fast)
+     - +0.0763 ns (shift, fast)
+   * - cut-through latency, jitter, frame interval
+     - 36.23 and 35.69 cycles, 0.00, 84.00
+     - the same (the patched bench)
+   * - clk_core and rx clock insertion and skew
+     - 1.892 / 0.319 ns slow, rx 0.890 / 0.799 ns
+     - the same (clock report of the ECO's design)
+   * - rx capture and tx skew at the pins
+     - as in ``doc/phy_timing.rst``
+     - the same PHY timing reports, line for line
+   * - APB and host interface slack (model check)
+     - 
+     - within 0.004 ns of release 1.1's
+   * - static IR drop
+     - 0.91 mV (0.08%)
+     - 0.91 mV (0.08%)
+   * - DRC, LVS
+     - 0 markers, clean
+     - 0 markers, clean
+   * - coverage, mutants
+     - 97.3 / 96.8%, 28 of 30 and 17 of 20
+     - the same, on the patched RTL
+
+The worst hold path is the same in both runs (shift mode, fast corner,
+``u_apb.cross_wdata[29]`` to ``u_regs.wdata_q[29]``, in the register bank
+beside the new cells), and it lost 0.7 ps. The APB and host figures moved
+because the hand-off SDC counts them from another reference register (see
+above).

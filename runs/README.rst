@@ -2,8 +2,9 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of run 008, written by the sign-off
-command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
+``signoff.csv`` holds the main figures of run 008 (``tsn_bridge``, release
+1.1's database) and run 010 (``tsn_bridge_eco``, the ECO of release 1.2),
+written by the sign-off command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
 placement unless the stage says otherwise. Cells count every placed instance
 but the macros, fill and tap cells.
@@ -108,6 +109,26 @@ but the macros, fill and tap cells.
      - +0.125 (sign-off, slow, max RC)
      - 0.00
      - +0.077 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4.71 (die)
+   * - `010 <010_release_1_2_eco.rst>`_
+     - 98d977e
+     - release 1.2, ECO on release 1.1's database, whole sign-off of both with ``--record``, SIGNOFF PASS
+     - 83,963 placed (56 added)
+     - +0.125 (sign-off, slow, max RC)
+     - 0.00
+     - +0.076 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 4.71 (die)
+   * - `011 <011_release_1_2.rst>`_
+     - 98d977e
+     - release 1.2, ``--release`` of both and hand-off, SIGNOFF PASS
+     - 83,963 placed (56 added)
+     - +0.125 (sign-off, slow, max RC)
+     - 0.00
+     - +0.076 (shift, fast)
      - 0
      - 0 (DRC and LVS pass)
      - 4.71 (die)

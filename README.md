@@ -33,8 +33,18 @@ configuration, `signoff/tsn_bridge_eco.toml`, with the same locked limits, a
 (at most 150 cells added, 1,000 nets rerouted and 65 mW).
 `runs/010_release_1_2_eco.rst` gives the planned and the measured cells.
 
-`runs/010_release_1_2_eco.rst` records the ECO and its sign-off, and
-`runs/README.rst` lists the runs of release 1.2.
+Release 1.2 is commit 98d977e. Run 010 built it from a clean checkout with
+an empty build folder, and `make signoff SIGNOFF_FLAGS=--record` rebuilt
+release 1.1's routed database (the same SHA-256 as runs 008 and 009) and the
+ECO on it, and ended **SIGNOFF PASS** on both configurations
+(`runs/010_release_1_2_eco.rst`). Run 011 built the same commit from another
+clean checkout, `make signoff SIGNOFF_FLAGS=--release` ended **SIGNOFF PASS**
+on both configurations with the release bars (30 and 31 checks), and
+`make handoff` and `make handoff-negative` exited 0
+(`runs/011_release_1_2.rst`). The hand-off views of release 1.2 are in
+`build/eco/handoff/`, and `doc/integration.rst` says which of them a chip
+must take. `signoff/pending` is empty. Releases 1.1 and 1.0 are the previous
+releases.
 
 ## Release 1.1 (previous release)
 
@@ -48,15 +58,14 @@ the workload fell from 87.08 to 62.20 mW and the placed cells from 91,942 to
 `signoff/tsn_bridge.toml`. `runs/008_release_1_1.rst` gives the causes and
 the before-and-after figures.
 
-Release 1.1 is commit 1b9b492. Run 008 built commit 733f3f5 from a clean
+Release 1.1 is commit 1b9b492, whose database release 1.2 keeps. Run 008 built commit 733f3f5 from a clean
 checkout with an empty build folder, and `make signoff SIGNOFF_FLAGS=--record`
 ended **SIGNOFF PASS**, which renewed `runs/signoff.csv`. Commit 1b9b492 adds
 only those figures, the documents and a report script. Run 009 built it from
 a clean checkout with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` ended **SIGNOFF PASS** with 30 checks, and
 `make handoff` and `make handoff-negative` exited 0
-(`runs/009_release_1_1.rst`). `signoff/pending` is empty. Release 1.0
-(commit 6d5792f) is the previous release.
+(`runs/009_release_1_1.rst`). Release 1.0 (commit 6d5792f) came before it.
 
 ## Release 1.0 (previous release)
 

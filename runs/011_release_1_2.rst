@@ -74,3 +74,43 @@ as in release 1.1. Before each sign-off, make ran the project's own checks
 on the routed design (floorplan and scan targets, clock limits, scan shift
 through all 8 chains, the four-state reset check), and for release 1.2 also
 the patched synthesis and ``make compare``, and all passed.
+
+Hand-off
+========
+
+``make handoff`` (31 minutes) and ``make handoff-negative`` exited 0. They
+build and check the views of both releases: release 1.1's in
+``build/handoff/`` and release 1.2's, from the ECO's database, in
+``build/eco/handoff/``. Release 1.2's hand-off GDS is the one that DRC and
+LVS passed on (both files have the SHA-256 that begins 844c85f8884106c5).
+Its LEF check and read-back:
+
+.. code-block:: text
+
+   PASS size: LEF 3067.200 x 1534.680 um, routed die 3067.200 x 1534.680 um
+   PASS pin names: 154 signal pins, 0 of the DEF missing [], 0 not in the DEF []
+   PASS pin edges: 154 signal pins, 0 misplaced []
+   PASS supply pins: VDD and VSS on TopMetal1
+   PASS released pins: size and 154 signal pins equal the table
+   func mode, slow corner: routed run 0.129 setup and 0.292 hold, read-back -0.009 and -0.002 from it
+   func mode, fast corner: routed run 0.264 setup and 0.077 hold, read-back +0.004 and +0.004 from it
+   tsn_bridge.v: every cell with outputs drives a load (83971 cells)
+
+The model check of release 1.2 differs from release 1.1's only in the APB
+and host rows, by at most 0.004 ns, and its PHY timing reports equal release
+1.1's line for line. Release 1.1's SDC of both modes read back clean on
+release 1.2's netlist and SPEF (``make eco-sdc-readback``, part of
+``make handoff``). Each hand-off check failed on its bad input for both
+releases, 14 failures in all.
+
+Not checked in this run: the kit's extra DRC rules and the density rules
+(left out by the sign-off command for a design of this size, also in a
+release), the inside of the SRAM macros (black boxes in DRC and LVS), the
+stricter antenna deck, glitch power, a timing model of shift mode, the
+typical corner's model and SPEF in the hand-off checks, the views at a real
+chip level, and the counter limits on a netlist (the counter-limit test runs
+on the RTL only).
+
+``.ci/run`` with an empty HOME on a clean clone of commit 8b4e4bf, which adds
+only these records and README lines to 98d977e, exited 0 in 14 minutes 23
+seconds while the hand-off ran beside it.

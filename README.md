@@ -43,8 +43,8 @@ on both configurations with the release bars (30 and 31 checks), and
 `make handoff` and `make handoff-negative` exited 0
 (`runs/011_release_1_2.rst`). The hand-off views of release 1.2 are in
 `build/eco/handoff/`, and `doc/integration.rst` says which of them a chip
-must take. `signoff/pending` is empty. Releases 1.1 and 1.0 are the previous
-releases.
+must take. `signoff/pending` is empty. Later commits add only the run
+records and these lines. Releases 1.1 and 1.0 are the previous releases.
 
 ## Release 1.1 (previous release)
 

@@ -1,0 +1,175 @@
+================================================================
+012: spare cells, extra DRC rules and antenna decks (release 1.3)
+================================================================
+
+Release 1.3 adds spare-cell clusters to release 1.2's routed database, so
+that a later fix can be made in the metal layers alone, and runs the kit's
+extra DRC rules and its antenna deck, in the kit's form and in a stricter
+form, on the result. It changes no function. The ECO is
+``eco/spares.tcl``, run by ``eco/spares.mk`` after release 1.2's stages,
+and its sign-off configuration is ``signoff/tsn_bridge_spares.toml``.
+
+Plan
+====
+
+This plan was written before the first ECO run. The sites come from
+``scripts/spare_plan.py``, run on release 1.2's routed DEF (SHA-256
+f84b17f4ebe6128c...), and are committed in ``eco/spare_sites.tsv``, with the
+registers' places that it measured in ``eco/register_places.tsv``.
+
+One cluster
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Fixes that it serves
+   * - ``flop0``, ``flop1``
+     - sg13g2_sdfrbpq_1
+     - a missing register, a pipeline stage or a retimed bit; the design's own
+       scan flop with asynchronous reset, so a new register can reset and join
+       a chain like the others
+   * - ``clock_gate``
+     - sg13g2_slgcp_1
+     - a new gated register group, or a gate split off a group; the register
+       groups' own gate, with its scan enable
+   * - ``mux2``
+     - sg13g2_mux2_1
+     - a select or a hold path, a bypass
+   * - ``xor2``
+     - sg13g2_xor2_1
+     - an inverted polarity under control, a parity or compare bit
+   * - ``aoi21``, ``oai21``
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - a qualified enable or an added term of a decode, in one stage
+   * - ``nand2``, ``nand3``, ``nor2``, ``nor3``
+     - sg13g2_nand2_1, sg13g2_nand3_1, sg13g2_nor2_1, sg13g2_nor3_1
+     - gating a signal, a decode term, an added condition
+   * - ``inv1``, ``inv4``
+     - sg13g2_inv_1, sg13g2_inv_4
+     - a wrong polarity; the larger one for a load of many pins
+   * - ``buf1``, ``buf4``
+     - sg13g2_buf_1, sg13g2_buf_4
+     - hold delay or a split load; the larger one for a long wire or a slew fix
+   * - ``tie0`` to ``tie4``
+     - sg13g2_tielo
+     - the ties of the cluster's 38 inputs, eight at most each (the Liberty
+       fanout limit)
+
+That is 15 spare cells and 5 tie cells a cluster, 83.5 um of row. Each
+cell is named ``spare_cNN_<kind>``, where NN is the cluster, and is set
+dont_touch in the database, so that a later ECO finds it by the name and no
+repair step buffers, sizes or removes it. The tie nets are
+``spare_cNN_tieK_low`` and are dont_touch too.
+
+Every input is tied low: the flops' D, SCD, SCE, CLK and RESET_B, the clock
+gate's GATE, SCE and CLK, and each logic input. A tied input never floats,
+so no gate leaks or draws crossbar current, and every output stays at one
+level, so the spares take no dynamic power. A low CLK keeps the spare flops
+and gates off the clock trees (no load added to a tree and no clock power),
+and a low RESET_B holds each spare flop in reset, so that its output is
+known from power-up. Outputs are left open, since they drive nothing until
+a change connects them. A metal-only change takes a spare by cutting the
+tie net's branch to the inputs that it needs and routing those and its
+output on the metal layers.
+
+Clusters and their places
+-------------------------
+
+The places are a k-means of the 14,325 registers' places (56 centres to
+start), each moved to the nearest spot that has room for a cluster (130% of
+its width free in a 50 um square), then a cluster more at the farthest
+register until every register lies within 185 um of a spare of each kind.
+The 15 um left to the 200 um bar allows for a later legalization; the
+ECO places each cell at its planned site, so the final DEF should measure
+the same. k-means puts the clusters where the registers are dense:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clusters nearest to some of them
+   * - queue managers A and B
+     - 2,045 each
+     - 17 and 18
+   * - gate sequencers A and B
+     - 1,464 each
+     - 14 and 12
+   * - stream tables (classifier tables) A and B
+     - 984 each
+     - 8 and 7
+   * - time counter
+     - 851
+     - 9
+   * - rewrite units A and B
+     - 751 each
+     - 8 and 11
+   * - classifiers A and B
+     - 459 each
+     - 9 and 11
+   * - LDI control
+     - 366
+     - 16
+   * - register bank
+     - 361
+     - 13
+
+That gives 70 clusters, ``spare_c00`` to ``spare_c69``, with 5 to 420
+registers (median 229) nearest to each, and the farthest register 182.4 um
+from a spare of some kind. The list and the centres are in
+``eco/spare_sites.tsv``.
+
+Expected figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+     - Why
+   * - cells added
+     - 1,400
+     - 70 clusters of 15 spares and 5 tie cells (goal 2,000)
+   * - fillers taken out
+     - 6,393
+     - the fillers that the planned sites cover
+   * - fillers put back
+     - a few hundred
+     - fill cells in the ends of taken-out fillers that no spare covers
+   * - new nets
+     - 350
+     - five tie nets a cluster; outputs stay open
+   * - nets rerouted
+     - 350 to 1,000
+     - the tie nets, and nets that the router moves beside them (release 1.2
+       rerouted 243 nets for 56 cells); goal 3,000
+   * - spare flops and clock gates
+     - 140 and 70
+     - each counts as a change of the clock tree in the ``frozen`` check, so
+       ``except`` names ``spare_*``
+   * - timing
+     - within 10 ps of release 1.2
+     - the spares form no timing path; only the wires that the router moves
+       change
+   * - power
+     - under 0.1 mW more
+     - leakage of 1,400 small cells, no switching
+
+Checks that the spares meet
+---------------------------
+
+- ``frozen``: ports, pins, pin order, outline, clock tree and placement kept
+  from release 1.2's DEF, with ``spare_*`` excepted for the clock tree.
+- The project's checks on release 1.3's design: floorplan and scan chains
+  (``check_floorplan.py --spares spare_`` passes over spare flops on no chain
+  and still fails on any other), scan shift through every chain, the
+  four-state reset check, clock limits, and the hand-off checks. The frozen
+  hand-off check of cells that drive nothing fails on every spare, so
+  release 1.3's hand-off runs ``scripts/unloaded_cells.tcl``, which passes
+  over ``spare_*`` and fails on any other such cell.
+- ``scripts/spare_distance.py`` measures the distance by kind on the final
+  DEF and fails on it with one cluster taken out.

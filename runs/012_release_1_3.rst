@@ -173,3 +173,58 @@ Checks that the spares meet
   over ``spare_*`` and fails on any other such cell.
 - ``scripts/spare_distance.py`` measures the distance by kind on the final
   DEF and fails on it with one cluster taken out.
+
+Review of the plan
+------------------
+
+One reviewer read the plan, the sites and the first draft of
+``eco/spares.tcl`` and ``eco/spares.mk`` against the sign-off command's
+checks and the project's own checks before the first run. The reviewer
+confirmed on the sites file that all 1,400 cells lie on rows, on the site
+grid, in the rows' orientation, outside the placement blockages and the
+macro halos, over fillers only (6,393), and that each tie has at most eight
+loads of its own cluster. The findings, and what changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - What changed
+   * - F1: the draft passed DEF orientations (N, FS) to the database, which
+       takes R0 and MX, so the edit step would stop on its first cell.
+     - The edit step maps the orientations.
+   * - F2: dont_touch was set as each cell and net was made; the database
+       then refuses the tie connections, and global_connect passes over the
+       cells, which would leave their supply pins open.
+     - dont_touch is set last, after the ties, the fill and global_connect,
+       and the step fails if a spare has a supply pin on no net.
+   * - F3: a spare flop whose CLK is tied low is an unclocked register to the
+       timer; sign-off's ``constrained`` check may fail on it, and no entry
+       covers it.
+     - Kept for the first run, with ``constrained`` run on its result before
+       anything else (see below). If it fails, the spare flops take their
+       clock from the cluster's own clock gate.
+   * - F4: the draft's make rules named scripts and bad inputs that did not
+       exist yet, and the frozen hand-off's bad input for cells that drive
+       nothing would fail for the spares as well as for its inverter.
+     - Those checks were written before the sign-off run; release 1.3's
+       hand-off runs only its own check on that bad input.
+   * - F5: the route step refilled every gap before an antenna repair, which
+       then has no sites for its diodes, and did not fail if violations were
+       left.
+     - Fillers come out around a repair, every placed cell is locked while
+       the diodes are legalized, and the step fails on any violation left.
+   * - F6: 1,489 nets of release 1.2 have Metal2 over the planned cells, so
+       more nets may be rerouted than planned.
+     - Expected nets rerouted raised to 350 to 1,850 (goal 3,000).
+   * - F7: the extra rules have never run on this block; ``--release`` needs a
+       recorded run first.
+     - The extra rules run early on the first GDS with ``--only drc``; the
+       record run comes before the release run.
+   * - F8: a spare flop put to use later needs a clock leaf, a reset and a
+       scan enable within the fanout limit of eight.
+     - The integration notes say how a change takes them (a leaf with room,
+       or the cluster's ``buf4``).
+   * - F9: the 200 um bar can be read as a straight line or as a route.
+     - The bar is read as the straight line between cell centres, as
+       ``scripts/spare_distance.py`` measures it.

@@ -228,6 +228,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="flow/settings.tcl")
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of spare scan flops, which stay off the chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -507,8 +508,13 @@ def main():
                 break
         lengths.append(length)
     left_out = flops_in_design - visited
+    spare_flops = {name for name in left_out if args.spares and name.startswith(args.spares)}
+    left_out -= spare_flops
     report.check("scan chains", not chain_faults and not left_out and len(lengths) == chain_count,
                  f"{chain_count} chains of {lengths} flops, {len(left_out)} scan flops on no chain"
+                 + (f" {sorted(left_out)[:3]}" if left_out else "")
+                 + (f", {len(spare_flops)} spare flops ({args.spares}*) passed over, which stay off the chains "
+                    "until a metal-only change puts one to use" if args.spares else "")
                  + (f", {chain_faults[:3]}" if chain_faults else ""))
     plain = [name for name, item in components.items() if re.match(r"sg13g2_dfrbp", item["master"])]
     report.check("scan flops", not plain, f"{len(flops_in_design)} scan flops, {len(plain)} flops without scan")

@@ -1,0 +1,103 @@
+include = "signoff/tsn_bridge.limits.toml"
+design = "build/eco/design.json"
+
+# Release 1.3, spare cells on release 1.2's routed database: release 1.2's
+# patched RTL and netlist, and the layout that the spare-cell stage writes
+[vars]
+layout = "build/spares"
+
+[files]
+synth = "build/eco/synth/tsn_bridge.synth.v"
+def = "$layout/tsn_bridge.spares.def"
+gds = "$layout/tsn_bridge.spares.gds"
+
+[frozen]
+start = "build/eco/tsn_bridge.eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["spare_*"]
+reason = "spare cells go into free sites of release 1.2's routed block, which stays in the chip's floorplan; each spare flop and clock gate counts as a change of the clock tree, though its clock input is tied low and joins no tree"
+
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsn_bridge.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsn_bridge.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "a wrapper around one kit clock-gate cell, with no logic of its own to mutate"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "a wrapper around one kit multiplexer cell on a clock, with no logic of its own to mutate"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, chains and lockup latches are added by the layout flow; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree, open while the launching clock is low"
+
+[decks]
+extra_rules = true
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are whole words, so the byte address bits are ignored, and the slave starts a transfer from psel so that a setup phase lost to the host reset synchronizer is not missed"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cross_req", "u_regs.cross_ack", "u_rx_fifo_a.rd_gray", "u_rx_fifo_a.wr_gray", "u_rx_fifo_b.rd_gray", "u_rx_fifo_b.wr_gray"]
+reason = "the APB request and acknowledge levels, and the Gray-coded pointers of the receive FIFOs, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "presetn", "u_core_reset.held"]
+reason = "both resets assert asynchronously and release through their reset synchronizers; the synchronized core reset also tells the APB side through two flops that the core is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cross_write", "u_apb.cross_wdata", "u_apb.cross_addr"]
+to = ["u_regs.write_q", "u_regs.wdata_q", "u_regs.addr_q"]
+reason = "held APB access, taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_err", "u_regs.cross_rdata"]
+to = ["u_apb.pslverr", "u_apb.prdata"]
+reason = "held answer of the core, taken by the APB side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo_a.storage", "u_rx_fifo_b.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"

@@ -18,20 +18,23 @@ include eco/eco.mk
 include tools/eco.mk
 include tools/compare.mk
 include tools/eco_tests.mk
+include tools/unchanged_tests.mk
+include eco/spares.mk
 
 ifndef ECO_NESTED
-handoff: eco-handoff eco-sdc-readback
-handoff-negative: eco-handoff-negative
+handoff: spares-handoff
+handoff-negative: spares-handoff-negative
 endif
 
 .PHONY: all test doc-picture routed-checks cell-breakdown phy-timing-doc bench-signoff early checks check-floorplan check-floorplan-negative \
         netlist-checks netlist-checks-negative signoff clean eco-bench-signoff
 
-all: eco
+all: spares
 
 # what every landing must pass
 test: check-tools bench-signoff synth equivalence place equivalence-placed early checks \
-  eco-bench-signoff eco-counter-test eco-counter-test-negative eco-synth eco-equivalence
+  eco-bench-signoff eco-counter-test eco-counter-test-negative eco-synth eco-equivalence \
+  spares-bench-signoff spare-distance spare-distance-negative unchanged-registers-test unchanged-registers-test-negative
 
 bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
@@ -39,6 +42,10 @@ bench-signoff:
 # the patched testbench on the patched RTL of release 1.2
 eco-bench-signoff: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
+
+# release 1.3 keeps release 1.2's RTL and bench
+spares-bench-signoff: $(ECO_DESIGN)
+	$(SIGNOFF) run $(SPARES_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spares_bench
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
@@ -79,13 +86,15 @@ routed-checks: $(FINAL_DEF) $(FINAL_NETLIST) clock-report clock-report-negative
 	SIM="$(SIM)" python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --work $(NETCHECK)/reset_xcheck_routed
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
-# Release 1.1's database is signed off first, then the ECO of release 1.2 on it.
-signoff: signoff-frozen signoff-eco
+# Release 1.3 alone, once the layouts of releases 1.1 and 1.2 that it stands on
+# are the released ones; signoff-all signs off all three.
+signoff: released-defs
+	+$(MAKE) -j2 antenna-decks antenna-decks-negative signoff-spares
 
 signoff-frozen: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-eco: eco eco-timing eco-checks eco-synth compare | signoff-frozen
+signoff-eco: eco eco-timing eco-checks eco-synth compare
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 # doc/phy_timing.rst from the hand-off run's PHY timing reports, RUN naming that run

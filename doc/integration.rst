@@ -13,6 +13,77 @@ run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``). The
 outline, every pin and the supplies are those of release 1.0, so a chip
 floorplan made with release 1.0's LEF holds.
 
+Release 1.3
+===========
+
+Release 1.3 adds 70 clusters of spare cells to release 1.2's routed block, so
+that a later fix can be made in the metal layers alone. It changes no
+function, moves no placed cell, and keeps the clock trees, pins and outline.
+A chip that holds release 1.2 must take the GDS, both netlists, the SPEF and
+the Liberty of each corner from ``build/spares/handoff/``. The LEF is
+release 1.0's, and the SDC of release 1.1 and 1.2 stays valid. The spare
+cells are the only cells of the block that drive nothing.
+
+Spare cells
+-----------
+
+Each cluster ``spare_cNN`` (NN from 00 to 69) holds 15 spare cells and 5 tie
+cells, 83.5 um of row in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Cell
+   * - ``spare_cNN_flop0``, ``spare_cNN_flop1``
+     - sg13g2_sdfrbpq_1, the block's own scan flop with asynchronous reset
+   * - ``spare_cNN_clock_gate``
+     - sg13g2_slgcp_1, the register groups' own clock gate
+   * - ``spare_cNN_mux2``, ``spare_cNN_xor2``
+     - sg13g2_mux2_1, sg13g2_xor2_1
+   * - ``spare_cNN_aoi21``, ``spare_cNN_oai21``
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+   * - ``spare_cNN_nand2``, ``spare_cNN_nand3``, ``spare_cNN_nor2``, ``spare_cNN_nor3``
+     - sg13g2_nand2_1, sg13g2_nand3_1, sg13g2_nor2_1, sg13g2_nor3_1
+   * - ``spare_cNN_inv1``, ``spare_cNN_inv4``, ``spare_cNN_buf1``, ``spare_cNN_buf4``
+     - sg13g2_inv_1, sg13g2_inv_4, sg13g2_buf_1, sg13g2_buf_4
+   * - ``spare_cNN_tie0`` to ``spare_cNN_tie4``
+     - sg13g2_tielo, each on the net ``spare_cNN_tieK_low``
+
+Every input of a spare, the flops' CLK and RESET_B and the clock gate's CLK
+included, is tied low through a tie cell of its own cluster, with eight loads
+at most on a tie. The spare flops are therefore held in reset and join no
+clock tree and no scan chain, and every output is open. The cells and tie
+nets are dont_touch in the database, so repair steps leave them alone. The
+clusters lie where the registers are, closer together in the queue managers,
+gate sequencers, stream tables and rewrite units, and every register of the
+block lies within 200 um of a spare of each kind, measured in a straight line
+between cell centres (``scripts/spare_distance.py``).
+``eco/spare_sites.tsv`` lists each cell's place and each cluster's centre.
+
+A metal-only change
+-------------------
+
+A later change takes a spare by its name (``get_cells spare_c*_nand2``, and
+the cluster nearest the logic), cuts the branch of the tie net to the inputs
+that it needs, and routes those inputs and the output. It may change Metal1
+to Metal5 and Via1 to Via4 only. No cell is added, removed or moved, fill
+included, so an antenna violation on a changed net is fixed by a hop to a
+higher metal near the gate, since a new diode would need the base layers. A
+spare flop put to use needs its CLK from a clock-tree leaf net that has room
+under the fanout limit of eight (or through the cluster's ``buf4`` from one),
+its RESET_B from the unit's reset tree, and its SCE from the scan_en tree;
+it stays off the scan chains unless the chain is stitched again in metal.
+The sign-off configuration of such a change starts its ``[frozen]`` table
+from release 1.3's routed DEF with::
+
+    keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+    except = ["spare_*"]
+
+``base_layers`` holds the same cells in the same places, fill included,
+``placement`` no start cell moved or removed, and ``except`` lets the spare
+flops and clock gates that the change puts to use join a clock tree.
+
 Release 1.2
 ===========
 

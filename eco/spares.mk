@@ -96,7 +96,9 @@ doc-spares-picture: $(SPARES_PNG)
 # one above the ratio that may stand.
 ANTENNA_DIR     := $(SPARES_DIR)/antenna
 ANTENNA_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_THREADS ?= 4
+ANTENNA_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(STDCELL_LEF) \
+  $(foreach macro,$(shell jq -r '.macros[]' design.json),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+ANTENNA_THREADS ?= 2
 PYTHON_EXE      ?= python3
 ANTENNA_BAD     := $(ANTENNA_DIR)/bad_gate
 
@@ -105,35 +107,42 @@ antenna_run = /usr/bin/time -f "%e s, %M kB" -o $(5)/$(1).time klayout -b -r $(2
   -rd topcell=$(4) -rd report=$(abspath $(5))/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(5)/$(1).log 2>&1 \
   || { tail -20 $(5)/$(1).log; exit 1; }
 
+# $(1) the folder of bad_gate.gds and bad_gate.def
+antenna_report = python3 scripts/antenna_report.py --kit $(1)/kit.lyrdb --strict $(1)/strict.lyrdb \
+  --def $(1)/bad_gate.def --lef $(ANTENNA_LEFS) --output $(1)/antenna.rpt > $(1)/report.log 2>&1
+
 .PHONY: antenna-decks antenna-decks-negative
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK) scripts/strict_antenna.py
 	mkdir -p $(@D)
 	python3 scripts/strict_antenna.py --deck $< --output $@
 
-$(ANTENNA_DIR)/kit.lyrdb: $(SPARES_GDS) $(ANTENNA_DIR)/strict.drc
+# Both decks at once: on release 1.2's GDS the kit's took 70 minutes and 9.3 GB,
+# the strict one 64 minutes and 5.3 GB, each on about one core.
+$(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb &: $(SPARES_GDS) $(ANTENNA_DIR)/strict.drc
 	rm -f $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb
 	( $(call antenna_run,kit,$(ANTENNA_DECK),$(SPARES_GDS),$(TOP),$(ANTENNA_DIR)) ) & kit=$$!; \
 	( $(call antenna_run,strict,$(ANTENNA_DIR)/strict.drc,$(SPARES_GDS),$(TOP),$(ANTENNA_DIR)) ) & strict=$$!; \
 	wait $$kit; kit_status=$$?; wait $$strict; strict_status=$$?; \
 	cat $(ANTENNA_DIR)/kit.time $(ANTENNA_DIR)/strict.time; test $$kit_status -eq 0 -a $$strict_status -eq 0
 
-$(ANTENNA_DIR)/strict.lyrdb: $(ANTENNA_DIR)/kit.lyrdb
-
 antenna-decks: $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb
 	python3 scripts/antenna_report.py --kit $(ANTENNA_DIR)/kit.lyrdb --strict $(ANTENNA_DIR)/strict.lyrdb \
-	  --def $(SPARES_DEF) --output $(ANTENNA_DIR)/antenna.rpt
+	  --def $(SPARES_DEF) --lef $(ANTENNA_LEFS) --output $(ANTENNA_DIR)/antenna.rpt
 
-# A gate whose driver joins it only on Metal3 must fail the report
+# A gate whose driver joins it only on Metal3 must fail the report on the strict
+# deck's Metal2 marker of its net, and the same wire joined on Metal2 must pass.
 antenna-decks-negative: $(ANTENNA_DIR)/strict.drc
 	rm -rf $(ANTENNA_BAD)
-	mkdir -p $(ANTENNA_BAD)
 	$(PYTHON_EXE) tests/antenna/make_bad_gate.py --output $(ANTENNA_BAD)
+	$(PYTHON_EXE) tests/antenna/make_bad_gate.py --join metal2 --output $(ANTENNA_BAD)/control
 	$(call antenna_run,kit,$(ANTENNA_DECK),$(ANTENNA_BAD)/bad_gate.gds,bad_gate,$(ANTENNA_BAD))
 	$(call antenna_run,strict,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_BAD)/bad_gate.gds,bad_gate,$(ANTENNA_BAD))
-	python3 scripts/antenna_report.py --kit $(ANTENNA_BAD)/kit.lyrdb --strict $(ANTENNA_BAD)/strict.lyrdb \
-	  --def $(ANTENNA_BAD)/bad_gate.def --output $(ANTENNA_BAD)/antenna.rpt > $(ANTENNA_BAD)/report.log 2>&1; \
-	  test $$? -eq 1 && grep "^FAIL" $(ANTENNA_BAD)/report.log
+	$(call antenna_run,kit,$(ANTENNA_DECK),$(ANTENNA_BAD)/control/bad_gate.gds,bad_gate,$(ANTENNA_BAD)/control)
+	$(call antenna_run,strict,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_BAD)/control/bad_gate.gds,bad_gate,$(ANTENNA_BAD)/control)
+	$(call antenna_report,$(ANTENNA_BAD)/control) || { cat $(ANTENNA_BAD)/control/report.log; exit 1; }
+	$(call antenna_report,$(ANTENNA_BAD)); test $$? -eq 1 \
+	  && grep "^FAIL strict Ant.b_Metal2 ratio .* on jumped$$" $(ANTENNA_BAD)/report.log
 
 # Own checks on release 1.3's routed design. Spare flops stay off the scan
 # chains, so the floorplan check passes over them by name, and fails on any

@@ -50,10 +50,15 @@ cells, 83.5 um of row in all:
    * - ``spare_cNN_tie0`` to ``spare_cNN_tie4``
      - sg13g2_tielo, each on the net ``spare_cNN_tieK_low``
 
-Every input of a spare, the flops' CLK and RESET_B and the clock gate's CLK
-included, is tied low through a tie cell of its own cluster, with eight loads
-at most on a tie. The spare flops are therefore held in reset and join no
-clock tree and no scan chain, and every output is open. The cells and tie
+Every data, enable, scan and reset input of a spare is tied low through a
+tie cell of its own cluster, with eight loads at most on a tie. The clock
+gate's CLK hangs on the nearest clock-tree leaf net that had room under the
+fanout limit of eight (31 um away on average, 233 um at most, for clusters at
+the die's edges), and the two spare flops take their clock from the gate's
+GCLK. With its enable tied low the gate passes no edge, so the spare flops
+never toggle, but the timer sees them clocked, which the hand-off's SDC
+read-back requires. The spare flops are held in reset and sit on no scan
+chain, and every output but GCLK is open. The cells and tie
 nets are dont_touch in the database, so repair steps leave them alone. The
 clusters lie where the registers are, closer together in the queue managers,
 gate sequencers, stream tables and rewrite units, and every register of the
@@ -70,10 +75,11 @@ that it needs, and routes those inputs and the output. It may change Metal1
 to Metal5 and Via1 to Via4 only. No cell is added, removed or moved, fill
 included, so an antenna violation on a changed net is fixed by a hop to a
 higher metal near the gate, since a new diode would need the base layers. A
-spare flop put to use needs its CLK from a clock-tree leaf net that has room
-under the fanout limit of eight (or through the cluster's ``buf4`` from one),
-its RESET_B from the unit's reset tree, and its SCE from the scan_en tree;
-it stays off the scan chains unless the chain is stitched again in metal.
+spare flop put to use is already clocked from its cluster's gate, which
+passes the clock of its leaf once its GATE is driven high, or its CLK can
+move to a leaf net that has room under the fanout limit of eight. Its
+RESET_B comes from the unit's reset tree and its SCE from the scan_en tree,
+and it stays off the scan chains unless a chain is stitched again in metal.
 The sign-off configuration of such a change starts its ``[frozen]`` table
 from release 1.3's routed DEF with::
 

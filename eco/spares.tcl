@@ -23,6 +23,7 @@ proc overlaps {box x0 y0 x1 y1} {
 proc read_sites {} {
   set ::site_cells {}
   set ::site_pins {}
+  set ::site_wires {}
   set ::clusters {}
   set file [open $::sites_file]
   while {[gets $file line] >= 0} {
@@ -33,6 +34,7 @@ proc read_sites {} {
     switch [lindex $words 0] {
       cell {lappend ::site_cells [lrange $words 1 end]}
       pin {lappend ::site_pins [lrange $words 1 end]}
+      wire {lappend ::site_wires [lrange $words 1 end]}
       cluster {lappend ::clusters [lrange $words 1 end]}
       default {error "SPARES: unread line in $::sites_file: $line"}
     }
@@ -112,8 +114,36 @@ proc tie_inputs {} {
       }
     }
   }
-  set ::tie_nets [dict values $nets]
+  lappend ::tie_nets {*}[dict values $nets]
   puts "SPARES: [dict size $nets] tie nets, [llength $::site_pins] inputs tied low"
+}
+
+# Each clock gate on its clk_core leaf, and the spare flops on their gate
+proc clock_spares {} {
+  set ::tie_nets {}
+  set leaves 0
+  foreach wire $::site_wires {
+    set name [lindex $wire 0]
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [block] $name]
+      lappend ::tie_nets $net
+    } else {
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads >= 8} {
+        error "SPARES: leaf $name has $loads loads already"
+      }
+      incr leaves
+    }
+    foreach {cell terminal} [lrange $wire 1 end] {
+      set iterm [[[block] findInst $cell] findITerm $terminal]
+      if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+        error "SPARES: $cell/$terminal is missing or connected already"
+      }
+      $iterm connect $net
+    }
+  }
+  puts "SPARES: $leaves clock gates on clock-tree leaves, [expr {[llength $::site_wires] - $leaves}] gated clocks to the spare flops"
 }
 
 # dont_touch comes last: a marked cell or net takes no new connection, and
@@ -151,6 +181,7 @@ switch $::env(SPARES_STEP) {
     global_route -start_incremental
     read_sites
     add_spares
+    clock_spares
     tie_inputs
     global_connect
     hold_spares
@@ -210,7 +241,7 @@ switch $::env(SPARES_STEP) {
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -for_timing -ext_model_file $rcx_rules
-    report_checks_all "Routed and extracted, func mode"
+    report_checks_all "Routed and extracted"
   }
   timing {
     read_corner_libraries

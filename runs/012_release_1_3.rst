@@ -228,3 +228,132 @@ loads of its own cluster. The findings, and what changed:
    * - F9: the 200 um bar can be read as a straight line or as a route.
      - The bar is read as the straight line between cell centres, as
        ``scripts/spare_distance.py`` measures it.
+
+Changes after the first run
+===========================
+
+The first run's layout passed the sign-off's ``constrained`` check with the
+spare flops' CLK tied low (so F3 did not arise there), but the hand-off's
+read-back of the SDC on the hand-off netlist, a check of the frozen flow,
+failed on it:
+
+.. code-block:: text
+
+   FAIL build/spares/handoff/tsn_bridge.func.sdc at the slow corner: clocking: Warning: There are 140 unclocked register/latch pins.
+
+The read-back allows no warning of ``check_setup``, and it can't change, so
+the spare flops now take a clock: each cluster's clock gate hangs its CLK on
+the nearest clock-tree leaf net that has fewer than eight loads, and its
+GCLK drives the two flops' CLK. With GATE and SCE tied low the gate passes no
+edge, yet the timer sees the flops clocked (checked first on a small netlist
+with the kit's Liberty: no unclocked pin and no unconstrained endpoint). The
+gates sit 31 um from a sink of their leaf on average; seven clusters near
+the die's edges and the SRAMs, where every leaf nearby is full, reach 136 to
+233 um (``spare_c61`` 233 um, ``c58`` 228, ``c62`` 215, ``c63`` 183, ``c55``
+173, ``c43`` 143, ``c59`` 136).
+37 of the 70 gates hang on free clk_core leaves, the rest on leaves of
+register clock gates. ``scripts/spare_plan.py`` writes these connections as
+``wire`` lines in ``eco/spare_sites.tsv``, and the ties now serve 35 inputs
+a cluster (2,450 in all), so the tie cells moved and cover 6,396 fillers
+(6,393 before). The first run also showed that the finish step's timing
+lines must read as the frozen flow's (``Routed and extracted, slow corner``),
+since the read-back compares with them.
+
+The ECO
+=======
+
+The first run of ``make spares`` (03:26 to 03:28) placed the cells exactly at
+their planned sites and routed them in under three minutes: the edit step
+took 1 minute, detailed routing 11 seconds, and the antenna check found no
+net to repair. From ``build/spares/edit.log`` and ``route.log``:
+
+.. code-block:: text
+
+   SPARES: 1400 cells added in 70 clusters, 6393 fillers taken out, 411 put in the gaps
+   SPARES: 350 tie nets, 2660 inputs tied low
+   SPARES: antenna check 1, 0 nets
+
+Every later build of the same commit has given the same DEF (SHA-256
+4a6511414218a8c2...). Plan against measurement, from the sign-off's figures
+(``--only logic,timing,layout`` on the working build, then the record run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - cells added
+     - 1,400
+     - 1,400 (1,050 spares and 350 tie cells); 0 removed, moved or resized
+   * - spares by kind and cluster
+     - 70 of each of the 15 kinds, one of each kind in every cluster
+     - the same (``scripts/spare_distance.py`` on the routed DEF)
+   * - fillers taken out and put back
+     - 6,393 out, a few hundred back
+     - 6,393 out, 411 put in the gaps
+   * - new nets
+     - 350
+     - 350 tie nets, 2,660 inputs tied low
+   * - nets rerouted
+     - 350 to 1,850
+     - 778 (goal 3,000)
+   * - excepted clock-tree changes in ``frozen``
+     - 140 flops and 70 clock gates
+     - 210 ("frozen.except allows 210 changes")
+   * - farthest register from a spare of some kind
+     - 182.4 um
+     - 182.4 um (nor2, at 1941.4, 1317.3 um), means 79 to 81 um by kind
+   * - power at the workload
+     - under 0.1 mW more
+     - 62.213 mW (62.205 in release 1.2), leakage 0.0224 mW (0.0222)
+   * - cells and DRC markers changed for the decks
+     - none expected
+     - none (see below)
+
+Timing of every mode and corner against release 1.2 (run 010), from the
+sign-off's slack check; no path lost more than 1 ps, so no path is named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, 1.2 (ns)
+     - Setup, 1.3 (ns)
+     - Hold, 1.2 (ns)
+     - Hold, 1.3 (ns)
+   * - func, slow
+     - 0.125
+     - 0.125
+     - 0.283
+     - 0.283
+   * - func, typical
+     - 0.218
+     - 0.218
+     - 0.163
+     - 0.163
+   * - func, fast
+     - 0.269
+     - 0.269
+     - 0.0823
+     - 0.0823 (-0.03 ps)
+   * - shift, slow
+     - 17.587
+     - 17.588
+     - 0.283
+     - 0.283
+   * - shift, typical
+     - 18.455
+     - 18.456
+     - 0.163
+     - 0.163
+   * - shift, fast
+     - 18.963
+     - 18.963
+     - 0.0763
+     - 0.0754 (-0.9 ps)
+
+The worst loss, 0.9 ps of shift-mode hold at the fast corner, is on the same
+path as in release 1.2 (``u_apb.cross_wdata[29]`` to ``u_regs.wdata_q[29]``).
+Its cause was not traced, since it is far under the 10 ps that would call
+for one.

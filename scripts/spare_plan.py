@@ -31,8 +31,8 @@ CLUSTER = [
 ]
 
 INPUTS = {
-    "sg13g2_sdfrbpq_1": ["D", "SCD", "SCE", "CLK", "RESET_B"],
-    "sg13g2_slgcp_1": ["GATE", "SCE", "CLK"],
+    "sg13g2_sdfrbpq_1": ["D", "SCD", "SCE", "RESET_B"],
+    "sg13g2_slgcp_1": ["GATE", "SCE"],
     "sg13g2_mux2_1": ["A0", "A1", "S"],
     "sg13g2_xor2_1": ["A", "B"],
     "sg13g2_buf_4": ["A"],
@@ -46,6 +46,13 @@ INPUTS = {
     "sg13g2_buf_1": ["A"],
     "sg13g2_inv_1": ["A"],
 }
+
+# The clock gate hangs on the nearest clk_core leaf with room under the fanout
+# limit, and drives the two flops' clocks. With its enable tied low it passes
+# no edge, yet the timer sees the flops clocked: a flop on a tied clock is an
+# unclocked register, which the hand-off's SDC read-back fails on.
+CLOCK_LEAF = re.compile(r"clknet_leaf_\d+_")
+LEAF_FANOUT = 8
 
 TIE = "sg13g2_tielo"
 TIE_FANOUT = 8
@@ -182,7 +189,7 @@ def main():
     arguments = parser.parse_args()
 
     widths, heights = def_reader.read_lef_sizes(arguments.lef)
-    design = def_reader.read_def(arguments.def_file)
+    design = def_reader.read_def(arguments.def_file, nets=True)
     dbu = design.dbu
     for master in [TIE] + [master for _, master in CLUSTER]:
         if master not in widths:
@@ -192,6 +199,16 @@ def main():
                  for item in design.components.values() if REGISTER.match(item["master"])]
     if not registers:
         sys.exit("FAIL: no register in the DEF")
+    leaves = []
+    for net, terms in design.nets.items():
+        if CLOCK_LEAF.match(net):
+            sinks = [design.components[name] for name, pin in terms if pin == "CLK" and name in design.components]
+            if sinks and len(terms) - 1 < LEAF_FANOUT:
+                leaves.append((net, [(item["x"], item["y"]) for item in sinks]))
+    if not leaves:
+        sys.exit("FAIL: no clk_core leaf net with room for a clock gate")
+    taken = set()
+
     rows = Rows(design, widths)
     tile = 10 * dbu
     need = 1.3 * sum(widths[master] for _, master in CLUSTER) / dbu
@@ -229,6 +246,14 @@ def main():
             tie = f"{prefix}_tie{len(ties)}"
             ties.append((tie, TIE, *site))
             pins += [f"pin\t{name}\t{pin}\t{tie}" for name, pin, _, _ in group]
+        # the gate on the nearest leaf with room, the flops on the gate
+        gate = next(cell for cell in placed if cell[0].endswith("_clock_gate"))
+        gx, gy = gate[2] + widths[gate[1]] / 2, gate[3]
+        leaf = min((leaf for leaf in leaves if leaf[0] not in taken),
+                   key=lambda leaf: min(abs(x - gx) + abs(y - gy) for x, y in leaf[1]))
+        taken.add(leaf[0])
+        pins.append(f"wire\t{leaf[0]}\t{gate[0]}\tCLK")
+        pins.append(f"wire\t{prefix}_gclk\t{gate[0]}\tGCLK\t{prefix}_flop0\tCLK\t{prefix}_flop1\tCLK")
         return placed + ties, pins
 
     clusters = []

@@ -33,3 +33,20 @@ tsn_bridge_eco,setup_slack_ns,0.124953
 tsn_bridge_eco,synth_cells,65493
 tsn_bridge_eco,timed_endpoints,73924
 tsn_bridge_eco,wire_length_um,5.72106e+06
+tsn_bridge_spares,bench_cut_through_jitter_cycles,0.55
+tsn_bridge_spares,bench_cut_through_latency_cycles,36.23
+tsn_bridge_spares,bench_frame_interval_cycles,84
+tsn_bridge_spares,cell_area_um2,1.60732e+06
+tsn_bridge_spares,core_area_um2,4.60712e+06
+tsn_bridge_spares,die_area_um2,4.70717e+06
+tsn_bridge_spares,excepted_endpoints,2144
+tsn_bridge_spares,exceptions,19
+tsn_bridge_spares,hold_slack_ns,0.075413
+tsn_bridge_spares,max_delays_ns,10
+tsn_bridge_spares,multicycles,-1
+tsn_bridge_spares,period_ns,8
+tsn_bridge_spares,power_mw,62.213
+tsn_bridge_spares,setup_slack_ns,0.124953
+tsn_bridge_spares,synth_cells,65493
+tsn_bridge_spares,timed_endpoints,73924
+tsn_bridge_spares,wire_length_um,5.7329e+06

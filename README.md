@@ -14,7 +14,36 @@ images over APB3.
 The picture is the routed design of run 008 (`runs/008_release_1_1.rst`),
 drawn by the flow's picture step and reduced by `make doc-picture`.
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 adds spare cells to release 1.2's routed database, so that a later
+fix can be made in the metal layers alone, and runs the kit's extra DRC rules
+and its antenna deck, in the kit's form and in a stricter form, on the
+result. It changes no function. `eco/spares.tcl` places 70 clusters of 15
+spare cells (two scan flops with asynchronous reset, a clock gate, a
+multiplexer, an exclusive-OR, AND-OR-invert and OR-AND-invert, NAND and NOR
+of two and three inputs, and inverters and buffers of two drives) and 5 tie
+cells each, 1,400 cells in all, at the free sites that
+`scripts/spare_plan.py` chose on release 1.2's DEF (`eco/spare_sites.tsv`).
+Every data, enable, scan and reset input is tied low through a tie cell of
+its own cluster, the clock gate hangs on a nearby clock-tree leaf and clocks
+the two spare flops, whose outputs, like every other, are open, and the
+cells are named `spare_cNN_<kind>` and set dont_touch. Every
+register lies within 200 um of a spare of each kind. No placed cell moves,
+and the clock trees, pins and outline stay. `rtl/`, `tb/`, `flow/`,
+`constraints/`, `tools/synth.tcl` and `design.json` stay at release 1.1's
+content, and release 1.2's `eco/` files at release 1.2's, so `make` rebuilds
+the routed DEFs of both releases with their released SHA-256
+(`eco/released_defs.sha256`). Release 1.3 has its own sign-off
+configuration, `signoff/tsn_bridge_spares.toml`, with the same locked limits,
+a `[frozen]` table that starts from release 1.2's routed DEF, and its own
+goals (at most 2,000 cells added, 3,000 nets rerouted and 65 mW).
+`runs/012_release_1_3.rst` gives the plan, its review and the measurement.
+`doc/integration.rst` says how a metal-only change takes a spare cell.
+
+Release 1.3 is not yet signed off: its record and release runs have not ended, and release 1.2 stands until they pass.
+
+## Release 1.2 (previous release)
 
 Release 1.2 is a functional ECO on release 1.1's routed database. DROPS_A,
 DROPS_B, FCS_ERRORS_A and FCS_ERRORS_B stop at 0xFFFFFFFF until a core reset,
@@ -140,31 +169,37 @@ The test command, which CI runs, is
 
     make test
 
-`make` with no goal builds release 1.1's layout and the ECO of release 1.2
-on it. The checks of each release run in these targets:
+`make` with no goal builds release 1.1's layout, the ECO of release 1.2 on it
+and the spare cells of release 1.3 on that. The checks of each release run in
+these targets:
 
-| Check | Release 1.1 (frozen design) | Release 1.2 (ECO) |
-|---|---|---|
-| sign-off lock, design and bench | `make test` | `make test`, patched bench on the patched RTL |
-| sign-off coverage and mutants | `make test` | `make signoff` |
-| synthesis and its equivalence to the RTL | `make test` | `make test`, the patched copy with the frozen synthesis script |
-| counter-limit test and its two bad inputs | | `make test` (RTL only) |
-| layout through placement, placed netlist equivalence, early sign-off | `make test` | |
-| floorplan and scan check, scan shift and reset simulations | `make test` (placed), `make signoff` (routed) | `make signoff` (ECO's routed design) |
-| clock limits | `make signoff` | `make signoff` |
-| register comparison (`make compare`) | release 1.0 against 1.1 | release 1.1 against the patched RTL |
-| whole sign-off | `make signoff`, `signoff/tsn_bridge.toml` | `make signoff`, `signoff/tsn_bridge_eco.toml` |
-| hand-off views and their checks | `make handoff`, `build/handoff/` | `make handoff`, `build/eco/handoff/` |
+| Check | Release 1.1 (frozen design) | Release 1.2 (ECO) | Release 1.3 (spare cells) |
+|---|---|---|---|
+| sign-off lock, design and bench | `make test` | `make test`, patched bench on the patched RTL | `make test`, release 1.2's bench and RTL |
+| sign-off coverage and mutants | `make test` | `make signoff-all` | `make signoff` |
+| synthesis and its equivalence to the RTL | `make test` | `make test`, the patched copy with the frozen synthesis script | release 1.2's netlist |
+| counter-limit test and its two bad inputs | | `make test` (RTL only) | |
+| test of the registers that no bench run moves, and its bad input | | `make test` (RTL only) | |
+| layout through placement, placed netlist equivalence, early sign-off | `make test` | | |
+| floorplan and scan check, scan shift and reset simulations | `make test` (placed), `make signoff-all` (routed) | `make signoff-all` | `make signoff`, spare flops passed over by name |
+| spare distance by kind, and its bad input | | | `make test` (planned sites), `make signoff` (routed DEF) |
+| clock limits | `make signoff-all` | `make signoff-all` | `make signoff` |
+| kit's antenna deck and its stricter form, and a bad input | | | `make signoff` |
+| register comparison (`make compare`) | release 1.0 against 1.1 | release 1.1 against the patched RTL | |
+| whole sign-off | `make signoff-all`, `signoff/tsn_bridge.toml` | `make signoff-all`, `signoff/tsn_bridge_eco.toml` | `make signoff`, `signoff/tsn_bridge_spares.toml` |
+| hand-off views and their checks | `make handoff`, `build/handoff/` | `make eco-handoff`, `build/eco/handoff/` | `make handoff`, `build/spares/handoff/` |
 
 Each own check in these targets also runs once on a bad input where it must
-fail. `make signoff` builds the layout to GDS, runs the own checks on the
-routed design and the whole sign-off of release 1.1, then the ECO, its own
-checks, the patched synthesis and the register comparison, and the whole
-sign-off of the ECO. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+fail. `make signoff` builds the layouts of all three releases, checks that
+the routed DEFs of releases 1.1 and 1.2 carry their released SHA-256 (their
+sign-offs stand from runs 009 and 011 on those files), and then runs release
+1.3's own checks and its whole sign-off, with both antenna decks beside it
+(about 70 minutes and 15 GB for the two). `make signoff-all` signs off all
+three configurations. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty for each corner, netlists, SPEF, SDC of each
-mode, and the timing views of both PHY interfaces) of both releases and
-checks them as the chip will read them: the SDC files read back on the
+mode, and the timing views of both PHY interfaces) of releases 1.1 and 1.3
+and checks them as the chip will read them: the SDC files read back on the
 netlist and parasitics alone, the timing models against the flat netlist, and
 the LEF against the floorplan and against release 1.0's pins.
 `make handoff-negative` shows each of those checks failing on a bad input.
@@ -190,7 +225,7 @@ hand-off SDC back, KLayout for the GDS merge, Verilator, ImageMagick's
 | `tb/`, `tests/` | the self-checking testbench and its reference model, the netlist checks' testbenches, and the inputs the project writes (`tests/cases/`) |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and hand-off scripts |
-| `eco/` | release 1.2's RTL and testbench patches, the ECO script and its make rules |
+| `eco/` | release 1.2's RTL and testbench patches, the ECO script and its make rules; release 1.3's spare-cell sites, ECO script and make rules |
 | `tools/` | the tool-specific make includes, synthesis script and versions |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `scripts/` | the project's own checks |

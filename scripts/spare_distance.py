@@ -62,7 +62,10 @@ def read_sites(path):
                 if fields[0] == "cluster" and len(fields) == 4:
                     clusters[fields[1]] = (int(fields[2]), int(fields[3]))
                     continue
+                # ties and clock connections are the ECO's, not places
                 if fields[0] == "pin" and len(fields) == 4:
+                    continue
+                if fields[0] == "wire" and len(fields) >= 4 and len(fields) % 2 == 0:
                     continue
             except ValueError:
                 pass

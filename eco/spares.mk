@@ -144,6 +144,23 @@ antenna-decks-negative: $(ANTENNA_DIR)/strict.drc
 	$(call antenna_report,$(ANTENNA_BAD)); test $$? -eq 1 \
 	  && grep "^FAIL strict Ant.b_Metal2 ratio .* on jumped$$" $(ANTENNA_BAD)/report.log
 
+# Every endpoint's slack in release 1.2 and 1.3, each mode and corner, and the
+# endpoints that lost more than 10 ps with the clock leaf of their register
+ENDPOINTS_DIR := $(SPARES_DIR)/endpoints
+
+.PHONY: spares-endpoints
+
+spares-endpoints: $(SPARES_DEF) $(ECO_DEF)
+	mkdir -p $(ENDPOINTS_DIR)
+	for mode in func shift; do \
+	  DB=$(abspath $(ECO_DB)) MODE_SDC=$(abspath constraints/$(TOP).$$mode.sdc) OUT=$(abspath $(ENDPOINTS_DIR))/eco.$$mode \
+	    $(LAYOUT_ENV) $(PNR) -no_init -threads 4 -exit -log $(ENDPOINTS_DIR)/eco.$$mode.log scripts/endpoint_slacks.tcl || exit 1; \
+	  DB=$(abspath $(SPARES_DB)) MODE_SDC=$(abspath constraints/$(TOP).$$mode.sdc) OUT=$(abspath $(ENDPOINTS_DIR))/spares.$$mode \
+	    $(LAYOUT_ENV) $(PNR) -no_init -threads 4 -exit -log $(ENDPOINTS_DIR)/spares.$$mode.log scripts/endpoint_slacks.tcl || exit 1; \
+	done
+	python3 scripts/compare_endpoints.py --before $(ENDPOINTS_DIR)/eco --after $(ENDPOINTS_DIR)/spares \
+	  --def $(SPARES_DEF) --sites $(SPARES_SITES) --output $(ENDPOINTS_DIR)/lost.txt
+
 # Own checks on release 1.3's routed design. Spare flops stay off the scan
 # chains, so the floorplan check passes over them by name, and fails on any
 # other flop on no chain.

@@ -20,8 +20,11 @@ Release 1.3 adds 70 clusters of spare cells to release 1.2's routed block, so
 that a later fix can be made in the metal layers alone. It changes no
 function, moves no placed cell, and keeps the clock trees, pins and outline.
 A chip that holds release 1.2 must take the GDS, both netlists, the SPEF and
-the Liberty of each corner from ``build/spares/handoff/``. The LEF is
-release 1.0's, and the SDC of release 1.1 and 1.2 stays valid. The spare
+the Liberty of each corner, and the SDC of each mode, from
+``build/spares/handoff/``. The LEF's size and pins are release 1.0's. The
+hand-off SDC names the registers nearest the mean clock arrival, which the
+spare clock gates moved by 1.4 ps, so it is written and read back from
+release 1.3's own layout; release 1.1's SDC was not read back on it. The spare
 cells are the only cells of the block that drive nothing.
 
 Spare cells
@@ -447,13 +450,18 @@ or were not run at this size, and the chip must cover them.
 * DRC and LVS take the SRAM macros as black boxes. Their layouts come from the
   kit as they are, and the chip's own DRC on the merged GDS is the first to
   look inside them.
-* The kit's extra DRC rules and its density rules were not run. The sign-off
-  command leaves the extra rules out for a design of over 10,000 cells, also
-  in a release, and the block has no metal fill, so density must be met with
-  the chip's fill over the block.
-* The stricter antenna deck, which counts a driver joined only by a higher
-  metal, was not run. The block's own antenna check and the sign-off antenna
-  check pass.
+* The kit's density rules were not run, and the block has no metal fill, so
+  density must be met with the chip's fill over the block. The kit's extra
+  DRC rules ran on release 1.3's GDS in its record run (``runs/012_release_1_3.rst``):
+  the main rules and four of the six jobs of extra rules (LU.a, LU.d,
+  LU.d1, and the metal, via, fill and slot rules) found nothing; the
+  front-end extra rules and LU.c, LU.c1 had not ended after 110 minutes and
+  have not been run to their end on this block, so the chip's own run of
+  them is the first complete one.
+* Both forms of the kit's antenna deck ran on release 1.3's GDS: the kit's
+  deck and a stricter form that does not count a driver joined only by a
+  higher metal, with a ratio up to 220 allowed. Neither found a marker on release 1.3's GDS (run 013), so
+  no net needs a diode or a hop for them.
 * The views were read back in the block's own sessions (see above), not at a
   real chip level, and the typical corner's model and SPEF were not checked.
   Shift-mode timing is in the hand-off SDC and the SPEF, but no timing model of

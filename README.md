@@ -41,7 +41,28 @@ goals (at most 2,000 cells added, 3,000 nets rerouted and 65 mW).
 `runs/012_release_1_3.rst` gives the plan, its review and the measurement.
 `doc/integration.rst` says how a metal-only change takes a spare cell.
 
-Release 1.3 is not yet signed off: its record and release runs have not ended, and release 1.2 stands until they pass.
+![spare-cell clusters](doc/tsn_bridge_spares.png)
+
+The picture shows the whole block with the 70 clusters circled and numbered,
+drawn by `make doc-spares-picture` from the working build, whose routed DEF
+equals that of runs 012 and 013.
+
+Release 1.3 is commit cd88310. Run 013 built it from a clean checkout with an
+empty build folder: `make signoff SIGNOFF_FLAGS="--release -j 6"` found the
+rebuilt DEFs of releases 1.1 and 1.2 with their released SHA-256, ended
+**SIGNOFF PASS** on `signoff/tsn_bridge_spares.toml` with the release bars
+(31 checks, every goal met), and the kit's antenna deck and its stricter form
+found no marker on its GDS; `make handoff` and `make handoff-negative` then
+exited 0 (`runs/013_release_1_3.rst`). Run 012, the record run of the same commit from another clean checkout,
+passed every check but DRC, whose kit's main rules and four of the six jobs
+of its extra rules found nothing on the final GDS; the two longest extra
+jobs (the front-end extra rules, and LU.c) had not ended after 110 minutes
+of CPU when the work was landed, so that run has no verdict and the record
+run is still to be repeated to its end (`runs/012_release_1_3.rst`). The hand-off views of
+release 1.3 are in `build/spares/handoff/`, and `doc/integration.rst` says
+which of them a chip must take. `signoff/pending` is empty. Later commits add
+only the run records and these lines. Releases 1.2, 1.1 and 1.0 are the
+previous releases.
 
 ## Release 1.2 (previous release)
 
@@ -71,7 +92,7 @@ clean checkout, `make signoff SIGNOFF_FLAGS=--release` ended **SIGNOFF PASS**
 on both configurations with the release bars (30 and 31 checks), and
 `make handoff` and `make handoff-negative` exited 0
 (`runs/011_release_1_2.rst`). The hand-off views of release 1.2 are in
-`build/eco/handoff/`, and `doc/integration.rst` says which of them a chip
+`build/eco/handoff/` (now `make eco-handoff`), and `doc/integration.rst` says which of them a chip
 must take. `signoff/pending` is empty. Later commits add only the run
 records and these lines. Releases 1.1 and 1.0 are the previous releases.
 
@@ -110,21 +131,23 @@ interfaces.
 
 ## Targets and results
 
-All figures come from release 1.2's sign-off of the ECO
-(`runs/010_release_1_2_eco.rst`): its sign-off report, the project's own
-checks on the same routed design, the hand-off reports and the testbench
-logs. The rows of release 1.1's goals give release 1.1's figures (run 008)
-beside them, and the run record compares every row with run 008.
+All figures come from release 1.3's sign-off (`runs/012_release_1_3.rst`):
+its sign-off report, the project's own checks on the same routed design, the
+hand-off reports and the testbench logs. The rows of earlier releases' goals
+give those releases' figures beside them, and the run record compares every
+row with run 010 (release 1.2).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| cells added by the ECO (goal of release 1.2) | at most 150 | 56 | met |
-| nets rerouted by the ECO (goal of release 1.2) | at most 1,000 | 243 | met |
-| power at the workload (goal of releases 1.1 and 1.2) | at most 65 mW | 62.21 mW, typical corner (62.20 in release 1.1, 87.08 in release 1.0) | met |
-| placed cells (goal of release 1.1) | at most 84,000 | 83,907 in release 1.1; release 1.2 adds 56, so 83,963 | met in release 1.1, not a goal of release 1.2 |
-| placed cells | about 31,000 (plan) | 65,493 synthesized from the patched RTL, 83,963 placed | over the plan's estimate, within the size bar |
+| cells added by the spare-cell ECO (goal of release 1.3) | at most 2,000 | 1,400 (70 clusters of 15 spares and 5 tie cells) | met |
+| nets rerouted by the spare-cell ECO (goal of release 1.3) | at most 3,000 | 911 | met |
+| every register within 200 um of a spare of each kind | 200 um | 182.4 um farthest (nor2), 79 to 81 um on average by kind | met |
+| cells added and nets rerouted by the ECO of release 1.2 | at most 150 and 1,000 | 56 and 243 | met in release 1.2 |
+| power at the workload (goal of releases 1.1 to 1.3) | at most 65 mW | 62.33 mW, typical corner (62.21 in release 1.2, 62.20 in release 1.1, 87.08 in release 1.0) | met |
+| placed cells (goal of release 1.1) | at most 84,000 | 83,907 in release 1.1; releases 1.2 and 1.3 add 56 and 1,400, so 85,363 | met in release 1.1, not a goal since |
+| placed cells | about 31,000 (plan) | 65,493 synthesized from the patched RTL, 85,363 placed | over the plan's estimate, within the size bar |
 | utilization at the floorplan | 53% | 52.2% of the frozen core, synthesized cells and macros | met, outline of release 1.0 |
-| utilization after routing | 53%, -3 to +6 points | 56.1%, with the clock trees, repair and hold cells, ties and diodes | met |
+| utilization after routing | 53%, -3 to +6 points | 56.6%, with the clock trees, repair and hold cells, ties, diodes and spares | met |
 | outline and pins | at most 4,710,000 um2, 2:1 east-west, pins as released | 3,067.2 x 1,534.68 um die, 4,707,170 um2, every pin equal to release 1.0's | met |
 | setup, every mode and corner | no negative slack | +0.125 ns (func, slow, max RC) | met |
 | hold, every mode and corner | no negative slack | +0.076 ns (shift, fast, min RC) | met |
@@ -133,7 +156,7 @@ beside them, and the run record compares every row with run 008.
 | cut-through jitter, each direction | at most 1 cycle | 0.00 in the workload, 1.00 in the ppm runs (A to B and B to A) | met |
 | frame interval at line rate, port A and port B | at most 84 cycles | 84.00 and 84.00 cycles | met |
 | same bench on the final netlist | pass | all 11 bench runs pass on the final netlist from four start states (sign-off gatesim) | met |
-| clk_core insertion / skew | 2.7 ns / 0.6 ns | 1.892 / 0.319 ns slow, 0.815 / 0.138 ns fast (mean 1.670 and 0.723) | met |
+| clk_core insertion / skew | 2.7 ns / 0.6 ns | 1.893 / 0.318 ns slow, 0.816 / 0.139 ns fast (mean 1.672 and 0.723) | met |
 | rx clock insertion, port A / B | 1.0 ns | 0.890 / 0.799 ns slow over every register, 0.642 to 0.711 / 0.622 to 0.690 ns at the capture flops | met |
 | rx capture skew, port A / B | 0.15 ns | 0.001 / 0.003 ns slow, 0.001 / 0.001 ns fast | met |
 | rx capture setup, port A / B | positive at both corners | 1.434 / 1.410 ns slow, 1.324 / 1.320 ns fast | met |
@@ -141,7 +164,8 @@ beside them, and the run record compares every row with run 008.
 | tx data-to-clock skew at the pins, port A | within +-0.6 ns | +0.059 to +0.240 ns slow, +0.022 to +0.092 ns fast | met |
 | tx data-to-clock skew at the pins, port B | within +-0.6 ns | +0.054 to +0.233 ns slow, +0.021 to +0.090 ns fast | met |
 | static IR drop | 2.5% per rail, 1.0% the block's share | 0.08% (0.91 mV), fed at the TopMetal1 pins | met |
-| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes) | met, extra rules not run |
+| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); extra rules: 0 markers in the main rules and four of six jobs, two jobs not ended (run 012) | met for the main rules; extra rules open |
+| antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either (run 013) | met |
 | coverage | 90% of lines and branches | 97.3% lines, 96.8% branches | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | met |
 

@@ -1,6 +1,14 @@
 include = "signoff/tsn_bridge.limits.toml"
 design = "build/eco/design.json"
 
+# The kit's extra DRC rules run in six single-core jobs on this block's
+# 4.66 mm2 GDS. Two of them (the front-end extra rules, and LU.c with LU.c1)
+# had not ended after 98 minutes in the early DRC run of release 1.3 and after
+# 110 minutes in run 012, and may outlast the drc check's time-out for a large
+# IHP cell (3 hours); three times every time-out lets them end in the record
+# run, where a time-out would fail the check.
+patience = 3
+
 # Release 1.3, spare cells on release 1.2's routed database: release 1.2's
 # patched RTL and netlist, and the layout that the spare-cell stage writes
 [vars]

@@ -452,15 +452,17 @@ or were not run at this size, and the chip must cover them.
   look inside them.
 * The kit's density rules were not run, and the block has no metal fill, so
   density must be met with the chip's fill over the block. The kit's extra
-  DRC rules ran on release 1.3's GDS in its record run (``runs/012_release_1_3.rst``):
-  the main rules and four of the six jobs of extra rules (LU.a, LU.d,
-  LU.d1, and the metal, via, fill and slot rules) found nothing; the
-  front-end extra rules and LU.c, LU.c1 had not ended after 110 minutes and
-  have not been run to their end on this block, so the chip's own run of
-  them is the first complete one.
+  DRC rules ran on release 1.3's GDS in its record runs
+  (``runs/012_release_1_3.rst``, ``runs/014_release_1_3.rst``): the main
+  rules and four of the six jobs of extra rules (LU.a, LU.d, LU.d1, and the
+  metal, via, fill and slot rules) found nothing; the front-end extra rules
+  and LU.c, LU.c1 have never run to their end on this block (after four hours, the
+  front-end job had got through 16 of its 181 rules and the LU.c job through
+  none),
+  so the chip's own run of them is the first complete one.
 * Both forms of the kit's antenna deck ran on release 1.3's GDS: the kit's
   deck and a stricter form that does not count a driver joined only by a
-  higher metal, with a ratio up to 220 allowed. Neither found a marker on release 1.3's GDS (run 013), so
+  higher metal, with a ratio up to 220 allowed. Neither found a marker on release 1.3's GDS (runs 013 to 015), so
   no net needs a diode or a hop for them.
 * The views were read back in the block's own sessions (see above), not at a
   real chip level, and the typical corner's model and SPEF were not checked.

@@ -653,3 +653,6 @@ machine's memory they were held from 06:24, and at 06:40 a memory guard
 (a watcher of free memory, outside the project) killed them at 1.1 GB free,
 so run 012's make could not end with exit 0. Both decks ran in full on run
 013's GDS, whose layout is the same DEF, and found nothing.
+
+Run 014 repeated the record run on commit 4fb4065, with ``patience = 3``
+(``runs/014_release_1_3.rst``).

@@ -47,22 +47,30 @@ The picture shows the whole block with the 70 clusters circled and numbered,
 drawn by `make doc-spares-picture` from the working build, whose routed DEF
 equals that of runs 012 and 013.
 
-Release 1.3 is commit cd88310. Run 013 built it from a clean checkout with an
-empty build folder: `make signoff SIGNOFF_FLAGS="--release -j 6"` found the
-rebuilt DEFs of releases 1.1 and 1.2 with their released SHA-256, ended
-**SIGNOFF PASS** on `signoff/tsn_bridge_spares.toml` with the release bars
-(31 checks, every goal met), and the kit's antenna deck and its stricter form
-found no marker on its GDS; `make handoff` and `make handoff-negative` then
-exited 0 (`runs/013_release_1_3.rst`). Run 012, the record run of the same commit from another clean checkout,
-passed every check but DRC, whose kit's main rules and four of the six jobs
-of its extra rules found nothing on the final GDS; the two longest extra
-jobs (the front-end extra rules, and LU.c) had not ended after 110 minutes
-of CPU when the work was landed, so that run has no verdict and the record
-run is still to be repeated to its end (`runs/012_release_1_3.rst`). The hand-off views of
-release 1.3 are in `build/spares/handoff/`, and `doc/integration.rst` says
-which of them a chip must take. `signoff/pending` is empty. Later commits add
-only the run records and these lines. Releases 1.2, 1.1 and 1.0 are the
-previous releases.
+Release 1.3 is commit 4fb4065, which adds only `patience = 3` to the
+sign-off configuration of commit cd88310. Run 015 built it from a clean
+checkout with an empty build folder: `make signoff SIGNOFF_FLAGS="--release
+-j 6"` found the rebuilt DEFs of releases 1.1 and 1.2 with their released
+SHA-256, ended **SIGNOFF PASS** on `signoff/tsn_bridge_spares.toml` with the
+release bars (31 checks, every goal met), and the kit's antenna deck and its
+stricter form found no marker on its GDS; `make handoff` and `make
+handoff-negative` then exited 0 (`runs/015_release_1_3.rst`). Run 013 had
+done the same for cd88310.
+
+The kit's extra DRC rules have not yet run to their end on release 1.3's
+GDS, so the record run that the release plan asks for is still open. The
+sign-off command runs them as six single-threaded jobs; four of them and
+the kit's main rules found nothing on the final GDS, but the front-end
+extra rules and the latch-up rules LU.c and LU.c1 had not ended in any
+record run (runs 012 and 014): after four hours the first had got through
+16 of its 181 rules and the second through none, far beyond the hour that
+was planned. Every other check of those record runs passed.
+`runs/signoff.csv` still holds release 1.3's rows from the working build's
+first layout, within the record check's 2% of the final layout's figures.
+The hand-off views of release 1.3 are in `build/spares/handoff/`, and
+`doc/integration.rst` says which of them a chip must take.
+`signoff/pending` is empty. Later commits add only the run records and
+these lines. Releases 1.2, 1.1 and 1.0 are the previous releases.
 
 ## Release 1.2 (previous release)
 
@@ -164,8 +172,8 @@ row with run 010 (release 1.2).
 | tx data-to-clock skew at the pins, port A | within +-0.6 ns | +0.059 to +0.240 ns slow, +0.022 to +0.092 ns fast | met |
 | tx data-to-clock skew at the pins, port B | within +-0.6 ns | +0.054 to +0.233 ns slow, +0.021 to +0.090 ns fast | met |
 | static IR drop | 2.5% per rail, 1.0% the block's share | 0.08% (0.91 mV), fed at the TopMetal1 pins | met |
-| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); extra rules: 0 markers in the main rules and four of six jobs, two jobs not ended (run 012) | met for the main rules; extra rules open |
-| antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either (run 013) | met |
+| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); extra rules: 0 markers in the main rules and four of six jobs, two jobs not ended (runs 012 and 014) | met for the main rules; extra rules open |
+| antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either (runs 013, 014 and 015) | met |
 | coverage | 90% of lines and branches | 97.3% lines, 96.8% branches | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | met |
 

@@ -144,6 +144,35 @@ antenna-decks-negative: $(ANTENNA_DIR)/strict.drc
 	$(call antenna_report,$(ANTENNA_BAD)); test $$? -eq 1 \
 	  && grep "^FAIL strict Ant.b_Metal2 ratio .* on jumped$$" $(ANTENNA_BAD)/report.log
 
+# The kit's deck of extra DRC rules, run by the project on windows of release
+# 1.3's GDS, where two of the sign-off's six extra-rule jobs do not end within
+# its time-out (signoff/pending). Each window runs the kit's deck unchanged,
+# flat on one core, with a 30 um border; the report fails on any marker in a
+# window's core. A gate whose Activ ends 0.10 um past it must fail on Act.c
+# alone, and the same gate with 0.30 um must pass.
+EXTRA_DIR     := $(SPARES_DIR)/extra_rules
+EXTRA_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+EXTRA_JOBS    ?= 8
+EXTRA_WINDOWS := --columns 8 --rows 4 --border 30
+EXTRA_BAD     := $(EXTRA_DIR)/short_extension
+
+.PHONY: extra-rules extra-rules-negative
+
+extra-rules: $(SPARES_GDS) extra-rules-negative
+	$(PYTHON_EXE) scripts/window_drc.py --gds $(SPARES_GDS) --top $(TOP) --deck $(EXTRA_DECK) $(EXTRA_WINDOWS) \
+	  --jobs $(EXTRA_JOBS) --folder $(EXTRA_DIR)/windows --output $(EXTRA_DIR)/extra_rules.rpt
+
+extra-rules-negative:
+	rm -rf $(EXTRA_BAD)
+	$(PYTHON_EXE) tests/drc/make_short_extension.py --output $(EXTRA_BAD)/bad.gds
+	$(PYTHON_EXE) tests/drc/make_short_extension.py --extension 0.30 --output $(EXTRA_BAD)/control.gds
+	$(PYTHON_EXE) scripts/window_drc.py --gds $(EXTRA_BAD)/control.gds --top short_extension --deck $(EXTRA_DECK) \
+	  --columns 2 --rows 1 --jobs 2 --folder $(EXTRA_BAD)/control --output $(EXTRA_BAD)/control.rpt
+	$(PYTHON_EXE) scripts/window_drc.py --gds $(EXTRA_BAD)/bad.gds --top short_extension --deck $(EXTRA_DECK) \
+	  --columns 2 --rows 1 --jobs 2 --folder $(EXTRA_BAD)/bad --output $(EXTRA_BAD)/bad.rpt > $(EXTRA_BAD)/bad.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^FAIL rule Act.c: 1 markers$$" $(EXTRA_BAD)/bad.rpt \
+	  && test "$$(grep -c '^FAIL rule' $(EXTRA_BAD)/bad.rpt)" -eq 1 || { cat $(EXTRA_BAD)/bad.log; exit 1; }
+
 # Every endpoint's slack in release 1.2 and 1.3, each mode and corner, and the
 # endpoints that lost more than 10 ps with the clock leaf of their register
 ENDPOINTS_DIR := $(SPARES_DIR)/endpoints

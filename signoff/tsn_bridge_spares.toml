@@ -3,11 +3,13 @@ design = "build/eco/design.json"
 
 # The kit's extra DRC rules run in six single-core jobs on this block's
 # 4.66 mm2 GDS. Two of them (the front-end extra rules, and LU.c with LU.c1)
-# had not ended after 98 minutes in the early DRC run of release 1.3 and after
-# 110 minutes in run 012, and may outlast the drc check's time-out for a large
-# IHP cell (3 hours); three times every time-out lets them end in the record
-# run, where a time-out would fail the check.
-patience = 3
+# do not end within the drc check's time-out for a large IHP cell (3 hours):
+# in run 014 they had not ended after more than four hours, and three times
+# every time-out (patience = 3, as in commit 4fb4065) would only
+# make the record run outlast a session. The time-out stays as the sign-off
+# command sets it, the record run's drc check fails on it, and signoff/pending
+# holds that item as the command's own limit; the project's window run of the
+# kit's deck (make extra-rules) stands in for those rules.
 
 # Release 1.3, spare cells on release 1.2's routed database: release 1.2's
 # patched RTL and netlist, and the layout that the spare-cell stage writes

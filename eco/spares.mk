@@ -149,24 +149,31 @@ antenna-decks-negative: $(ANTENNA_DIR)/strict.drc
 # its time-out (signoff/pending). Each window runs the kit's deck unchanged,
 # flat on one core, with a 30 um border; the report fails on any marker in a
 # window's core. A gate whose Activ ends 0.10 um past it must fail on Act.c
-# alone, and the same gate with 0.30 um must pass.
+# alone, the same gate with 0.30 um must pass, and with a MIM box beside it
+# must fail, since MIM's rules reach beyond the border.
 EXTRA_DIR     := $(SPARES_DIR)/extra_rules
 EXTRA_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 EXTRA_JOBS    ?= 8
 EXTRA_WINDOWS := --columns 8 --rows 4 --border 30
+# Passiv, MIM, the pad layer and LBE: the deck's rules on them reach beyond the border
+EXTRA_EMPTY   := --empty 9/0 --empty 36/0 --empty 41/0 --empty 157/0
 EXTRA_BAD     := $(EXTRA_DIR)/short_extension
 
 .PHONY: extra-rules extra-rules-negative
 
 extra-rules: $(SPARES_GDS) extra-rules-negative
-	$(PYTHON_EXE) scripts/window_drc.py --gds $(SPARES_GDS) --top $(TOP) --deck $(EXTRA_DECK) $(EXTRA_WINDOWS) \
+	$(PYTHON_EXE) scripts/window_drc.py --gds $(SPARES_GDS) --top $(TOP) --deck $(EXTRA_DECK) $(EXTRA_WINDOWS) $(EXTRA_EMPTY) \
 	  --jobs $(EXTRA_JOBS) --folder $(EXTRA_DIR)/windows --output $(EXTRA_DIR)/extra_rules.rpt
 
 extra-rules-negative:
 	rm -rf $(EXTRA_BAD)
 	$(PYTHON_EXE) tests/drc/make_short_extension.py --output $(EXTRA_BAD)/bad.gds
 	$(PYTHON_EXE) tests/drc/make_short_extension.py --extension 0.30 --output $(EXTRA_BAD)/control.gds
-	$(PYTHON_EXE) scripts/window_drc.py --gds $(EXTRA_BAD)/control.gds --top short_extension --deck $(EXTRA_DECK) \
+	$(PYTHON_EXE) tests/drc/make_short_extension.py --extension 0.30 --shape 36/0 --output $(EXTRA_BAD)/mim.gds
+	$(PYTHON_EXE) scripts/window_drc.py --gds $(EXTRA_BAD)/mim.gds --top short_extension --deck $(EXTRA_DECK) $(EXTRA_EMPTY) \
+	  --columns 2 --rows 1 --jobs 2 --folder $(EXTRA_BAD)/mim --output $(EXTRA_BAD)/mim.rpt > $(EXTRA_BAD)/mim.log 2>&1; \
+	  test $$? -eq 2 && grep -q "^ERROR layer 36/0 holds 1 shapes" $(EXTRA_BAD)/mim.rpt || { cat $(EXTRA_BAD)/mim.log; exit 1; }
+	$(PYTHON_EXE) scripts/window_drc.py --gds $(EXTRA_BAD)/control.gds --top short_extension --deck $(EXTRA_DECK) $(EXTRA_EMPTY) \
 	  --columns 2 --rows 1 --jobs 2 --folder $(EXTRA_BAD)/control --output $(EXTRA_BAD)/control.rpt
 	$(PYTHON_EXE) scripts/window_drc.py --gds $(EXTRA_BAD)/bad.gds --top short_extension --deck $(EXTRA_DECK) \
 	  --columns 2 --rows 1 --jobs 2 --folder $(EXTRA_BAD)/bad --output $(EXTRA_BAD)/bad.rpt > $(EXTRA_BAD)/bad.log 2>&1; \

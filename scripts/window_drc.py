@@ -11,10 +11,12 @@ unchanged on each window in a process of its own, and keeps each marker
 that touches its window's core. A marker in a border is judged by the
 window whose core holds it; one on a line between two cores may count twice.
 
-A rule that judges a whole polygon longer than a window (a maximum width or
-area) sees only the window's part of it, and could be missed; the deck's
-rules of that kind apply to layers that this block does not draw (filler,
-pads, MIM), which the report lists with their shape counts.
+A window sees a polygon only as far as its border reaches, so a rule whose
+reach is longer than the border could miss a marker. On the layers that this
+block draws, the deck's longest reaches are LU.a's 20 um and Slt.c's 30 um
+square, within the 30 um border. The rules of longer reach (Pad.a1, MIM.g,
+the LBE rules and the pad rules) judge layers that must then hold no shape,
+given as --empty; a shape on one of them fails the run.
 
 Exit status: 0 with no marker, 1 with markers, 2 when a window's run did
 not end, left no report, or the report lacks a rule of the deck.
@@ -40,6 +42,30 @@ def deck_rules(deck):
     """The rule names that the deck reports, from its output statements."""
     with open(deck, encoding="utf-8") as handle:
         return set(re.findall(r'\.output\("([^"]+)"', handle.read()))
+
+
+def shapes_on(gds, top, layers):
+    """{layer: number of shapes in top and below} for each 'LAYER/DATATYPE'."""
+    layout = db.Layout()
+    layout.read(gds)
+    cell = layout.cell(top)
+    if cell is None:
+        raise InputError(f"{gds}: no cell {top}")
+    counts = {}
+    for text in layers:
+        number, datatype = (int(part) for part in text.split("/"))
+        index = layout.find_layer(number, datatype)
+        counts[text] = 0 if index is None else _count(cell, index)
+    return counts
+
+
+def _count(cell, index):
+    """Shapes of one layer in the cell and every cell below it, each placement counted."""
+    shapes, found = cell.begin_shapes_rec(index), 0
+    while not shapes.at_end():
+        found += 1
+        shapes.next()
+    return found
 
 
 def cut_windows(gds, top, columns, rows, border, folder):
@@ -115,6 +141,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=8, help="windows run at once, one core each")
     parser.add_argument("--minutes", type=float, default=120.0, help="time-out of one window's run")
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--empty", action="append", default=[], metavar="LAYER/DATATYPE",
+                        help="a layer that must hold no shape, since a rule on it reaches beyond the border")
     parser.add_argument("--output", required=True, help="the report to write")
     args = parser.parse_args()
 
@@ -125,11 +153,16 @@ def main():
         rules = deck_rules(args.deck)
         if not rules:
             raise InputError(f"{args.deck}: no output statements, not a DRC deck")
+        drawn = shapes_on(args.gds, args.top, args.empty)
         windows, die = cut_windows(args.gds, args.top, args.columns, args.rows, args.border, args.folder)
-    except (InputError, OSError, RuntimeError) as error:
+    except (InputError, OSError, RuntimeError, ValueError) as error:
         print(f"ERROR {error}")
         return 2
     lines.append(f"deck {args.deck}: {len(rules)} rules")
+    for layer, count in drawn.items():
+        lines.append(f"layer {layer}, which must hold no shape: {count} shapes")
+        if count:
+            faults.append(f"layer {layer} holds {count} shapes, and a rule on it reaches beyond the {args.border} um border")
     lines.append(f"GDS {args.gds}, cell {args.top}, {die.width():.2f} x {die.height():.2f} um, "
                  f"{len(windows)} windows ({args.columns} x {args.rows}), border {args.border} um, {args.jobs} at once")
 

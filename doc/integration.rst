@@ -447,22 +447,29 @@ Checks left to the chip
 Sign-off passed the block as a whole, but some checks do not look inside it
 or were not run at this size, and the chip must cover them.
 
-* DRC and LVS take the SRAM macros as black boxes. Their layouts come from the
-  kit as they are, and the chip's own DRC on the merged GDS is the first to
-  look inside them.
+* The sign-off's DRC and LVS take the SRAM macros as black boxes. Their
+  layouts come from the kit as they are; only the window run of the kit's
+  extra rules (below) looked inside them, and the chip's own DRC and LVS on
+  the merged GDS are the first flat ones over them.
 * The kit's density rules were not run, and the block has no metal fill, so
-  density must be met with the chip's fill over the block. The kit's extra
-  DRC rules ran on release 1.3's GDS in its record runs
-  (``runs/012_release_1_3.rst``, ``runs/014_release_1_3.rst``): the main
-  rules and four of the six jobs of extra rules (LU.a, LU.d, LU.d1, and the
-  metal, via, fill and slot rules) found nothing; the front-end extra rules
-  and LU.c, LU.c1 have never run to their end on this block (after four hours, the
-  front-end job had got through 16 of its 181 rules and the LU.c job through
-  none),
-  so the chip's own run of them is the first complete one.
+  density must be met with the chip's fill over the block.
+* The sign-off command runs the kit's extra DRC rules (``sg13g2_maximal.drc``)
+  as six flat jobs on one core each, and on this block two of them, the
+  front-end extra rules and LU.c with LU.c1, do not end within its time-out
+  (``signoff/pending`` holds that as the command's own limit; runs 014 and
+  017). The other four jobs and the main rules found nothing. The project's
+  window run of the same deck (``make extra-rules``: 32 windows with a 30 um
+  border, each on one core) ran all 272 of its rules on release 1.3's GDS
+  and found no marker in any window's core (run 016). A window cuts the
+  rows' Activ, wells and wires at its edge, and the deck marks those cuts
+  (61,402 markers, each within 0.045 um of a cut edge), which the run leaves
+  to the window whose core holds the place. That GDS holds the kit's SRAM
+  layouts, so the window run also covered their drawn shapes, with the
+  deck's own exclusions under the SRAM marker layer. A chip-level run of
+  the extra rules on the merged GDS is still the first flat one.
 * Both forms of the kit's antenna deck ran on release 1.3's GDS: the kit's
   deck and a stricter form that does not count a driver joined only by a
-  higher metal, with a ratio up to 220 allowed. Neither found a marker on release 1.3's GDS (runs 013 to 015), so
+  higher metal, with a ratio up to 220 allowed. Neither found a marker on release 1.3's GDS (runs 013 to 017), so
   no net needs a diode or a hop for them.
 * The views were read back in the block's own sessions (see above), not at a
   real chip level, and the typical corner's model and SPEF were not checked.

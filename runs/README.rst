@@ -4,8 +4,7 @@ Runs
 
 ``signoff.csv`` holds the main figures of run 008 (``tsn_bridge``, release
 1.1's database), run 010 (``tsn_bridge_eco``, the ECO of release 1.2) and
-run 012 (``tsn_bridge_spares``, the spare cells of release 1.3, from the
-working build's first layout; see run 012), written by
+run 017 (``tsn_bridge_spares``, the spare cells of release 1.3), written by
 the sign-off command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
 placement unless the stage says otherwise. Cells count every placed instance
@@ -173,4 +172,24 @@ but the macros, fill and tap cells.
      - +0.076 (shift, fast)
      - 0
      - 0 (DRC and LVS pass, antenna decks 0 markers)
+     - 4.71 (die)
+   * - `016 <016_release_1_3.rst>`_
+     - 4445c3e
+     - release 1.3, ``--release``, antenna decks, hand-off and the window run of the extra DRC rules, SIGNOFF PASS (lock compared by ``signoff lock``)
+     - 85,363 placed (1,400 added)
+     - +0.125 (sign-off, slow, max RC)
+     - 0.00
+     - +0.076 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
+     - 4.71 (die)
+   * - `017 <017_release_1_3.rst>`_
+     - 4445c3e
+     - release 1.3, sign-off with ``--record`` and the extra DRC rules, SIGNOFF OPEN: every check but ``drc`` passed, whose two extra-rule jobs ended at its time-out under the 'tool:' row
+     - 85,363 placed (1,400 added)
+     - +0.125 (sign-off, slow, max RC)
+     - 0.00
+     - +0.076 (shift, fast)
+     - 0
+     - 0 in the main rules and four of six extra-rule jobs, two ended at the time-out; LVS pass, antenna decks 0 markers
      - 4.71 (die)

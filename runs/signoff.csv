@@ -41,12 +41,12 @@ tsn_bridge_spares,core_area_um2,4.60712e+06
 tsn_bridge_spares,die_area_um2,4.70717e+06
 tsn_bridge_spares,excepted_endpoints,2144
 tsn_bridge_spares,exceptions,19
-tsn_bridge_spares,hold_slack_ns,0.075413
+tsn_bridge_spares,hold_slack_ns,0.0757
 tsn_bridge_spares,max_delays_ns,10
 tsn_bridge_spares,multicycles,-1
 tsn_bridge_spares,period_ns,8
-tsn_bridge_spares,power_mw,62.213
+tsn_bridge_spares,power_mw,62.3327
 tsn_bridge_spares,setup_slack_ns,0.124953
 tsn_bridge_spares,synth_cells,65493
 tsn_bridge_spares,timed_endpoints,73924
-tsn_bridge_spares,wire_length_um,5.7329e+06
+tsn_bridge_spares,wire_length_um,5.73646e+06

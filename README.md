@@ -47,30 +47,45 @@ The picture shows the whole block with the 70 clusters circled and numbered,
 drawn by `make doc-spares-picture` from the working build, whose routed DEF
 equals that of runs 012 and 013.
 
-Release 1.3 is commit 4fb4065, which adds only `patience = 3` to the
-sign-off configuration of commit cd88310. Run 015 built it from a clean
-checkout with an empty build folder: `make signoff SIGNOFF_FLAGS="--release
--j 6"` found the rebuilt DEFs of releases 1.1 and 1.2 with their released
-SHA-256, ended **SIGNOFF PASS** on `signoff/tsn_bridge_spares.toml` with the
-release bars (31 checks, every goal met), and the kit's antenna deck and its
-stricter form found no marker on its GDS; `make handoff` and `make
-handoff-negative` then exited 0 (`runs/015_release_1_3.rst`). Run 013 had
-done the same for cd88310.
+Release 1.3 is commit 4445c3e. It differs from commit 4fb4065 (run 015)
+in three ways: the sign-off configuration takes the sign-off command's own
+time-out again (no `patience`), `signoff/pending` holds one row whose reason
+starts with 'tool:' (below), and `make extra-rules` runs the kit's extra DRC
+rules on windows of the GDS. Run 016 built it from a clean checkout with an
+empty build folder: `make signoff SIGNOFF_FLAGS="--release -j 6"` found the
+rebuilt DEFs of releases 1.1 and 1.2 with their released SHA-256, ended
+**SIGNOFF PASS** on `signoff/tsn_bridge_spares.toml` with the release bars
+(30 checks, every goal met), and the kit's antenna deck and its stricter
+form found no marker on its GDS; `make handoff`, `make handoff-negative`
+and `make extra-rules` then exited 0 (`runs/016_release_1_3.rst`). Run 016's
+checkout lay where the sign-off command finds no locked files beside it, so
+its `lock` check had nothing to compare (N/A); `signoff lock` on a checkout
+of the same commit beside them gave LOCK PASS (0 of 56 locked files missing
+or changed).
 
-The kit's extra DRC rules have not yet run to their end on release 1.3's
-GDS, so the record run that the release plan asks for is still open. The
-sign-off command runs them as six single-threaded jobs; four of them and
-the kit's main rules found nothing on the final GDS, but the front-end
-extra rules and the latch-up rules LU.c and LU.c1 had not ended in any
-record run (runs 012 and 014): after four hours the first had got through
-16 of its 181 rules and the second through none, far beyond the hour that
-was planned. Every other check of those record runs passed.
-`runs/signoff.csv` still holds release 1.3's rows from the working build's
-first layout, within the record check's 2% of the final layout's figures.
-The hand-off views of release 1.3 are in `build/spares/handoff/`, and
-`doc/integration.rst` says which of them a chip must take.
-`signoff/pending` is empty. Later commits add only the run records and
-these lines. Releases 1.2, 1.1 and 1.0 are the previous releases.
+The sign-off command cannot run the kit's extra DRC rules to their end on
+this block. It runs them as six flat jobs on one core each; four of them
+and the kit's main rules found nothing on the final GDS, but the front-end
+extra rules and the latch-up rules LU.c and LU.c1 do not end within the
+drc check's time-out of 180 minutes, nor had they after more than four
+hours (run 014): each cell row's Activ merges into one polygon the width of
+the core, with up to 19,016 vertices, and the check of Act.c alone (gates
+enclosed by Activ) had not ended after 2 h 38 min on one core (run 016's
+probes). `signoff/pending` holds that item, `tsn_bridge_spares:drc:run`, as the command's own limit. A
+release leaves the extra rules out above 10,000 cells, so the row covers
+the record run alone, which ends **SIGNOFF OPEN** on it with every other
+check passed (run 017, `make signoff SIGNOFF_FLAGS="--record -j 8"`). The
+smallest own check stands in: `make extra-rules` runs the same deck,
+unchanged, on 32 windows of the GDS with a 30 um border (4 to 34 minutes
+a window on one core, by the load beside it), and fails on any marker in a
+window's core; on run 016's GDS, which holds the kit's SRAM layouts too, it
+found none in 94 minutes with eight windows at once, and its bad input (a
+gate whose Activ ends 0.10 um past it) fails on Act.c. Run 017 renewed `runs/signoff.csv`. The
+hand-off views of release 1.3 are in `build/spares/handoff/`, and
+`doc/integration.rst` says which of them a chip must take. Later commits
+add only the run records, these lines, a line of `tools/README.rst` and
+the window run's check of the layers that its border cannot judge. Releases 1.2, 1.1 and 1.0 are the
+previous releases.
 
 ## Release 1.2 (previous release)
 
@@ -172,8 +187,8 @@ row with run 010 (release 1.2).
 | tx data-to-clock skew at the pins, port A | within +-0.6 ns | +0.059 to +0.240 ns slow, +0.022 to +0.092 ns fast | met |
 | tx data-to-clock skew at the pins, port B | within +-0.6 ns | +0.054 to +0.233 ns slow, +0.021 to +0.090 ns fast | met |
 | static IR drop | 2.5% per rail, 1.0% the block's share | 0.08% (0.91 mV), fed at the TopMetal1 pins | met |
-| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); extra rules: 0 markers in the main rules and four of six jobs, two jobs not ended (runs 012 and 014) | met for the main rules; extra rules open |
-| antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either (runs 013, 014 and 015) | met |
+| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); extra rules: 0 markers in the main rules and four of six jobs, two jobs not ended within the sign-off's time-out (runs 014 and 017); 0 markers in the window run of all 272 rules (run 016) | met for the main rules and in the window run; the sign-off's extra-rule run open ('tool:' row) |
+| antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either (runs 013 to 017) | met |
 | coverage | 90% of lines and branches | 97.3% lines, 96.8% branches | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | met |
 
@@ -217,6 +232,7 @@ these targets:
 | spare distance by kind, and its bad input | | | `make test` (planned sites), `make signoff` (routed DEF) |
 | clock limits | `make signoff-all` | `make signoff-all` | `make signoff` |
 | kit's antenna deck and its stricter form, and a bad input | | | `make signoff` |
+| kit's extra DRC rules on windows of the GDS, and its bad inputs | | | `make extra-rules` |
 | register comparison (`make compare`) | release 1.0 against 1.1 | release 1.1 against the patched RTL | |
 | whole sign-off | `make signoff-all`, `signoff/tsn_bridge.toml` | `make signoff-all`, `signoff/tsn_bridge_eco.toml` | `make signoff`, `signoff/tsn_bridge_spares.toml` |
 | hand-off views and their checks | `make handoff`, `build/handoff/` | `make eco-handoff`, `build/eco/handoff/` | `make handoff`, `build/spares/handoff/` |
@@ -227,7 +243,10 @@ the routed DEFs of releases 1.1 and 1.2 carry their released SHA-256 (their
 sign-offs stand from runs 009 and 011 on those files), and then runs release
 1.3's own checks and its whole sign-off, with both antenna decks beside it
 (about 70 minutes and 15 GB for the two). `make signoff-all` signs off all
-three configurations. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+three configurations. `make extra-rules` runs the kit's extra DRC rules on
+32 windows of release 1.3's GDS, where the sign-off command's flat run of
+them does not end (94 minutes with eight windows at once in run 016, beside
+another run's sign-off). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty for each corner, netlists, SPEF, SDC of each
 mode, and the timing views of both PHY interfaces) of releases 1.1 and 1.3

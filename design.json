@@ -68,7 +68,8 @@
       "tb/tsn_bridge_tb.sv"
     ],
     "inc": [
-      "tests/cases"
+      "tests/cases",
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -83,7 +84,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=apb",
-      "+test=classify"
+      "+test=classify",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

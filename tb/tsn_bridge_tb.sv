@@ -45,6 +45,8 @@ module tsn_bridge_tb;
   localparam bit [15:0] REG_LDI_IN        = 16'h8000;
   localparam bit [15:0] REG_LDI_OUT       = 16'h8800;
 
+  localparam bit [31:0] ID_VALUE = 32'h54534E02;
+
   localparam int IRQ_CYCLE_START = 0;
   localparam int IRQ_RX_CLK_LOST = 2;
   localparam int IRQ_SWAP_DONE   = 4;
@@ -1906,7 +1908,7 @@ module tsn_bridge_tb;
     longint interval[$];
 
     // reset values
-    reg_expect(REG_ID, 32'h54534E01, '1, "ID");
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
     reg_expect(REG_CTRL, 0, '1, "CTRL");
     reg_expect(REG_STATUS, 0, 32'h1F, "STATUS");
     reg_expect(REG_IRQ_STATUS, 0, '1, "IRQ_STATUS");
@@ -1964,7 +1966,7 @@ module tsn_bridge_tb;
 
     // read-only registers keep their value
     reg_write(REG_ID, 0);
-    reg_expect(REG_ID, 32'h54534E01, '1, "ID after a write");
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
     reg_write(REG_LDI_IN_FRONT, 32'hFFFF);
     reg_expect(REG_LDI_IN_FRONT, 0, '1, "LDI_IN_FRONT_A after a write");
     reg_write(REG_FRAMES_OUT, 32'h55);
@@ -2276,11 +2278,11 @@ module tsn_bridge_tb;
     #1;
     rst_core_n = 1;
     apb_wait(apb_queue_request(0, REG_ID, 0), rdata, err, waits);
-    if (err ? rdata != 0 : rdata != 32'h54534E01)
+    if (err ? rdata != 0 : rdata != ID_VALUE)
       bench_error($sformatf("ID read in the first cycle after core reset: pslverr %0d, data %08h", err, rdata));
     for (int i = 0; i < 10 && err; i++)
       apb_access(0, REG_ID, 0, rdata, err, waits);
-    if (err || rdata != 32'h54534E01)
+    if (err || rdata != ID_VALUE)
       bench_error("core registers still refused 10 accesses after core reset");
 
     // core registers are back at reset, the LDI state is not
@@ -2478,7 +2480,7 @@ module tsn_bridge_tb;
     wait (bring_up_done);
     case (test_name)
       "workload", "reset_core", "reset_apb", "ppm_plus", "ppm_minus", "rx_clock_stop", "errors", "schedule",
-      "ldi", "apb", "classify": ;
+      "ldi", "apb", "classify", "repairs": ;
       default: begin
         bench_error($sformatf("unknown run %s", test_name));
         run_finished = 1;
@@ -2566,6 +2568,66 @@ module tsn_bridge_tb;
     end
   end
 
+  // repairs: one scenario for each fault repaired in the RTL, each from a fresh reset of both
+  // domains and a fresh model; +case=N runs case N alone
+  int repair_case;
+
+  task automatic fresh_start();
+    checks_on = 0;
+    sb.forgive_all();
+    cfg = new();
+    ldi = new();
+    sb = new(cfg, ldi);
+    sb.core_period = core_period;
+    gate_model[0] = new();
+    gate_model[1] = new();
+    release_resets();
+  endtask
+
+`include "repairs_queue.svh"
+`include "repairs_gates.svh"
+`include "repairs_host.svh"
+`include "repairs_path.svh"
+`include "repairs_rx.svh"
+
+  task automatic run_repairs();
+    bit first = 1;
+    for (int c = 1; c <= 15; c++) begin
+      if (repair_case != 0 && repair_case != c)
+        continue;
+      if (!first)
+        fresh_start();
+      first = 0;
+      $display("repair case %0d at %0t", c, $realtime);
+      case (c)
+        1:  repair_case_1();
+        2:  repair_case_2();
+        3:  repair_case_3();
+        4:  repair_case_4();
+        5:  repair_case_5();
+        6:  repair_case_6();
+        7:  repair_case_7();
+        8:  repair_case_8();
+        9:  repair_case_9();
+        10: repair_case_10();
+        11: repair_case_11();
+        12: repair_case_12();
+        13: repair_case_13();
+        14: repair_case_14();
+        15: repair_case_15();
+        default: ;
+      endcase
+    end
+  endtask
+
+  initial begin
+    wait (bring_up_done);
+    if (test_name == "repairs") begin
+      run_repairs();
+      run_finished = 1;
+    end
+  end
+
   // main
   initial begin
     real value;
@@ -2575,6 +2637,7 @@ module tsn_bridge_tb;
       seed = number;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
+    void'($value$plusargs("case=%d", repair_case));
     rand_state = 32'(seed) * 32'd2654435761 + 32'd7;
 
     cfg = new();
@@ -2602,6 +2665,7 @@ module tsn_bridge_tb;
       "ppm_plus", "ppm_minus": watchdog_us = 1200.0;
       "schedule":              watchdog_us = 2000.0;
       "errors":                watchdog_us = 800.0;
+      "repairs":               watchdog_us = 3000.0;
       default:                 watchdog_us = 600.0;
     endcase
     rx_phase[0] = 0.1 + random_below(7800) / 1000.0;

@@ -1,0 +1,52 @@
+# The own register tests in the simulator, on rtl/; included by the Makefile
+
+TESTS_DIR := $(abspath $(BUILD))/tests
+
+# The bench's own file list, less the main bench, gives the memory and cell models.
+# $(1) is the RTL, $(2) the test's file, $(3) its top and $(4) the log.
+own_test = mkdir -p $(dir $(4)) && grep -v '^tb/tsn_bridge_tb.sv$$' tb/files.f > $(dir $(4))files.f && \
+  $(SIM) -f $(dir $(4))files.f $(1) $(2) --top $(3) > $(4) 2>&1
+
+# counters stop at their limit, FRAMES_OUT wraps
+COUNTER_TEST_WORK  := $(TESTS_DIR)/counter_limits
+COUNTER_TEST_CASES := counters_wrap frames_out_saturate
+
+.PHONY: counter-test counter-test-negative unchanged-registers-test unchanged-registers-test-negative
+
+counter-test:
+	$(call own_test,$(RTL),tests/counter_limits_tb.sv,counter_limits_tb,$(COUNTER_TEST_WORK)/run.log); \
+	  status=$$?; grep -h "BENCH" $(COUNTER_TEST_WORK)/run.log || tail -20 $(COUNTER_TEST_WORK)/run.log; exit $$status
+
+# Each case must fail the test on the counters themselves (exit 1, not a build error).
+counter-test-negative:
+	for case in $(COUNTER_TEST_CASES); do \
+	  mkdir -p $(COUNTER_TEST_WORK)/$$case; \
+	  sed -f tests/cases/$$case.sed rtl/reg_bank.sv > $(COUNTER_TEST_WORK)/$$case/reg_bank.sv; \
+	  ! cmp -s rtl/reg_bank.sv $(COUNTER_TEST_WORK)/$$case/reg_bank.sv || { echo "$$case: the edit matches nothing"; exit 1; }; \
+	  $(call own_test,$(filter-out %/reg_bank.sv,$(RTL)) $(COUNTER_TEST_WORK)/$$case/reg_bank.sv,tests/counter_limits_tb.sv,counter_limits_tb,$(COUNTER_TEST_WORK)/$$case/run.log); \
+	  status=$$?; \
+	  grep -h "BENCH FAIL" $(COUNTER_TEST_WORK)/$$case/run.log; \
+	  test $$status -eq 1 && grep -q "BENCH ERROR .* after [0-9] events reads" $(COUNTER_TEST_WORK)/$$case/run.log \
+	    || { echo "$$case: the counter test did not fail as it must (exit $$status)"; exit 1; }; \
+	done
+
+# registers that no bench run moves
+UNCHANGED_TEST_WORK := $(TESTS_DIR)/unchanged_registers
+UNCHANGED_TEST_CASE := header_ready_stuck
+
+unchanged-registers-test:
+	$(call own_test,$(RTL),tests/unchanged_registers_tb.sv,unchanged_registers_tb,$(UNCHANGED_TEST_WORK)/run.log); \
+	  status=$$?; grep -h "BENCH" $(UNCHANGED_TEST_WORK)/run.log || tail -20 $(UNCHANGED_TEST_WORK)/run.log; exit $$status
+
+# The classifier with its header flag stuck must fail the test on the frame after a
+# fragment (exit 1, not a build error).
+unchanged-registers-test-negative:
+	mkdir -p $(UNCHANGED_TEST_WORK)/$(UNCHANGED_TEST_CASE)
+	sed -f tests/cases/$(UNCHANGED_TEST_CASE).sed rtl/classifier.sv > $(UNCHANGED_TEST_WORK)/$(UNCHANGED_TEST_CASE)/classifier.sv
+	! cmp -s rtl/classifier.sv $(UNCHANGED_TEST_WORK)/$(UNCHANGED_TEST_CASE)/classifier.sv
+	$(call own_test,$(filter-out %/classifier.sv,$(RTL)) $(UNCHANGED_TEST_WORK)/$(UNCHANGED_TEST_CASE)/classifier.sv,tests/unchanged_registers_tb.sv,unchanged_registers_tb,$(UNCHANGED_TEST_WORK)/$(UNCHANGED_TEST_CASE)/run.log); \
+	  status=$$?; \
+	  grep -h "BENCH FAIL" $(UNCHANGED_TEST_WORK)/$(UNCHANGED_TEST_CASE)/run.log; \
+	  test $$status -eq 1 && grep -q "BENCH ERROR .* the frame after a fragment of 3 bytes never left" \
+	    $(UNCHANGED_TEST_WORK)/$(UNCHANGED_TEST_CASE)/run.log \
+	    || { echo "$(UNCHANGED_TEST_CASE): the test did not fail as it must (exit $$status)"; exit 1; }

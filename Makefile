@@ -14,11 +14,7 @@ stamp = $(shell python3 scripts/stamp.py $(BUILD)/stamps/$(1).sha256 $(2))
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
-include tools/eco.mk
-include tools/compare.mk
-include tools/eco_tests.mk
-include tools/unchanged_tests.mk
+include tools/tests.mk
 include eco/spares.mk
 
 ifndef ECO_NESTED
@@ -27,25 +23,17 @@ handoff-negative: spares-handoff-negative
 endif
 
 .PHONY: all test doc-picture routed-checks cell-breakdown phy-timing-doc bench-signoff early checks check-floorplan check-floorplan-negative \
-        netlist-checks netlist-checks-negative signoff clean eco-bench-signoff
+        netlist-checks netlist-checks-negative signoff signoff-block signoff-layouts clean
 
 all: spares
 
 # what every landing must pass
 test: check-tools bench-signoff synth equivalence place equivalence-placed early checks \
-  eco-bench-signoff eco-counter-test eco-counter-test-negative eco-synth eco-equivalence \
-  spares-bench-signoff spare-distance spare-distance-negative unchanged-registers-test unchanged-registers-test-negative
+  counter-test counter-test-negative unchanged-registers-test unchanged-registers-test-negative \
+  spare-distance spare-distance-negative
 
 bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
-
-# the patched testbench on the patched RTL of release 1.2
-eco-bench-signoff: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
-
-# release 1.3 keeps release 1.2's RTL and bench
-spares-bench-signoff: $(ECO_DESIGN)
-	$(SIGNOFF) run $(SPARES_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spares_bench
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
@@ -86,16 +74,16 @@ routed-checks: $(FINAL_DEF) $(FINAL_NETLIST) clock-report clock-report-negative
 	SIM="$(SIM)" python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --work $(NETCHECK)/reset_xcheck_routed
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
-# Release 1.3 alone, once the layouts of releases 1.1 and 1.2 that it stands on
-# are the released ones; signoff-all signs off all three.
-signoff: released-defs
-	+$(MAKE) -j2 antenna-decks antenna-decks-negative signoff-spares
+# The block, then the block with its spare cells, one sign-off at a time beside
+# the antenna decks.
+signoff:
+	+$(MAKE) -j2 antenna-decks antenna-decks-negative signoff-layouts
 
-signoff-frozen: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
+signoff-layouts: signoff-block
+	+$(MAKE) signoff-spares
+
+signoff-block: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PNG) routed-checks
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
-
-signoff-eco: eco eco-timing eco-checks eco-synth compare
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 # doc/phy_timing.rst from the hand-off run's PHY timing reports, RUN naming that run
 phy-timing-doc: $(HANDOFF_DIR)/tsn_bridge.phy_timing.slow.rpt $(HANDOFF_DIR)/tsn_bridge.phy_timing.fast.rpt

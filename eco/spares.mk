@@ -1,21 +1,13 @@
-# Release 1.3: spare-cell clusters on release 1.2's routed database, their
-# hand-off views and checks
+# Spare-cell clusters on the routed block, their hand-off views and checks
 
 SPARES_CONFIG := signoff/$(TOP)_spares.toml
 SPARES_SITES  := eco/spare_sites.tsv
 REGISTER_PLACES := eco/register_places.tsv
 STDCELL_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
-# Release 1.3 stands on these two layouts, whose sign-offs are those of
-# release 1.1 and 1.2
-RELEASED_DEFS := eco/released_defs.sha256
+.PHONY: spare-distance spare-distance-negative spare-plan
 
-.PHONY: released-defs spare-distance spare-distance-negative
-
-released-defs: $(FINAL_DEF) $(ECO_DEF)
-	sha256sum --check $(RELEASED_DEFS)
-
-# The plan's sites against release 1.2's registers, in CI; the final DEF in
+# The plan's sites against the routed block's registers, in CI; the final DEF in
 # spares-checks
 spare-distance:
 	python3 scripts/spare_distance.py --sites $(SPARES_SITES) --registers $(REGISTER_PLACES)
@@ -28,6 +20,7 @@ spare-distance-negative:
 ifndef ECO_NESTED
 SPARES_DIR     := $(BUILD)/spares
 SPARES_STAMP    = $(call stamp,spares,eco/spares.tcl $(SPARES_SITES) $(LAYOUT_SETTINGS) $(LAYOUT_SDC))
+SPARES_PLAN    := $(SPARES_DIR)/plan
 SPARES_EDITED  := $(SPARES_DIR)/$(TOP).edited.odb
 SPARES_ROUTED  := $(SPARES_DIR)/$(TOP).routed.odb
 SPARES_DB      := $(SPARES_DIR)/$(TOP).spares.odb
@@ -42,7 +35,24 @@ SPARES_SHIFT   := $(SPARES_DIR)/$(TOP).spares.shift.rpt
 
 spares: $(SPARES_DEF) $(SPARES_GDS) $(SPARES_NETLIST)
 
-$(SPARES_EDITED): $(SPARES_STAMP) $(ECO_DEF)
+# The committed plan must be the one that the routed block gives, since the
+# sites are free only in that layout. After a new layout, make spare-plan
+# copies the new plan into eco/ for its commit.
+$(SPARES_PLAN)/spare_sites.tsv $(SPARES_PLAN)/register_places.tsv &: $(FINAL_DEF) scripts/spare_plan.py
+	mkdir -p $(SPARES_PLAN)
+	python3 scripts/spare_plan.py --def $(FINAL_DEF) --lef $(STDCELL_LEF) \
+	  --output $(SPARES_PLAN)/spare_sites.tsv --registers $(SPARES_PLAN)/register_places.tsv
+
+$(SPARES_PLAN)/checked: $(SPARES_PLAN)/spare_sites.tsv $(SPARES_PLAN)/register_places.tsv $(SPARES_SITES) $(REGISTER_PLACES)
+	cmp $(SPARES_PLAN)/spare_sites.tsv $(SPARES_SITES) && cmp $(SPARES_PLAN)/register_places.tsv $(REGISTER_PLACES) \
+	  || { echo "FAIL: $(SPARES_SITES) is not the plan of this layout (make spare-plan)"; exit 1; }
+	touch $@
+
+spare-plan: $(SPARES_PLAN)/spare_sites.tsv $(SPARES_PLAN)/register_places.tsv
+	cp $(SPARES_PLAN)/spare_sites.tsv $(SPARES_SITES)
+	cp $(SPARES_PLAN)/register_places.tsv $(REGISTER_PLACES)
+
+$(SPARES_EDITED): $(SPARES_STAMP) $(FINAL_DEF) $(SPARES_PLAN)/checked
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) SPARES_STEP=edit $(PNR) $(PNR_FLAGS) -exit -log $(@D)/edit.log eco/spares.tcl
 	grep "^SPARES:" $(@D)/edit.log
@@ -117,8 +127,8 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK) scripts/strict_antenna.py
 	mkdir -p $(@D)
 	python3 scripts/strict_antenna.py --deck $< --output $@
 
-# Both decks at once: on release 1.2's GDS the kit's took 70 minutes and 9.3 GB,
-# the strict one 64 minutes and 5.3 GB, each on about one core.
+# Both decks at once: on release 1.3's GDS (run 017) the kit's took 67 minutes
+# and 9.4 GB, the strict one 61 minutes and 5.0 GB, each on about one core.
 $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb &: $(SPARES_GDS) $(ANTENNA_DIR)/strict.drc
 	rm -f $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb
 	( $(call antenna_run,kit,$(ANTENNA_DECK),$(SPARES_GDS),$(TOP),$(ANTENNA_DIR)) ) & kit=$$!; \
@@ -144,8 +154,8 @@ antenna-decks-negative: $(ANTENNA_DIR)/strict.drc
 	$(call antenna_report,$(ANTENNA_BAD)); test $$? -eq 1 \
 	  && grep "^FAIL strict Ant.b_Metal2 ratio .* on jumped$$" $(ANTENNA_BAD)/report.log
 
-# The kit's deck of extra DRC rules, run by the project on windows of release
-# 1.3's GDS, where two of the sign-off's six extra-rule jobs do not end within
+# The kit's deck of extra DRC rules, run by the project on windows of the
+# spares' GDS, where two of the sign-off's six extra-rule jobs do not end within
 # its time-out (signoff/pending). Each window runs the kit's deck unchanged,
 # flat on one core, with a 30 um border; the report fails on any marker in a
 # window's core. A gate whose Activ ends 0.10 um past it must fail on Act.c
@@ -180,24 +190,25 @@ extra-rules-negative:
 	  test $$? -eq 1 && grep -q "^FAIL rule Act.c: 1 markers$$" $(EXTRA_BAD)/bad.rpt \
 	  && test "$$(grep -c '^FAIL rule' $(EXTRA_BAD)/bad.rpt)" -eq 1 || { cat $(EXTRA_BAD)/bad.log; exit 1; }
 
-# Every endpoint's slack in release 1.2 and 1.3, each mode and corner, and the
-# endpoints that lost more than 10 ps with the clock leaf of their register
+# Every endpoint's slack without and with the spares, each mode and corner, and
+# the endpoints that lost more than 10 ps with the clock leaf of their register
 ENDPOINTS_DIR := $(SPARES_DIR)/endpoints
+FINAL_DB      := $(BUILD)/route/$(TOP).final.odb
 
 .PHONY: spares-endpoints
 
-spares-endpoints: $(SPARES_DEF) $(ECO_DEF)
+spares-endpoints: $(SPARES_DEF) $(FINAL_DEF)
 	mkdir -p $(ENDPOINTS_DIR)
 	for mode in func shift; do \
-	  DB=$(abspath $(ECO_DB)) MODE_SDC=$(abspath constraints/$(TOP).$$mode.sdc) OUT=$(abspath $(ENDPOINTS_DIR))/eco.$$mode \
-	    $(LAYOUT_ENV) $(PNR) -no_init -threads 4 -exit -log $(ENDPOINTS_DIR)/eco.$$mode.log scripts/endpoint_slacks.tcl || exit 1; \
+	  DB=$(abspath $(FINAL_DB)) MODE_SDC=$(abspath constraints/$(TOP).$$mode.sdc) OUT=$(abspath $(ENDPOINTS_DIR))/block.$$mode \
+	    $(LAYOUT_ENV) $(PNR) -no_init -threads 4 -exit -log $(ENDPOINTS_DIR)/block.$$mode.log scripts/endpoint_slacks.tcl || exit 1; \
 	  DB=$(abspath $(SPARES_DB)) MODE_SDC=$(abspath constraints/$(TOP).$$mode.sdc) OUT=$(abspath $(ENDPOINTS_DIR))/spares.$$mode \
 	    $(LAYOUT_ENV) $(PNR) -no_init -threads 4 -exit -log $(ENDPOINTS_DIR)/spares.$$mode.log scripts/endpoint_slacks.tcl || exit 1; \
 	done
-	python3 scripts/compare_endpoints.py --before $(ENDPOINTS_DIR)/eco --after $(ENDPOINTS_DIR)/spares \
+	python3 scripts/compare_endpoints.py --before $(ENDPOINTS_DIR)/block --after $(ENDPOINTS_DIR)/spares \
 	  --def $(SPARES_DEF) --sites $(SPARES_SITES) --output $(ENDPOINTS_DIR)/lost.txt
 
-# Own checks on release 1.3's routed design. Spare flops stay off the scan
+# Own checks on the routed design with its spares. Spare flops stay off the scan
 # chains, so the floorplan check passes over them by name, and fails on any
 # other flop on no chain.
 SPARES_HANDOFF_DIR := $(SPARES_DIR)/handoff
@@ -220,9 +231,9 @@ spares-checks-negative: $(SPARES_DEF)
 spares-clock-report: spares-spef
 	python3 scripts/clock_report.py --def $(SPARES_DEF) --spef-dir $(SPARES_HANDOFF_DIR)
 
-# Hand-off views: the frozen flow's rules in a nested make, with a build root
-# of links to release 1.3's database, DEF and finish log. Its own check of
-# cells that drive nothing stands in for the frozen one, which fails on every
+# Hand-off views: the block's hand-off rules in a nested make, with a build root
+# of links to the spares' database, DEF and finish log. Its own check of
+# cells that drive nothing stands in for the block's, which fails on every
 # spare.
 SPARES_ROOT     := $(SPARES_DIR)/root
 SPARES_ROOT_DEF := $(SPARES_ROOT)/route/$(TOP).final.def
@@ -236,7 +247,7 @@ $(SPARES_ROOT_DEF): $(SPARES_DEF)
 	ln -sfn ../../finish.log $(@D)/finish.log
 	ln -sfn ../../$(TOP).spares.def $@
 
-.PHONY: spares-spef spares-handoff spares-handoff-negative spares-clock-report doc-spares-picture signoff-spares signoff-all
+.PHONY: spares-spef spares-handoff spares-handoff-negative spares-clock-report doc-spares-picture signoff-spares
 
 spares-spef: $(SPARES_ROOT_DEF) $(SPARES_GDS)
 	+$(SPARES_HANDOFF) $(SPARES_HANDOFF_DIR)/$(TOP).slow.spef $(SPARES_HANDOFF_DIR)/$(TOP).fast.spef
@@ -254,13 +265,10 @@ spares-handoff-negative: spares-handoff
 	  $(STA) -no_init -no_splash -exit scripts/unloaded_cells.tcl > $(SPARES_HANDOFF_DIR)/negative/spares_inverter_drives_nothing.log 2>&1; \
 	  test $$? -eq 1 && grep "^FAIL.*drive nothing" $(SPARES_HANDOFF_DIR)/negative/spares_inverter_drives_nothing.log
 
-signoff-spares: released-defs spares spares-timing spares-checks spares-checks-negative eco-synth
+signoff-spares: spares spares-timing spares-checks spares-checks-negative synth
 	$(SIGNOFF) run $(SPARES_CONFIG) $(SIGNOFF_FLAGS)
-
-# Releases 1.1 and 1.2 signed off again on the same files
-signoff-all: signoff-frozen signoff-eco signoff-spares
 else
-# the frozen hand-off rules, less the check of cells that drive nothing
+# the block's hand-off rules, less the check of cells that drive nothing
 handoff-views: $(HANDOFF_VIEWS) $(READBACKS) $(MODEL_REPORT) check-lef
 	ls -l $(HANDOFF_VIEWS) $(MODEL_REPORT)
 	cat $(READBACKS)

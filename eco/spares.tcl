@@ -1,10 +1,10 @@
-# Release 1.3 on release 1.2's routed database: spare-cell clusters for later
+# Spare-cell clusters on the routed block, for later
 # metal-only changes, at the sites of eco/spare_sites.tsv. No placed cell moves,
 # and the clock tree, pins and outline stay.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
-set eco_dir $build_dir/eco
+set route_dir $build_dir/route
 set spares_dir $build_dir/spares
 set sites_file [file join [file dirname [file normalize [info script]]] spare_sites.tsv]
 proc spares_file {stage ext} {
@@ -171,7 +171,7 @@ proc report_checks_all {tag} {
 switch $::env(SPARES_STEP) {
   edit {
     read_corner_libraries
-    read_db $eco_dir/$design.eco.odb
+    read_db $route_dir/$design.final.odb
     set_layer_limits
     set ::clock_tree_built 1
     read_sdc $sdc_file

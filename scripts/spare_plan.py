@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Place the spare-cell clusters of release 1.3 on release 1.2's routed DEF."""
+"""Place the spare-cell clusters on the block's routed DEF."""
 
 import argparse
 import math
@@ -297,12 +297,12 @@ def main():
     cells = sum(line.startswith("cell\t") for line in lines)
     if arguments.registers:
         with open(arguments.registers, "w") as output:
-            output.write(f"# Centres of the {len(registers)} registers of release 1.2's routed DEF in DEF units, written\n"
+            output.write(f"# Centres of the {len(registers)} registers of the routed block in DEF units, written\n"
                          f"# by scripts/spare_plan.py with the spare-cell sites. Do not edit by hand.\n")
             output.writelines(f"{round(x)}\t{round(y)}\n" for x, y in registers)
     with open(arguments.output, "w") as output:
-        output.write(f"# Spare-cell sites of release 1.3, written by scripts/spare_plan.py from the\n"
-                     f"# routed DEF of release 1.2 ({len(centres)} clusters, {cells} cells; farthest\n"
+        output.write(f"# Spare-cell sites, written by scripts/spare_plan.py from the block's routed\n"
+                     f"# DEF ({len(centres)} clusters, {cells} cells; farthest\n"
                      f"# register {worst / dbu:.1f} um from a spare of some kind; {covered} fillers\n"
                      f"# under them). Do not edit by hand.\n")
         output.write("\n".join(lines) + "\n")

@@ -169,7 +169,8 @@ SFD byte (0xD5) once rx_dv_p has risen, whatever number of preamble bytes
 (0x55) precede it, and ends when rx_dv_p falls. The frame runs from the first
 DA byte through the last FCS byte, and its length is counted over those bytes.
 rx_er_p marks the frame as bad when it is high together with rx_dv_p at any
-byte of the frame. rx_er_p while rx_dv_p is low is ignored.
+byte of the frame. rx_er_p while rx_dv_p is low is ignored. A frame with no
+byte after its SFD is ignored and counts nowhere.
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +264,16 @@ can check:
 * A stored frame is sent in a window of its gate only if the window holds at
   least 8 + length + 9 byte times. A 64-byte frame needs 81 byte times
   (648 ns), and one byte time less makes it wait for a later window.
-* A cyclic frame cuts through only if at least 8 + max_len + 2 byte times of
-  its window are left when its first preamble byte would leave. A max_len of
-  64 needs 74 byte times. A stored cyclic frame may start while
-it is still being received, but only while CTRL.CUT_THROUGH_p is set. With it
-clear, egress p stores every frame whole before sending it, so every bad frame
-is dropped. A transient frame is eligible only once it is
-stored whole with a good FCS. Frames in one queue leave in the order they were
-received.
+* A cyclic frame cuts through only if at least 8 + max_len + 1 byte times of
+  its window are left when its first preamble byte would leave, measured
+  against cycle_start_p. A max_len of 64 needs 73 byte times, and the frame
+  still ends before its gate closes.
+
+A stored cyclic frame may start while it is still being received, but only
+while CTRL.CUT_THROUGH_p is set. With it clear, egress p stores every frame
+whole before sending it, so every bad frame is dropped. A transient frame is
+eligible only once it is stored whole with a good FCS. Frames in one queue
+leave in the order they were received.
 
 A frame once started is sent to its end. The guard band ensures that it ends
 before its gate closes, as the schedule stood when it started. A time step can
@@ -288,8 +291,10 @@ Latency is counted from the first preamble byte at one port's rx pins to the
 first preamble byte of the same frame at the other port's tx pins. For a
 cyclic frame that cuts through (gate open, queue empty) it is at most 40
 clk_core cycles, and over all such frames of a run it varies by at most one
-cycle. Both ports carry one minimum-size frame every 84 cycles in both
-directions without loss when the schedule lets them through.
+cycle. The bound holds for frames with a 7-byte preamble. The start follows
+the SFD, so another preamble length moves it by one cycle a byte. Both ports
+carry one minimum-size frame every 84 cycles in both directions without loss
+when the schedule lets them through.
 
 Errors and drops
 ----------------
@@ -320,11 +325,19 @@ Errors and drops
    * - Frame that finds the egress buffer full
      - Dropped
    * - Bad stored cyclic frame whose read-out has started
-     - Sent with its FCS inverted
+     - Sent with its FCS inverted and tx_er_p asserted with its last byte
+   * - Stored cyclic frame whose read-out has started and whose rest finds
+       the egress buffer full
+     - Ended with tx_er_p and an inverted FCS, not counted in DROPS_p
+
+Each egress buffer holds 64 cells of 128 bytes. A stored frame takes
+ceil((length + 12) / 128) cells, and a frame that finds no free cell is
+dropped.
 
 Every dropped frame counts in DROPS_p of the egress and sets
-IRQ_STATUS.DROP_p. Every bad frame received counts in FCS_ERRORS_p of the
-ingress port. FRAMES_OUT_p counts every frame started on the tx pins.
+IRQ_STATUS.DROP_p. FCS_ERRORS_p of the ingress port counts every bad frame
+received, whether RX_EN_p is set or not, and every frame ended by the
+watchdog. FRAMES_OUT_p counts a frame when its last byte has left.
 
 DROPS_p and FCS_ERRORS_p stop at 0xFFFFFFFF. A further event leaves them at
 that value until a core reset (rst_core_n), so the host reads 0xFFFFFFFF as at
@@ -341,9 +354,12 @@ Residence time
 --------------
 
 For a time-sync frame the residence time is added to the correctionField,
-shifted left by 16. It equals the time from the first preamble byte at the rx
-pins to the first preamble byte at the tx pins within +-8 ns, and is measured
-with the residence counter, which follows TIME_INCR but never takes a step.
+shifted left by 16. It equals the time from the SFD at the rx pins to the SFD
+at the tx pins within +-8 ns, where a transmitted byte is at the pins from the
+falling edge of tx_clk_p that launches it. It is measured with the residence
+counter, which follows TIME_INCR but never takes a step. The correctionField
+of a time-sync frame that does not lie wholly ahead of its FCS is not
+specified.
 
 Register map
 ============
@@ -375,8 +391,9 @@ W1C bits are cleared by writing 1, and reads of a WO register return 0.
      - STATUS
      - RO
      - 0
-     - [0] RX_CLK_LOST_A (set by the watchdog, cleared when a frame ends
-       normally), [1] RX_CLK_LOST_B, [2] OPER_A (list operational), [3]
+     - [0] RX_CLK_LOST_A (set by the watchdog, cleared by the next frame
+       received without FCS error or rx_er while RX_EN_A is set), [1]
+       RX_CLK_LOST_B, [2] OPER_A (list operational), [3]
        OPER_B, [4] SWAP_PENDING
    * - 0x000C
      - IRQ_STATUS
@@ -536,7 +553,8 @@ W1C bits are cleared by writing 1, and reads of a WO register return 0.
      - OPER_STATUS_A
      - RO
      - (state)
-     - [7:0] gate states, [14:8] entry index, [16] operational
+     - [7:0] gate states, [14:8] entry index (not specified while [16]
+       reads 0), [16] operational
    * - 0x0280 to 0x0294
      - the same for port B
      -
@@ -652,7 +670,8 @@ Time
 
 The time advances by TIME_INCR_NS + TIME_INCR_FRAC / 2^32 ns every clk_core
 cycle, and RES_NS by the same amount. A new increment applies from the cycle
-after its write. Reading TIME_NS_LO returns the low 32 bits of the ns count and
+after its write. The increment must not exceed 12.8 ns, because an entry of
+64 ns needs five cycles, and the outcome of a larger one is not specified. Reading TIME_NS_LO returns the low 32 bits of the ns count and
 latches TIME_NS_HI and TIME_FRAC in the same cycle, so the three form one
 sample. Writing TIME_STEP_LO adds the signed 64-bit value {TIME_STEP_HI,
 TIME_STEP_LO} to the ns count in one cycle. TIME_STEP_HI keeps its value, so a
@@ -682,12 +701,13 @@ outcome of other values is not specified.
   IRQ_STATUS.CYCLE_START_p.
 * Entry boundaries are compared with the synchronized time (greater or
   equal), so a rate change moves them with the time.
-* A time step sends the gates to IDLE_GATES at once. The list restarts at a
-  boundary B + kC of the operational list after the step. The sequencer finds
-  it by a division that ends within 1024 ns of the step, and the restart is
-  the first boundary after the division ends. The restart pulses
-  cycle_start_p.
+* A time step sends the gates to IDLE_GATES at once. Up to three cycles later
+  the sequencer restarts the list at the S that the rule above gives for the
+  operational list, so at B when B is still at least 1,024 ns ahead. The
+  restart pulses cycle_start_p, and OPER_p reads 0 until then.
 * With ENABLE clear the gates are IDLE_GATES and there are no cycle starts.
+  Setting ENABLE again without CONFIG_CHANGE restarts the last operational
+  list by the rule for S, with a cycle start and without CONFIG_DONE.
 
 The host sees the admin list through GCL_p. After a core reset the contents of
 both banks are not specified, and the host writes the admin list before it
@@ -718,9 +738,9 @@ slot. A frame with an error leaves the front bit alone.
 To read a consistent set of slots the host sets FREEZE, reads
 LDI_IN_FRONT_A and LDI_IN_FRONT_B, reads the slots from the front banks, and
 clears FREEZE. While FREEZE is set no front bit changes. Each stream has a
-pending flag that is cleared when a frame starts writing its slot and set when
-such a frame ends without error. When FREEZE is cleared, every stream whose
-pending flag is set toggles its front bit.
+pending flag that is cleared when a frame of the stream starts at the egress
+and set when such a frame ends without error. When FREEZE is cleared, every
+stream whose pending flag is set toggles its front bit.
 
 Outbound
 --------
@@ -816,9 +836,10 @@ outcome.
      - The toggle is held as pending.
    * - FREEZE cleared in the same cycle as a good frame end
      - The stream's front bit toggles exactly once.
-   * - FREEZE cleared while a frame is writing its slot
-     - That stream does not toggle at the release. It toggles at the
-       frame's good end.
+   * - FREEZE cleared while a frame of the stream is in flight
+     - That stream does not toggle at the release, because the frame fixed
+       the bank that it writes at its start. It toggles at the frame's good
+       end.
    * - Two frames of one stream while frozen, the second bad
      - The second overwrites the back bank and clears the pending flag, so
        nothing toggles at the release and the front keeps the slot from
@@ -855,6 +876,8 @@ outcome.
      - No effect on the pending change. The values serve the next one.
    * - CONFIG_CHANGE written with 1 while it reads 1
      - No effect.
+   * - GATE_CTRL_p written with CONFIG_CHANGE set and ENABLE clear
+     - No effect on CONFIG_CHANGE.
    * - **List changes against a running cycle**
      -
    * - The admin list becomes operational at S in the middle of a cycle of
@@ -892,7 +915,8 @@ outcome.
        normally.
    * - Core access in flight when rst_core_n asserts
      - Ends with pslverr, or normally when the core had already
-       acknowledged it. Its effect is then undone by the reset, except for a
+       acknowledged it. An access that starts less than 3 pclk cycles after
+       rst_core_n falls counts as in flight. Its effect is then undone by the reset, except for a
        write to LDI_CTRL or LDI_SWAP_MASK_p, which may have set FREEZE,
        SWAP_REQUEST or a mask even when it ends with pslverr, because these
        bits survive a core reset. The host reads them back after a core

@@ -175,9 +175,11 @@ The rewrite unit changes a frame in three ways while it passes.
   stamp minus the ingress stamp, both from the residence counter, and adds it,
   shifted left by 16, to the 64-bit big-endian correctionField at frame bytes
   22 to 29 (26 to 33 when tagged). The stamps' reference points are offset by
-  fixed constants so that the residence equals the time from the first
-  preamble byte at the rx pins to the first preamble byte at the tx pins,
-  within one cycle (8 ns).
+  fixed constants so that the residence equals the time from the SFD at the
+  rx pins to the SFD at the tx pins, within one cycle (8 ns). The SFD is the
+  reference because the message timestamp point of IEEE 1588 follows it, and
+  a transmitted byte counts as at the pins from the falling edge of tx_clk
+  that launches it.
 * FCS. The FCS is regenerated over the frame as sent and inverted when err is
   set. A cut-through frame that grows past its max_len, and a cut-through runt,
   are ended with tx_er and an inverted FCS.

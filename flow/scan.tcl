@@ -386,6 +386,25 @@ proc stitch_chains {report} {
         set data [odb::dbNet_create $block scan_q_[$inst getId]]
         [$inst findITerm Q] connect $data
       }
+
+      # A transmit flop's net to its pin is held as built from placement on,
+      # so repair cannot buffer it. The chain leaves such a flop through a
+      # buffer beside it, to keep the wire to the next scan input off the
+      # pin's timing.
+      set transmit 0
+      foreach bterm [$data getBTerms] {
+        if {[string match tx_* [$bterm getName]]} {
+          set transmit 1
+        }
+      }
+      if {$transmit} {
+        set tap [odb::dbInst_create $block $buffer_master scan_tap_[$inst getId]]
+        set tapped [odb::dbNet_create $block scan_tap_[$inst getId]_net]
+        [$tap findITerm A] connect $data
+        [$tap findITerm X] connect $tapped
+        place_beside $tap $inst
+        set data $tapped
+      }
       set previous $inst
     }
 

@@ -240,9 +240,8 @@ module ldi_control #(
       unit_out_bank       <= '0;
     end else begin
       for (int u = 0; u < 2; u++) begin
-        if (!exchange_en) begin
-          in_flight[u] <= 1'b0;
-        end else if (start_ok[u]) begin
+        // EXCHANGE_EN only gates the start, so a frame in flight keeps its exchange
+        if (start_ok[u]) begin
           in_flight[u] <= 1'b1;
         end else if (end_q[u]) begin
           in_flight[u] <= 1'b0;

@@ -1,6 +1,61 @@
   // repaired faults: cases 2 6 15 (tasks repair_case_N, called by run_repairs)
 
+  // EXCHANGE_EN cleared while a frame's slot or its tail leaves tx_b: the frame keeps its exchange
+  localparam bit [47:0] DA_LATE_CLEAR = 48'h00_EE_00_00_00_00;
+
   task automatic repair_case_2();
+    realtime clear_ns [2];
+    bit [31:0] front;
+    bit [31:0] words[$];
+
+    cfg.stream[0][0] = make_stream(DA_LATE_CLEAR, 12'd20, 6, 1, 1522, 1, 4, 10, 0, 0);
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    cfg.cut_through[0] = 1;
+    cfg.cut_through[1] = 1;
+    cfg.exchange_en = 1;
+    write_stream(0, 0);
+    for (int w = 0; w < 10; w++) begin
+      write_out_word(0, w, 32'hA5A5_0000 + 32'(w));
+      write_out_word(1, w, 32'hA5A5_0100 + 32'(w));
+    end
+    write_ctrl();
+
+    // Slot words 4 to 13 leave tx_b from byte 24 of the preamble and frame (192 ns after tx_en
+    // rises) to byte 64 (512 ns). The first clear lands in the slot, the second after it.
+    clear_ns[0] = 180.0;
+    clear_ns[1] = 520.0;
+    for (int k = 0; k < 2; k++) begin
+      realtime t_en;
+      realtime t_done;
+      write_ldi_ctrl();
+      void'(send(new_frame(0, DA_LATE_CLEAR, 1, 6, 12'd20, 100), PATH_CUT));
+      wait (tx_en[1] === 1'b1);
+      t_en = $realtime;
+      wait_ns(clear_ns[k]);
+      reg_write(REG_LDI_CTRL, 32'h0);
+      t_done = $realtime;
+      if (tx_en[1] !== 1'b1 || t_done - t_en > 800.0)
+        bench_error($sformatf("LDI_CTRL = 0 ended %0.1f ns after the frame started on tx_b, too late",
+                              t_done - t_en));
+      drain(20);
+
+      // the good end publishes the slot
+      reg_read(REG_LDI_IN_FRONT, front);
+      if (front[0] != !k[0])
+        bench_error($sformatf("EXCHANGE_EN cleared %0.0f ns into the frame: LDI_IN_FRONT_A bit 0 is %0d, expected %0d",
+                              clear_ns[k], front[0], !k[0]));
+      read_in_slot(0, 0, front[0], words);
+      if (ldi.match_good(0, 0, words) != k)
+        bench_error($sformatf("EXCHANGE_EN cleared %0.0f ns into the frame: front bank holds good slot %0d, expected %0d",
+                              clear_ns[k], ldi.match_good(0, 0, words), k));
+    end
+
+    // a frame that starts with EXCHANGE_EN clear has no exchange
+    cfg.exchange_en = 0;
+    void'(send(new_frame(0, DA_LATE_CLEAR, 1, 6, 12'd20, 100), PATH_CUT));
+    drain(20);
+    reg_expect(REG_LDI_IN_FRONT, 32'h0, '1, "LDI_IN_FRONT_A after a frame without exchange");
   endtask
 
   task automatic repair_case_6();

@@ -338,14 +338,11 @@ module reg_bank (
     .gclk    (answer_clk)
   );
 
-  always_ff @(posedge answer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cross_rdata <= '0;
-      cross_err   <= 1'b0;
-    end else begin
-      cross_rdata <= answer_rdata;
-      cross_err   <= answer_err;
-    end
+  // The answer has no reset. The acknowledge reaches pclk two edges late, so apb_slave can
+  // still take the answer after a core reset has cleared cross_ack.
+  always_ff @(posedge answer_clk) begin
+    cross_rdata <= answer_rdata;
+    cross_err   <= answer_err;
   end
 
   // access sequence

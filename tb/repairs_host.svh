@@ -61,5 +61,67 @@
   task automatic repair_case_6();
   endtask
 
+  // rst_core_n falls while an access waits for the core: it ends with PSLVERR, or normally with the
+  // answer the core gave before the reset
+  task automatic access_into_core_reset(bit write, bit [15:0] addr, real delay, output bit [31:0] rdata,
+                                        output bit err);
+    bit [31:0] id_value;
+    bit id_err;
+    int ticket;
+    int waits;
+    ticket = apb_queue_request(write, addr, 32'h0);
+    wait (psel === 1'b1);
+    #(delay);
+    rst_core_n = 0;
+    apb_wait(ticket, rdata, err, waits);
+    wait_ns(100);
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1;
+    do
+      apb_access(0, REG_ID, 0, id_value, id_err, waits);
+    while (id_err);
+  endtask
+
+  localparam bit [15:0] REG_HOLE = 16'h0018;
+
   task automatic repair_case_15();
+    int normal [4];
+    int refused [4];
+    string what [4];
+
+    // FREEZE survives the core reset, so LDI_CTRL reads 0x2 on both sides of it
+    reg_write(REG_LDI_CTRL, 32'h2);
+    what[0] = "ID read";
+    what[1] = "LDI_CTRL read";
+    what[2] = "read of the hole at 0018";
+    what[3] = "write to the hole at 0018";
+    // rst_core_n 40 to 157 ns after psel spans the core's answer for own and unit registers
+    for (int kind = 0; kind < 4; kind++) begin
+      normal[kind] = 0;
+      refused[kind] = 0;
+      for (int step = 0; step < 40; step++) begin
+        real delay;
+        bit [31:0] rdata;
+        bit [31:0] expected;
+        bit err;
+        delay = 40.0 + 3.0 * step;
+        case (kind)
+          0: access_into_core_reset(0, REG_ID, delay, rdata, err);
+          1: access_into_core_reset(0, REG_LDI_CTRL, delay, rdata, err);
+          2: access_into_core_reset(0, REG_HOLE, delay, rdata, err);
+          default: access_into_core_reset(1, REG_HOLE, delay, rdata, err);
+        endcase
+        expected = kind == 0 ? ID_VALUE : kind == 1 ? 32'h2 : 32'h0;
+        if (err)
+          refused[kind]++;
+        else
+          normal[kind]++;
+        if (err ? rdata != 0 : (kind >= 2 || rdata != expected))
+          bench_error($sformatf("%s with rst_core_n %0.1f ns after psel: pslverr %0d, prdata %08h", what[kind],
+                                delay, err, rdata));
+      end
+      $display("%s into a core reset: %0d normal ends, %0d with PSLVERR", what[kind], normal[kind],
+               refused[kind]);
+    end
   endtask

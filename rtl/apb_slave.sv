@@ -57,6 +57,7 @@ module apb_slave (
   logic       crossing_free;
   logic       core_attempt;
   logic       load_crossing;
+  logic       image_start;
 
   // address map
   assign image_window  = paddr[15:12] == 4'h8;
@@ -97,6 +98,20 @@ module apb_slave (
     end
   end
 
+  // Image memory port. These flops drive the memory pins, so they are cleared synchronously or
+  // not at all, and presetn can only act on them at a pclk edge.
+  assign image_start = presetn && transfer && image_window;
+
+  always_ff @(posedge pclk) begin
+    host_en <= image_start;
+    if (image_start) begin
+      host_we    <= pwrite;
+      host_image <= paddr[11];
+      host_addr  <= paddr[10:2];
+      host_wdata <= pwdata;
+    end
+  end
+
   // transfer control
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -106,13 +121,7 @@ module apb_slave (
       pready       <= 1'b0;
       pslverr      <= 1'b0;
       prdata       <= '0;
-      host_en      <= 1'b0;
-      host_we      <= 1'b0;
-      host_image   <= 1'b0;
-      host_addr    <= '0;
-      host_wdata   <= '0;
     end else begin
-      host_en <= 1'b0;
       if (settle_count != 2'd0) begin
         settle_count <= settle_count - 2'd1;
       end
@@ -120,11 +129,6 @@ module apb_slave (
       case (state)
         IDLE: begin
           if (transfer && image_window) begin
-            host_en    <= 1'b1;
-            host_we    <= pwrite;
-            host_image <= paddr[11];
-            host_addr  <= paddr[10:2];
-            host_wdata <= pwdata;
             if (pwrite) begin
               pready <= 1'b1;
               state  <= DONE;

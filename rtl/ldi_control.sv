@@ -233,26 +233,35 @@ module ldi_control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_flight           <= '0;
       unit_stream[UNIT_A] <= '0;
       unit_stream[UNIT_B] <= '0;
-      unit_in_bank        <= '0;
-      unit_out_bank       <= '0;
     end else begin
       for (int u = 0; u < 2; u++) begin
-        // EXCHANGE_EN only gates the start, so a frame in flight keeps its exchange
         if (start_ok[u]) begin
-          in_flight[u] <= 1'b1;
-        end else if (end_q[u]) begin
-          in_flight[u] <= 1'b0;
+          unit_stream[u] <= stream_q[u];
         end
+      end
+    end
+  end
 
-        // banks from the next values, so that a toggle or swap in this cycle counts
-        if (start_ok[u]) begin
-          unit_stream[u]   <= stream_q[u];
-          unit_in_bank[u]  <= ~|(front_next[u] & start_hot[u]);
-          unit_out_bank[u] <= |(out_next[u] & start_hot[u]);
-        end
+  // in_flight, the unit banks and the pending requests below drive the core port of the
+  // memories, so they are cleared synchronously or not at all. A core reset then ends a slot
+  // write at a clock edge, and the bank of a frame in flight never falls to 0.
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      // EXCHANGE_EN only gates the start, so a frame in flight keeps its exchange
+      if (!rst_n) begin
+        in_flight[u] <= 1'b0;
+      end else if (start_ok[u]) begin
+        in_flight[u] <= 1'b1;
+      end else if (end_q[u]) begin
+        in_flight[u] <= 1'b0;
+      end
+
+      // banks from the next values, so that a toggle or swap in this cycle counts
+      if (start_ok[u]) begin
+        unit_in_bank[u]  <= ~|(front_next[u] & start_hot[u]);
+        unit_out_bank[u] <= |(out_next[u] & start_hot[u]);
       end
     end
   end
@@ -276,31 +285,40 @@ module ldi_control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot                 <= 1'b0;
-      rd_pend              <= '0;
-      wr_pend              <= '0;
-      rd_addr_pend[UNIT_A] <= '0;
-      rd_addr_pend[UNIT_B] <= '0;
-      wr_addr_pend[UNIT_A] <= '0;
-      wr_addr_pend[UNIT_B] <= '0;
-      read_issued          <= '0;
+      read_issued <= '0;
     end else begin
-      slot        <= !slot;
       read_issued <= rd_serve & in_flight;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot    <= 1'b0;
+      rd_pend <= '0;
+      wr_pend <= '0;
+    end else begin
+      slot <= !slot;
       for (int u = 0; u < 2; u++) begin
         if (rd_in[u]) begin
-          rd_pend[u]      <= 1'b1;
-          rd_addr_pend[u] <= rd_addr_in[u];
+          rd_pend[u] <= 1'b1;
         end else if (rd_serve[u]) begin
           rd_pend[u] <= 1'b0;
         end
 
         if (wr_in[u]) begin
-          wr_pend[u]      <= 1'b1;
-          wr_addr_pend[u] <= wr_addr_in[u];
+          wr_pend[u] <= 1'b1;
         end else if (wr_serve[u]) begin
           wr_pend[u] <= 1'b0;
         end
+      end
+    end
+
+    for (int u = 0; u < 2; u++) begin
+      if (rd_in[u]) begin
+        rd_addr_pend[u] <= rd_addr_in[u];
+      end
+      if (wr_in[u]) begin
+        wr_addr_pend[u] <= wr_addr_in[u];
       end
     end
   end
@@ -317,12 +335,8 @@ module ldi_control #(
       .gclk    (pending_clk)
     );
 
-    always_ff @(posedge pending_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= wr_data_in[u];
-      end
+    always_ff @(posedge pending_clk) begin
+      value <= wr_data_in[u];
     end
 
     assign wr_data_pend[u] = value;

@@ -688,37 +688,51 @@ module gate_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid  <= 1'b0;
       issue_kind   <= OP_HOST;
-      issue_write  <= 1'b0;
-      issue_addr   <= '0;
       issue_queue  <= '0;
       scan_pointer <= '0;
       walk_yield   <= 1'b0;
     end else begin
-      issue_valid <= pick_host | pick_run | pick_start | pick_walk | pick_scan;
-      issue_write <= pick_host & host_write;
       issue_queue <= pick_queue;
       walk_yield  <= pick_walk;
       if (pick_host) begin
         issue_kind <= OP_HOST;
-        issue_addr <= {~oper_bank, host_index};
       end else if (pick_run) begin
         issue_kind <= OP_RUN;
-        issue_addr <= {oper_bank, fetch_index};
       end else if (pick_start) begin
         issue_kind <= OP_START;
-        issue_addr <= {next_bank, 7'd0};
       end else if (pick_walk) begin
         issue_kind <= OP_WALK;
-        issue_addr <= {oper_bank, walk_issue_index};
       end else begin
         issue_kind <= OP_SCAN;
-        issue_addr <= {oper_bank, scan_index[pick_queue]};
       end
       if (pick_scan) begin
         scan_pointer <= pick_queue + 3'd1;
       end
+    end
+  end
+
+  // The list memory pins are cleared synchronously or not at all, so a core reset moves
+  // them only at a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_write <= 1'b0;
+    end else begin
+      issue_valid <= pick_host | pick_run | pick_start | pick_walk | pick_scan;
+      issue_write <= pick_host & host_write;
+    end
+
+    if (pick_host) begin
+      issue_addr <= {~oper_bank, host_index};
+    end else if (pick_run) begin
+      issue_addr <= {oper_bank, fetch_index};
+    end else if (pick_start) begin
+      issue_addr <= {next_bank, 7'd0};
+    end else if (pick_walk) begin
+      issue_addr <= {oper_bank, walk_issue_index};
+    end else begin
+      issue_addr <= {oper_bank, scan_index[pick_queue]};
     end
   end
 
@@ -893,12 +907,8 @@ module gate_sequencer #(
     .gclk    (host_clk)
   );
 
-  always_ff @(posedge host_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      host_wdata <= '0;
-    end else begin
-      host_wdata <= cfg_wdata;
-    end
+  always_ff @(posedge host_clk) begin
+    host_wdata <= cfg_wdata;
   end
 
   // start entry

@@ -467,6 +467,11 @@ module queue_manager (
   logic        dequeue;
   logic        accept_list;
   logic        accept_open;
+  logic        form_beat;
+  logic        form_first;
+  logic        form_length;
+  logic        form_link;
+  logic        write_form;
 
   logic [10:0] open_limit;
   assign open_limit   = buffered_data[10:0] - 11'd1;
@@ -496,6 +501,8 @@ module queue_manager (
     enqueue   = 1'b0;
     drop      = 1'b0;
     close_now = 1'b0;
+    form_beat = 1'b0;
+    form_first = 1'b0;
     if (buffered_valid && can_form && !((write_state == W_STORE) && write_cancel)
         && (write_state != W_LENGTH) && (write_state != W_LINK)) begin
       write_buffer_pop = 1'b1;
@@ -506,15 +513,59 @@ module queue_manager (
         end else if (buffered_eof && !selected_now && eof_bad) begin
           drop = 1'b1;
         end else begin
+          form_beat = 1'b1;
           alloc     = need_cell;
           link      = need_cell;
           close_now = buffered_eof && selected_now;
           enqueue   = buffered_eof && !selected_now;
         end
       end else if (buffered_sof && !write_cancel) begin
-        alloc = free_valid;
-        drop  = !free_valid;
+        form_first = free_valid;
+        alloc      = free_valid;
+        drop       = !free_valid;
       end
+    end
+  end
+
+  assign form_length = (write_state == W_LENGTH) && can_form;
+  assign form_link   = (write_state == W_LINK) && can_form;
+  assign write_form  = form_beat || form_first || form_length || form_link;
+
+  // Buffer write request. It drives the memory pins, so it is cleared synchronously or not at
+  // all, and a core reset moves those pins only at a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_req_valid <= 1'b0;
+    end else if (write_form) begin
+      write_req_valid <= 1'b1;
+    end else if (grant) begin
+      write_req_valid <= 1'b0;
+    end
+
+    if (form_length) begin
+      write_req_sram  <= 1'b0;
+      write_req_addr  <= {frame_first, 3'd0};
+      write_req_half  <= 1'b0;
+      write_req_field <= MASK_LENGTH;
+      write_req_data  <= {21'd0, stored_length};
+    end else if (form_link) begin
+      write_req_sram  <= 1'b0;
+      write_req_addr  <= {link_target, 3'd0};
+      write_req_half  <= 1'b0;
+      write_req_field <= MASK_LINK;
+      write_req_data  <= {14'd0, frame_first, 12'd0};
+    end else if (form_beat) begin
+      write_req_sram  <= beat[1];
+      write_req_addr  <= {(need_cell ? free_cell : frame_cell), beat[4:2]};
+      write_req_half  <= beat[0];
+      write_req_field <= MASK_BEAT;
+      write_req_data  <= buffered_data;
+    end else if (form_first) begin
+      write_req_sram  <= 1'b0;
+      write_req_addr  <= {free_cell, 3'd0};
+      write_req_half  <= 1'b0;
+      write_req_field <= MASK_BEAT;
+      write_req_data  <= buffered_data;
     end
   end
 
@@ -537,12 +588,6 @@ module queue_manager (
       frame_selected  <= 1'b0;
       stored_length   <= 11'd0;
       link_target     <= 6'd0;
-      write_req_valid <= 1'b0;
-      write_req_sram  <= 1'b0;
-      write_req_addr  <= 9'd0;
-      write_req_half  <= 1'b0;
-      write_req_field <= MASK_BEAT;
-      write_req_data  <= 32'd0;
       write_req_open  <= 1'b0;
       write_req_link  <= 1'b0;
       write_req_queue <= 3'd0;
@@ -558,11 +603,8 @@ module queue_manager (
         write_cancel <= 1'b1;
       end
 
-      if (grant) begin
-        write_req_valid <= 1'b0;
-        if (write_req_open) begin
-          frame_written <= frame_written + 9'd1;
-        end
+      if (grant && write_req_open) begin
+        frame_written <= frame_written + 9'd1;
       end
 
       if (close_now) begin
@@ -581,22 +623,10 @@ module queue_manager (
         write_cancel <= 1'b0;
       end else if ((write_state == W_LENGTH) && can_form) begin
         write_state     <= W_LINK;
-        write_req_valid <= 1'b1;
-        write_req_sram  <= 1'b0;
-        write_req_addr  <= {frame_first, 3'd0};
-        write_req_half  <= 1'b0;
-        write_req_field <= MASK_LENGTH;
-        write_req_data  <= {21'd0, stored_length};
         write_req_open  <= 1'b0;
         write_req_link  <= 1'b0;
       end else if ((write_state == W_LINK) && can_form) begin
         write_state     <= W_IDLE;
-        write_req_valid <= 1'b1;
-        write_req_sram  <= 1'b0;
-        write_req_addr  <= {link_target, 3'd0};
-        write_req_half  <= 1'b0;
-        write_req_field <= MASK_LINK;
-        write_req_data  <= {14'd0, frame_first, 12'd0};
         write_req_open  <= 1'b0;
         write_req_link  <= 1'b1;
         write_req_queue <= frame_queue;
@@ -610,12 +640,6 @@ module queue_manager (
           end else if (buffered_eof && !selected_now && eof_bad) begin
             write_state <= W_IDLE;
           end else begin
-            write_req_valid <= 1'b1;
-            write_req_sram  <= beat[1];
-            write_req_addr  <= {(need_cell ? free_cell : frame_cell), beat[4:2]};
-            write_req_half  <= beat[0];
-            write_req_field <= MASK_BEAT;
-            write_req_data  <= buffered_data;
             write_req_open  <= 1'b1;
             write_req_link  <= 1'b0;
             frame_beats     <= beat + 9'd1;
@@ -647,12 +671,6 @@ module queue_manager (
           last_beat       <= 9'd3 + 9'(open_limit[10:2]);
           last_bytes      <= open_limit[1:0];
           frame_selected  <= 1'b0;
-          write_req_valid <= 1'b1;
-          write_req_sram  <= 1'b0;
-          write_req_addr  <= {free_cell, 3'd0};
-          write_req_half  <= 1'b0;
-          write_req_field <= MASK_BEAT;
-          write_req_data  <= buffered_data;
           write_req_open  <= 1'b1;
           write_req_link  <= 1'b0;
         end else if (buffered_sof) begin
@@ -932,9 +950,6 @@ module queue_manager (
       read_closed     <= 1'b0;
       read_err        <= 1'b0;
       read_nbytes     <= 2'd0;
-      read_req_valid  <= 1'b0;
-      read_req_sram   <= 1'b0;
-      read_req_addr   <= 9'd0;
       sel_reject      <= 1'b0;
       next_queue      <= 3'd0;
       next_wait       <= 1'b0;
@@ -955,7 +970,6 @@ module queue_manager (
       end
     end else begin
       sel_reject     <= sel_start && !accept_list && !accept_open;
-      read_req_valid <= 1'b0;
 
       // An abort drops the data of reads in flight but not the head updates they carry.
       for (int i = 1; i < 3; i++) begin
@@ -983,9 +997,6 @@ module queue_manager (
       if (fetch_issue) begin
         fetch_pending  <= 1'b0;
         fetch_inflight <= 1'b1;
-        read_req_valid <= 1'b1;
-        read_req_sram  <= 1'b0;
-        read_req_addr  <= {fetch_cell, 3'd0};
         tag_fetch[0]   <= 1'b1;
       end
       if (fetched) begin
@@ -1013,9 +1024,6 @@ module queue_manager (
             read_nbytes     <= 2'(sel_len - 11'd1);
             next_queue      <= sel_queue;
             next_wait       <= (queue_count[sel_queue] > 7'd1);
-            read_req_valid  <= 1'b1;
-            read_req_sram   <= 1'b0;
-            read_req_addr   <= {queue_head[sel_queue], 3'd0};
             tag_valid[0]    <= 1'b1;
             tag_head[0]     <= (queue_count[sel_queue] > 7'd1);
             tag_sram[0]     <= 1'b0;
@@ -1037,9 +1045,6 @@ module queue_manager (
           if (read_abort) begin
             read_state <= R_DRAIN;
           end else if (issue) begin
-            read_req_valid  <= 1'b1;
-            read_req_sram   <= read_beat[1];
-            read_req_addr   <= {issue_cell, read_beat[4:2]};
             tag_valid[0]    <= 1'b1;
             tag_sram[0]     <= read_beat[1];
             tag_two[0]      <= issue_two;
@@ -1069,6 +1074,27 @@ module queue_manager (
           end
         end
       endcase
+    end
+  end
+
+  // Buffer read request, cleared synchronously for the same reason as the write request. A
+  // fetch, a list start and a beat read never fall in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_req_valid <= 1'b0;
+    end else begin
+      read_req_valid <= fetch_issue || accept_list || issue;
+    end
+
+    if (fetch_issue) begin
+      read_req_sram <= 1'b0;
+      read_req_addr <= {fetch_cell, 3'd0};
+    end else if (accept_list) begin
+      read_req_sram <= 1'b0;
+      read_req_addr <= {queue_head[sel_queue], 3'd0};
+    end else if (issue) begin
+      read_req_sram <= read_beat[1];
+      read_req_addr <= {issue_cell, read_beat[4:2]};
     end
   end
 

@@ -272,6 +272,8 @@ module tsn_bridge_tb;
               f.cycle_rx = core_cycle;
               f.sent = 1;
             end
+            if (at == -1)
+              f.t_sfd = $realtime + rx_period[p] / 2.0;
             if (f.stop_clock_at >= 0 && at == f.stop_clock_at)
               rx_stop_request[p] = 1;
             if (f.pause_at >= 0 && at == f.pause_at) begin

@@ -36,6 +36,7 @@ package tsn_frame_pkg;
 
     // filled in by the driver
     realtime t_rx;
+    realtime t_sfd;
     longint  cycle_rx;
     bit      sent;
     int      burst = -1;

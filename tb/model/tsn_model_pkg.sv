@@ -125,6 +125,7 @@ package tsn_model_pkg;
     realtime       t_tx;
     longint        cycle_tx;
     int            out_length;
+    real           residence_error;
   endclass
 
   // outbound image, banks and swaps as the host sets them
@@ -431,9 +432,12 @@ package tsn_model_pkg;
           corr_out = {corr_out[55:0], out[corr_at + i]};
         end
         added = corr_out - corr_in;
-        residence = t_start - f.t_rx;
+
+        // SFD to SFD, the tx byte from the edge that launches it, half a cycle before the monitor
+        residence = t_start + (PREAMBLE_BYTES - 1) * core_period - core_period / 2.0 - f.t_sfd;
         residence_ns = longint'($signed(added) >>> 16);
-        if (added[15:0] != 0 || residence_ns < residence - 16.0 || residence_ns > residence + 16.0)
+        e.residence_error = residence_ns - residence;
+        if (added[15:0] != 0 || residence_ns < residence - 8.0 || residence_ns > residence + 8.0)
           fail($sformatf("%s: correction grew by %0d ns (low bits %04h), residence at the pins %0.1f ns",
                          where, residence_ns, added[15:0], residence));
       end

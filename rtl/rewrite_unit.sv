@@ -5,7 +5,8 @@
 // back end is about to need a beat that is not there, the frame is ended at once with tx_er.
 module rewrite_unit #(
   parameter int RX_STAMP_LAG  = 0,
-  parameter int TX_STAMP_LEAD = 2
+  // cycles from the egress stamp to the clk_core edge that launches the SFD
+  parameter int TX_STAMP_LEAD = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,7 +45,9 @@ module rewrite_unit #(
   output logic        ldi_good
 );
 
-  localparam logic [31:0] STAMP_OFFSET = 32'((RX_STAMP_LAG + TX_STAMP_LEAD) * 8);
+  // The rx clock phase adds 0 to 8 ns to the whole cycles of RX_STAMP_LAG, so we add half a cycle.
+  // That keeps the residence within 4 ns of the time from SFD to SFD at the pins at any phase.
+  localparam logic [31:0] STAMP_OFFSET = 32'((RX_STAMP_LAG + TX_STAMP_LEAD) * 8 + 4);
 
   function automatic logic [31:0] crc_byte(input logic [31:0] state, input logic [7:0] data);
     logic [31:0] value;

@@ -1,8 +1,8 @@
 // Two-port CC-Link IE TSN slave and cut-through bridge
 module tsn_bridge #(
   parameter int STREAM_ENTRIES = 8,
-  // cycles from the first preamble byte at the rx pins to the ingress stamp
-  parameter int RX_STAMP_LAG   = 16
+  // whole cycles from the rx_clk edge that samples the SFD to the ingress stamp
+  parameter int RX_STAMP_LAG   = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

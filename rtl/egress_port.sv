@@ -49,12 +49,8 @@ module egress_port #(
   logic        open_valid;
   logic [2:0]  open_queue;
   logic [11:0] open_need;
-  logic        late_valid;
-  logic [2:0]  late_queue;
-  logic [11:0] late_need;
   logic        reader_idle;
   logic        cut_start;
-  logic        late_start;
   logic        sel_start;
   logic [2:0]  sel_queue;
   logic        sel_reject;
@@ -100,12 +96,12 @@ module egress_port #(
     .open_valid  (open_valid),
     .open_queue  (open_queue),
     .open_need   (open_need),
-    .late_valid  (late_valid),
-    .late_queue  (late_queue),
-    .late_need   (late_need),
+    .late_valid  (),
+    .late_queue  (),
+    .late_need   (),
     .reader_idle (reader_idle),
     .cut_start    (cut_start),
-    .late_start  (late_start),
+    .late_start  (1'b0),
     .sel_start   (sel_start),
     .sel_queue   (sel_queue),
     .sel_reject  (sel_reject),
@@ -137,15 +133,11 @@ module egress_port #(
     .open_valid     (open_valid),
     .open_queue     (open_queue),
     .open_need      (open_need),
-    .late_valid     (late_valid),
-    .late_queue     (late_queue),
-    .late_need      (late_need),
     .reader_idle    (reader_idle),
     .sel_reject     (sel_reject),
     .tx_busy        (tx_busy),
     .idle_count     (idle_count),
     .cut_start       (cut_start),
-    .late_start     (late_start),
     .sel_start      (sel_start),
     .sel_queue      (sel_queue),
     .tx_start       (tx_start)

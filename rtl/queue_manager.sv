@@ -159,7 +159,6 @@ module queue_manager (
   logic        cut_route;
   logic        cut_discard;
   logic        cut_mirror;
-  logic        mirror_ok;
   logic        keep;
   logic        rollback;
   logic        early_write;
@@ -169,8 +168,7 @@ module queue_manager (
   logic        cut_flush;
   logic        cut_abort;
 
-  assign mirror_ok   = stage_data[31] && (queue_count[stage_data[27:25]] == 7'd0) && !writer_active;
-  assign keep        = stage_valid && stage_sof && stage_early && (cut_start || mirror_ok);
+  assign keep        = stage_valid && stage_sof && stage_early && cut_start;
   assign rollback    = stage_valid && stage_sof && stage_early && !keep;
   assign early_write = in_valid && in_sof && cut_free;
   assign cut_write   = early_write || (in_valid && !in_sof && (cut_route || keep) && !cut_discard && !cut_flush);

@@ -1,8 +1,9 @@
 // Transmission selection and the cut-through decision of one egress port.
 // An arriving cyclic frame is cut through when its gate is open, its queue holds nothing, its
 // stream maximum fits before the gate closes and the line can take it after a gap of 8 bytes.
-// Otherwise the open queues whose head frame fits are picked by strict priority (queue 7 first).
-// A cyclic frame still held whole in the cut-through buffer is started from there (late start).
+// Otherwise it is stored and leaves as a stored frame, so a cut-through start is always at the
+// fixed latency.
+// The open queues whose head frame fits are picked by strict priority (queue 7 first).
 // A stored cyclic frame is read while still being written (open frame) only with cut-through on.
 // Stored frames start STORED_LEAD cycles after their pick so that the buffer read can run ahead.
 module tx_select #(
@@ -27,9 +28,6 @@ module tx_select #(
   input  logic        open_valid,
   input  logic [2:0]  open_queue,
   input  logic [11:0] open_need,
-  input  logic        late_valid,
-  input  logic [2:0]  late_queue,
-  input  logic [11:0] late_need,
   input  logic        reader_idle,
   input  logic        sel_reject,
 
@@ -37,7 +35,6 @@ module tx_select #(
   input  logic [3:0]  idle_count,
 
   output logic        cut_start,
-  output logic        late_start,
   output logic        sel_start,
   output logic [2:0]  sel_queue,
   output logic        tx_start
@@ -52,7 +49,7 @@ module tx_select #(
   logic       own_busy;
   logic       line_free;
 
-  assign own_busy  = cut_start || late_start || sel_start || tx_start || (lead_count != 3'd0);
+  assign own_busy  = cut_start || sel_start || tx_start || (lead_count != 3'd0);
   assign line_free = !tx_busy && !own_busy;
 
   // Fits are registered from the previous cycle's time_left, so every need is compared with two
@@ -76,23 +73,19 @@ module tx_select #(
     end
   end
 
-  // fits of the stored heads and of the open or late frame
+  // fits of the stored heads and of the open frame
   logic [7:0] head_fit;
   logic [7:0] open_fit;
-  logic [7:0] late_fit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_fit <= 8'd0;
       open_fit <= 8'd0;
-      late_fit <= 8'd0;
     end else begin
       for (int q = 0; q < 8; q++) begin
         head_fit[q] <= gate_open[q] && (head_need[12*q +: 12] + 12'd2 <= {1'b0, time_left[11*q +: 11]});
         open_fit[q] <= gate_open[q] && open_valid && cut_through_en && (open_queue == 3'(q))
                     && (open_need + 12'd2 <= {1'b0, time_left[11*q +: 11]});
-        late_fit[q] <= gate_open[q] && late_valid && cut_through_en && (late_queue == 3'(q))
-                    && (late_need + 12'd2 <= {1'b0, time_left[11*q +: 11]});
       end
     end
   end
@@ -116,9 +109,6 @@ module tx_select #(
   logic [7:0] stored_ready;
   logic       stored_valid;
   logic [2:0] pick;
-  logic [7:0] above_late;
-  logic       pick_late;
-  logic       late_go;
   logic       stored_go;
 
   assign stored_ready = gate_open & ((head_fit & head_valid) | (open_fit & {8{open_valid}}));
@@ -129,33 +119,21 @@ module tx_select #(
   assign pick[0]      = pick[2] ? (pick[1] ? stored_ready[7] : stored_ready[5])
                                 : (pick[1] ? stored_ready[3] : stored_ready[1]);
 
-  // The late frame sits on one queue and wins unless a stored frame of a higher queue is ready.
-  // late_valid is taken last because it comes from the buffer fill of this cycle.
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      above_late[q] = 3'(q) > late_queue;
-    end
-  end
-
-  assign pick_late = late_valid && |(gate_open & late_fit) && !(|(stored_ready & above_late));
-  assign late_go   = pick_late && line_free && !arrival_valid && (idle_count >= CUT_IDLE);
-  assign stored_go = stored_valid && !pick_late && line_free && !arrival_valid && reader_idle
+  assign stored_go = stored_valid && line_free && !arrival_valid && reader_idle
                   && (idle_count >= STORED_IDLE);
 
   // start pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut_start  <= 1'b0;
-      late_start <= 1'b0;
       sel_start  <= 1'b0;
       sel_queue  <= 3'd0;
       tx_start   <= 1'b0;
       lead_count <= 3'd0;
     end else begin
       cut_start  <= cut_go;
-      late_start <= late_go;
       sel_start  <= stored_go;
-      tx_start   <= cut_go || late_go || ((lead_count == 3'd1) && !sel_reject);
+      tx_start   <= cut_go || ((lead_count == 3'd1) && !sel_reject);
       if (stored_go) begin
         sel_queue  <= pick;
         lead_count <= 3'(STORED_LEAD);

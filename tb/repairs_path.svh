@@ -1,7 +1,7 @@
   // repaired faults: cases 8 9 (tasks repair_case_N, called by run_repairs)
 
   // Time-sync frames on both ports, cut through and stored, tagged and untagged. The rx clocks run
-  // 125 ppm fast, so over 64 us their phase against clk_core turns once and every frame meets another one.
+  // 125 ppm fast, so over 64 us their phase against clk_core turns once and the frames meet every phase.
   task automatic repair_case_8();
     tsn_expect sent[$];
     real low;

@@ -1,5 +1,5 @@
 include = "signoff/tsn_bridge.limits.toml"
-design = "build/eco/design.json"
+design = "design.json"
 
 # The kit's extra DRC rules run in six single-core jobs on this block's
 # 4.66 mm2 GDS. Two of them (the front-end extra rules, and LU.c with LU.c1)
@@ -17,15 +17,15 @@ design = "build/eco/design.json"
 layout = "build/spares"
 
 [files]
-synth = "build/eco/synth/tsn_bridge.synth.v"
+synth = "build/synth/tsn_bridge.synth.v"
 def = "$layout/tsn_bridge.spares.def"
 gds = "$layout/tsn_bridge.spares.gds"
 
 [frozen]
-start = "build/eco/tsn_bridge.eco.def"
+start = "build/route/tsn_bridge.final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["spare_*"]
-reason = "spare cells go into free sites of release 1.2's routed block, which stays in the chip's floorplan; each spare flop and clock gate counts as a change of the clock tree, though its clock input is tied low and joins no tree"
+reason = "spare cells go into free sites of the routed block, which stays as it was routed; each spare flop and clock gate counts as a change of the clock tree, though the gate's enable is tied low, so the spare flops are never clocked"
 
 [[goal]]
 figure = "cells_added"

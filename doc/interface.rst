@@ -249,8 +249,9 @@ all of the following hold at its arrival:
 * 8 + max_len byte times fit in the time left before that gate closes.
 * The transmitter is idle or in an inter-frame gap.
 
-Otherwise the frame is stored behind the frames of its queue. A stored frame
-of queue q is eligible when the gate of q is open and its 8 + length + 6 byte
+Otherwise the frame is stored behind the frames of its queue and leaves as a
+stored frame, after a gap of at least 12 cycles. A frame that cuts through
+always starts at its fixed latency. A stored frame of queue q is eligible when the gate of q is open and its 8 + length + 6 byte
 times fit before the gate of q closes. The 6 extra byte times are the read-out
 lead of a stored frame, which reaches the pins 6 cycles later than a frame
 that cuts through.
@@ -355,7 +356,8 @@ Residence time
 
 For a time-sync frame the residence time is added to the correctionField,
 shifted left by 16. It equals the time from the SFD at the rx pins to the SFD
-at the tx pins within +-8 ns, where a transmitted byte is at the pins from the
+at the tx pins within +-8 ns, where a received byte is at the pins at the
+rising edge of rx_clk_p that samples it, and a transmitted byte from the
 falling edge of tx_clk_p that launches it. It is measured with the residence
 counter, which follows TIME_INCR but never takes a step. The correctionField
 of a time-sync frame that does not lie wholly ahead of its FCS is not
@@ -915,8 +917,9 @@ outcome.
        normally.
    * - Core access in flight when rst_core_n asserts
      - Ends with pslverr, or normally when the core had already
-       acknowledged it. An access that starts less than 3 pclk cycles after
-       rst_core_n falls counts as in flight. Its effect is then undone by the reset, except for a
+       acknowledged it. A read that ends normally returns the register's
+       value from before the reset. An access that starts less than 3 pclk
+       cycles after rst_core_n falls counts as in flight. Its effect is then undone by the reset, except for a
        write to LDI_CTRL or LDI_SWAP_MASK_p, which may have set FREEZE,
        SWAP_REQUEST or a mask even when it ends with pslverr, because these
        bits survive a core reset. The host reads them back after a core

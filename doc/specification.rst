@@ -176,7 +176,7 @@ The rewrite unit changes a frame in three ways while it passes.
   shifted left by 16, to the 64-bit big-endian correctionField at frame bytes
   22 to 29 (26 to 33 when tagged). The stamps' reference points are offset by
   fixed constants so that the residence equals the time from the SFD at the
-  rx pins to the SFD at the tx pins, within one cycle (8 ns). The SFD is the
+  rx pins to the SFD at the tx pins, within half a cycle (4 ns). The SFD is the
   reference because the message timestamp point of IEEE 1588 follows it, and
   a transmitted byte counts as at the pins from the falling edge of tx_clk
   that launches it.
@@ -185,9 +185,10 @@ The rewrite unit changes a frame in three ways while it passes.
   are ended with tx_er and an inverted FCS.
 
 The ingress stamp is taken after the FIFO, so its resolution is one clk_core
-cycle and the crossing adds up to one cycle of uncertainty. We accept this,
-because 8 ns is the accuracy the correction field needs here, and the stamps
-only need a common time base, which the residence counter gives.
+cycle, and the phase of the rx clock adds 0 to 8 ns to the lag. We add half a
+cycle to the offset, which centres the error on zero. That is enough, because
+8 ns is the accuracy the correction field needs here, and the stamps only need
+a common time base, which the residence counter gives.
 
 Event counters and revision
 ---------------------------
@@ -439,12 +440,15 @@ Resets
 ``rst_core_n`` resets the clk_core logic, and through ``reset_sync`` also the
 tx and rx domains. ``presetn`` resets the pclk logic. Both assert
 asynchronously and release synchronously to the clock of each domain. Every
-flop has an asynchronous reset, with two exceptions on the pclk side. The
-holding registers of the APB crossing have no reset, so that a pclk reset
-cannot change them while the core samples them. The flops that drive the LDI
-host port are reset synchronously or not at all, so that presetn cannot move
-an SRAM pin close to its clock edge and corrupt a word. The LDI bank state is
-reset only while both resets are asserted.
+flop has an asynchronous reset, except the flops that drive an SRAM pin and
+the two sides of the APB crossing. The flops on the pins of every SRAM (both
+image memories, the gate list memories and the egress buffers) are reset
+synchronously or not at all, so that neither reset can move an SRAM pin close
+to its clock edge and corrupt a word. The holding registers of the APB
+crossing have no reset, so that a pclk reset cannot change them while the core
+samples them. The core's answer (cross_rdata, cross_err) has no reset either,
+because apb_slave may still take it after a core reset has cleared the
+acknowledge. The LDI bank state is reset only while both resets are asserted.
 
 Modes
 -----
@@ -906,9 +910,9 @@ decides, as for any flop with an enable. The gated branches are part of the
 one balanced clk_core tree, so a chain that passes through them needs no new
 lockup latch.
 
-The asynchronous reset reaches every gated flop directly, never through the
-gate, so a reset in the middle of a write clears the group whatever the
-latch holds. The latch itself has no reset. During reset it takes an enable
+The asynchronous reset reaches every gated flop that has one directly, never
+through the gate, so a reset in the middle of a write clears the group
+whatever the latch holds. The latch itself has no reset. During reset it takes an enable
 decoded from registers held at their reset values, and the gated flops ignore
 their clock while the reset is asserted. The reset is released synchronously
 to clk_core, so at the first edge after release the latch holds an enable

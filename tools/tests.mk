@@ -50,3 +50,26 @@ unchanged-registers-test-negative:
 	  test $$status -eq 1 && grep -q "BENCH ERROR .* the frame after a fragment of 3 bytes never left" \
 	    $(UNCHANGED_TEST_WORK)/$(UNCHANGED_TEST_CASE)/run.log \
 	    || { echo "$(UNCHANGED_TEST_CASE): the test did not fail as it must (exit $$status)"; exit 1; }
+
+# no reset assertion moves an SRAM pin between clock edges
+MEMORY_PINS_WORK := $(TESTS_DIR)/memory_pins
+MEMORY_PINS_CASE := host_enable_async_reset
+
+.PHONY: memory-pins-test memory-pins-test-negative
+
+memory-pins-test:
+	$(call own_test,$(RTL),tests/memory_pins_tb.sv,memory_pins_tb,$(MEMORY_PINS_WORK)/run.log); \
+	  status=$$?; grep -h "^PASS\|^FAIL" $(MEMORY_PINS_WORK)/run.log || tail -20 $(MEMORY_PINS_WORK)/run.log; exit $$status
+
+# The image memories' host enable cleared by presetn itself must fail the test
+# (exit 1, not a build error).
+memory-pins-test-negative:
+	mkdir -p $(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)
+	sed -f tests/cases/$(MEMORY_PINS_CASE).sed rtl/apb_slave.sv > $(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)/apb_slave.sv
+	! cmp -s rtl/apb_slave.sv $(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)/apb_slave.sv
+	$(call own_test,$(filter-out %/apb_slave.sv,$(RTL)) $(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)/apb_slave.sv,tests/memory_pins_tb.sv,memory_pins_tb,$(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)/run.log); \
+	  status=$$?; \
+	  grep -h "^FAIL" $(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)/run.log; \
+	  test $$status -eq 1 && grep -q "^FAIL: memory pins changed [0-9]* times at a reset assertion" \
+	    $(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)/run.log \
+	    || { echo "$(MEMORY_PINS_CASE): the test did not fail as it must (exit $$status)"; exit 1; }

@@ -1,16 +1,271 @@
   // repaired faults: cases 4 5 7 10 11 (tasks repair_case_N, called by run_repairs)
 
+  // cycle starts of a port after a core cycle must follow pulse + k * cycle_ns / 8 within one cycle
+  task automatic expect_cycle_grid(string what, int port, longint after, int count, longint cycle_ns);
+    longint pulse[$];
+    longint first;
+    longint expected;
+    realtime give_up;
+    give_up = $realtime + 20_000.0 + count * cycle_ns;
+    while (pulse.size() < count + 1) begin
+      pulse = {};
+      for (int i = 0; i < cycle_start_cycle[port].size(); i++)
+        if (cycle_start_cycle[port][i] > after)
+          pulse.push_back(cycle_start_cycle[port][i]);
+      if (pulse.size() < count + 1) begin
+        if ($realtime > give_up) begin
+          bench_error($sformatf("%s: %0d cycle starts on port %s, expected %0d", what, pulse.size(),
+                                port ? "B" : "A", count + 1));
+          return;
+        end
+        wait_cycles(4);
+      end
+    end
+    first = pulse[0];
+    for (int k = 1; k <= count; k++) begin
+      expected = first + (k * cycle_ns) / 8;
+      if (pulse[k] < expected - 1 || pulse[k] > expected + 1) begin
+        bench_error($sformatf("%s: cycle start %0d of port %s came %0d cycles after the first, expected %0d", what,
+                              k, port ? "B" : "A", pulse[k] - first, expected - first));
+        return;
+      end
+    end
+  endtask
+
+  // B, C and N written while a change is pending serve only the next change, also when a step makes
+  // the sequencer compute S again
   task automatic repair_case_4();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint unsigned base;
+    longint cycle_read;
+    longint issued;
+    longint pulse;
+    longint step_cycle;
+    int uncertainty;
+    bit [31:0] value;
+    gates = '{8'h10, 8'h20, 8'h40, 8'h80};
+    interval = '{640, 640, 640, 640};
+
+    read_time_at(now, cycle_read, uncertainty);
+    base = ((now + 8_000) / 8) * 8;
+    issued = core_cycle;
+    load_gate_list(0, gates, interval, 2560, base);
+    reg_expect(gate_reg(0, GATE_CTRL), 32'h2, 32'h2, "CONFIG_CHANGE_A after the change");
+    reg_write(gate_reg(0, GATE_CYCLE), 9999);
+    reg_write(gate_reg(0, GATE_LENGTH), 2);
+    wait_config_done(0, 20);
+    expect_irq_status(IRQ_CONFIG_DONE, 1, "CONFIG_DONE_A");
+    pulse = first_pulse_after(0, issued);
+    if (pulse < 0)
+      bench_error("port A: no cycle start at the first list start");
+    else
+      check_pulse_phase("first list start", pulse, now, cycle_read, uncertainty, base, 2560);
+    expect_cycle_grid("ADMIN_CYCLE_A written while pending", 0, issued, 2, 2560);
+    wait_cycle_start(0, pulse);
+    wait_cycles(int'(pulse + 190 - core_cycle));
+    reg_read(gate_reg(0, GATE_OPER_STATUS), value);
+    if (value[7:0] != 8'h40 || value[14:8] != 7'd2)
+      bench_error($sformatf("ADMIN_LENGTH_A written while pending: OPER_STATUS_A %08h in entry 2, expected gates 40",
+                            value));
+
+    // the second change is pending while the step comes
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_CONFIG_DONE);
+    read_time(now);
+    base = ((now + 30_000) / 8) * 8;
+    load_gate_list(0, gates, interval, 3200, base);
+    reg_write(gate_reg(0, GATE_BASE_LO), base[31:0] + 808);
+    reg_write(gate_reg(0, GATE_CYCLE), 9999);
+    time_step(24_000, step_cycle, now, cycle_read, uncertainty);
+    wait_config_done(0, 20);
+    expect_irq_status(IRQ_CONFIG_DONE, 1, "CONFIG_DONE_A after the step");
+    pulse = first_pulse_after(0, step_cycle);
+    if (pulse < 0)
+      bench_error("port A: no cycle start at the start after the step");
+    else begin
+      $display("case 4: list started %0d cycles after the step, base %0d ns ahead of the stepped time", pulse - step_cycle,
+               longint'(base - now));
+      check_pulse_phase("start computed again after a step", pulse, now, cycle_read, uncertainty, base, 3200);
+    end
+    expect_cycle_grid("ADMIN_CYCLE_A written while pending, then a step", 0, step_cycle, 2, 3200);
+    set_idle_gates(0, 8'hFF);
   endtask
 
+  // a change written while the list waits for its restart after a step becomes operational at its own S
   task automatic repair_case_5();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint unsigned base;
+    longint cycle_read;
+    longint issued;
+    longint expected;
+    longint pulse;
+    int uncertainty;
+    gates = '{8'h8B, 8'hFF};
+    interval = '{2376, 14000};
+
+    read_time(now);
+    load_gate_list(0, gates, interval, 40_000, now + 5_000, 8'hD2);
+    wait_config_done(0, 20);
+    wait_cycles(1000);
+    reg_write(REG_TIME_STEP_HI, 0);
+    reg_write(REG_TIME_STEP_LO, 5000);
+    wait_cycles(700);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_CONFIG_DONE);
+
+    gates = '{8'h01, 8'h02};
+    interval = '{1000, 1000};
+    read_time_at(now, cycle_read, uncertainty);
+    base = ((now + 3_000) / 8) * 8;
+    issued = core_cycle;
+    load_gate_list(0, gates, interval, 4000, base, 8'hD2);
+    expected = cycle_read + longint'(base - now) / 8;
+    wait_config_done(0, 40);
+    expect_irq_status(IRQ_CONFIG_DONE, 1, "CONFIG_DONE_A");
+    pulse = first_pulse_after(0, issued);
+    if (pulse < 0)
+      bench_error("port A: no cycle start after the change");
+    else begin
+      $display("case 5: first cycle start %0d cycles after the change, base %0d cycles after it", pulse - issued,
+               expected - issued);
+      if (pulse < expected - uncertainty - 4 || pulse > expected + uncertainty + 6)
+        bench_error($sformatf("change written while the restart waits: first cycle start %0d cycles from its base",
+                              pulse - expected));
+    end
+    expect_cycle_grid("list after the restart that waited", 0, issued, 2, 4000);
+    set_idle_gates(0, 8'hFF);
   endtask
 
+  // any write with ENABLE clear drops the pending change, and CONFIG_CHANGE without ENABLE sets nothing
   task automatic repair_case_7();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint issued;
+    longint pulse;
+    bit [31:0] value;
+    gates = '{8'h01, 8'h02};
+    interval = '{700, 700};
+
+    reg_write(gate_reg(1, GATE_CTRL), 32'h9902);
+    reg_expect(gate_reg(1, GATE_CTRL), 32'h9900, '1, "after CONFIG_CHANGE with ENABLE clear and no list");
+
+    // a change dropped while pending stays dropped
+    read_time(now);
+    issued = core_cycle;
+    load_gate_list(1, gates, interval, 1400, now + 4_000, 8'h99);
+    wait_cycles(100);
+    reg_write(gate_reg(1, GATE_CTRL), 32'h9900);
+    reg_expect(gate_reg(1, GATE_CTRL), 32'h9900, '1, "after ENABLE cleared while pending");
+    reg_write(gate_reg(1, GATE_CTRL), 32'h9901);
+    wait_ns(6_000);
+    if (first_pulse_after(1, issued) >= 0)
+      bench_error("port B: the dropped change started");
+    expect_irq_status(IRQ_CONFIG_DONE + 1, 0, "CONFIG_DONE_B after the dropped change");
+    reg_expect(gate_reg(1, GATE_OPER_STATUS), 32'h0, 32'h10000, "operational after the dropped change");
+    reg_expect(gate_reg(1, GATE_CTRL), 32'h9901, '1, "after ENABLE alone");
+
+    // a list runs; CONFIG_CHANGE with ENABLE clear stops it and sets no change
+    read_time(now);
+    load_gate_list(1, gates, interval, 1400, now + 2_000, 8'h99);
+    wait_config_done(1, 20);
+    reg_write(REG_IRQ_STATUS, 32'h1 << (IRQ_CONFIG_DONE + 1));
+    reg_write(gate_reg(1, GATE_CYCLE), 2100);
+    reg_write(gate_reg(1, GATE_CTRL), 32'h9902);
+    issued = core_cycle;
+    reg_expect(gate_reg(1, GATE_CTRL), 32'h9900, '1, "after CONFIG_CHANGE with ENABLE clear while a list runs");
+    wait_ns(2_000);
+    pulse = first_pulse_after(1, issued + 4);
+    if (pulse >= 0)
+      bench_error($sformatf("port B: cycle start %0d cycles after ENABLE was cleared", pulse - issued));
+    issued = core_cycle;
+    reg_write(gate_reg(1, GATE_CTRL), 32'h9901);
+    expect_cycle_grid("last operational list started again by ENABLE", 1, issued, 2, 1400);
+    expect_irq_status(IRQ_CONFIG_DONE + 1, 0, "CONFIG_DONE_B after ENABLE alone");
+    reg_expect(gate_reg(1, GATE_CTRL), 32'h9901, '1, "after ENABLE alone with a list");
+    set_idle_gates(1, 8'hFF);
   endtask
 
+  // entries of the shortest interval, and a last entry cut by the cycle end to 1 to 63 ns
   task automatic repair_case_10();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint unsigned base;
+    longint cycle_read;
+    longint expected;
+    longint cycle_ns;
+    int uncertainty;
+    int entry_ns [2] = '{118, 64};
+    int cut_ns [4] = '{17, 2, 30, 63};
+
+    for (int e = 0; e < 2; e++) begin
+      gates = {};
+      interval = {};
+      for (int i = 0; i < 16; i++) begin
+        gates.push_back(8'(1 << (i % 8)));
+        interval.push_back(entry_ns[e]);
+      end
+      for (int c = 0; c < 4; c++) begin
+        cycle_ns = 15 * entry_ns[e] + cut_ns[c];
+        set_idle_gates(1, 8'hFF);
+        read_time_at(now, cycle_read, uncertainty);
+        base = ((now + 3_000) / 8) * 8;
+        expected = cycle_read + longint'(base - now) / 8;
+        load_gate_list(1, gates, interval, cycle_ns, base);
+        expect_cycle_grid($sformatf("%0d-ns entries, last cut to %0d ns", entry_ns[e], cut_ns[c]), 1,
+                          expected - uncertainty - 4, 4, cycle_ns);
+      end
+    end
+
+    // no cut: every entry at the shortest interval
+    set_idle_gates(1, 8'hFF);
+    read_time_at(now, cycle_read, uncertainty);
+    base = ((now + 3_000) / 8) * 8;
+    expected = cycle_read + longint'(base - now) / 8;
+    load_gate_list(1, gates, interval, 16 * 64, base);
+    expect_cycle_grid("64-ns entries without a cut", 1, expected - uncertainty - 4, 4, 16 * 64);
+    set_idle_gates(1, 8'hFF);
   endtask
 
+  // a frame that no window holds must not start in the cycle of a step
   task automatic repair_case_11();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint released;
+    tsn_expect e;
+    gates = '{8'hC3, 8'hFF};
+    interval = '{1800, 200};
+
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    read_time(now);
+    load_gate_list(1, gates, interval, 2000, now + 3_000);
+    wait_config_done(1, 20);
+    e = send(new_frame(0, DA_TRANSIENT, 1, 3, 12'd7, 600), PATH_STORE);
+    wait_rx_idle(0);
+    wait_ns(2_000);
+    if (e.seen)
+      bench_error("600-byte frame of queue 3 sent before the step");
+    reg_write(REG_TIME_STEP_HI, 0);
+    for (int j = 0; j < 8; j++) begin
+      longint pulse;
+      wait_cycle_start(1, pulse, 10.0);
+      wait_ns(1_700 + 20 * j);
+      reg_write(REG_TIME_STEP_LO, 8 + 16 * j);
+      wait_cycle_start(1, pulse, 10.0);
+      if (e.seen) begin
+        bench_error($sformatf("600-byte frame of queue 3 sent after a step of %0d ns", 8 + 16 * j));
+        break;
+      end
+    end
+    released = core_cycle;
+    set_idle_gates(1, 8'hFF);
+    drain(20);
+    if (e.seen && e.cycle_tx < released)
+      bench_error("600-byte frame of queue 3 left before ENABLE_B was cleared");
   endtask

@@ -147,7 +147,9 @@ module gate_sequencer #(
       if (reg_write && reg_offset == 5'd0) begin
         enable     <= cfg_wdata[0];
         idle_gates <= cfg_wdata[15:8];
-        if (cfg_wdata[1]) begin
+        if (!cfg_wdata[0]) begin
+          config_pending <= 1'b0;
+        end else if (cfg_wdata[1]) begin
           config_pending <= 1'b1;
         end
       end

@@ -244,7 +244,39 @@ module gate_sequencer #(
     end
   end
 
-  // operational list parameters, loaded when an admin list starts
+  // B, C and N of the pending change, taken by the write that makes it pending
+  logic        pend_load;
+  logic        pend_clk;
+  logic [63:0] pend_base;
+  logic [31:0] pend_cycle;
+  logic [6:0]  pend_last;
+
+  assign pend_load = reg_write
+                   & (reg_offset == 5'd0)
+                   & cfg_wdata[0]
+                   & cfg_wdata[1]
+                   & (~config_pending | (started & start_new));
+
+  clock_gate u_pend_gate (
+    .clk     (clk),
+    .enable  (pend_load),
+    .scan_en (scan_en),
+    .gclk    (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_base  <= '0;
+      pend_cycle <= 32'd64;
+      pend_last  <= '0;
+    end else begin
+      pend_base  <= admin_base;
+      pend_cycle <= admin_cycle_used;
+      pend_last  <= admin_last;
+    end
+  end
+
+  // operational list parameters, loaded when the pending change starts
   logic        oper_load;
   logic        oper_clk;
   logic [63:0] oper_base;
@@ -268,9 +300,9 @@ module gate_sequencer #(
       oper_cycle <= 32'd64;
       oper_last  <= '0;
     end else begin
-      oper_base  <= admin_base;
-      oper_cycle <= admin_cycle_used;
-      oper_last  <= admin_last;
+      oper_base  <= pend_base;
+      oper_cycle <= pend_cycle;
+      oper_last  <= pend_last;
     end
   end
 
@@ -290,9 +322,9 @@ module gate_sequencer #(
   logic [6:0]  next_last;
   logic        next_bank;
 
-  assign next_base  = start_new ? admin_base : oper_base;
-  assign next_cycle = start_new ? admin_cycle_used : oper_cycle;
-  assign next_last  = start_new ? admin_last : oper_last;
+  assign next_base  = start_new ? pend_base : oper_base;
+  assign next_cycle = start_new ? pend_cycle : oper_cycle;
+  assign next_last  = start_new ? pend_last : oper_last;
   assign next_bank  = start_new ? ~oper_bank : oper_bank;
 
   // Start time S = B if B >= T, else T + (C - 1 - (T - B - 1) mod C), where T = now + 1024.

@@ -340,6 +340,7 @@ module gate_sequencer #(
   logic [63:0] calc_time;
   logic [31:0] calc_rem;
   logic        calc_go;
+  logic        calc_drop;
   logic [31:0] add_a;
   logic [31:0] add_b;
   logic        add_cin;
@@ -352,6 +353,10 @@ module gate_sequencer #(
   assign abort   = step_seen | ~enable;
   assign calc_go = (calc_phase == CALC_IDLE) & ~abort & (config_pending | (have_oper & ~running));
   assign armed   = calc_phase == CALC_ARMED;
+
+  // A change written while a restart of the old list is computed or armed takes its place, so
+  // that the change starts at its own S rather than after that restart.
+  assign calc_drop = (calc_phase != CALC_IDLE) & config_pending & ~start_new;
 
   always_comb begin
     add_a   = '0;
@@ -410,7 +415,7 @@ module gate_sequencer #(
       calc_count <= '0;
       calc_carry <= 1'b0;
       start_new  <= 1'b0;
-    end else if (abort || started) begin
+    end else if (abort || started || calc_drop) begin
       calc_phase <= CALC_IDLE;
     end else begin
       case (calc_phase)

@@ -1253,10 +1253,12 @@ module gate_sequencer #(
   end
   assign start_bytes = byte_times(start_left[33:3]);
 
+  // In the cycle of a step every time left is 0, since the restart is not known yet. From the
+  // next cycle the start calculation gives a safe bound.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       front_bytes[q] = byte_times(scan_has_end[q] ? {{17{scan_end[q][16]}}, scan_end[q][16:3]} : scan_front[q][33:3]);
-      if (!gate_next[q]) begin
+      if (!gate_next[q] || step_seen) begin
         left_next[q] = 11'd0;
       end else if (abort) begin
         left_next[q] = 11'd2047;

@@ -284,6 +284,7 @@ module gate_sequencer #(
   logic [6:0]  oper_last;
   logic        oper_bank;
   logic        have_oper;
+  logic [7:0]  first_gates;
 
   assign oper_load = started & start_new;
 
@@ -682,7 +683,7 @@ module gate_sequencer #(
   logic        kill;
 
   assign kill       = abort | started;
-  assign run_need   = running & ~next_valid & ~run_busy;
+  assign run_need   = running & ~run_busy & (~next_valid | advance);
   assign start_need = armed & ~start_fetched & ~start_busy;
   assign walk_need  = running & ~cut_known & ~walk_issued_all;
 
@@ -970,6 +971,15 @@ module gate_sequencer #(
     end
   end
 
+  // entry 0 of the operational list
+  always_ff @(posedge oper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_gates <= '0;
+    end else begin
+      first_gates <= start_gates;
+    end
+  end
+
   // start duration and cycle rest
   logic start_load;
   logic start_clk;
@@ -1046,8 +1056,13 @@ module gate_sequencer #(
     end
   end
 
-  // running entry and the prefetched next one
+  // Running entry and the prefetched next one. The next entry is read as the running one
+  // begins, and only an entry cut by the cycle end can end before that read is back. Entry 0
+  // follows it, so the list wraps on time with first_gates, and while wrap_open entry 0 waits
+  // for the read to give its end. That advance makes no second cycle start.
   logic        advance;
+  logic        wrap;
+  logic        wrap_open;
   logic [33:0] next_left;
   logic [7:0]  next_gates;
   logic [6:0]  next_index;
@@ -1056,12 +1071,14 @@ module gate_sequencer #(
   logic [7:0]  gate_state;
 
   assign advance = running & next_valid & entry_left[33];
+  assign wrap    = running & ~next_valid & ~wrap_open & entry_left[33] & (fetch_index == 7'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running          <= 1'b0;
       next_valid       <= 1'b0;
       run_busy         <= 1'b0;
+      wrap_open        <= 1'b0;
       entry_left       <= '0;
       next_left        <= '0;
       next_gates       <= '0;
@@ -1074,10 +1091,12 @@ module gate_sequencer #(
       running    <= 1'b0;
       next_valid <= 1'b0;
       run_busy   <= 1'b0;
+      wrap_open  <= 1'b0;
     end else if (started) begin
       running     <= 1'b1;
       next_valid  <= 1'b0;
       run_busy    <= 1'b0;
+      wrap_open   <= 1'b0;
       entry_left  <= start_left - delta;
       entry_index <= '0;
       gate_state  <= start_gates;
@@ -1091,6 +1110,12 @@ module gate_sequencer #(
       end else begin
         entry_left <= entry_left - delta;
       end
+      if (wrap) begin
+        entry_index <= '0;
+        gate_state  <= first_gates;
+      end
+      wrap_open <= (wrap_open | wrap) & ~advance;
+
       if (read_run) begin
         next_valid       <= 1'b1;
         run_busy         <= 1'b0;
@@ -1233,6 +1258,8 @@ module gate_sequencer #(
       gate_next = start_gates;
     end else if (advance) begin
       gate_next = next_gates;
+    end else if (wrap) begin
+      gate_next = first_gates;
     end else if (running) begin
       gate_next = gate_state;
     end else begin
@@ -1280,7 +1307,7 @@ module gate_sequencer #(
       config_done <= 1'b0;
     end else begin
       gate_open   <= gate_next;
-      cycle_start <= ~abort & (started | (advance & next_cycle_start));
+      cycle_start <= ~abort & (started | (advance & next_cycle_start & ~wrap_open) | wrap);
       config_done <= started & start_new;
       for (int q = 0; q < QUEUES; q++) begin
         time_left[11*q +: 11] <= left_next[q];

@@ -188,7 +188,7 @@
     set_idle_gates(1, 8'hFF);
   endtask
 
-  // entries of the shortest interval, and a last entry cut by the cycle end to 1 to 63 ns
+  // 118 ns and 64 ns entries with the last one cut by the cycle end to 2 to 63 ns
   task automatic repair_case_10();
     bit [7:0] gates[$];
     longint interval[$];

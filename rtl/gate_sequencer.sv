@@ -147,7 +147,9 @@ module gate_sequencer #(
       if (reg_write && reg_offset == 5'd0) begin
         enable     <= cfg_wdata[0];
         idle_gates <= cfg_wdata[15:8];
-        if (cfg_wdata[1]) begin
+        if (!cfg_wdata[0]) begin
+          config_pending <= 1'b0;
+        end else if (cfg_wdata[1]) begin
           config_pending <= 1'b1;
         end
       end
@@ -242,7 +244,39 @@ module gate_sequencer #(
     end
   end
 
-  // operational list parameters, loaded when an admin list starts
+  // B, C and N of the pending change, taken by the write that makes it pending
+  logic        pend_load;
+  logic        pend_clk;
+  logic [63:0] pend_base;
+  logic [31:0] pend_cycle;
+  logic [6:0]  pend_last;
+
+  assign pend_load = reg_write
+                   & (reg_offset == 5'd0)
+                   & cfg_wdata[0]
+                   & cfg_wdata[1]
+                   & (~config_pending | (started & start_new));
+
+  clock_gate u_pend_gate (
+    .clk     (clk),
+    .enable  (pend_load),
+    .scan_en (scan_en),
+    .gclk    (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_base  <= '0;
+      pend_cycle <= 32'd64;
+      pend_last  <= '0;
+    end else begin
+      pend_base  <= admin_base;
+      pend_cycle <= admin_cycle_used;
+      pend_last  <= admin_last;
+    end
+  end
+
+  // operational list parameters, loaded when the pending change starts
   logic        oper_load;
   logic        oper_clk;
   logic [63:0] oper_base;
@@ -250,6 +284,7 @@ module gate_sequencer #(
   logic [6:0]  oper_last;
   logic        oper_bank;
   logic        have_oper;
+  logic [7:0]  first_gates;
 
   assign oper_load = started & start_new;
 
@@ -266,9 +301,9 @@ module gate_sequencer #(
       oper_cycle <= 32'd64;
       oper_last  <= '0;
     end else begin
-      oper_base  <= admin_base;
-      oper_cycle <= admin_cycle_used;
-      oper_last  <= admin_last;
+      oper_base  <= pend_base;
+      oper_cycle <= pend_cycle;
+      oper_last  <= pend_last;
     end
   end
 
@@ -288,9 +323,9 @@ module gate_sequencer #(
   logic [6:0]  next_last;
   logic        next_bank;
 
-  assign next_base  = start_new ? admin_base : oper_base;
-  assign next_cycle = start_new ? admin_cycle_used : oper_cycle;
-  assign next_last  = start_new ? admin_last : oper_last;
+  assign next_base  = start_new ? pend_base : oper_base;
+  assign next_cycle = start_new ? pend_cycle : oper_cycle;
+  assign next_last  = start_new ? pend_last : oper_last;
   assign next_bank  = start_new ? ~oper_bank : oper_bank;
 
   // Start time S = B if B >= T, else T + (C - 1 - (T - B - 1) mod C), where T = now + 1024.
@@ -306,6 +341,7 @@ module gate_sequencer #(
   logic [63:0] calc_time;
   logic [31:0] calc_rem;
   logic        calc_go;
+  logic        calc_drop;
   logic [31:0] add_a;
   logic [31:0] add_b;
   logic        add_cin;
@@ -318,6 +354,10 @@ module gate_sequencer #(
   assign abort   = step_seen | ~enable;
   assign calc_go = (calc_phase == CALC_IDLE) & ~abort & (config_pending | (have_oper & ~running));
   assign armed   = calc_phase == CALC_ARMED;
+
+  // A change written while a restart of the old list is computed or armed takes its place, so
+  // that the change starts at its own S rather than after that restart.
+  assign calc_drop = (calc_phase != CALC_IDLE) & config_pending & ~start_new;
 
   always_comb begin
     add_a   = '0;
@@ -376,7 +416,7 @@ module gate_sequencer #(
       calc_count <= '0;
       calc_carry <= 1'b0;
       start_new  <= 1'b0;
-    end else if (abort || started) begin
+    end else if (abort || started || calc_drop) begin
       calc_phase <= CALC_IDLE;
     end else begin
       case (calc_phase)
@@ -643,7 +683,7 @@ module gate_sequencer #(
   logic        kill;
 
   assign kill       = abort | started;
-  assign run_need   = running & ~next_valid & ~run_busy;
+  assign run_need   = running & ~run_busy & (~next_valid | advance);
   assign start_need = armed & ~start_fetched & ~start_busy;
   assign walk_need  = running & ~cut_known & ~walk_issued_all;
 
@@ -941,6 +981,15 @@ module gate_sequencer #(
     end
   end
 
+  // entry 0 of the operational list
+  always_ff @(posedge oper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_gates <= '0;
+    end else begin
+      first_gates <= start_gates;
+    end
+  end
+
   // start duration and cycle rest
   logic start_load;
   logic start_clk;
@@ -1017,8 +1066,13 @@ module gate_sequencer #(
     end
   end
 
-  // running entry and the prefetched next one
+  // Running entry and the prefetched next one. The next entry is read as the running one
+  // begins, and only an entry cut by the cycle end can end before that read is back. Entry 0
+  // follows it, so the list wraps on time with first_gates, and while wrap_open entry 0 waits
+  // for the read to give its end. That advance makes no second cycle start.
   logic        advance;
+  logic        wrap;
+  logic        wrap_open;
   logic [33:0] next_left;
   logic [7:0]  next_gates;
   logic [6:0]  next_index;
@@ -1027,12 +1081,14 @@ module gate_sequencer #(
   logic [7:0]  gate_state;
 
   assign advance = running & next_valid & entry_left[33];
+  assign wrap    = running & ~next_valid & ~wrap_open & entry_left[33] & (fetch_index == 7'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running          <= 1'b0;
       next_valid       <= 1'b0;
       run_busy         <= 1'b0;
+      wrap_open        <= 1'b0;
       entry_left       <= '0;
       next_left        <= '0;
       next_gates       <= '0;
@@ -1045,10 +1101,12 @@ module gate_sequencer #(
       running    <= 1'b0;
       next_valid <= 1'b0;
       run_busy   <= 1'b0;
+      wrap_open  <= 1'b0;
     end else if (started) begin
       running     <= 1'b1;
       next_valid  <= 1'b0;
       run_busy    <= 1'b0;
+      wrap_open   <= 1'b0;
       entry_left  <= start_left - delta;
       entry_index <= '0;
       gate_state  <= start_gates;
@@ -1062,6 +1120,12 @@ module gate_sequencer #(
       end else begin
         entry_left <= entry_left - delta;
       end
+      if (wrap) begin
+        entry_index <= '0;
+        gate_state  <= first_gates;
+      end
+      wrap_open <= (wrap_open | wrap) & ~advance;
+
       if (read_run) begin
         next_valid       <= 1'b1;
         run_busy         <= 1'b0;
@@ -1204,6 +1268,8 @@ module gate_sequencer #(
       gate_next = start_gates;
     end else if (advance) begin
       gate_next = next_gates;
+    end else if (wrap) begin
+      gate_next = first_gates;
     end else if (running) begin
       gate_next = gate_state;
     end else begin
@@ -1224,10 +1290,12 @@ module gate_sequencer #(
   end
   assign start_bytes = byte_times(start_left[33:3]);
 
+  // In the cycle of a step every time left is 0, since the restart is not known yet. From the
+  // next cycle the start calculation gives a safe bound.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       front_bytes[q] = byte_times(scan_has_end[q] ? {{17{scan_end[q][16]}}, scan_end[q][16:3]} : scan_front[q][33:3]);
-      if (!gate_next[q]) begin
+      if (!gate_next[q] || step_seen) begin
         left_next[q] = 11'd0;
       end else if (abort) begin
         left_next[q] = 11'd2047;
@@ -1249,7 +1317,7 @@ module gate_sequencer #(
       config_done <= 1'b0;
     end else begin
       gate_open   <= gate_next;
-      cycle_start <= ~abort & (started | (advance & next_cycle_start));
+      cycle_start <= ~abort & (started | (advance & next_cycle_start & ~wrap_open) | wrap);
       config_done <= started & start_new;
       for (int q = 0; q < QUEUES; q++) begin
         time_left[11*q +: 11] <= left_next[q];

@@ -527,8 +527,9 @@ W1C bits are cleared by writing 1, and reads of a WO register return 0.
      - GATE_CTRL_A
      - RW
      - 0x0000FF00
-     - [0] ENABLE, [1] CONFIG_CHANGE (write 1, reads 1 until the admin list
-       is operational), [15:8] IDLE_GATES (gate state with no operational
+     - [0] ENABLE, [1] CONFIG_CHANGE (written as 1 together with ENABLE,
+       reads 1 until the admin list is operational, and a write with ENABLE
+       clear clears it), [15:8] IDLE_GATES (gate state with no operational
        list, and from a time step or list start until the next cycle
        boundary)
    * - 0x0204
@@ -706,7 +707,9 @@ outcome of other values is not specified.
 * A time step sends the gates to IDLE_GATES at once. Up to three cycles later
   the sequencer restarts the list at the S that the rule above gives for the
   operational list, so at B when B is still at least 1,024 ns ahead. The
-  restart pulses cycle_start_p, and OPER_p reads 0 until then.
+  restart pulses cycle_start_p, and OPER_p reads 0 until then. No frame
+  starts in the cycle of the step, and a frame that starts before the restart
+  ends before it.
 * With ENABLE clear the gates are IDLE_GATES and there are no cycle starts.
   Setting ENABLE again without CONFIG_CHANGE restarts the last operational
   list by the rule for S, with a cycle start and without CONFIG_DONE.
@@ -879,7 +882,9 @@ outcome.
    * - CONFIG_CHANGE written with 1 while it reads 1
      - No effect.
    * - GATE_CTRL_p written with CONFIG_CHANGE set and ENABLE clear
-     - No effect on CONFIG_CHANGE.
+     - The CONFIG_CHANGE bit of the write has no effect. As with any write
+       with ENABLE clear, the gates go to IDLE_GATES, a pending change is
+       dropped and CONFIG_CHANGE reads 0, whether a list runs or not.
    * - **List changes against a running cycle**
      -
    * - The admin list becomes operational at S in the middle of a cycle of
@@ -900,6 +905,11 @@ outcome.
    * - Step while a change is pending
      - The gates are IDLE_GATES until S, and S is computed again from the
        stepped time by the same rule.
+   * - CONFIG_CHANGE written while the list waits for its restart after a
+       time step or after ENABLE
+     - The change takes the place of that restart. The gates stay at
+       IDLE_GATES until its S, where it becomes operational with
+       cycle_start_p and CONFIG_DONE_p.
    * - Step while a frame is on the wire
      - The frame is sent to its end. Its residence time does not include the
        step.

@@ -836,8 +836,10 @@ module queue_manager (
       open_valid <= open_cand;
       open_queue <= frame_queue;
       open_need  <= {1'b0, frame_max_len} + STORED_OVERHEAD;
+      // A head stays visible while a frame is linked behind it. A pick in those cycles is
+      // refused by accept_list and made again, so a lower queue can't slip in.
       for (int q = 0; q < 8; q++) begin
-        head_valid[q] <= head_ok[q] && !link_pending[q];
+        head_valid[q] <= head_ok[q];
         queue_busy[q] <= (queue_count[q] != 7'd0) || (writer_active && (write_queue == 3'(q)))
                               || (stage_valid && stage_sof && !cut_start && (stage_data[27:25] == 3'(q)));
       end

@@ -14,7 +14,7 @@ module egress_port #(
   input  logic [31:0] fs_data,
 
   input  logic [7:0]  gate_open,
-  input  logic [87:0] time_left,
+  input  logic [95:0] time_left,
   input  logic [31:0] res_ns,
   input  logic        cut_through_en,
 

@@ -4,8 +4,8 @@
 // and a start waits for the first B + k*C at or after now + 1024 ns, found with a serial
 // remainder. For time_left each queue has a scanner that reads ahead of the running entry:
 // it extends the queue's current (or next) run of open entries until it reads a closed one,
-// keeps that end while it looks for and extends the following run, and pauses beyond twice
-// the 2047-byte horizon. Scanners at one list position share a read, so a value is exact
+// keeps that end while it looks for and extends the following run, and pauses beyond the
+// 4095-byte horizon. Scanners at one list position share a read, so a value is exact
 // once its scanner has caught up and only smaller before. Scanners keep no cycle position:
 // after a start one walk finds the entry cut at the cycle end, and a scanner reads only
 // entries that the walk has passed.
@@ -27,7 +27,7 @@ module gate_sequencer #(
   input  logic [63:0] time_ns,
   input  logic        time_step,
   output logic [7:0]  gate_open,
-  output logic [87:0] time_left,
+  output logic [95:0] time_left,
   output logic        cycle_start,
   output logic        config_done,
   output logic        operational
@@ -58,17 +58,17 @@ module gate_sequencer #(
   localparam logic [3:0] CALC_SETTLE     = 4'd10;
   localparam logic [3:0] CALC_ARMED      = 4'd11;
 
-  // distance of 2 x 16384 ns, beyond which a scanner pauses
+  // distance of 32768 ns, beyond which a scanner pauses
   localparam int PAUSE_BIT = 15;
 
   // distance (minus one) to time_left in byte times
-  function automatic logic [10:0] byte_times(input logic [33:3] distance);
+  function automatic logic [11:0] byte_times(input logic [33:3] distance);
     if (distance[33]) begin
-      byte_times = 11'd0;
-    end else if (|distance[32:14]) begin
-      byte_times = 11'd2047;
+      byte_times = 12'd0;
+    end else if (|distance[32:15]) begin
+      byte_times = 12'd4095;
     end else begin
-      byte_times = distance[13:3];
+      byte_times = distance[14:3];
     end
   endfunction
 
@@ -1182,10 +1182,10 @@ module gate_sequencer #(
 
   // outputs, all registered
   logic [7:0]  gate_next;
-  logic [10:0] cap_bytes;
-  logic [10:0] start_bytes;
-  logic [10:0] front_bytes [QUEUES];
-  logic [10:0] left_next [QUEUES];
+  logic [11:0] cap_bytes;
+  logic [11:0] start_bytes;
+  logic [11:0] front_bytes [QUEUES];
+  logic [11:0] left_next [QUEUES];
 
   always_comb begin
     if (abort) begin
@@ -1205,11 +1205,11 @@ module gate_sequencer #(
     if (armed && near) begin
       cap_bytes = byte_times(start_gap);
     end else if (calc_go) begin
-      cap_bytes = 11'd127;
+      cap_bytes = 12'd127;
     end else if (calc_phase != CALC_IDLE && !armed) begin
-      cap_bytes = floor_bytes;
+      cap_bytes = {1'b0, floor_bytes};
     end else begin
-      cap_bytes = 11'd2047;
+      cap_bytes = 12'd4095;
     end
   end
   assign start_bytes = byte_times(start_left[33:3]);
@@ -1218,9 +1218,9 @@ module gate_sequencer #(
     for (int q = 0; q < QUEUES; q++) begin
       front_bytes[q] = byte_times(scan_has_end[q] ? {{17{scan_end[q][16]}}, scan_end[q][16:3]} : scan_front[q][33:3]);
       if (!gate_next[q]) begin
-        left_next[q] = 11'd0;
+        left_next[q] = 12'd0;
       end else if (abort) begin
-        left_next[q] = 11'd2047;
+        left_next[q] = 12'd4095;
       end else if (started) begin
         left_next[q] = start_bytes;
       end else if (running && front_bytes[q] < cap_bytes) begin
@@ -1234,7 +1234,7 @@ module gate_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_open   <= 8'hFF;
-      time_left   <= {QUEUES{11'd2047}};
+      time_left   <= {QUEUES{12'd4095}};
       cycle_start <= 1'b0;
       config_done <= 1'b0;
     end else begin
@@ -1242,7 +1242,7 @@ module gate_sequencer #(
       cycle_start <= ~abort & (started | (advance & next_cycle_start));
       config_done <= started & start_new;
       for (int q = 0; q < QUEUES; q++) begin
-        time_left[11*q +: 11] <= left_next[q];
+        time_left[12*q +: 12] <= left_next[q];
       end
     end
   end

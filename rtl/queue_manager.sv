@@ -138,8 +138,8 @@ module queue_manager (
 
   logic [5:0]  frame_first;
   logic [5:0]  frame_cell;
-  logic [8:0]  frame_beats;
-  logic [8:0]  frame_written;
+  logic [9:0]  frame_beats;
+  logic [9:0]  frame_written;
   logic [2:0]  frame_queue;
   logic        frame_cyclic;
   logic [10:0] frame_max_len;
@@ -439,8 +439,8 @@ module queue_manager (
 
   // writer
   logic        can_form;
-  logic [8:0]  beat;
-  logic [8:0]  data_beat;
+  logic [9:0]  beat;
+  logic [9:0]  data_beat;
   logic        need_cell;
   logic        too_long;
   logic        stop_store;
@@ -448,7 +448,7 @@ module queue_manager (
   logic        eof_bad;
   logic        eof_runt;
   logic        eof_over;
-  logic [8:0]  last_beat;
+  logic [9:0]  last_beat;
   logic [1:0]  last_bytes;
   logic        selected_now;
   logic        open_cand;
@@ -460,7 +460,7 @@ module queue_manager (
   logic        close_now;
   logic        close_pending;
   logic        close_deliver;
-  logic [8:0]  close_total;
+  logic [9:0]  close_total;
   logic        close_err;
   logic [1:0]  close_nbytes;
   logic        link;
@@ -472,14 +472,14 @@ module queue_manager (
   assign open_limit   = buffered_data[10:0] - 11'd1;
   assign can_form     = !write_req_valid || grant;
   assign beat         = frame_beats;
-  assign data_beat    = beat - 9'd3;
+  assign data_beat    = beat - 10'd3;
   assign need_cell    = (beat[4:0] == 5'd0);
-  assign too_long     = (beat >= 9'd3) && (beat >= last_beat + 9'd2);
+  assign too_long     = (beat >= 10'd3) && (beat >= last_beat + 10'd2);
   assign stop_store   = too_long || (need_cell && !free_valid);
-  assign eof_length   = {1'b0, data_beat, 2'b00} + {10'd0, buffered_nbytes} + 12'd1;
-  assign eof_runt     = (beat < 9'd18) || ((beat == 9'd18) && (buffered_nbytes != 2'd3));
+  assign eof_length   = {data_beat, 2'b00} + {10'd0, buffered_nbytes} + 12'd1;
+  assign eof_runt     = (beat < 10'd18) || ((beat == 10'd18) && (buffered_nbytes != 2'd3));
   assign eof_over     = (beat > last_beat) || ((beat == last_beat) && (buffered_nbytes > last_bytes));
-  assign eof_bad      = buffered_err || (beat < 9'd3) || eof_runt || eof_over;
+  assign eof_bad      = buffered_err || (beat < 10'd3) || eof_runt || eof_over;
   assign selected_now = frame_selected || accept_open;
   assign needs_link   = (queue_count[frame_queue] > {6'd0, dequeue && (sel_queue == frame_queue)});
 
@@ -527,12 +527,12 @@ module queue_manager (
       write_cancel    <= 1'b0;
       frame_first     <= 6'd0;
       frame_cell      <= 6'd0;
-      frame_beats     <= 9'd0;
-      frame_written   <= 9'd0;
+      frame_beats     <= 10'd0;
+      frame_written   <= 10'd0;
       frame_queue     <= 3'd0;
       frame_cyclic    <= 1'b0;
       frame_max_len   <= 11'd0;
-      last_beat       <= 9'd0;
+      last_beat       <= 10'd0;
       last_bytes      <= 2'd0;
       frame_selected  <= 1'b0;
       stored_length   <= 11'd0;
@@ -547,7 +547,7 @@ module queue_manager (
       write_req_link  <= 1'b0;
       write_req_queue <= 3'd0;
       close_pending   <= 1'b0;
-      close_total     <= 9'd0;
+      close_total     <= 10'd0;
       close_err       <= 1'b0;
       close_nbytes    <= 2'd0;
       frame_drop      <= 1'b0;
@@ -561,7 +561,7 @@ module queue_manager (
       if (grant) begin
         write_req_valid <= 1'b0;
         if (write_req_open) begin
-          frame_written <= frame_written + 9'd1;
+          frame_written <= frame_written + 10'd1;
         end
       end
 
@@ -618,7 +618,7 @@ module queue_manager (
             write_req_data  <= buffered_data;
             write_req_open  <= 1'b1;
             write_req_link  <= 1'b0;
-            frame_beats     <= beat + 9'd1;
+            frame_beats     <= beat + 10'd1;
             if (need_cell) begin
               frame_cell <= free_cell;
             end
@@ -626,7 +626,7 @@ module queue_manager (
               write_state   <= (enqueue && needs_link) ? W_LENGTH : W_IDLE;
               stored_length <= eof_length[10:0];
               link_target   <= queue_tail[frame_queue];
-              close_total   <= beat + 9'd1;
+              close_total   <= beat + 10'd1;
               close_err     <= buffered_err;
               close_nbytes  <= buffered_nbytes;
             end
@@ -638,13 +638,13 @@ module queue_manager (
           write_state   <= W_STORE;
           frame_first   <= free_cell;
           frame_cell    <= free_cell;
-          frame_beats   <= 9'd1;
-          frame_written <= 9'd0;
+          frame_beats   <= 10'd1;
+          frame_written <= 10'd0;
           frame_queue   <= buffered_data[27:25];
           frame_cyclic  <= buffered_data[31];
           frame_max_len <= buffered_data[10:0];
           // beat and byte that hold the last byte allowed by the stream maximum
-          last_beat       <= 9'd3 + 9'(open_limit[10:2]);
+          last_beat       <= 10'd3 + 10'(open_limit[10:2]);
           last_bytes      <= open_limit[1:0];
           frame_selected  <= 1'b0;
           write_req_valid <= 1'b1;
@@ -848,9 +848,9 @@ module queue_manager (
 
   // reader
   logic [5:0]  read_cell;
-  logic [3:0]  read_cell_index;
-  logic [8:0]  read_beat;
-  logic [8:0]  read_total;
+  logic [4:0]  read_cell_index;
+  logic [9:0]  read_beat;
+  logic [9:0]  read_total;
   logic        read_closed;
   logic        read_err;
   logic [1:0]  read_nbytes;
@@ -862,12 +862,12 @@ module queue_manager (
   logic [5:0]  issue_cell;
   logic        issue_done;
   logic        issue_two;
-  logic [3:0]  last_index;
+  logic [4:0]  last_index;
   logic        free_a_valid;
   logic        free_b_valid;
   logic        sel_open_ok;
   logic [10:0] sel_len;
-  logic [8:0]  sel_total;
+  logic [9:0]  sel_total;
   logic        read_abort;
   logic        reader_free;
 
@@ -897,19 +897,19 @@ module queue_manager (
   assign accept_list = sel_start && reader_free && head_ok[sel_queue] && !link_pending[sel_queue];
   assign accept_open = sel_start && reader_free && !head_ok[sel_queue] && sel_open_ok;
   assign sel_len     = 11'(head_need[12*sel_queue +: 12] - STORED_OVERHEAD);
-  assign sel_total   = 9'd3 + sel_len[10:2] + {8'd0, (sel_len[1:0] != 2'd0)};
+  assign sel_total   = 10'd3 + {1'b0, sel_len[10:2]} + {9'd0, (sel_len[1:0] != 2'd0)};
   assign read_abort  = src_abort && src_rd;
 
   assign inflight    = {1'b0, tag_valid[0], 1'b0} + {1'b0, tag_valid[1], 1'b0} + {1'b0, tag_valid[2], 1'b0};
   assign credit      = ({1'b0, read_fifo_count} + {1'b0, inflight} + 5'd2) <= 5'(READ_DEPTH);
-  assign available   = read_closed ? (read_beat < read_total) : (frame_written >= read_beat + 9'd2);
+  assign available   = read_closed ? (read_beat < read_total) : (frame_written >= read_beat + 10'd2);
   assign fetch_issue = fetch_pending;
   assign issue       = (read_state == R_READ) && available && credit && !read_abort && !fetch_issue;
-  assign move_cell   = (read_beat[4:0] == 5'd0) && (read_beat != 9'd0);
+  assign move_cell   = (read_beat[4:0] == 5'd0) && (read_beat != 10'd0);
   assign issue_cell  = move_cell ? next_cell[read_cell] : read_cell;
-  assign issue_two   = !(read_closed && (read_beat + 9'd1 >= read_total));
-  assign issue_done  = read_closed && (read_beat + 9'd2 >= read_total);
-  assign last_index  = read_total[8:5] - {3'd0, (read_total[4:0] == 5'd0)};
+  assign issue_two   = !(read_closed && (read_beat + 10'd1 >= read_total));
+  assign issue_done  = read_closed && (read_beat + 10'd2 >= read_total);
+  assign last_index  = read_total[9:5] - {4'd0, (read_total[4:0] == 5'd0)};
 
   // the dequeued frame's H0 names the next head, whose own H0 then gives its length
   assign learn   = tag_head[2];
@@ -928,9 +928,9 @@ module queue_manager (
     if (!rst_n) begin
       read_state      <= R_IDLE;
       read_cell       <= 6'd0;
-      read_cell_index <= 4'd0;
-      read_beat       <= 9'd0;
-      read_total      <= 9'd0;
+      read_cell_index <= 5'd0;
+      read_beat       <= 10'd0;
+      read_total      <= 10'd0;
       read_closed     <= 1'b0;
       read_err        <= 1'b0;
       read_nbytes     <= 2'd0;
@@ -1007,8 +1007,8 @@ module queue_manager (
             // the first word is read at once
             read_state      <= R_READ;
             read_cell       <= queue_head[sel_queue];
-            read_cell_index <= 4'd0;
-            read_beat       <= 9'd2;
+            read_cell_index <= 5'd0;
+            read_beat       <= 10'd2;
             read_total      <= sel_total;
             read_closed     <= 1'b1;
             read_err        <= 1'b0;
@@ -1030,8 +1030,8 @@ module queue_manager (
           end else if (accept_open) begin
             read_state      <= R_READ;
             read_cell       <= frame_first;
-            read_cell_index <= 4'd0;
-            read_beat       <= 9'd0;
+            read_cell_index <= 5'd0;
+            read_beat       <= 10'd0;
             read_closed     <= 1'b0;
           end
         end
@@ -1045,15 +1045,15 @@ module queue_manager (
             tag_valid[0]    <= 1'b1;
             tag_sram[0]     <= read_beat[1];
             tag_two[0]      <= issue_two;
-            tag_sof[0]      <= (read_beat == 9'd0);
-            tag_eof_low[0]  <= read_closed && (read_beat + 9'd1 == read_total);
-            tag_eof_high[0] <= read_closed && (read_beat + 9'd2 == read_total);
+            tag_sof[0]      <= (read_beat == 10'd0);
+            tag_eof_low[0]  <= read_closed && (read_beat + 10'd1 == read_total);
+            tag_eof_high[0] <= read_closed && (read_beat + 10'd2 == read_total);
             tag_nbytes[0]   <= read_nbytes;
             tag_err[0]      <= read_err;
-            read_beat       <= read_beat + 9'd2;
+            read_beat       <= read_beat + 10'd2;
             if (move_cell) begin
               read_cell       <= issue_cell;
-              read_cell_index <= read_cell_index + 4'd1;
+              read_cell_index <= read_cell_index + 5'd1;
             end
             if (issue_done) begin
               read_state <= R_IDLE;
@@ -1066,7 +1066,7 @@ module queue_manager (
               read_state <= R_IDLE;
             end else begin
               read_cell       <= next_cell[read_cell];
-              read_cell_index <= read_cell_index + 4'd1;
+              read_cell_index <= read_cell_index + 5'd1;
             end
           end
         end

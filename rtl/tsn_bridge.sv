@@ -190,8 +190,8 @@ module tsn_bridge #(
   // Gate sequencers
   logic [7:0]  gate_open_a;
   logic [7:0]  gate_open_b;
-  logic [87:0] time_left_a;
-  logic [87:0] time_left_b;
+  logic [95:0] time_left_a;
+  logic [95:0] time_left_b;
   logic        cycle_start_pulse_a;
   logic        cycle_start_pulse_b;
   logic        config_done_a;

@@ -12,7 +12,7 @@ module tx_select #(
   input  logic        rst_n,
 
   input  logic [7:0]  gate_open,
-  input  logic [87:0] time_left,
+  input  logic [95:0] time_left,
   input  logic        cut_through_en,
 
   input  logic        arrival_valid,
@@ -62,16 +62,16 @@ module tx_select #(
   // opens is used a cycle later, because time_left before the opening means nothing.
 
   // room for a cut-through frame
-  logic [11:0] cut_room [8];
+  logic [12:0] cut_room [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 8; q++) begin
-        cut_room[q] <= 12'hFFF;
+        cut_room[q] <= 13'h1FFF;
       end
     end else begin
       for (int q = 0; q < 8; q++) begin
-        cut_room[q] <= gate_open[q] ? {1'b0, time_left[11*q +: 11]} - 12'd10 : 12'hFFF;
+        cut_room[q] <= gate_open[q] ? {1'b0, time_left[12*q +: 12]} - 13'd10 : 13'h1FFF;
       end
     end
   end
@@ -88,11 +88,11 @@ module tx_select #(
       late_fit <= 8'd0;
     end else begin
       for (int q = 0; q < 8; q++) begin
-        head_fit[q] <= gate_open[q] && (head_need[12*q +: 12] + 12'd2 <= {1'b0, time_left[11*q +: 11]});
+        head_fit[q] <= gate_open[q] && (head_need[12*q +: 12] + 12'd2 <= time_left[12*q +: 12]);
         open_fit[q] <= gate_open[q] && open_valid && cut_through_en && (open_queue == 3'(q))
-                    && (open_need + 12'd2 <= {1'b0, time_left[11*q +: 11]});
+                    && (open_need + 12'd2 <= time_left[12*q +: 12]);
         late_fit[q] <= gate_open[q] && late_valid && cut_through_en && (late_queue == 3'(q))
-                    && (late_need + 12'd2 <= {1'b0, time_left[11*q +: 11]});
+                    && (late_need + 12'd2 <= time_left[12*q +: 12]);
       end
     end
   end
@@ -104,7 +104,7 @@ module tx_select #(
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      cut_fit[q] = !cut_room[q][11] && (arrival_max_len <= cut_room[q][10:0]);
+      cut_fit[q] = !cut_room[q][12] && ({1'b0, arrival_max_len} <= cut_room[q][11:0]);
     end
   end
 

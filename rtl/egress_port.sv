@@ -15,6 +15,7 @@ module egress_port #(
 
   input  logic [7:0]  gate_open,
   input  logic [95:0] time_left,
+  input  logic        cycle_start,
   input  logic [31:0] res_ns,
   input  logic        cut_through_en,
 
@@ -59,6 +60,7 @@ module egress_port #(
   logic [2:0]  sel_queue;
   logic        sel_reject;
   logic        tx_start;
+  logic [7:0]  head_fit;
 
   logic        src_valid;
   logic        src_sof;
@@ -117,6 +119,9 @@ module egress_port #(
     .src_data    (src_data),
     .src_ready   (src_ready),
     .src_abort   (src_abort),
+    .cycle_start (cycle_start),
+    .gate_open   (gate_open),
+    .head_fit    (head_fit),
     .frame_drop  (frame_drop)
   );
 
@@ -148,7 +153,8 @@ module egress_port #(
     .late_start     (late_start),
     .sel_start      (sel_start),
     .sel_queue      (sel_queue),
-    .tx_start       (tx_start)
+    .tx_start       (tx_start),
+    .head_fit       (head_fit)
   );
 
   rewrite_unit #(

@@ -49,6 +49,10 @@ module queue_manager (
   input  logic        src_ready,
   input  logic        src_abort,
 
+  input  logic        cycle_start,
+  input  logic [7:0]  gate_open,
+  input  logic [7:0]  head_fit,
+
   output logic        frame_drop
 );
 
@@ -481,7 +485,7 @@ module queue_manager (
   assign eof_over     = (beat > last_beat) || ((beat == last_beat) && (buffered_nbytes > last_bytes));
   assign eof_bad      = buffered_err || (beat < 10'd3) || eof_runt || eof_over;
   assign selected_now = frame_selected || accept_open;
-  assign needs_link   = (queue_count[frame_queue] > {6'd0, dequeue && (sel_queue == frame_queue)});
+  assign needs_link   = (queue_count[frame_queue] > {6'd0, dequeue && (out_queue == frame_queue)});
 
   assign open_cand = (write_state == W_STORE) && frame_cyclic && !frame_selected && !cut_mirror && !write_cancel
                   && !late_start && (queue_count[frame_queue] == 7'd0);
@@ -552,7 +556,7 @@ module queue_manager (
       close_nbytes    <= 2'd0;
       frame_drop      <= 1'b0;
     end else begin
-      frame_drop <= drop;
+      frame_drop <= drop || purge;
 
       if (late_start) begin
         write_cancel <= 1'b1;
@@ -718,8 +722,13 @@ module queue_manager (
   logic        fetch_pending;
   logic        fetch_inflight;
   logic [5:0]  fetch_cell;
+  logic        purge;
+  logic [2:0]  purge_queue;
+  logic [2:0]  out_queue;
 
-  assign dequeue = accept_list;
+  // heads leave when picked or purged
+  assign dequeue   = accept_list || purge;
+  assign out_queue = sel_start ? sel_queue : purge_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -734,7 +743,7 @@ module queue_manager (
             link_pending[q] <= 1'b1;
           end
         end
-        if (dequeue && (sel_queue == 3'(q)) && !(enqueue && (frame_queue == 3'(q)) && !needs_link)) begin
+        if (dequeue && (out_queue == 3'(q)) && !(enqueue && (frame_queue == 3'(q)) && !needs_link)) begin
           head_ok[q] <= 1'b0;
         end
         if (fetched && (next_queue == 3'(q))) begin
@@ -760,7 +769,7 @@ module queue_manager (
     logic [11:0] need;
 
     assign enqueue_here = enqueue && (frame_queue == 3'(q));
-    assign dequeue_here = dequeue && (sel_queue == 3'(q));
+    assign dequeue_here = dequeue && (out_queue == 3'(q));
     assign learn_here   = learn && (next_queue == 3'(q));
     assign fetched_here = fetched && (next_queue == 3'(q));
 
@@ -896,7 +905,7 @@ module queue_manager (
                     && !(write_buffer_pop && (stop_store || buffered_eof)) && !close_pending;
   assign accept_list = sel_start && reader_free && head_ok[sel_queue] && !link_pending[sel_queue];
   assign accept_open = sel_start && reader_free && !head_ok[sel_queue] && sel_open_ok;
-  assign sel_len     = 11'(head_need[12*sel_queue +: 12] - STORED_OVERHEAD);
+  assign sel_len     = 11'(head_need[12*out_queue +: 12] - STORED_OVERHEAD);
   assign sel_total   = 10'd3 + {1'b0, sel_len[10:2]} + {9'd0, (sel_len[1:0] != 2'd0)};
   assign read_abort  = src_abort && src_rd;
 
@@ -1003,23 +1012,24 @@ module queue_manager (
 
       case (read_state)
         R_IDLE: begin
-          if (accept_list) begin
-            // the first word is read at once
-            read_state      <= R_READ;
-            read_cell       <= queue_head[sel_queue];
+          // The first word is read at once. A purged head goes straight to the drain, and its
+          // H0 is read only for the link to the next head.
+          if (accept_list || purge) begin
+            read_state      <= purge ? R_DRAIN : R_READ;
+            read_cell       <= queue_head[out_queue];
             read_cell_index <= 5'd0;
             read_beat       <= 10'd2;
             read_total      <= sel_total;
             read_closed     <= 1'b1;
             read_err        <= 1'b0;
             read_nbytes     <= 2'(sel_len - 11'd1);
-            next_queue      <= sel_queue;
-            next_wait       <= (queue_count[sel_queue] > 7'd1);
+            next_queue      <= out_queue;
+            next_wait       <= (queue_count[out_queue] > 7'd1);
             read_req_valid  <= 1'b1;
             read_req_sram   <= 1'b0;
-            read_req_addr   <= {queue_head[sel_queue], 3'd0};
-            tag_valid[0]    <= 1'b1;
-            tag_head[0]     <= (queue_count[sel_queue] > 7'd1);
+            read_req_addr   <= {queue_head[out_queue], 3'd0};
+            tag_valid[0]    <= accept_list;
+            tag_head[0]     <= (queue_count[out_queue] > 7'd1);
             tag_sram[0]     <= 1'b0;
             tag_two[0]      <= 1'b1;
             tag_sof[0]      <= 1'b1;
@@ -1071,6 +1081,55 @@ module queue_manager (
           end
         end
       endcase
+    end
+  end
+
+  // Heads that no window holds. A head that waits from one cycle start to the next, while its
+  // gate opens but never fits it, is purged so that the frames behind it can go.
+  logic [7:0] window_seen;
+  logic [7:0] head_unfit;
+  logic [7:0] head_stuck;
+  logic [7:0] head_leaves;
+  logic [2:0] stuck_queue;
+  logic       purge_pending;
+
+  // A purge waits for an empty write buffer, so that no writer drop falls in the same cycle and
+  // loses a count, and for the link of its queue, because it reads the H0 being linked.
+  assign head_stuck = head_unfit & window_seen & head_ok & ~head_fit;
+  assign purge      = purge_pending && reader_free && !sel_start && !buffered_valid
+                   && head_ok[purge_queue] && !link_pending[purge_queue];
+
+  always_comb begin
+    stuck_queue = 3'd0;
+    for (int q = 0; q < 8; q++) begin
+      head_leaves[q] = dequeue && (out_queue == 3'(q));
+      if (head_stuck[q]) begin
+        stuck_queue = 3'(q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_seen   <= 8'd0;
+      head_unfit    <= 8'd0;
+      purge_pending <= 1'b0;
+      purge_queue   <= 3'd0;
+    end else begin
+      if (cycle_start) begin
+        window_seen <= gate_open;
+        head_unfit  <= head_ok & ~head_fit & ~head_leaves;
+      end else begin
+        window_seen <= window_seen | gate_open;
+        head_unfit  <= head_unfit & ~head_fit & ~head_leaves;
+      end
+
+      if (cycle_start && !purge_pending && (head_stuck != 8'd0)) begin
+        purge_pending <= 1'b1;
+        purge_queue   <= stuck_queue;
+      end else if (purge || (accept_list && (sel_queue == purge_queue))) begin
+        purge_pending <= 1'b0;
+      end
     end
   end
 

@@ -40,7 +40,8 @@ module tx_select #(
   output logic        late_start,
   output logic        sel_start,
   output logic [2:0]  sel_queue,
-  output logic        tx_start
+  output logic        tx_start,
+  output logic [7:0]  head_fit
 );
 
   // A start flop set after cycle t puts the first preamble byte on the pins two edges later,
@@ -77,7 +78,6 @@ module tx_select #(
   end
 
   // fits of the stored heads and of the open or late frame
-  logic [7:0] head_fit;
   logic [7:0] open_fit;
   logic [7:0] late_fit;
 

@@ -34,6 +34,49 @@
   endtask
 
   task automatic repair_case_3();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    tsn_expect held;
+    tsn_expect sent[$];
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    // queue 0 gets 400 byte times a cycle, queue 5 the rest
+    gates = '{8'h01, 8'hFE};
+    interval = '{3200, 16000};
+    read_time(now);
+    load_gate_list(1, gates, interval, 19200, now + 3000);
+    wait_config_done(1);
+    start_gate_model(1, gates, interval, 19200);
+    gate_checks = 1;
+
+    // a 600-byte frame that no window holds, with frames of queues 0 and 5 behind it
+    held = send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 600));
+    for (int i = 0; i < 8; i++)
+      sent.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 64)));
+    for (int i = 0; i < 4; i++) begin
+      tsn_frame f;
+      f = new_frame(0, DA_TRANSIENT, 1, 5, 12'd7, 200);
+      f.gap = 300;
+      sent.push_back(send(f));
+    end
+    drain(120);
+    gate_checks = 0;
+
+    if (held.fate != FATE_DROP)
+      bench_error("the model does not drop the 600-byte frame of queue 0");
+    if (held.seen)
+      bench_error($sformatf("frame %0d of 600 bytes left egress B in a 400-byte-time window", held.frame.id));
+    foreach (sent[i])
+      if (!sent[i].seen)
+        bench_error($sformatf("frame %0d of queue %0d never left egress B behind the 600-byte frame",
+                              sent[i].frame.id, sent[i].cls.queue));
+    reg_expect(REG_DROPS + 16'h4, 1, '1, "(DROPS_B)");
+    expect_irq_status(IRQ_DROP + 1, 1, "DROP_B");
+    gate_model[1].running = 0;
+    set_idle_gates(1, 8'hFF);
   endtask
 
   task automatic repair_case_12();

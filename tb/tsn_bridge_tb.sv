@@ -2581,6 +2581,7 @@ module tsn_bridge_tb;
     sb.core_period = core_period;
     gate_model[0] = new();
     gate_model[1] = new();
+    sb.gates = gate_model;
     release_resets();
   endtask
 
@@ -2646,6 +2647,7 @@ module tsn_bridge_tb;
     sb.core_period = core_period;
     gate_model[0] = new();
     gate_model[1] = new();
+    sb.gates = gate_model;
 
     // the PHY clocks: +100 ppm unless the run says otherwise
     rx_period[0] = 7.999;

@@ -246,6 +246,57 @@ package tsn_model_pkg;
       return idle_gates;
     endfunction
 
+    // Longest window of a queue in ns, the entries cut at the cycle end and the last one stretched
+    // to it, with windows joined across entries and across the cycle end. -1 if the gate never
+    // opens, and a day if it never closes.
+    function longint longest_window(int queue);
+      longint length[$];
+      longint start;
+      longint run;
+      longint best;
+      bit     closed;
+      start = 0;
+      foreach (gates[i]) begin
+        longint stop;
+        stop = (i == gates.size() - 1) ? cycle_ns : start + interval[i];
+        if (stop > cycle_ns)
+          stop = cycle_ns;
+        length.push_back(stop > start ? stop - start : 0);
+        if (stop > start)
+          start = stop;
+      end
+      closed = 0;
+      foreach (gates[i])
+        if (length[i] > 0 && !gates[i][queue])
+          closed = 1;
+      if (!closed)
+        return 64'd86_400_000_000_000;
+      run = 0;
+      best = -1;
+      for (int pass = 0; pass < 2; pass++)
+        foreach (gates[i]) begin
+          if (length[i] == 0)
+            continue;
+          if (gates[i][queue]) begin
+            run += length[i];
+            if (run > best)
+              best = run;
+          end else
+            run = 0;
+        end
+      return best;
+    endfunction
+
+    // A stored frame that no window of its open gate holds is dropped after one cycle of the list.
+    // The window must hold 8 + length + 9 byte times.
+    function bit never_fits(int queue, int length);
+      longint window;
+      if (!running)
+        return 0;
+      window = longest_window(queue);
+      return window >= 0 && window < 8 * (8 + longint'(length) + 9);
+    endfunction
+
     // a frame must lie within an open window of its queue, give or take the pipeline delays
     function bit frame_allowed(int queue, longint first, longint last);
       if (!running || last_start < 0 || first - tolerance < last_start)
@@ -261,6 +312,7 @@ package tsn_model_pkg;
   class tsn_scoreboard;
     tsn_config     configuration;
     tsn_ldi_model  ldi;
+    tsn_gate_model gates[PORTS];
     tsn_expect     pending[PORTS][8][$];
     tsn_expect     by_id[int unsigned];
     int            errors;
@@ -321,6 +373,8 @@ package tsn_model_pkg;
         e.discarded = 1;
       end else if (path == PATH_STORE || !e.cls.cyclic || !configuration.cut_through[e.egress]) begin
         e.fate = (err || runt || over) ? FATE_DROP : FATE_FORWARD;
+        if (gates[e.egress] != null && gates[e.egress].never_fits(e.cls.queue, n))
+          e.fate = FATE_DROP;
       end else begin
         e.bad = err || runt || over;
         e.fate = (path == PATH_CUT || !e.bad) ? FATE_FORWARD : FATE_EITHER;

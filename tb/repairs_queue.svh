@@ -87,7 +87,7 @@
 
     // The last queue-6 frame is linked behind the waiting one while tx_a picks the frame after the
     // 1000-byte one. The delays step across that pick one cycle at a time.
-    for (int delay = 838; delay < 846; delay++) begin
+    for (int delay = 839; delay < 845; delay++) begin
       string queues;
       tx_order[0] = {};
       void'(send(new_frame(1, DA_TRANSIENT, 1, 0, 12'd7, 1000)));

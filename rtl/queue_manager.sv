@@ -49,6 +49,10 @@ module queue_manager (
   input  logic        src_ready,
   input  logic        src_abort,
 
+  input  logic        cycle_start,
+  input  logic [7:0]  gate_open,
+  input  logic [7:0]  head_fit,
+
   output logic        frame_drop
 );
 
@@ -138,8 +142,8 @@ module queue_manager (
 
   logic [5:0]  frame_first;
   logic [5:0]  frame_cell;
-  logic [8:0]  frame_beats;
-  logic [8:0]  frame_written;
+  logic [9:0]  frame_beats;
+  logic [9:0]  frame_written;
   logic [2:0]  frame_queue;
   logic        frame_cyclic;
   logic [10:0] frame_max_len;
@@ -437,8 +441,8 @@ module queue_manager (
 
   // writer
   logic        can_form;
-  logic [8:0]  beat;
-  logic [8:0]  data_beat;
+  logic [9:0]  beat;
+  logic [9:0]  data_beat;
   logic        need_cell;
   logic        too_long;
   logic        stop_store;
@@ -446,7 +450,7 @@ module queue_manager (
   logic        eof_bad;
   logic        eof_runt;
   logic        eof_over;
-  logic [8:0]  last_beat;
+  logic [9:0]  last_beat;
   logic [1:0]  last_bytes;
   logic        selected_now;
   logic        open_cand;
@@ -458,7 +462,7 @@ module queue_manager (
   logic        close_now;
   logic        close_pending;
   logic        close_deliver;
-  logic [8:0]  close_total;
+  logic [9:0]  close_total;
   logic        close_err;
   logic [1:0]  close_nbytes;
   logic        link;
@@ -475,16 +479,16 @@ module queue_manager (
   assign open_limit   = buffered_data[10:0] - 11'd1;
   assign can_form     = !write_req_valid || grant;
   assign beat         = frame_beats;
-  assign data_beat    = beat - 9'd3;
+  assign data_beat    = beat - 10'd3;
   assign need_cell    = (beat[4:0] == 5'd0);
-  assign too_long     = (beat >= 9'd3) && (beat >= last_beat + 9'd2);
+  assign too_long     = (beat >= 10'd3) && (beat >= last_beat + 10'd2);
   assign stop_store   = too_long || (need_cell && !free_valid);
-  assign eof_length   = {1'b0, data_beat, 2'b00} + {10'd0, buffered_nbytes} + 12'd1;
-  assign eof_runt     = (beat < 9'd18) || ((beat == 9'd18) && (buffered_nbytes != 2'd3));
+  assign eof_length   = {data_beat, 2'b00} + {10'd0, buffered_nbytes} + 12'd1;
+  assign eof_runt     = (beat < 10'd18) || ((beat == 10'd18) && (buffered_nbytes != 2'd3));
   assign eof_over     = (beat > last_beat) || ((beat == last_beat) && (buffered_nbytes > last_bytes));
-  assign eof_bad      = buffered_err || (beat < 9'd3) || eof_runt || eof_over;
+  assign eof_bad      = buffered_err || (beat < 10'd3) || eof_runt || eof_over;
   assign selected_now = frame_selected || accept_open;
-  assign needs_link   = (queue_count[frame_queue] > {6'd0, dequeue && (sel_queue == frame_queue)});
+  assign needs_link   = (queue_count[frame_queue] > {6'd0, dequeue && (out_queue == frame_queue)});
 
   assign open_cand = (write_state == W_STORE) && frame_cyclic && !frame_selected && !cut_mirror && !write_cancel
                   && !late_start && (queue_count[frame_queue] == 7'd0);
@@ -576,12 +580,12 @@ module queue_manager (
       write_cancel    <= 1'b0;
       frame_first     <= 6'd0;
       frame_cell      <= 6'd0;
-      frame_beats     <= 9'd0;
-      frame_written   <= 9'd0;
+      frame_beats     <= 10'd0;
+      frame_written   <= 10'd0;
       frame_queue     <= 3'd0;
       frame_cyclic    <= 1'b0;
       frame_max_len   <= 11'd0;
-      last_beat       <= 9'd0;
+      last_beat       <= 10'd0;
       last_bytes      <= 2'd0;
       frame_selected  <= 1'b0;
       stored_length   <= 11'd0;
@@ -590,19 +594,19 @@ module queue_manager (
       write_req_link  <= 1'b0;
       write_req_queue <= 3'd0;
       close_pending   <= 1'b0;
-      close_total     <= 9'd0;
+      close_total     <= 10'd0;
       close_err       <= 1'b0;
       close_nbytes    <= 2'd0;
       frame_drop      <= 1'b0;
     end else begin
-      frame_drop <= drop;
+      frame_drop <= drop || purge;
 
       if (late_start) begin
         write_cancel <= 1'b1;
       end
 
       if (grant && write_req_open) begin
-        frame_written <= frame_written + 9'd1;
+        frame_written <= frame_written + 10'd1;
       end
 
       if (close_now) begin
@@ -640,7 +644,7 @@ module queue_manager (
           end else begin
             write_req_open  <= 1'b1;
             write_req_link  <= 1'b0;
-            frame_beats     <= beat + 9'd1;
+            frame_beats     <= beat + 10'd1;
             if (need_cell) begin
               frame_cell <= free_cell;
             end
@@ -648,7 +652,7 @@ module queue_manager (
               write_state   <= (enqueue && needs_link) ? W_LENGTH : W_IDLE;
               stored_length <= eof_length[10:0];
               link_target   <= queue_tail[frame_queue];
-              close_total   <= beat + 9'd1;
+              close_total   <= beat + 10'd1;
               close_err     <= buffered_err;
               close_nbytes  <= buffered_nbytes;
             end
@@ -660,13 +664,13 @@ module queue_manager (
           write_state   <= W_STORE;
           frame_first   <= free_cell;
           frame_cell    <= free_cell;
-          frame_beats   <= 9'd1;
-          frame_written <= 9'd0;
+          frame_beats   <= 10'd1;
+          frame_written <= 10'd0;
           frame_queue   <= buffered_data[27:25];
           frame_cyclic  <= buffered_data[31];
           frame_max_len <= buffered_data[10:0];
           // beat and byte that hold the last byte allowed by the stream maximum
-          last_beat       <= 9'd3 + 9'(open_limit[10:2]);
+          last_beat       <= 10'd3 + 10'(open_limit[10:2]);
           last_bytes      <= open_limit[1:0];
           frame_selected  <= 1'b0;
           write_req_open  <= 1'b1;
@@ -734,8 +738,13 @@ module queue_manager (
   logic        fetch_pending;
   logic        fetch_inflight;
   logic [5:0]  fetch_cell;
+  logic        purge;
+  logic [2:0]  purge_queue;
+  logic [2:0]  out_queue;
 
-  assign dequeue = accept_list;
+  // heads leave when picked or purged
+  assign dequeue   = accept_list || purge;
+  assign out_queue = sel_start ? sel_queue : purge_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -750,7 +759,7 @@ module queue_manager (
             link_pending[q] <= 1'b1;
           end
         end
-        if (dequeue && (sel_queue == 3'(q)) && !(enqueue && (frame_queue == 3'(q)) && !needs_link)) begin
+        if (dequeue && (out_queue == 3'(q)) && !(enqueue && (frame_queue == 3'(q)) && !needs_link)) begin
           head_ok[q] <= 1'b0;
         end
         if (fetched && (next_queue == 3'(q))) begin
@@ -776,7 +785,7 @@ module queue_manager (
     logic [11:0] need;
 
     assign enqueue_here = enqueue && (frame_queue == 3'(q));
-    assign dequeue_here = dequeue && (sel_queue == 3'(q));
+    assign dequeue_here = dequeue && (out_queue == 3'(q));
     assign learn_here   = learn && (next_queue == 3'(q));
     assign fetched_here = fetched && (next_queue == 3'(q));
 
@@ -852,8 +861,10 @@ module queue_manager (
       open_valid <= open_cand;
       open_queue <= frame_queue;
       open_need  <= {1'b0, frame_max_len} + STORED_OVERHEAD;
+      // A head stays visible while a frame is linked behind it. A pick in those cycles is
+      // refused by accept_list and made again, so a lower queue can't slip in.
       for (int q = 0; q < 8; q++) begin
-        head_valid[q] <= head_ok[q] && !link_pending[q];
+        head_valid[q] <= head_ok[q];
         queue_busy[q] <= (queue_count[q] != 7'd0) || (writer_active && (write_queue == 3'(q)))
                               || (stage_valid && stage_sof && !cut_start && (stage_data[27:25] == 3'(q)));
       end
@@ -862,9 +873,9 @@ module queue_manager (
 
   // reader
   logic [5:0]  read_cell;
-  logic [3:0]  read_cell_index;
-  logic [8:0]  read_beat;
-  logic [8:0]  read_total;
+  logic [4:0]  read_cell_index;
+  logic [9:0]  read_beat;
+  logic [9:0]  read_total;
   logic        read_closed;
   logic        read_err;
   logic [1:0]  read_nbytes;
@@ -876,12 +887,12 @@ module queue_manager (
   logic [5:0]  issue_cell;
   logic        issue_done;
   logic        issue_two;
-  logic [3:0]  last_index;
+  logic [4:0]  last_index;
   logic        free_a_valid;
   logic        free_b_valid;
   logic        sel_open_ok;
   logic [10:0] sel_len;
-  logic [8:0]  sel_total;
+  logic [9:0]  sel_total;
   logic        read_abort;
   logic        reader_free;
 
@@ -910,20 +921,20 @@ module queue_manager (
                     && !(write_buffer_pop && (stop_store || buffered_eof)) && !close_pending;
   assign accept_list = sel_start && reader_free && head_ok[sel_queue] && !link_pending[sel_queue];
   assign accept_open = sel_start && reader_free && !head_ok[sel_queue] && sel_open_ok;
-  assign sel_len     = 11'(head_need[12*sel_queue +: 12] - STORED_OVERHEAD);
-  assign sel_total   = 9'd3 + sel_len[10:2] + {8'd0, (sel_len[1:0] != 2'd0)};
+  assign sel_len     = 11'(head_need[12*out_queue +: 12] - STORED_OVERHEAD);
+  assign sel_total   = 10'd3 + {1'b0, sel_len[10:2]} + {9'd0, (sel_len[1:0] != 2'd0)};
   assign read_abort  = src_abort && src_rd;
 
   assign inflight    = {1'b0, tag_valid[0], 1'b0} + {1'b0, tag_valid[1], 1'b0} + {1'b0, tag_valid[2], 1'b0};
   assign credit      = ({1'b0, read_fifo_count} + {1'b0, inflight} + 5'd2) <= 5'(READ_DEPTH);
-  assign available   = read_closed ? (read_beat < read_total) : (frame_written >= read_beat + 9'd2);
+  assign available   = read_closed ? (read_beat < read_total) : (frame_written >= read_beat + 10'd2);
   assign fetch_issue = fetch_pending;
   assign issue       = (read_state == R_READ) && available && credit && !read_abort && !fetch_issue;
-  assign move_cell   = (read_beat[4:0] == 5'd0) && (read_beat != 9'd0);
+  assign move_cell   = (read_beat[4:0] == 5'd0) && (read_beat != 10'd0);
   assign issue_cell  = move_cell ? next_cell[read_cell] : read_cell;
-  assign issue_two   = !(read_closed && (read_beat + 9'd1 >= read_total));
-  assign issue_done  = read_closed && (read_beat + 9'd2 >= read_total);
-  assign last_index  = read_total[8:5] - {3'd0, (read_total[4:0] == 5'd0)};
+  assign issue_two   = !(read_closed && (read_beat + 10'd1 >= read_total));
+  assign issue_done  = read_closed && (read_beat + 10'd2 >= read_total);
+  assign last_index  = read_total[9:5] - {4'd0, (read_total[4:0] == 5'd0)};
 
   // the dequeued frame's H0 names the next head, whose own H0 then gives its length
   assign learn   = tag_head[2];
@@ -942,9 +953,9 @@ module queue_manager (
     if (!rst_n) begin
       read_state      <= R_IDLE;
       read_cell       <= 6'd0;
-      read_cell_index <= 4'd0;
-      read_beat       <= 9'd0;
-      read_total      <= 9'd0;
+      read_cell_index <= 5'd0;
+      read_beat       <= 10'd0;
+      read_total      <= 10'd0;
       read_closed     <= 1'b0;
       read_err        <= 1'b0;
       read_nbytes     <= 2'd0;
@@ -1010,20 +1021,21 @@ module queue_manager (
 
       case (read_state)
         R_IDLE: begin
-          if (accept_list) begin
-            // the first word is read at once
-            read_state      <= R_READ;
-            read_cell       <= queue_head[sel_queue];
-            read_cell_index <= 4'd0;
-            read_beat       <= 9'd2;
+          // The first word is read at once. A purged head goes straight to the drain, and its
+          // H0 is read only for the link to the next head.
+          if (accept_list || purge) begin
+            read_state      <= purge ? R_DRAIN : R_READ;
+            read_cell       <= queue_head[out_queue];
+            read_cell_index <= 5'd0;
+            read_beat       <= 10'd2;
             read_total      <= sel_total;
             read_closed     <= 1'b1;
             read_err        <= 1'b0;
             read_nbytes     <= 2'(sel_len - 11'd1);
-            next_queue      <= sel_queue;
-            next_wait       <= (queue_count[sel_queue] > 7'd1);
-            tag_valid[0]    <= 1'b1;
-            tag_head[0]     <= (queue_count[sel_queue] > 7'd1);
+            next_queue      <= out_queue;
+            next_wait       <= (queue_count[out_queue] > 7'd1);
+            tag_valid[0]    <= accept_list;
+            tag_head[0]     <= (queue_count[out_queue] > 7'd1);
             tag_sram[0]     <= 1'b0;
             tag_two[0]      <= 1'b1;
             tag_sof[0]      <= 1'b1;
@@ -1034,8 +1046,8 @@ module queue_manager (
           end else if (accept_open) begin
             read_state      <= R_READ;
             read_cell       <= frame_first;
-            read_cell_index <= 4'd0;
-            read_beat       <= 9'd0;
+            read_cell_index <= 5'd0;
+            read_beat       <= 10'd0;
             read_closed     <= 1'b0;
           end
         end
@@ -1046,15 +1058,15 @@ module queue_manager (
             tag_valid[0]    <= 1'b1;
             tag_sram[0]     <= read_beat[1];
             tag_two[0]      <= issue_two;
-            tag_sof[0]      <= (read_beat == 9'd0);
-            tag_eof_low[0]  <= read_closed && (read_beat + 9'd1 == read_total);
-            tag_eof_high[0] <= read_closed && (read_beat + 9'd2 == read_total);
+            tag_sof[0]      <= (read_beat == 10'd0);
+            tag_eof_low[0]  <= read_closed && (read_beat + 10'd1 == read_total);
+            tag_eof_high[0] <= read_closed && (read_beat + 10'd2 == read_total);
             tag_nbytes[0]   <= read_nbytes;
             tag_err[0]      <= read_err;
-            read_beat       <= read_beat + 9'd2;
+            read_beat       <= read_beat + 10'd2;
             if (move_cell) begin
               read_cell       <= issue_cell;
-              read_cell_index <= read_cell_index + 4'd1;
+              read_cell_index <= read_cell_index + 5'd1;
             end
             if (issue_done) begin
               read_state <= R_IDLE;
@@ -1067,7 +1079,7 @@ module queue_manager (
               read_state <= R_IDLE;
             end else begin
               read_cell       <= next_cell[read_cell];
-              read_cell_index <= read_cell_index + 4'd1;
+              read_cell_index <= read_cell_index + 5'd1;
             end
           end
         end
@@ -1076,23 +1088,72 @@ module queue_manager (
   end
 
   // Buffer read request, cleared synchronously for the same reason as the write request. A
-  // fetch, a list start and a beat read never fall in one cycle.
+  // fetch, a list start or purge and a beat read never fall in one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_req_valid <= 1'b0;
     end else begin
-      read_req_valid <= fetch_issue || accept_list || issue;
+      read_req_valid <= fetch_issue || dequeue || issue;
     end
 
     if (fetch_issue) begin
       read_req_sram <= 1'b0;
       read_req_addr <= {fetch_cell, 3'd0};
-    end else if (accept_list) begin
+    end else if (dequeue) begin
       read_req_sram <= 1'b0;
-      read_req_addr <= {queue_head[sel_queue], 3'd0};
+      read_req_addr <= {queue_head[out_queue], 3'd0};
     end else if (issue) begin
       read_req_sram <= read_beat[1];
       read_req_addr <= {issue_cell, read_beat[4:2]};
+    end
+  end
+
+  // Heads that no window holds. A head that waits from one cycle start to the next, while its
+  // gate opens but never fits it, is purged so that the frames behind it can go.
+  logic [7:0] window_seen;
+  logic [7:0] head_unfit;
+  logic [7:0] head_stuck;
+  logic [7:0] head_leaves;
+  logic [2:0] stuck_queue;
+  logic       purge_pending;
+
+  // A purge waits for an empty write buffer, so that no writer drop falls in the same cycle and
+  // loses a count, and for the link of its queue, because it reads the H0 being linked.
+  assign head_stuck = head_unfit & window_seen & head_ok & ~head_fit;
+  assign purge      = purge_pending && reader_free && !sel_start && !buffered_valid
+                   && head_ok[purge_queue] && !link_pending[purge_queue];
+
+  always_comb begin
+    stuck_queue = 3'd0;
+    for (int q = 0; q < 8; q++) begin
+      head_leaves[q] = dequeue && (out_queue == 3'(q));
+      if (head_stuck[q]) begin
+        stuck_queue = 3'(q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_seen   <= 8'd0;
+      head_unfit    <= 8'd0;
+      purge_pending <= 1'b0;
+      purge_queue   <= 3'd0;
+    end else begin
+      if (cycle_start) begin
+        window_seen <= gate_open;
+        head_unfit  <= head_ok & ~head_fit & ~head_leaves;
+      end else begin
+        window_seen <= window_seen | gate_open;
+        head_unfit  <= head_unfit & ~head_fit & ~head_leaves;
+      end
+
+      if (cycle_start && !purge_pending && (head_stuck != 8'd0)) begin
+        purge_pending <= 1'b1;
+        purge_queue   <= stuck_queue;
+      end else if (purge || (accept_list && (sel_queue == purge_queue))) begin
+        purge_pending <= 1'b0;
+      end
     end
   end
 

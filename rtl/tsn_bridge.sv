@@ -190,8 +190,8 @@ module tsn_bridge #(
   // Gate sequencers
   logic [7:0]  gate_open_a;
   logic [7:0]  gate_open_b;
-  logic [87:0] time_left_a;
-  logic [87:0] time_left_b;
+  logic [95:0] time_left_a;
+  logic [95:0] time_left_b;
   logic        cycle_start_pulse_a;
   logic        cycle_start_pulse_b;
   logic        config_done_a;
@@ -540,6 +540,7 @@ module tsn_bridge #(
     .fs_data        (fs_data_b),
     .gate_open      (gate_open_a),
     .time_left      (time_left_a),
+    .cycle_start    (cycle_start_pulse_a),
     .res_ns         (res_ns_a),
     .cut_through_en (cut_through_a),
     .ldi_start      (ldi_a_start),
@@ -589,6 +590,7 @@ module tsn_bridge #(
     .fs_data        (fs_data_a),
     .gate_open      (gate_open_b),
     .time_left      (time_left_b),
+    .cycle_start    (cycle_start_pulse_b),
     .res_ns         (res_ns_b),
     .cut_through_en (cut_through_b),
     .ldi_start      (ldi_b_start),

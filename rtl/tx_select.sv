@@ -13,7 +13,7 @@ module tx_select #(
   input  logic        rst_n,
 
   input  logic [7:0]  gate_open,
-  input  logic [87:0] time_left,
+  input  logic [95:0] time_left,
   input  logic        cut_through_en,
 
   input  logic        arrival_valid,
@@ -37,7 +37,8 @@ module tx_select #(
   output logic        cut_start,
   output logic        sel_start,
   output logic [2:0]  sel_queue,
-  output logic        tx_start
+  output logic        tx_start,
+  output logic [7:0]  head_fit
 );
 
   // A start flop set after cycle t puts the first preamble byte on the pins two edges later,
@@ -59,22 +60,21 @@ module tx_select #(
   // opens is used a cycle later, because time_left before the opening means nothing.
 
   // room for a cut-through frame
-  logic [11:0] cut_room [8];
+  logic [12:0] cut_room [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 8; q++) begin
-        cut_room[q] <= 12'hFFF;
+        cut_room[q] <= 13'h1FFF;
       end
     end else begin
       for (int q = 0; q < 8; q++) begin
-        cut_room[q] <= gate_open[q] ? {1'b0, time_left[11*q +: 11]} - 12'd10 : 12'hFFF;
+        cut_room[q] <= gate_open[q] ? {1'b0, time_left[12*q +: 12]} - 13'd10 : 13'h1FFF;
       end
     end
   end
 
   // fits of the stored heads and of the open frame
-  logic [7:0] head_fit;
   logic [7:0] open_fit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,9 +83,9 @@ module tx_select #(
       open_fit <= 8'd0;
     end else begin
       for (int q = 0; q < 8; q++) begin
-        head_fit[q] <= gate_open[q] && (head_need[12*q +: 12] + 12'd2 <= {1'b0, time_left[11*q +: 11]});
+        head_fit[q] <= gate_open[q] && (head_need[12*q +: 12] + 12'd2 <= time_left[12*q +: 12]);
         open_fit[q] <= gate_open[q] && open_valid && cut_through_en && (open_queue == 3'(q))
-                    && (open_need + 12'd2 <= {1'b0, time_left[11*q +: 11]});
+                    && (open_need + 12'd2 <= time_left[12*q +: 12]);
       end
     end
   end
@@ -97,7 +97,7 @@ module tx_select #(
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      cut_fit[q] = !cut_room[q][11] && (arrival_max_len <= cut_room[q][10:0]);
+      cut_fit[q] = !cut_room[q][12] && ({1'b0, arrival_max_len} <= cut_room[q][11:0]);
     end
   end
 

@@ -1,10 +1,108 @@
   // repaired faults: cases 1 3 12 (tasks repair_case_N, called by run_repairs)
 
   task automatic repair_case_1();
+    tsn_expect sent[$];
+    cfg.stream[0][0] = make_stream(48'h00AD_0000_0000, 12'd9, 3, 0, 2047);
+    cfg.stream[1][0] = make_stream(48'h00AE_0000_0000, 12'd9, 3, 1, 2037);
+    cfg.stream[1][1] = make_stream(48'h00AF_0000_0000, 12'd9, 4, 1, 2047);
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    cfg.cut_through[0] = 1;
+    cfg.cut_through[1] = 1;
+    write_stream(0, 0);
+    write_stream(1, 0);
+    write_stream(1, 1);
+    write_ctrl();
+
+    // streams whose max_len is near the 11-bit limit
+    sent.push_back(send(new_frame(0, 48'h00AD_0000_0000, 1, 0, 12'd9, 500), PATH_STORE));
+    sent.push_back(send(new_frame(1, 48'h00AE_0000_0000, 1, 0, 12'd9, 500)));
+    drain(20);
+
+    // frames of 2047 bytes, stored whole, cut through and read while still arriving
+    sent.push_back(send(new_frame(0, 48'h00AD_0000_0000, 1, 0, 12'd9, 2047), PATH_STORE));
+    sent.push_back(send(new_frame(1, 48'h00AF_0000_0000, 1, 0, 12'd9, 2047), PATH_CUT));
+    sent.push_back(send(new_frame(1, 48'h00AF_0000_0000, 1, 0, 12'd9, 2047), PATH_STORE));
+    drain(60);
+
+    foreach (sent[i])
+      if (!sent[i].seen)
+        bench_error($sformatf("frame %0d of %0d bytes (max_len %0d) never left egress %s", sent[i].frame.id,
+                              sent[i].frame.data.size(), sent[i].cls.max_len, sent[i].egress ? "B" : "A"));
+    reg_expect(REG_DROPS, 0, '1, "(DROPS_A)");
+    reg_expect(REG_DROPS + 16'h4, 0, '1, "(DROPS_B)");
   endtask
 
   task automatic repair_case_3();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    tsn_expect held;
+    tsn_expect sent[$];
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    // queue 0 gets 400 byte times a cycle, queue 5 the rest
+    gates = '{8'h01, 8'hFE};
+    interval = '{3200, 16000};
+    read_time(now);
+    load_gate_list(1, gates, interval, 19200, now + 3000);
+    wait_config_done(1);
+    start_gate_model(1, gates, interval, 19200);
+    gate_checks = 1;
+
+    // a 600-byte frame that no window holds, with frames of queues 0 and 5 behind it
+    held = send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 600));
+    for (int i = 0; i < 8; i++)
+      sent.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 64)));
+    for (int i = 0; i < 4; i++) begin
+      tsn_frame f;
+      f = new_frame(0, DA_TRANSIENT, 1, 5, 12'd7, 200);
+      f.gap = 300;
+      sent.push_back(send(f));
+    end
+    drain(120);
+    gate_checks = 0;
+
+    if (held.fate != FATE_DROP)
+      bench_error("the model does not drop the 600-byte frame of queue 0");
+    if (held.seen)
+      bench_error($sformatf("frame %0d of 600 bytes left egress B in a 400-byte-time window", held.frame.id));
+    foreach (sent[i])
+      if (!sent[i].seen)
+        bench_error($sformatf("frame %0d of queue %0d never left egress B behind the 600-byte frame",
+                              sent[i].frame.id, sent[i].cls.queue));
+    reg_expect(REG_DROPS + 16'h4, 1, '1, "(DROPS_B)");
+    expect_irq_status(IRQ_DROP + 1, 1, "DROP_B");
+    gate_model[1].running = 0;
+    set_idle_gates(1, 8'hFF);
   endtask
 
   task automatic repair_case_12();
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    tx_capture_order = 1;
+
+    // The last queue-6 frame is linked behind the waiting one while tx_a picks the frame after the
+    // 1000-byte one. The delays step across that pick one cycle at a time.
+    for (int delay = 839; delay < 845; delay++) begin
+      string queues;
+      tx_order[0] = {};
+      void'(send(new_frame(1, DA_TRANSIENT, 1, 0, 12'd7, 1000)));
+      void'(send(new_frame(1, DA_TRANSIENT, 1, 6, 12'd7, 155)));
+      void'(send(new_frame(1, DA_TRANSIENT, 1, 3, 12'd7, 176)));
+      @(posedge tx_en[0]);
+      wait_cycles(delay);
+      void'(send(new_frame(1, DA_TRANSIENT, 1, 6, 12'd7, 150)));
+      drain(20);
+      queues = "";
+      foreach (tx_order[0][i])
+        queues = {queues, $sformatf(" %0d", tx_order[0][i].cls.queue)};
+      if (queues != " 0 6 6 3")
+        bench_error($sformatf("strict priority: tx_a sent queues%s, the last frame sent %0d cycles after tx_a started the first",
+                              queues, delay));
+    end
+    tx_capture_order = 0;
   endtask

@@ -257,12 +257,12 @@ module tsn_bridge_tb;
           int total;
           f = rx_queue[p].pop_front();
           rx_busy[p] = 1;
-          total = PREAMBLE_BYTES + f.data.size();
+          total = f.preamble + 1 + f.data.size();
           for (int i = 0; i < total; i++) begin
             int at;
             if (i > 0)
               @(negedge rx_clk[p]);
-            at = i - PREAMBLE_BYTES;
+            at = i - f.preamble - 1;
             rx_dv[p] = 1;
             rx_data[p] = at < 0 ? (at == -1 ? 8'hD5 : 8'h55) : f.data[at];
             rx_er[p] = at >= f.er_first && at < f.er_first + f.er_count;

@@ -33,6 +33,7 @@ package tsn_frame_pkg;
     int pause_at = -1;
     real pause_ns;
     int gap = 12;
+    int preamble = PREAMBLE_BYTES - 1;
 
     // filled in by the driver
     realtime t_rx;

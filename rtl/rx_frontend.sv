@@ -1,8 +1,9 @@
 // Receive front end on the PHY clock: frame bytes to 32-bit FIFO beats.
-// The pins are captured at once, the frame starts after the 0xD5 delimiter, and
-// bytes are packed first-in-low into a beat register. A full beat is written one
-// cycle after its last byte, once rx_dv shows whether it also ends the frame,
-// and the FCS residue and any rx_er or overflow go with the end of frame.
+// The pins are captured at once, and after a reset nothing is taken until rx_dv
+// has been seen low. The frame starts after the 0xD5 delimiter, and bytes are
+// packed first-in-low into a beat register. A full beat is written one cycle
+// after its last byte, once rx_dv shows whether it also ends the frame, and the
+// FCS residue and any rx_er or overflow go with the end of frame.
 module rx_frontend (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,6 +30,7 @@ module rx_frontend (
   logic        pin_dv;
   logic        pin_er;
 
+  logic        armed;
   logic        in_frame;
   logic        first_beat;
   logic [1:0]  byte_count;
@@ -51,10 +53,11 @@ module rx_frontend (
   endfunction
 
   // pin capture
+  // pin_dv resets high, so that only a sampled low can arm the delimiter search.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_data <= '0;
-      pin_dv   <= 1'b0;
+      pin_dv   <= 1'b1;
       pin_er   <= 1'b0;
     end else begin
       pin_data <= rx_data;
@@ -67,13 +70,22 @@ module rx_frontend (
   assign frame_end  = in_frame && !pin_dv;
   assign crc_next   = crc_byte(crc, pin_data);
 
+  // wait for rx_dv low after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!pin_dv) begin
+      armed <= 1'b1;
+    end
+  end
+
   // delimiter search and frame state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
     end else if (frame_end) begin
       in_frame <= 1'b0;
-    end else if (!in_frame && pin_dv && pin_data == SFD) begin
+    end else if (armed && !in_frame && pin_dv && pin_data == SFD) begin
       in_frame <= 1'b1;
     end
   end

@@ -3,7 +3,8 @@
 // FIFO, the stream table is asked after D3, and H0 goes out in the cycle after
 // D4 so that every frame sees the same header delay, tagged or not. Data beats
 // wait in a small queue behind the header. A watchdog ends a frame whose data
-// stops, and frames starting while reception is disabled are read and dropped.
+// stops, from the front end's first mark word on, and frames starting while
+// reception is disabled are read and dropped.
 module classifier #(
   /* verilator lint_off UNUSEDPARAM */
   parameter int PORT_INDEX = 0
@@ -75,6 +76,11 @@ module classifier #(
   logic        cut;
   logic        watchdog;
   logic        trigger;
+  logic        preamble;
+  logic        lost_start;
+  logic        lost_push;
+  logic        frame_open;
+  logic        filler;
 
   logic [47:0] da;
   logic        vlan_tagged;
@@ -94,9 +100,11 @@ module classifier #(
   // beat fields
   logic        is_vlan;
   logic        is_ptp;
+  logic        is_mark;
 
   assign is_vlan = (rd_data[15:0] == TPID_VLAN);
   assign is_ptp  = (rd_data[15:0] == TYPE_PTP);
+  assign is_mark = rd_err && !rd_sof && !rd_eof;
 
   // read gating
   // D4 is held until the lookup is back, and a new frame until the last header
@@ -106,7 +114,7 @@ module classifier #(
     case (state)
       IDLE:    rd_ready = !rd_sof || (!header_owed && !queue_full);
       ACTIVE:  rd_ready = !rd_sof && !queue_full && !(beat_index == 3'd4 && lookup_busy);
-      default: rd_ready = !rd_sof;
+      default: rd_ready = !rd_sof || preamble;
     endcase
   end
 
@@ -116,16 +124,34 @@ module classifier #(
 
   assign beat_push = accept || (pop && state == ACTIVE);
 
+  // preamble marks read, and no frame word yet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preamble <= 1'b0;
+    end else if (pop && (rd_sof || rd_eof)) begin
+      preamble <= 1'b0;
+    end else if (pop && state == IDLE && is_mark) begin
+      preamble <= 1'b1;
+    end
+  end
+
   // watchdog and early frame end
   // A start of frame inside a frame means its end was lost to a FIFO overflow,
   // so the open frame is closed like a watchdog cut before the new one is read.
-  assign watchdog = !rd_valid && idle_count == 4'd15 && (state == ACTIVE || state == DISCARD);
-  assign cut      = state == ACTIVE && (watchdog || (rd_valid && rd_sof)) && !queue_full && !lookup_busy;
+  // A stop before the first frame word sends a one-beat bad frame when reception
+  // is enabled, so that the egress counts the drop, and the rest is read and
+  // dropped up to its end, its first frame word included.
+  assign watchdog   = !rd_valid && idle_count == 4'd15
+                   && (state == ACTIVE || state == DISCARD || (state == IDLE && preamble));
+  assign cut        = state == ACTIVE && (watchdog || (rd_valid && rd_sof)) && !queue_full && !lookup_busy;
+  assign lost_start = state == IDLE && watchdog && !header_owed && !queue_full;
+  assign lost_push  = lost_start && rx_enable;
+  assign frame_open = accept || lost_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count <= '0;
-    end else if (rd_valid || state == IDLE || state == DROP) begin
+    end else if (rd_valid || (state == IDLE && !preamble) || state == DROP) begin
       idle_count <= '0;
     end else if (idle_count != 4'd15) begin
       idle_count <= idle_count + 1'b1;
@@ -138,7 +164,9 @@ module classifier #(
     end else begin
       case (state)
         IDLE: begin
-          if (start && !rd_eof) begin
+          if (lost_start) begin
+            state <= DROP;
+          end else if (start && !rd_eof) begin
             state <= rx_enable ? ACTIVE : DISCARD;
           end
         end
@@ -150,7 +178,7 @@ module classifier #(
           end
         end
         default: begin
-          if (rd_valid && rd_sof) begin
+          if (rd_valid && rd_sof && !preamble) begin
             state <= IDLE;
           end else if (pop && rd_eof) begin
             state <= IDLE;
@@ -181,7 +209,7 @@ module classifier #(
       vid         <= '0;
       tsync       <= 1'b0;
       stamp       <= '0;
-    end else if (accept) begin
+    end else if (frame_open) begin
       da[47:16]   <= {rd_data[7:0], rd_data[15:8], rd_data[23:16], rd_data[31:24]};
       vlan_tagged <= 1'b0;
       pcp         <= '0;
@@ -219,7 +247,7 @@ module classifier #(
       end else if (lk_valid) begin
         lookup_busy <= 1'b0;
       end
-      if (accept) begin
+      if (frame_open) begin
         lookup_hit <= 1'b0;
       end else if (lk_valid && lookup_busy) begin
         lookup_hit <= lk_hit;
@@ -232,6 +260,7 @@ module classifier #(
 
   // header release
   assign trigger = (accept && rd_eof)
+                || lost_push
                 || (pop && state == ACTIVE && (beat_index == 3'd4 || (rd_eof && beat_index < 3'd4)))
                 || (cut && beat_index <= 3'd4);
 
@@ -273,13 +302,14 @@ module classifier #(
   logic        head_err;
   logic [1:0]  head_nbytes;
 
-  assign queue_push  = beat_push || cut;
+  assign queue_push  = beat_push || filler;
   assign queue_full  = queue_count == 4'(QUEUE_DEPTH);
   assign queue_empty = queue_count == 4'd0;
 
   // the filler beat closes a frame cut short, with err set
-  assign push_data  = cut ? 32'd0 : rd_data;
-  assign push_flags = cut ? 5'b01111 : {rd_sof, rd_eof, rd_eof && rd_err, rd_nbytes};
+  assign filler     = cut || lost_push;
+  assign push_data  = filler ? 32'd0 : rd_data;
+  assign push_flags = filler ? {lost_push, 4'b1111} : {rd_sof, rd_eof, rd_eof && rd_err, rd_nbytes};
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue_entry
     logic        entry_clk;
@@ -353,7 +383,7 @@ module classifier #(
         out_phase <= 2'd0;
       end
 
-      if (accept) begin
+      if (frame_open) begin
         header_owed <= 1'b1;
       end else if (out_phase == 2'd2) begin
         header_owed <= 1'b0;
@@ -395,9 +425,10 @@ module classifier #(
       rx_clk_lost  <= 1'b0;
       rx_frame_err <= 1'b0;
     end else begin
-      rx_clk_lost  <= (cut && watchdog) || (state == DISCARD && watchdog);
+      rx_clk_lost  <= (cut && watchdog) || (state == DISCARD && watchdog) || lost_start;
       rx_frame_err <= cut
                    || (state == DISCARD && watchdog)
+                   || lost_start
                    || (pop && rd_eof && rd_err && (start || state == ACTIVE || state == DISCARD));
     end
   end

@@ -1,9 +1,10 @@
 // Receive front end on the PHY clock: frame bytes to 32-bit FIFO beats.
-// The pins are captured at once, and after a reset nothing is taken until rx_dv
-// has been seen low. The frame starts after the 0xD5 delimiter, and bytes are
-// packed first-in-low into a beat register. A full beat is written one cycle
-// after its last byte, once rx_dv shows whether it also ends the frame, and the
-// FCS residue and any rx_er or overflow go with the end of frame.
+// After a reset nothing is taken until rx_dv has been low. A frame starts after
+// the 0xD5 delimiter, and its bytes are packed first-in-low into beats, each
+// written one cycle after its last byte, with the FCS residue and any rx_er or
+// overflow on the last one. Ahead of the frame a mark word every fourth byte
+// shows the core's watchdog that reception is running, and an end mark closes a
+// reception that brought no frame byte.
 module rx_frontend (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,6 +32,7 @@ module rx_frontend (
   logic        pin_er;
 
   logic        armed;
+  logic        receiving;
   logic        in_frame;
   logic        first_beat;
   logic [1:0]  byte_count;
@@ -40,8 +42,13 @@ module rx_frontend (
   logic [31:0] crc_next;
   logic        er_seen;
   logic        overflow;
+  logic        line_byte;
   logic        frame_byte;
+  logic        frame_start;
   logic        frame_end;
+  logic        line_end;
+  logic        mark;
+  logic        frame_word;
 
   function automatic logic [31:0] crc_byte(input logic [31:0] crc_in, input logic [7:0] data);
     logic [31:0] value;
@@ -66,16 +73,23 @@ module rx_frontend (
     end
   end
 
-  assign frame_byte = in_frame && pin_dv;
-  assign frame_end  = in_frame && !pin_dv;
-  assign crc_next   = crc_byte(crc, pin_data);
+  assign line_byte   = armed && pin_dv;
+  assign frame_byte  = in_frame && pin_dv;
+  assign frame_start = line_byte && !in_frame && pin_data == SFD;
+  assign frame_end   = in_frame && !pin_dv;
+  assign line_end    = receiving && !pin_dv;
+  assign crc_next    = crc_byte(crc, pin_data);
 
-  // wait for rx_dv low after reset
+  // arming after reset, and the last cycle's rx_dv once armed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (!pin_dv) begin
-      armed <= 1'b1;
+      armed     <= 1'b0;
+      receiving <= 1'b0;
+    end else begin
+      if (!pin_dv) begin
+        armed <= 1'b1;
+      end
+      receiving <= line_byte;
     end
   end
 
@@ -85,12 +99,12 @@ module rx_frontend (
       in_frame <= 1'b0;
     end else if (frame_end) begin
       in_frame <= 1'b0;
-    end else if (armed && !in_frame && pin_dv && pin_data == SFD) begin
+    end else if (frame_start) begin
       in_frame <= 1'b1;
     end
   end
 
-  // beat packing
+  // beat packing, and the byte count ahead of the frame that paces the marks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat       <= '0;
@@ -104,6 +118,9 @@ module rx_frontend (
       end
       byte_count <= byte_count + 1'b1;
       beat_full  <= (byte_count == 2'd3);
+    end else if (line_byte && !frame_start) begin
+      byte_count <= byte_count + 1'b1;
+      beat_full  <= 1'b0;
     end else begin
       byte_count <= '0;
       beat_full  <= 1'b0;
@@ -144,11 +161,16 @@ module rx_frontend (
   end
 
   // FIFO write
-  assign wr_valid  = beat_full || (frame_end && byte_count != 2'd0);
+  // A mark is a word without frame bytes: err set, sof clear, and eof set when
+  // it ends the reception.
+  assign mark       = line_byte && !in_frame && byte_count == 2'd0;
+  assign frame_word = in_frame && (beat_full || byte_count != 2'd0);
+
+  assign wr_valid  = beat_full || mark || line_end;
   assign wr_data   = beat;
-  assign wr_sof    = first_beat;
-  assign wr_eof    = frame_end;
+  assign wr_sof    = first_beat && frame_word;
+  assign wr_eof    = line_end;
   assign wr_nbytes = beat_full ? 2'd3 : byte_count - 1'b1;
-  assign wr_err    = frame_end && (crc != CRC_RESIDUE || er_seen || overflow);
+  assign wr_err    = !frame_word || (frame_end && (crc != CRC_RESIDUE || er_seen || overflow));
 
 endmodule

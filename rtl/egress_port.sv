@@ -16,6 +16,7 @@ module egress_port #(
   input  logic [7:0]  gate_open,
   input  logic [95:0] time_left,
   input  logic        cycle_start,
+  input  logic        operational,
   input  logic [31:0] res_ns,
   input  logic        cut_through_en,
 
@@ -98,12 +99,8 @@ module egress_port #(
     .open_valid  (open_valid),
     .open_queue  (open_queue),
     .open_need   (open_need),
-    .late_valid  (),
-    .late_queue  (),
-    .late_need   (),
     .reader_idle (reader_idle),
     .cut_start    (cut_start),
-    .late_start  (1'b0),
     .sel_start   (sel_start),
     .sel_queue   (sel_queue),
     .sel_reject  (sel_reject),
@@ -116,6 +113,7 @@ module egress_port #(
     .src_ready   (src_ready),
     .src_abort   (src_abort),
     .cycle_start (cycle_start),
+    .operational (operational),
     .gate_open   (gate_open),
     .head_fit    (head_fit),
     .frame_drop  (frame_drop)

@@ -4,8 +4,7 @@
 // Each of the eight queues is a list of frames linked through the reserved bits of the stored H0,
 // which also takes the frame length once the frame is complete. A per-queue head register holds
 // the transmit time of the head frame and is refilled from the buffer after each dequeue.
-// A stored cyclic frame can be read while it is still being written, and one still held whole in
-// the cut-through buffer can start from there.
+// A stored cyclic frame can be read while it is still being written.
 module queue_manager (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,13 +28,9 @@ module queue_manager (
   output logic        open_valid,
   output logic [2:0]  open_queue,
   output logic [11:0] open_need,
-  output logic        late_valid,
-  output logic [2:0]  late_queue,
-  output logic [11:0] late_need,
   output logic        reader_idle,
 
   input  logic        cut_start,
-  input  logic        late_start,
   input  logic        sel_start,
   input  logic [2:0]  sel_queue,
   output logic        sel_reject,
@@ -50,6 +45,7 @@ module queue_manager (
   input  logic        src_abort,
 
   input  logic        cycle_start,
+  input  logic        operational,
   input  logic [7:0]  gate_open,
   input  logic [7:0]  head_fit,
 
@@ -138,7 +134,6 @@ module queue_manager (
   logic        writer_active;
   logic [2:0]  write_queue;
   logic        write_route;
-  logic        write_cancel;
 
   logic [5:0]  frame_first;
   logic [5:0]  frame_cell;
@@ -162,27 +157,21 @@ module queue_manager (
   logic [3:0]  cut_count;
   logic        cut_route;
   logic        cut_discard;
-  logic        cut_mirror;
   logic        keep;
   logic        rollback;
   logic        early_write;
   logic        cut_write;
   logic        cut_pop;
-  logic        abandon;
-  logic        cut_flush;
   logic        cut_abort;
 
   assign keep        = stage_valid && stage_sof && stage_early && cut_start;
   assign rollback    = stage_valid && stage_sof && stage_early && !keep;
   assign early_write = in_valid && in_sof && cut_free;
-  assign cut_write   = early_write || (in_valid && !in_sof && (cut_route || keep) && !cut_discard && !cut_flush);
+  assign cut_write   = early_write || (in_valid && !in_sof && (cut_route || keep) && !cut_discard && !cut_abort);
   assign cut_pop     = pop && src_from_cut;
   assign cut_abort   = src_abort && src_ct;
-  assign abandon     = cut_mirror && !late_start && ((cut_count >= 4'd6) || (stage_valid && stage_eof));
-  assign cut_flush   = abandon || cut_abort;
 
-  assign cut_free   = (cut_count == 4'd0) && !src_ct && !cut_route && !cut_discard && !cut_mirror;
-  assign late_valid = cut_mirror && (cut_count <= 4'd5);
+  assign cut_free    = (cut_count == 4'd0) && !src_ct && !cut_route && !cut_discard;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,14 +180,11 @@ module queue_manager (
       cut_count   <= 4'd0;
       cut_route   <= 1'b0;
       cut_discard <= 1'b0;
-      cut_mirror  <= 1'b0;
       stage_early <= 1'b0;
-      late_queue  <= 3'd0;
-      late_need   <= 12'd0;
     end else begin
       stage_early <= early_write;
 
-      if (cut_flush) begin
+      if (cut_abort) begin
         cut_wr_ptr <= 3'd0;
         cut_rd_ptr <= 3'd0;
         cut_count  <= 4'd0;
@@ -213,20 +199,11 @@ module queue_manager (
 
       // route of the frame behind the H0
       if (keep) begin
-        cut_route  <= !(in_valid && !in_sof && in_eof);
-        cut_mirror <= !cut_start;
-        late_queue <= stage_data[27:25];
-        late_need  <= {1'b0, stage_data[10:0]} + 12'd8;
-      end else if (cut_flush) begin
-        cut_route  <= 1'b0;
-        cut_mirror <= 1'b0;
-      end else begin
-        if (cut_write && in_eof) begin
-          cut_route <= 1'b0;
-        end
-        if (late_start) begin
-          cut_mirror <= 1'b0;
-        end
+        cut_route <= !(in_valid && !in_sof && in_eof);
+      end else if (cut_abort) begin
+        cut_route <= 1'b0;
+      end else if (cut_write && in_eof) begin
+        cut_route <= 1'b0;
       end
 
       // the rest of an aborted frame never enters the buffer
@@ -274,7 +251,7 @@ module queue_manager (
   logic        buffered_err;
   logic [31:0] buffered_data;
 
-  assign write_buffer_push                                                          = stage_valid && ((stage_sof && !cut_start) || (!stage_sof && write_route && !late_start));
+  assign write_buffer_push                                                          = stage_valid && ((stage_sof && !cut_start) || (!stage_sof && write_route));
   assign buffered_valid                                                             = write_buffer_count != 3'd0;
   assign {buffered_sof, buffered_eof, buffered_nbytes, buffered_err, buffered_data} = write_buffer[write_buffer_rd_ptr];
 
@@ -297,7 +274,7 @@ module queue_manager (
       if (stage_valid && stage_sof && !cut_start) begin
         write_route <= !stage_eof;
         write_queue <= stage_data[27:25];
-      end else if (late_start || (stage_valid && stage_eof)) begin
+      end else if (stage_valid && stage_eof) begin
         write_route <= 1'b0;
       end
     end
@@ -490,8 +467,8 @@ module queue_manager (
   assign selected_now = frame_selected || accept_open;
   assign needs_link   = (queue_count[frame_queue] > {6'd0, dequeue && (out_queue == frame_queue)});
 
-  assign open_cand = (write_state == W_STORE) && frame_cyclic && !frame_selected && !cut_mirror && !write_cancel
-                  && !late_start && (queue_count[frame_queue] == 7'd0);
+  assign open_cand = (write_state == W_STORE) && frame_cyclic && !frame_selected
+                  && (queue_count[frame_queue] == 7'd0);
 
   assign writer_active = write_route || (write_buffer_count != 3'd0) || (write_state != W_IDLE) || write_req_valid;
 
@@ -505,8 +482,7 @@ module queue_manager (
     close_now = 1'b0;
     form_beat = 1'b0;
     form_first = 1'b0;
-    if (buffered_valid && can_form && !((write_state == W_STORE) && write_cancel)
-        && (write_state != W_LENGTH) && (write_state != W_LINK)) begin
+    if (buffered_valid && can_form && (write_state != W_LENGTH) && (write_state != W_LINK)) begin
       write_buffer_pop = 1'b1;
       if (write_state == W_STORE) begin
         if (stop_store) begin
@@ -521,7 +497,7 @@ module queue_manager (
           close_now = buffered_eof && selected_now;
           enqueue   = buffered_eof && !selected_now;
         end
-      end else if (buffered_sof && !write_cancel) begin
+      end else if (buffered_sof) begin
         form_first = free_valid;
         alloc      = free_valid;
         drop       = !free_valid;
@@ -577,7 +553,6 @@ module queue_manager (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_state     <= W_IDLE;
-      write_cancel    <= 1'b0;
       frame_first     <= 6'd0;
       frame_cell      <= 6'd0;
       frame_beats     <= 10'd0;
@@ -601,10 +576,6 @@ module queue_manager (
     end else begin
       frame_drop <= drop || purge;
 
-      if (late_start) begin
-        write_cancel <= 1'b1;
-      end
-
       if (grant && write_req_open) begin
         frame_written <= frame_written + 10'd1;
       end
@@ -619,11 +590,7 @@ module queue_manager (
         frame_selected <= 1'b1;
       end
 
-      // beats of a cancelled frame still in the write buffer are dropped in W_IDLE
-      if ((write_state == W_STORE) && write_cancel) begin
-        write_state  <= W_IDLE;
-        write_cancel <= 1'b0;
-      end else if ((write_state == W_LENGTH) && can_form) begin
+      if ((write_state == W_LENGTH) && can_form) begin
         write_state     <= W_LINK;
         write_req_open  <= 1'b0;
         write_req_link  <= 1'b0;
@@ -657,9 +624,6 @@ module queue_manager (
               close_nbytes  <= buffered_nbytes;
             end
           end
-        end else if (buffered_sof && write_cancel) begin
-          write_cancel <= 1'b0;
-          write_state  <= W_IDLE;
         end else if (buffered_sof && free_valid) begin
           write_state   <= W_STORE;
           frame_first   <= free_cell;
@@ -917,7 +881,7 @@ module queue_manager (
 
   assign reader_free = (read_state == R_IDLE) && !next_wait && !fetch_pending && !fetch_inflight;
   assign sel_open_ok = (write_state == W_STORE) && (frame_queue == sel_queue) && frame_cyclic && !frame_selected
-                    && !cut_mirror && !write_cancel && !late_start && (queue_count[sel_queue] == 7'd0)
+                    && (queue_count[sel_queue] == 7'd0)
                     && !(write_buffer_pop && (stop_store || buffered_eof)) && !close_pending;
   assign accept_list = sel_start && reader_free && head_ok[sel_queue] && !link_pending[sel_queue];
   assign accept_open = sel_start && reader_free && !head_ok[sel_queue] && sel_open_ok;
@@ -946,8 +910,7 @@ module queue_manager (
 
   assign free_mask = (free_a_valid ? (64'd1 << read_cell) : 64'd0)
                    | (free_b_valid ? (64'd1 << issue_cell) : 64'd0)
-                   | ((drop && (write_state == W_STORE)) ? frame_mask : 64'd0)
-                   | (((write_state == W_STORE) && write_cancel) ? frame_mask : 64'd0);
+                   | ((drop && (write_state == W_STORE)) ? frame_mask : 64'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1109,7 +1072,8 @@ module queue_manager (
   end
 
   // Heads that no window holds. A head that waits from one cycle start to the next, while its
-  // gate opens but never fits it, is purged so that the frames behind it can go.
+  // gate opens but never fits it, is purged so that the frames behind it can go. Only cycles of
+  // an operational list count, so a time step or a stop of the list starts the watch afresh.
   logic [7:0] window_seen;
   logic [7:0] head_unfit;
   logic [7:0] head_stuck;
@@ -1140,7 +1104,10 @@ module queue_manager (
       purge_pending <= 1'b0;
       purge_queue   <= 3'd0;
     end else begin
-      if (cycle_start) begin
+      if (!operational) begin
+        window_seen <= 8'd0;
+        head_unfit  <= 8'd0;
+      end else if (cycle_start) begin
         window_seen <= gate_open;
         head_unfit  <= head_ok & ~head_fit & ~head_leaves;
       end else begin
@@ -1216,7 +1183,7 @@ module queue_manager (
   // beats to the rewrite unit
   logic [36:0] head_entry;
 
-  assign src_from_cut = src_ct || cut_start || late_start;
+  assign src_from_cut = src_ct || cut_start;
   assign head_entry   = src_from_cut ? cut_fifo[cut_rd_ptr] : read_fifo[read_fifo_rd_ptr];
   assign src_valid    = src_from_cut ? ((cut_count != 4'd0) && !rollback) : (src_rd && (read_fifo_count != 4'd0));
   assign src_sof      = head_entry[36];
@@ -1233,7 +1200,7 @@ module queue_manager (
       src_ct <= 1'b0;
       src_rd <= 1'b0;
     end else begin
-      if (cut_start || late_start) begin
+      if (cut_start) begin
         src_ct <= 1'b1;
       end else if ((pop && src_from_cut && src_eof) || cut_abort) begin
         src_ct <= 1'b0;

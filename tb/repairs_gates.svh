@@ -235,37 +235,42 @@
     bit [7:0] gates[$];
     longint interval[$];
     longint unsigned now;
-    longint released;
+    longint pulse;
+    longint restart;
     tsn_expect e;
+
+    // Queue 3 is closed for 2,800 ns and then open for 5,200 ns (650 byte times). A 600-byte
+    // frame needs 617, so it fits only a window from its start. Stored whole in the middle of the
+    // open entry, it waits, and the step comes 1.5 us before the cycle end, so that the restart
+    // at that boundary leaves it no room either.
     gates = '{8'hC3, 8'hFF};
-    interval = '{1800, 200};
+    interval = '{2800, 5200};
 
     cfg.rx_en[0] = 1;
     cfg.rx_en[1] = 1;
     write_ctrl();
     read_time(now);
-    load_gate_list(1, gates, interval, 2000, now + 3_000);
+    load_gate_list(1, gates, interval, 8000, now + 3_000);
     wait_config_done(1, 20);
-    e = send(new_frame(0, DA_TRANSIENT, 1, 3, 12'd7, 600), PATH_STORE);
-    wait_rx_idle(0);
-    wait_ns(2_000);
-    if (e.seen)
-      bench_error("600-byte frame of queue 3 sent before the step");
     reg_write(REG_TIME_STEP_HI, 0);
-    for (int j = 0; j < 8; j++) begin
-      longint pulse;
-      wait_cycle_start(1, pulse, 10.0);
-      wait_ns(1_700 + 20 * j);
+    for (int j = 0; j < 4; j++) begin
+      realtime start;
+      wait_cycle_start(1, pulse, 20.0);
+      start = $realtime;
+      e = send(new_frame(0, DA_TRANSIENT, 1, 3, 12'd7, 600), PATH_STORE);
+      wait_rx_idle(0);
+      wait_ns(start + 6_500 + 50 * j - $realtime);
+      if (e.seen)
+        bench_error($sformatf("600-byte frame of queue 3 sent in a window that cannot hold it (step %0d)", j));
       reg_write(REG_TIME_STEP_LO, 8 + 16 * j);
-      wait_cycle_start(1, pulse, 10.0);
-      if (e.seen) begin
-        bench_error($sformatf("600-byte frame of queue 3 sent after a step of %0d ns", 8 + 16 * j));
+      wait_cycle_start(1, restart, 20.0);
+      drain(20);
+      if (!e.seen)
+        bench_error($sformatf("600-byte frame of queue 3 not sent after a step of %0d ns", 8 + 16 * j));
+      else if (e.cycle_tx < restart) begin
+        bench_error($sformatf("600-byte frame of queue 3 started after a step of %0d ns, %0d cycles before the restart",
+                              8 + 16 * j, restart - e.cycle_tx));
         break;
       end
     end
-    released = core_cycle;
-    set_idle_gates(1, 8'hFF);
-    drain(20);
-    if (e.seen && e.cycle_tx < released)
-      bench_error("600-byte frame of queue 3 left before ENABLE_B was cleared");
   endtask

@@ -276,6 +276,21 @@ whole before sending it, so every bad frame is dropped. A transient frame is
 eligible only once it is stored whole with a good FCS. Frames in one queue
 leave in the order they were received.
 
+A stored frame that no window of its gate can hold is dropped, so that it
+cannot hold up its queue. The egress counts a frame as such when it is at the
+head of its queue at a cycle start of the operational list and still there at
+the next cycle start, and the gate of its queue was open at some time in that
+cycle but never long enough for the frame (8 + length + 9 byte times, as
+above). The frame is dropped right after the second cycle start. When heads of
+several queues qualify at the same cycle start, the highest queue goes first
+and the others follow one per cycle. With a list that does not change, a frame
+is therefore dropped exactly when its gate opens in the list and no window of
+it, counted across entry boundaries and the cycle end, holds 8 + length + 9
+byte times. A queue whose gate stays closed through a whole cycle keeps its
+frames. Only cycles of an operational list count, so nothing is dropped this
+way while no list is operational, and a time step or a restart of the list
+begins the watch again.
+
 A frame once started is sent to its end. The guard band ensures that it ends
 before its gate closes, as the schedule stood when it started. A time step can
 move the gates under a frame already on the wire.
@@ -320,7 +335,14 @@ Errors and drops
      - Frame ended with tx_er_p and an inverted FCS if it was cutting
        through, dropped if stored. STATUS.RX_CLK_LOST_p and
        IRQ_STATUS.RX_CLK_LOST_p set. The rest of the frame is discarded if
-       its data resumes.
+       its data resumes. This holds from the preamble on, once rx_clk_p has
+       run one edge past the first preamble byte. A frame whose data stops
+       before its first four bytes have been taken has no classification
+       yet, so it is dropped as a stored frame and counts in DROPS_p of the
+       egress.
+   * - Stored frame that no window of its gate holds for a whole cycle of
+       the operational list
+     - Dropped after the cycle start that ends that cycle
    * - Stored frame bad, over max_len or a runt
      - Dropped
    * - Frame that finds the egress buffer full

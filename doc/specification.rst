@@ -47,6 +47,11 @@ ingress of one port feeds the egress of the other.
      - rx_clk_p, clk_core
      - Flop storage with Gray pointers through two-flop synchronizers. Each
        word carries data, start, end, valid byte count and an error flag.
+       Ahead of a frame the front end also writes mark words, with the error
+       flag set and neither start nor end, at the first byte after rx_dv
+       rises and every fourth byte until the SFD. An end mark, with end and
+       error flag and no start, follows when rx_dv falls without a frame
+       byte.
    * - ``classifier``
      - clk_core
      - Parses DA, SA, the 802.1Q tag and the EtherType, maps PCP to a queue,
@@ -160,7 +165,11 @@ not accumulate over a burst. It is one byte at a time at most.
 A frame whose data stops arriving (a PHY clock that stops, for example) is
 ended by the classifier's watchdog after 16 idle cycles with err. The rewrite
 unit then ends it on the wire with tx_er and an inverted FCS. The loss is
-reported in STATUS and on irq.
+reported in STATUS and on irq. The watchdog counts from the first mark word,
+so a clock that stops in the preamble or within the first frame bytes is
+caught too. The classifier then sends a one-beat bad frame, which the egress
+drops and counts, and discards the rest of that reception, its first frame
+word included.
 
 Rewrite
 -------
@@ -246,7 +255,7 @@ The guard band needs, for every open queue, the time until its gate closes.
 That time can span several entries and the wrap of the list, because a queue
 that is open in consecutive entries does not close at the boundary between
 them. The sequencer therefore reads ahead over the list and keeps a time-left
-value per queue, in byte times and saturated at 2047. The value may fall short
+value per queue, in byte times and saturated at 4095. The value may fall short
 of the truth while the look-ahead has not yet reached far enough, but it is
 never larger. The 64 ns minimum interval gives eight cycles per entry, which
 lets the look-ahead stay ahead of the running entry on a single-port SRAM while

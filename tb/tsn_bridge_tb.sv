@@ -1664,50 +1664,80 @@ module tsn_bridge_tb;
     return found;
   endfunction
 
-  // Cyclic frames with max_len 64 reach egress A with about 76 down to 69 byte times left in a window of
-  // queue 5. One may leave in the window it arrives in only if its 72 byte times fit, and must cut
-  // through when they fit with two to spare. One that is stored needs 78 and waits for a later window.
+  // Cyclic frames with max_len 64 reach each egress with about 76 down to 69 byte times left in a window of
+  // queue 5 on egress A and of queue 4 on egress B. One may leave in the window it arrives in only if its
+  // 72 byte times fit, and must cut through when they fit with two to spare. One that is stored needs 78
+  // and waits for a later window.
   task automatic cut_through_fit();
     bit [7:0] gates[$];
+    bit [7:0] gates_b[$];
     longint interval[$];
-    tsn_expect probe;
     tsn_expect probes[$];
-    realtime latency_ns;
-    realtime ref_time;
-    longint ref_cycle;
+    realtime latency_ns [2];
+    realtime ref_time [2];
+    longint ref_cycle [2];
     longint pulse;
     longint window;
     load_fit_stream(cfg, CUT_FIT_MAX_LEN);
     write_stream(1, FIT_STREAM);
+    cfg.stream[0][FIT_STREAM] = make_stream(DA_FIT, 0, 4, 1, CUT_FIT_MAX_LEN);
+    write_stream(0, FIT_STREAM);
 
     // latency with the gates open, and a time reference at a tx sampling edge
-    probe = send(new_frame(1, DA_FIT, 0, 0, 0, 64), PATH_CUT);
+    for (int p = 0; p < 2; p++)
+      probes.push_back(send(new_frame(1 - p, DA_FIT, 0, 0, 0, 64), PATH_CUT));
     drain(10);
-    if (!probe.seen)
-      return;
-    latency_ns = probe.t_tx - probe.frame.t_rx;
-    ref_time = probe.t_tx;
-    ref_cycle = probe.cycle_tx;
+    foreach (probes[p]) begin
+      if (!probes[p].seen)
+        return;
+      latency_ns[p] = probes[p].t_tx - probes[p].frame.t_rx;
+      ref_time[p] = probes[p].t_tx;
+      ref_cycle[p] = probes[p].cycle_tx;
+    end
+    probes.delete();
 
+    // queue 5 on egress A, queue 4 on egress B
     cut_fit_list(gates, interval);
+    gates_b = gates;
+    gates_b[0] = 8'h10;
     load_gate_list(0, gates, interval, CUT_FIT_CYCLE_NS, 0);
+    load_gate_list(1, gates_b, interval, CUT_FIT_CYCLE_NS, 0);
     wait_config_done(0);
+    wait_config_done(1);
     start_gate_model(0, gates, interval, CUT_FIT_CYCLE_NS);
+    start_gate_model(1, gates_b, interval, CUT_FIT_CYCLE_NS);
     gate_checks = 1;
     window = CUT_FIT_OPEN_NS / 8;
     for (int spare = 4; spare >= -3; spare--) begin
-      longint due;
+      realtime send_time [2];
+      int later;
       wait_cycle_start(0, pulse);
       wait_cycle_start(0, pulse);
-      due = pulse + CUT_FIT_CYCLE_NS / 8 + window - (8 + CUT_FIT_MAX_LEN) - spare;
-      wait_ns((due - core_cycle) * core_period - latency_ns - rx_period[1]);
-      probes.push_back(send(new_frame(1, DA_FIT, 0, 0, 0, 64), PATH_ANY));
+
+      // Either egress can pulse up to 8 cycles after the boundary, so we wait 16 cycles before taking
+      // the last pulse of egress B as its reference.
+      repeat (16) @(negedge clk_core);
+      for (int p = 0; p < 2; p++) begin
+        longint due;
+        due = cycle_start_cycle[p][$] + CUT_FIT_CYCLE_NS / 8 + window - (8 + CUT_FIT_MAX_LEN) - spare;
+        send_time[p] = $realtime + (due - core_cycle) * core_period - latency_ns[p] - rx_period[1 - p];
+      end
+      later = send_time[1] >= send_time[0];
+      for (int i = 0; i < 2; i++) begin
+        int p;
+        p = i ? later : 1 - later;
+        if (send_time[p] > $realtime)
+          wait_ns(send_time[p] - $realtime);
+        probes.push_back(send(new_frame(1 - p, DA_FIT, 0, 0, 0, 64), PATH_ANY));
+      end
     end
     drain(20);
     gate_checks = 0;
 
     foreach (probes[i]) begin
       tsn_expect e;
+      string what;
+      int p;
       longint due;
       longint open;
       longint left;
@@ -1715,23 +1745,27 @@ module tsn_bridge_tb;
       e = probes[i];
       if (!e.seen)
         continue;
-      due = ref_cycle + longint'($floor((e.frame.t_rx + latency_ns - ref_time) / core_period + 0.5));
-      open = last_pulse_before(0, due);
+      p = e.egress;
+      what = $sformatf("cut-through fit on egress %s", p ? "B" : "A");
+      due = ref_cycle[p] + longint'($floor((e.frame.t_rx + latency_ns[p] - ref_time[p]) / core_period + 0.5));
+      open = last_pulse_before(p, due);
       left = open + window - due;
       in_window = e.cycle_tx >= open && e.cycle_tx < open + window;
-      $display("cut-through fit: frame %0d due with %0d byte times left, %s", e.frame.id, left,
+      $display("%s: frame %0d due with %0d byte times left, %s", what, e.frame.id, left,
                in_window ? $sformatf("sent %0d cycles after that", e.cycle_tx - due) : "sent in a later window");
       if (in_window && e.cycle_tx + 8 + CUT_FIT_MAX_LEN > open + window + 1)
-        bench_error($sformatf("cut-through fit: frame %0d ends %0d byte times after its gate closed", e.frame.id,
+        bench_error($sformatf("%s: frame %0d ends %0d byte times after its gate closed", what, e.frame.id,
                               e.cycle_tx + 8 + CUT_FIT_MAX_LEN - open - window));
       if (!in_window && left >= 8 + CUT_FIT_MAX_LEN + 2)
-        bench_error($sformatf("cut-through fit: frame %0d fitted with %0d byte times to spare but was held",
+        bench_error($sformatf("%s: frame %0d fitted with %0d byte times to spare but was held", what,
                               e.frame.id, left - 8 - CUT_FIT_MAX_LEN));
       if (!in_window)
-        check_window("cut-through fit, stored", e, 0, CUT_FIT_OPEN_NS, CUT_FIT_CYCLE_NS, 8);
+        check_window({what, ", stored"}, e, 0, CUT_FIT_OPEN_NS, CUT_FIT_CYCLE_NS, 8);
     end
-    gate_model[0].running = 0;
-    set_idle_gates(0, 8'hFF);
+    for (int p = 0; p < 2; p++) begin
+      gate_model[p].running = 0;
+      set_idle_gates(p, 8'hFF);
+    end
   endtask
 
   task automatic expect_front(int port, bit expected_bit, int good_index);

@@ -37,6 +37,7 @@
     bit [7:0] gates[$];
     longint interval[$];
     longint unsigned now;
+    longint cycle;
     tsn_expect held;
     tsn_expect sent[$];
     cfg.rx_en[0] = 1;
@@ -77,6 +78,40 @@
     expect_irq_status(IRQ_DROP + 1, 1, "DROP_B");
     gate_model[1].running = 0;
     set_idle_gates(1, 8'hFF);
+
+    // egress A, a frame of the purged queue linked as the purge falls due
+    gates = '{8'h01, 8'hFE};
+    interval = '{1000, 1000};
+    read_time(now);
+    load_gate_list(0, gates, interval, 2000, now + 3000);
+    wait_config_done(0);
+    start_gate_model(0, gates, interval, 2000);
+    gate_checks = 1;
+    sent = {};
+    held = send(new_frame(1, DA_TRANSIENT, 1, 0, 12'd7, 200));
+    wait_rx_idle(1);
+    wait_cycle_start(0, cycle);
+
+    // The 64-byte frame ends 88 ns before the next cycle start, where the 200-byte head falls due
+    // for the purge. Its link to that head is then being written, and the purge must wait for it.
+    wait_ns(2000 - 8 * 72 - 88);
+    sent.push_back(send(new_frame(1, DA_TRANSIENT, 1, 0, 12'd7, 64)));
+    for (int i = 0; i < 2; i++)
+      sent.push_back(send(new_frame(1, DA_TRANSIENT, 1, 5, 12'd7, 100)));
+    drain(40);
+    gate_checks = 0;
+
+    if (held.fate != FATE_DROP)
+      bench_error("the model does not drop the 200-byte frame of queue 0");
+    if (held.seen)
+      bench_error($sformatf("frame %0d of 200 bytes left egress A in a 125-byte-time window", held.frame.id));
+    foreach (sent[i])
+      if (!sent[i].seen)
+        bench_error($sformatf("frame %0d of queue %0d never left egress A, linked as the purge fell due",
+                              sent[i].frame.id, sent[i].cls.queue));
+    reg_expect(REG_DROPS, 1, '1, "(DROPS_A)");
+    gate_model[0].running = 0;
+    set_idle_gates(0, 8'hFF);
   endtask
 
   task automatic repair_case_12();

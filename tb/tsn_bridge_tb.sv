@@ -2208,6 +2208,29 @@ module tsn_bridge_tb;
       foreach (cut[i])
         expect_cut_latency(cut[i], "time-sync frame of a cyclic stream");
     end
+
+    // The rx clock of port B stops for 72 ns after frame bytes 32 and 48, so those words reach the
+    // rewrite unit 9 cycles late. A word before byte 60, other than the correctionField word, must
+    // not wait there for the word behind it, or these 64-byte frames run dry and are cut.
+    begin
+      int stops[2] = '{32, 48};
+      tsn_expect late[$];
+      for (int i = 0; i < 2; i++) begin
+        f = new_frame(1, DA_TSYNC, i, 3'(2 * i), 0, 64, ETHERTYPE_TSYNC);
+        f.gap = 200;
+        late.push_back(send(f, PATH_CUT));
+      end
+      for (int i = 0; i < 2; i++)
+        foreach (stops[j]) begin
+          wait (rx_byte_index[1] == stops[j]);
+          rx_pause_ns[1] = 72.0;
+          rx_stop_request[1] = 1;
+          wait (rx_byte_index[1] != stops[j]);
+        end
+      drain(20);
+      foreach (late[i])
+        expect_cut_latency(late[i], "time-sync frame with late words");
+    end
   endtask
 
   // core reset alone in mid-traffic, with a host LDI sequence across it

@@ -1164,6 +1164,8 @@ module tsn_bridge_tb;
     gate_model[1].running = 0;
     set_idle_gates(1, 8'hFF);
 
+    purge_then_pick();
+
     // counters and drop interrupts
     for (int p = 0; p < 2; p++) begin
       reg_expect(REG_FCS_ERRORS + 16'(4 * p), sb.rx_errors[p], '1, p ? "FCS_ERRORS_B" : "FCS_ERRORS_A");
@@ -1172,6 +1174,51 @@ module tsn_bridge_tb;
     end
     expect_irq_status(IRQ_DROP, sb.drop_count(0) > 0, "DROP_A");
     expect_irq_status(IRQ_DROP + 1, sb.drop_count(1) > 0, "DROP_B");
+  endtask
+
+  // purged head with a pick right behind it
+  task automatic purge_then_pick();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint pulse;
+    tsn_expect unfit;
+    tsn_expect behind;
+    tsn_expect picked;
+
+    gates = '{8'h20, 8'h02, 8'h00, 8'h20};
+    interval = '{1200, 800, 1200, 800};
+    read_time(now);
+    load_gate_list(1, gates, interval, 4000, now + 3000);
+    wait_config_done(1);
+    start_gate_model(1, gates, interval, 4000);
+    gate_checks = 1;
+
+    // queue 1: 100 bytes need 117 byte times, 64 bytes fit the 100 of its window
+    wait_cycle_start(1, pulse);
+    unfit = send(new_frame(0, DA_TRANSIENT, 1, 1, 12'd7, 100));
+    behind = send(new_frame(0, DA_TRANSIENT, 1, 1, 12'd7, 64));
+
+    // Egress B drops the one-cell head of queue 1 just after the next cycle start, with a frame
+    // behind it. The 82-byte frame of queue 5 is sized so that the line frees up for the one behind
+    // it three cycles after that drop, while the reader still has to learn the new head of queue 1.
+    wait_cycle_start(1, pulse);
+    wait_ns(1000);
+    void'(send(new_frame(0, DA_TRANSIENT, 1, 5, 12'd7, 82)));
+    picked = send(new_frame(0, DA_TRANSIENT, 1, 5, 12'd7, 64));
+    drain(20);
+    gate_checks = 0;
+    gate_model[1].running = 0;
+    set_idle_gates(1, 8'hFF);
+
+    if (unfit.fate != FATE_DROP)
+      bench_error("the model does not drop the 100-byte frame of queue 1");
+    if (unfit.seen)
+      bench_error($sformatf("frame %0d of 100 bytes left egress B in a 100-byte-time window", unfit.frame.id));
+    if (!behind.seen)
+      bench_error($sformatf("frame %0d of queue 1 never left egress B after the head was dropped", behind.frame.id));
+    if (!picked.seen)
+      bench_error($sformatf("frame %0d of queue 5 never left egress B", picked.frame.id));
   endtask
 
   // cycle start pulses against the time counter

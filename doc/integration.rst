@@ -9,9 +9,29 @@ B on its east edge. The LEF gives an outline of 3,067.20 x 1,534.68 um
 ports and registers are specified in ``doc/interface.rst``, the design and its
 budgets in ``doc/specification.rst``, and the timing of both PHY interfaces in
 ``doc/phy_timing.rst``. Unless a figure names another run, it comes from
-run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``). The
-outline, every pin and the supplies are those of release 1.0, so a chip
-floorplan made with release 1.0's LEF holds.
+run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``), and
+describes release 1.1's layout. The outline, every pin and the supplies are
+those of release 1.0, so a chip floorplan made with release 1.0's LEF holds.
+
+Release 1.4
+===========
+
+Release 1.4 repairs fifteen faults of the RTL and is laid out again from the
+RTL, with the outline, pins and supplies of release 1.0 (``make check-lef``
+compares them). Every cell may have moved, so a chip that holds release 1.3
+must take every view again from ``build/spares/handoff/``: the GDS, both
+netlists, the SPEF and the Liberty of each corner, the SDC of each mode and
+the LEF. The behaviour that the repairs changed at the ports is in
+``doc/interface.rst``: a stored frame that no window of its gate holds is
+dropped after a whole cycle of the operational list, GATE_CTRL sets
+CONFIG_CHANGE only together with ENABLE and drops a pending change on any
+write with ENABLE clear, the residence time counts from SFD to SFD, and a
+cyclic frame that misses its fixed latency leaves as a stored frame. The
+spare cells are placed again on the new layout, 79 clusters named
+``spare_c00`` to ``spare_c78``, with the same 15 spares and 5 tie cells each.
+Figures of release 1.4's own layout are in ``runs/018_release_1_4.rst`` and
+the README. The sections below describe release 1.3's spares and release
+1.2's ECO, and their figures are those releases' own.
 
 Release 1.3
 ===========

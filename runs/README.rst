@@ -2,10 +2,10 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of run 008 (``tsn_bridge``, release
-1.1's database), run 010 (``tsn_bridge_eco``, the ECO of release 1.2) and
-run 017 (``tsn_bridge_spares``, the spare cells of release 1.3), written by
-the sign-off command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
+``signoff.csv`` holds the main figures of run 018 (``tsn_bridge`` and
+``tsn_bridge_spares``, the layout of release 1.4 without and with its spare
+cells) and of run 010 (``tsn_bridge_eco``, the ECO of release 1.2, kept for
+commit 4445c3e), written by the sign-off command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
 placement unless the stage says otherwise. Cells count every placed instance
 but the macros, fill and tap cells.
@@ -192,4 +192,14 @@ but the macros, fill and tap cells.
      - +0.076 (shift, fast)
      - 0
      - 0 in the main rules and four of six extra-rule jobs, two ended at the time-out; LVS pass, antenna decks 0 markers
+     - 4.71 (die)
+   * - `018 <018_release_1_4.rst>`_
+     - afd6603
+     - release 1.4, new layout of the repaired RTL with spares; record run (block: SIGNOFF PASS, 29 checks), then ``--release`` of both configurations, SIGNOFF PASS (30 and 31 checks), antenna decks, hand-off and the window run of the extra DRC rules
+     - 83,360 placed, 84,940 with 1,580 spares
+     - +0.126 (sign-off, slow, max RC)
+     - 0.00
+     - +0.026 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
      - 4.71 (die)

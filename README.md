@@ -156,10 +156,14 @@ checks run in these targets:
 
 Each own check in these targets also runs once on a bad input where it must
 fail. `make signoff` signs off the block and then the block with its spares,
-one after the other, with both antenna decks beside them (about 70 minutes
-and 15 GB for the two decks). `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars;
-the sign-off command takes the two in separate runs. `make extra-rules` runs
+one after the other, with both antenna decks beside them (55 minutes in all
+in run 018, the two decks 27 and 24 minutes and 15 GB together).
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars; the sign-off command
+takes the two in separate runs. A record run of the block with spares runs
+the kit's extra DRC rules, whose two longest jobs end at the drc check's
+time-out after three hours, so run 018 recorded that configuration with
+every check that gives a figure (its record). `make extra-rules` runs
 the kit's extra DRC rules on 32 windows of the GDS with spares, where the
 sign-off command's flat run of them does not end. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty for each corner, netlists, SPEF, SDC of each

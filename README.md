@@ -163,7 +163,7 @@ in run 018, the two decks 27 and 24 minutes and 15 GB together).
 takes the two in separate runs. A record run of the block with spares runs
 the kit's extra DRC rules, whose two longest jobs end at the drc check's
 time-out after three hours, so run 018 recorded that configuration with
-every check that gives a figure (its record). `make extra-rules` runs
+every check that gives a figure. `make extra-rules` runs
 the kit's extra DRC rules on 32 windows of the GDS with spares, where the
 sign-off command's flat run of them does not end. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty for each corner, netlists, SPEF, SDC of each

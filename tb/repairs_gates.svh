@@ -1,4 +1,4 @@
-  // repaired faults: cases 4 5 7 10 11 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 4 5 7 10 11 17 18 (tasks repair_case_N, called by run_repairs)
 
   // cycle starts of a port after a core cycle must follow pulse + k * cycle_ns / 8 within one cycle
   task automatic expect_cycle_grid(string what, int port, longint after, int count, longint cycle_ns);
@@ -273,4 +273,10 @@
         break;
       end
     end
+  endtask
+
+  task automatic repair_case_17();
+  endtask
+
+  task automatic repair_case_18();
   endtask

@@ -1,4 +1,4 @@
-  // repaired faults: cases 1 3 12 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 1 3 12 16 (tasks repair_case_N, called by run_repairs)
 
   task automatic repair_case_1();
     tsn_expect sent[$];
@@ -140,4 +140,7 @@
                               queues, delay));
     end
     tx_capture_order = 0;
+  endtask
+
+  task automatic repair_case_16();
   endtask

@@ -2699,7 +2699,7 @@ module tsn_bridge_tb;
 
   task automatic run_repairs();
     bit first = 1;
-    for (int c = 1; c <= 15; c++) begin
+    for (int c = 1; c <= 18; c++) begin
       if (repair_case != 0 && repair_case != c)
         continue;
       if (!first)
@@ -2722,6 +2722,9 @@ module tsn_bridge_tb;
         13: repair_case_13();
         14: repair_case_14();
         15: repair_case_15();
+        16: repair_case_16();
+        17: repair_case_17();
+        18: repair_case_18();
         default: ;
       endcase
     end

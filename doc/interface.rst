@@ -331,7 +331,11 @@ Errors and drops
    * - Cut-through runt (under 64 bytes)
      - Sent whole with tx_er_p asserted with at least one byte and the FCS
        inverted
-   * - Data stop for 16 cycles (receive clock lost)
+   * - Receive clock stopped: a stop of 16 cycles always ends the frame, one
+       of 10 cycles or more may, and a shorter one never does. The shortest
+       stop that ends a frame is 10 cycles within the first five frame bytes
+       after a 7-byte preamble, 11 to 14 cycles there after other preamble
+       lengths, and 14 cycles later in the frame
      - Frame ended with tx_er_p and an inverted FCS if it was cutting
        through, dropped if stored. STATUS.RX_CLK_LOST_p and
        IRQ_STATUS.RX_CLK_LOST_p set. The rest of the frame is discarded if

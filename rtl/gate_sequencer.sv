@@ -631,6 +631,8 @@ module gate_sequencer #(
   logic        host_write;
   logic [6:0]  host_index;
   logic [31:0] host_wdata;
+  logic        host_hold;
+  logic        host_ready;
 
   logic        next_valid;
   logic        run_busy;
@@ -719,12 +721,14 @@ module gate_sequencer #(
   logic walk_yield;
 
   // The next entry comes first, at most once an entry, so a host access waits one cycle at
-  // most. The walk gives every other cycle to waiting scanners.
+  // most, or until the start while host_hold. The walk gives every other cycle to waiting
+  // scanners.
+  assign host_ready = host_pending & ~host_hold;
   assign pick_run   = run_need & ~kill;
-  assign pick_host  = host_pending & ~pick_run;
-  assign pick_start = ~host_pending & ~run_need & start_need & ~kill;
-  assign pick_walk  = ~host_pending & ~run_need & ~start_need & walk_need & ~(walk_yield & pick_found) & ~kill;
-  assign pick_scan  = ~host_pending & ~run_need & ~start_need & ~pick_walk & pick_found & ~kill;
+  assign pick_host  = host_ready & ~pick_run;
+  assign pick_start = ~host_ready & ~run_need & start_need & ~kill;
+  assign pick_walk  = ~host_ready & ~run_need & ~start_need & walk_need & ~(walk_yield & pick_found) & ~kill;
+  assign pick_scan  = ~host_ready & ~run_need & ~start_need & ~pick_walk & pick_found & ~kill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -951,11 +955,19 @@ module gate_sequencer #(
     host_wdata <= cfg_wdata;
   end
 
+  // Host writes to entry 0 of the pending list. A start read issued before such a write
+  // is discarded and entry 0 is read again.
+  logic start_renew;
+  logic start_stale;
+
+  assign start_renew = pick_host & host_write & (host_index == 7'd0) & start_new;
+
   // start entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_fetched    <= 1'b0;
       start_busy       <= 1'b0;
+      start_stale      <= 1'b0;
       start_gates      <= '0;
       start_index      <= '0;
       start_lap        <= 1'b0;
@@ -963,14 +975,16 @@ module gate_sequencer #(
     end else if (!armed || kill) begin
       start_fetched <= 1'b0;
       start_busy    <= 1'b0;
+      start_stale   <= 1'b0;
       start_settle  <= '0;
     end else begin
       if (pick_start) begin
         start_busy <= 1'b1;
       end
       if (read_start) begin
-        start_fetched <= 1'b1;
+        start_fetched <= ~start_stale;
         start_busy    <= 1'b0;
+        start_stale   <= 1'b0;
         start_gates   <= read_word[31:24];
         start_index   <= read_index_next;
         start_lap     <= read_cut;
@@ -978,6 +992,27 @@ module gate_sequencer #(
       if (start_fetched && !start_settle[1]) begin
         start_settle <= start_settle + 2'd1;
       end
+      if (start_renew) begin
+        start_fetched <= 1'b0;
+        start_busy    <= start_busy & ~read_start;
+        start_stale   <= start_busy & ~read_start;
+        start_settle  <= '0;
+      end
+    end
+  end
+
+  // From about nine cycles before S until the start, host accesses wait, so that every write
+  // to entry 0 that reaches the pending bank is read again before S. The distance is in units
+  // of 8 ns, against one cycle's time increment.
+  logic hold_gap;
+
+  assign hold_gap = ~|start_gap[32:8] & ({1'b0, start_gap[7:3]} < {1'b0, time_delta} + 6'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_hold <= 1'b0;
+    end else begin
+      host_hold <= armed & start_new & near & ~started & (start_gap[33] | hold_gap);
     end
   end
 

@@ -275,7 +275,92 @@
     end
   endtask
 
+  // OPER_STATUS of a list whose entry 0 is 0x80 for 500 ns and entry 1 0x02, in the cycle that
+  // starts with the pulse
+  task automatic expect_new_entry_0(int port, longint pulse, string what);
+    while (core_cycle < pulse + 20)
+      wait_cycles(1);
+    expect_gate_state(port, 8'h80, $sformatf("%s, 160 ns into the cycle", what));
+    while (core_cycle < pulse + 80)
+      wait_cycles(1);
+    expect_gate_state(port, 8'h02, $sformatf("%s, 640 ns into the cycle", what));
+  endtask
+
+  // first cycle start of a port after a core cycle, waiting for it
+  task automatic pulse_after(int port, longint cycle, output longint pulse);
+    realtime give_up;
+    give_up = $realtime + 30_000.0;
+    pulse = first_pulse_after(port, cycle);
+    while (pulse < 0 && $realtime < give_up) begin
+      wait_cycles(4);
+      pulse = first_pulse_after(port, cycle);
+    end
+    if (pulse < 0)
+      bench_error($sformatf("port %s: no cycle start", port ? "B" : "A"));
+  endtask
+
+  // entry 0 of a pending list written again, long before S and shortly before it
   task automatic repair_case_17();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint unsigned base [2];
+    longint cycle_read;
+    int uncertainty;
+    longint issued;
+    longint s_cycle;
+    longint done;
+    longint pulse;
+
+    gates = '{8'h01, 8'h02};
+    interval = '{1000, 1000};
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    // both ports, entry 0 written again some 600 cycles after CONFIG_CHANGE
+    read_time(now);
+    base[0] = ((now + 20_000) / 8) * 8;
+    base[1] = base[0] + 1_000;
+    for (int p = 0; p < 2; p++)
+      load_gate_list(p, gates, interval, 2000, base[p]);
+    issued = core_cycle;
+    wait_cycles(600);
+    for (int p = 0; p < 2; p++)
+      reg_write(gcl_reg(p, 0), 32'h8000_01F4);
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++) begin
+        pulse_after(p, issued, pulse);
+        if (pulse < 0)
+          return;
+        expect_new_entry_0(p, pulse + 500 * k, $sformatf("entry 0 written long before S, cycle %0d", 1 + 2 * k));
+      end
+    for (int p = 0; p < 2; p++)
+      set_idle_gates(p, 8'hFF);
+
+    // each port alone, the write completing 100 to 200 ns before S
+    for (int p = 0; p < 2; p++) begin
+      read_time_at(now, cycle_read, uncertainty);
+      base[p] = ((now + 6_000) / 8) * 8;
+      s_cycle = cycle_read + longint'(base[p] - now) / 8;
+      load_gate_list(p, gates, interval, 2000, base[p]);
+      issued = core_cycle;
+      while (core_cycle < s_cycle - 40)
+        wait_cycles(1);
+      reg_write(gcl_reg(p, 0), 32'h8000_01F4);
+      done = core_cycle;
+      pulse_after(p, issued, pulse);
+      if (pulse < 0)
+        return;
+      $display("port %s: entry 0 written %0d cycles before the cycle start at S (S about %0d cycles before it)",
+               p ? "B" : "A", pulse - done, pulse - s_cycle);
+      if (pulse - done < 8 + 12 || pulse - done > 8 + 25 + 2 * uncertainty)
+        bench_error($sformatf("port %s: entry 0 written %0d cycles before the cycle start at S, not 100 to 200 ns before S",
+                              p ? "B" : "A", pulse - done));
+      expect_new_entry_0(p, pulse, "entry 0 written shortly before S, first cycle");
+      expect_new_entry_0(p, pulse + 500, "entry 0 written shortly before S, third cycle");
+      set_idle_gates(p, 8'hFF);
+    end
   endtask
 
   task automatic repair_case_18();

@@ -1104,8 +1104,10 @@ module gate_sequencer #(
   // Running entry and the prefetched next one. The next entry is read as the running one
   // begins, and only an entry cut by the cycle end can end before that read is back. Entry 0
   // follows it, so the list wraps on time with first_gates, and while wrap_open entry 0 waits
-  // for the read to give its end. That advance makes no second cycle start.
+  // for the read to give its end. That advance makes no second cycle start. A cut entry that
+  // has ended by the time it would begin is skipped, so the wrap comes in the same cycle.
   logic        advance;
+  logic        skip;
   logic        wrap;
   logic        wrap_open;
   logic [33:0] next_left;
@@ -1116,6 +1118,7 @@ module gate_sequencer #(
   logic [7:0]  gate_state;
 
   assign advance = running & next_valid & entry_left[33];
+  assign skip    = advance & next_left[33] & (fetch_index == 7'd0);
   assign wrap    = running & ~next_valid & ~wrap_open & entry_left[33] & (fetch_index == 7'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1155,11 +1158,11 @@ module gate_sequencer #(
       end else begin
         entry_left <= entry_left - delta;
       end
-      if (wrap) begin
+      if (wrap || skip) begin
         entry_index <= '0;
         gate_state  <= first_gates;
       end
-      wrap_open <= (wrap_open | wrap) & ~advance;
+      wrap_open <= skip | ((wrap_open | wrap) & ~advance);
 
       if (read_run) begin
         next_valid       <= 1'b1;
@@ -1301,6 +1304,8 @@ module gate_sequencer #(
       gate_next = idle_gates;
     end else if (started) begin
       gate_next = start_gates;
+    end else if (skip) begin
+      gate_next = first_gates;
     end else if (advance) begin
       gate_next = next_gates;
     end else if (wrap) begin
@@ -1352,7 +1357,7 @@ module gate_sequencer #(
       config_done <= 1'b0;
     end else begin
       gate_open   <= gate_next;
-      cycle_start <= ~abort & (started | (advance & next_cycle_start & ~wrap_open) | wrap);
+      cycle_start <= ~abort & (started | (advance & next_cycle_start & ~wrap_open) | wrap | skip);
       config_done <= started & start_new;
       for (int q = 0; q < QUEUES; q++) begin
         time_left[12*q +: 12] <= left_next[q];

@@ -363,5 +363,111 @@
     end
   endtask
 
+  // the first count + 1 cycle starts of a port after a core cycle
+  task automatic collect_pulses(int port, longint after, int count, output longint pulse[$]);
+    realtime give_up;
+    give_up = $realtime + 20_000.0;
+    do begin
+      pulse = {};
+      for (int i = 0; i < cycle_start_cycle[port].size(); i++)
+        if (cycle_start_cycle[port][i] > after && pulse.size() <= count)
+          pulse.push_back(cycle_start_cycle[port][i]);
+      if (pulse.size() <= count)
+        wait_cycles(4);
+    end while (pulse.size() <= count && $realtime < give_up);
+    if (pulse.size() <= count)
+      bench_error($sformatf("port %s: %0d cycle starts, expected %0d", port ? "B" : "A", pulse.size(), count + 1));
+  endtask
+
+  // OPER_STATUS shows the gates of the entry that it names
+  task automatic expect_entry_gates(int port, bit [7:0] gates[$], string what);
+    bit [31:0] value;
+    reg_read(gate_reg(port, GATE_OPER_STATUS), value);
+    if (!value[16] || value[14:8] >= gates.size() || value[7:0] != gates[value[14:8]])
+      bench_error($sformatf("%s: OPER_STATUS_%s reads %08h", what, port ? "B" : "A", value));
+  endtask
+
+  // seven 64-ns entries with the last one cut by the cycle end to less than a clock period
   task automatic repair_case_18();
+    bit [7:0] gates[$];
+    longint interval[$];
+    bit [7:0] single_gates[$];
+    longint single_interval[$];
+    longint unsigned now;
+    longint unsigned base;
+    longint issued;
+    longint cycle_ns;
+    longint pulse [2][$];
+    longint expected;
+    int reference;
+    int cut_ns [2] = '{5, 11};
+
+    gates = '{8'h81, 8'h82, 8'h84, 8'h88, 8'h90, 8'hA0, 8'hC0};
+    interval = '{64, 64, 64, 64, 64, 64, 64};
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    // 8 ns a cycle from a reset, so the time and S lie on the 8-ns grid and the n-th cycle start
+    // comes ceil(n * C / 8) cycles after the one at S
+    for (int k = 1; k <= 7; k++) begin
+      cycle_ns = 6 * 64 + k;
+      for (int p = 0; p < 2; p++)
+        set_idle_gates(p, 8'hFF);
+      issued = core_cycle;
+      read_time(now);
+      base = ((now + 6_000) / 8) * 8;
+      for (int p = 0; p < 2; p++)
+        load_gate_list(p, gates, interval, cycle_ns, base);
+      for (int p = 0; p < 2; p++)
+        collect_pulses(p, issued, 8, pulse[p]);
+      for (int p = 0; p < 2; p++) begin
+        if (pulse[p].size() < 9)
+          return;
+        for (int n = 1; n <= 8; n++) begin
+          expected = pulse[p][0] + (n * cycle_ns + 7) / 8;
+          if (pulse[p][n] != expected) begin
+            bench_error($sformatf("last entry cut to %0d ns: cycle start %0d of port %s came %0d cycles after the one at S, expected %0d",
+                                  k, n, p ? "B" : "A", pulse[p][n] - pulse[p][0], expected - pulse[p][0]));
+            break;
+          end
+        end
+        expect_entry_gates(p, gates, $sformatf("last entry cut to %0d ns", k));
+      end
+    end
+
+    // 12.2 ns a cycle. The other port runs one entry cut at the same C from the same S, so its
+    // cycle starts, made without a short entry, fall in the same clock cycles.
+    single_gates = '{8'h81};
+    reg_write(REG_TIME_INCR_NS, 12);
+    reg_write(REG_TIME_INCR_FRAC, 32'h3333_3333);
+    for (int r = 0; r < 2; r++) begin
+      cycle_ns = 6 * 64 + cut_ns[r];
+      single_interval = '{cycle_ns};
+      for (int p = 0; p < 2; p++) begin
+        reference = 1 - p;
+        set_idle_gates(0, 8'hFF);
+        set_idle_gates(1, 8'hFF);
+        issued = core_cycle;
+        read_time(now);
+        base = now + 6_000;
+        load_gate_list(p, gates, interval, cycle_ns, base);
+        load_gate_list(reference, single_gates, single_interval, cycle_ns, base);
+        collect_pulses(p, issued, 16, pulse[p]);
+        collect_pulses(reference, issued, 16, pulse[reference]);
+        if (pulse[p].size() < 17 || pulse[reference].size() < 17)
+          return;
+        for (int n = 0; n <= 16; n++)
+          if (pulse[p][n] != pulse[reference][n]) begin
+            bench_error($sformatf("12.2 ns a cycle, last entry cut to %0d ns: cycle start %0d of port %s came %0d cycles after the one of port %s",
+                                  cut_ns[r], n, p ? "B" : "A", pulse[p][n] - pulse[reference][n], reference ? "B" : "A"));
+            break;
+          end
+        expect_entry_gates(p, gates, $sformatf("12.2 ns a cycle, last entry cut to %0d ns", cut_ns[r]));
+      end
+    end
+    set_idle_gates(0, 8'hFF);
+    set_idle_gates(1, 8'hFF);
+    reg_write(REG_TIME_INCR_NS, 8);
+    reg_write(REG_TIME_INCR_FRAC, 0);
   endtask

@@ -298,6 +298,25 @@ package tsn_model_pkg;
       return window >= 0 && window < 8 * (8 + longint'(length) + 9);
     endfunction
 
+    // An entry shorter than the largest time increment (12.8 ns) may begin and end between two
+    // clock edges and then never reaches the pins. A queue open only in such entries may see no
+    // window at all.
+    function bit may_stay_closed(int queue);
+      longint start;
+      start = 0;
+      foreach (gates[i]) begin
+        longint stop;
+        stop = (i == gates.size() - 1) ? cycle_ns : start + interval[i];
+        if (stop > cycle_ns)
+          stop = cycle_ns;
+        if (gates[i][queue] && stop - start >= 13)
+          return 0;
+        if (stop > start)
+          start = stop;
+      end
+      return 1;
+    endfunction
+
     // a frame must lie within an open window of its queue, give or take the pipeline delays
     function bit frame_allowed(int queue, longint first, longint last);
       if (!running || last_start < 0 || first - tolerance < last_start)
@@ -375,7 +394,7 @@ package tsn_model_pkg;
       end else if (path == PATH_STORE || !e.cls.cyclic || !configuration.cut_through[e.egress]) begin
         e.fate = (err || runt || over) ? FATE_DROP : FATE_FORWARD;
         if (gates[e.egress] != null && gates[e.egress].never_fits(e.cls.queue, n))
-          e.fate = FATE_DROP;
+          e.fate = (e.fate == FATE_FORWARD && gates[e.egress].may_stay_closed(e.cls.queue)) ? FATE_EITHER : FATE_DROP;
       end else begin
         e.bad = err || runt || over;
         e.fate = (path == PATH_CUT || !e.bad) ? FATE_FORWARD : FATE_EITHER;

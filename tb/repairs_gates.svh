@@ -275,8 +275,199 @@
     end
   endtask
 
-  task automatic repair_case_17();
+  // OPER_STATUS of a list whose entry 0 is 0x80 for 500 ns and entry 1 0x02, in the cycle that
+  // starts with the pulse
+  task automatic expect_new_entry_0(int port, longint pulse, string what);
+    while (core_cycle < pulse + 20)
+      wait_cycles(1);
+    expect_gate_state(port, 8'h80, $sformatf("%s, 160 ns into the cycle", what));
+    while (core_cycle < pulse + 80)
+      wait_cycles(1);
+    expect_gate_state(port, 8'h02, $sformatf("%s, 640 ns into the cycle", what));
   endtask
 
+  // first cycle start of a port after a core cycle, waiting for it
+  task automatic pulse_after(int port, longint cycle, output longint pulse);
+    realtime give_up;
+    give_up = $realtime + 30_000.0;
+    pulse = first_pulse_after(port, cycle);
+    while (pulse < 0 && $realtime < give_up) begin
+      wait_cycles(4);
+      pulse = first_pulse_after(port, cycle);
+    end
+    if (pulse < 0)
+      bench_error($sformatf("port %s: no cycle start", port ? "B" : "A"));
+  endtask
+
+  // entry 0 of a pending list written again, long before S and shortly before it
+  task automatic repair_case_17();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint unsigned base [2];
+    longint cycle_read;
+    int uncertainty;
+    longint issued;
+    longint s_cycle;
+    longint done;
+    longint pulse;
+
+    gates = '{8'h01, 8'h02};
+    interval = '{1000, 1000};
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    // both ports, entry 0 written again some 600 cycles after CONFIG_CHANGE
+    read_time(now);
+    base[0] = ((now + 20_000) / 8) * 8;
+    base[1] = base[0] + 1_000;
+    for (int p = 0; p < 2; p++)
+      load_gate_list(p, gates, interval, 2000, base[p]);
+    issued = core_cycle;
+    wait_cycles(600);
+    for (int p = 0; p < 2; p++)
+      reg_write(gcl_reg(p, 0), 32'h8000_01F4);
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++) begin
+        pulse_after(p, issued, pulse);
+        if (pulse < 0)
+          return;
+        expect_new_entry_0(p, pulse + 500 * k, $sformatf("entry 0 written long before S, cycle %0d", 1 + 2 * k));
+      end
+    for (int p = 0; p < 2; p++)
+      set_idle_gates(p, 8'hFF);
+
+    // each port alone, the write completing 100 to 200 ns before S
+    for (int p = 0; p < 2; p++) begin
+      read_time_at(now, cycle_read, uncertainty);
+      base[p] = ((now + 6_000) / 8) * 8;
+      s_cycle = cycle_read + longint'(base[p] - now) / 8;
+      load_gate_list(p, gates, interval, 2000, base[p]);
+      issued = core_cycle;
+      while (core_cycle < s_cycle - 40)
+        wait_cycles(1);
+      reg_write(gcl_reg(p, 0), 32'h8000_01F4);
+      done = core_cycle;
+      pulse_after(p, issued, pulse);
+      if (pulse < 0)
+        return;
+      $display("port %s: entry 0 written %0d cycles before the cycle start at S (S about %0d cycles before it)",
+               p ? "B" : "A", pulse - done, pulse - s_cycle);
+      if (pulse - done < 8 + 12 || pulse - done > 8 + 25 + 2 * uncertainty)
+        bench_error($sformatf("port %s: entry 0 written %0d cycles before the cycle start at S, not 100 to 200 ns before S",
+                              p ? "B" : "A", pulse - done));
+      expect_new_entry_0(p, pulse, "entry 0 written shortly before S, first cycle");
+      expect_new_entry_0(p, pulse + 500, "entry 0 written shortly before S, third cycle");
+      set_idle_gates(p, 8'hFF);
+    end
+  endtask
+
+  // the first count + 1 cycle starts of a port after a core cycle
+  task automatic collect_pulses(int port, longint after, int count, output longint pulse[$]);
+    realtime give_up;
+    give_up = $realtime + 20_000.0;
+    do begin
+      pulse = {};
+      for (int i = 0; i < cycle_start_cycle[port].size(); i++)
+        if (cycle_start_cycle[port][i] > after && pulse.size() <= count)
+          pulse.push_back(cycle_start_cycle[port][i]);
+      if (pulse.size() <= count)
+        wait_cycles(4);
+    end while (pulse.size() <= count && $realtime < give_up);
+    if (pulse.size() <= count)
+      bench_error($sformatf("port %s: %0d cycle starts, expected %0d", port ? "B" : "A", pulse.size(), count + 1));
+  endtask
+
+  // OPER_STATUS shows the gates of the entry that it names
+  task automatic expect_entry_gates(int port, bit [7:0] gates[$], string what);
+    bit [31:0] value;
+    reg_read(gate_reg(port, GATE_OPER_STATUS), value);
+    if (!value[16] || value[14:8] >= gates.size() || value[7:0] != gates[value[14:8]])
+      bench_error($sformatf("%s: OPER_STATUS_%s reads %08h", what, port ? "B" : "A", value));
+  endtask
+
+  // seven 64-ns entries with the last one cut by the cycle end to less than a clock period
   task automatic repair_case_18();
+    bit [7:0] gates[$];
+    longint interval[$];
+    bit [7:0] single_gates[$];
+    longint single_interval[$];
+    longint unsigned now;
+    longint unsigned base;
+    longint issued;
+    longint cycle_ns;
+    longint pulse [2][$];
+    longint expected;
+    int reference;
+    int cut_ns [2] = '{5, 11};
+
+    gates = '{8'h81, 8'h82, 8'h84, 8'h88, 8'h90, 8'hA0, 8'hC0};
+    interval = '{64, 64, 64, 64, 64, 64, 64};
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    // 8 ns a cycle from a reset, so the time and S lie on the 8-ns grid and the n-th cycle start
+    // comes ceil(n * C / 8) cycles after the one at S
+    for (int k = 1; k <= 7; k++) begin
+      cycle_ns = 6 * 64 + k;
+      for (int p = 0; p < 2; p++)
+        set_idle_gates(p, 8'hFF);
+      issued = core_cycle;
+      read_time(now);
+      base = ((now + 6_000) / 8) * 8;
+      for (int p = 0; p < 2; p++)
+        load_gate_list(p, gates, interval, cycle_ns, base);
+      for (int p = 0; p < 2; p++)
+        collect_pulses(p, issued, 8, pulse[p]);
+      for (int p = 0; p < 2; p++) begin
+        if (pulse[p].size() < 9)
+          return;
+        for (int n = 1; n <= 8; n++) begin
+          expected = pulse[p][0] + (n * cycle_ns + 7) / 8;
+          if (pulse[p][n] != expected) begin
+            bench_error($sformatf("last entry cut to %0d ns: cycle start %0d of port %s came %0d cycles after the one at S, expected %0d",
+                                  k, n, p ? "B" : "A", pulse[p][n] - pulse[p][0], expected - pulse[p][0]));
+            break;
+          end
+        end
+        expect_entry_gates(p, gates, $sformatf("last entry cut to %0d ns", k));
+      end
+    end
+
+    // 12.2 ns a cycle. The other port runs one entry cut at the same C from the same S, so its
+    // cycle starts, made without a short entry, fall in the same clock cycles.
+    single_gates = '{8'h81};
+    reg_write(REG_TIME_INCR_NS, 12);
+    reg_write(REG_TIME_INCR_FRAC, 32'h3333_3333);
+    for (int r = 0; r < 2; r++) begin
+      cycle_ns = 6 * 64 + cut_ns[r];
+      single_interval = '{cycle_ns};
+      for (int p = 0; p < 2; p++) begin
+        reference = 1 - p;
+        set_idle_gates(0, 8'hFF);
+        set_idle_gates(1, 8'hFF);
+        issued = core_cycle;
+        read_time(now);
+        base = now + 6_000;
+        load_gate_list(p, gates, interval, cycle_ns, base);
+        load_gate_list(reference, single_gates, single_interval, cycle_ns, base);
+        collect_pulses(p, issued, 16, pulse[p]);
+        collect_pulses(reference, issued, 16, pulse[reference]);
+        if (pulse[p].size() < 17 || pulse[reference].size() < 17)
+          return;
+        for (int n = 0; n <= 16; n++)
+          if (pulse[p][n] != pulse[reference][n]) begin
+            bench_error($sformatf("12.2 ns a cycle, last entry cut to %0d ns: cycle start %0d of port %s came %0d cycles after the one of port %s",
+                                  cut_ns[r], n, p ? "B" : "A", pulse[p][n] - pulse[reference][n], reference ? "B" : "A"));
+            break;
+          end
+        expect_entry_gates(p, gates, $sformatf("12.2 ns a cycle, last entry cut to %0d ns", cut_ns[r]));
+      end
+    end
+    set_idle_gates(0, 8'hFF);
+    set_idle_gates(1, 8'hFF);
+    reg_write(REG_TIME_INCR_NS, 8);
+    reg_write(REG_TIME_INCR_FRAC, 0);
   endtask

@@ -142,5 +142,89 @@
     tx_capture_order = 0;
   endtask
 
+  // The pulse that follows the one at or before the given cycle, and the one after that
+  function automatic void pulses_after(int port, longint cycle, output longint first, output longint second);
+    first = first_pulse_after(port, cycle);
+    second = first < 0 ? -1 : first_pulse_after(port, first);
+  endfunction
+
   task automatic repair_case_16();
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint unsigned base;
+    longint pulse_b;
+    longint pulse_a;
+    longint head_pulse;
+    longint change_pulse;
+    tsn_expect long_head;
+    tsn_expect short_head;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    // Queue 7 opens for the second half of every cycle, 2,000 ns on egress B and 800 ns on A.
+    read_time(now);
+    base = now + 5000;
+    gates = '{8'h00, 8'h80};
+    interval = '{2000, 2000};
+    load_gate_list(1, gates, interval, 4000, base, 8'h00);
+    start_gate_model(1, gates, interval, 4000);
+    gate_model[1].idle_gates = 8'h00;
+    interval = '{1200, 800};
+    load_gate_list(0, gates, interval, 2000, base, 8'h00);
+    start_gate_model(0, gates, interval, 2000);
+    gate_model[0].idle_gates = 8'h00;
+    wait_config_done(1);
+    wait_config_done(0);
+
+    // Both frames are stored whole with too little of their window left (about 1,600 ns of the
+    // 1,736 that 200 bytes need, and 300 of the 648 for 64 bytes), so they wait as heads.
+    wait_cycle_start(1, pulse_b);
+    if (pulse_b < 0)
+      return;
+    wait_cycle_start(1, pulse_b);
+    pulse_a = pulse_b + 10;
+    wait_cycles(90);
+    long_head = send(new_frame(0, DA_TRANSIENT, 1, 7, 12'd7, 200));
+    wait_ns(1100 - 8 * 90);
+    short_head = send(new_frame(1, DA_TRANSIENT, 1, 7, 12'd7, 64));
+
+    // New lists that keep queue 7 open across their start, 300 ns after it opens on A and 500 ns
+    // after it opens on B, so the window runs on in the new list.
+    gates = '{8'h80, 8'h00};
+    interval = '{1000, 1000};
+    load_gate_list(0, gates, interval, 2000, base + 7500, 8'h00);
+    gates = '{8'h80};
+    interval = '{4000};
+    load_gate_list(1, gates, interval, 4000, base + 10500, 8'h00);
+    drain(20);
+
+    // Each head must leave as the new list starts, never be dropped there. A stored frame picked
+    // at the start reaches the pins 9 cycles after cycle_start_p, and one that left earlier would
+    // not have waited as a head.
+    pulses_after(0, pulse_a, head_pulse, change_pulse);
+    $display("egress A: head at cycle %0d, new list from %0d, frame %0d out at %0d", head_pulse, change_pulse,
+             short_head.frame.id, short_head.seen ? short_head.cycle_tx : -1);
+    if (!short_head.seen)
+      bench_error($sformatf("frame %0d of 64 bytes never left egress A, its window open across the list change",
+                            short_head.frame.id));
+    else if (change_pulse < 0 || short_head.cycle_tx < change_pulse || short_head.cycle_tx > change_pulse + 10)
+      bench_error($sformatf("frame %0d of 64 bytes left egress A at cycle %0d, the new list started at %0d",
+                            short_head.frame.id, short_head.cycle_tx, change_pulse));
+    pulses_after(1, pulse_b, head_pulse, change_pulse);
+    $display("egress B: head at cycle %0d, new list from %0d, frame %0d out at %0d", head_pulse, change_pulse,
+             long_head.frame.id, long_head.seen ? long_head.cycle_tx : -1);
+    if (!long_head.seen)
+      bench_error($sformatf("frame %0d of 200 bytes never left egress B, its window open across the list change",
+                            long_head.frame.id));
+    else if (change_pulse < 0 || long_head.cycle_tx < change_pulse || long_head.cycle_tx > change_pulse + 10)
+      bench_error($sformatf("frame %0d of 200 bytes left egress B at cycle %0d, the new list started at %0d",
+                            long_head.frame.id, long_head.cycle_tx, change_pulse));
+    reg_expect(REG_DROPS, 0, '1, "(DROPS_A)");
+    reg_expect(REG_DROPS + 16'h4, 0, '1, "(DROPS_B)");
+    gate_model[0].running = 0;
+    gate_model[1].running = 0;
+    set_idle_gates(0, 8'hFF);
+    set_idle_gates(1, 8'hFF);
   endtask

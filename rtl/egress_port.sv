@@ -15,6 +15,7 @@ module egress_port #(
 
   input  logic [7:0]  gate_open,
   input  logic [95:0] time_left,
+  input  logic [7:0]  time_exact,
   input  logic        cycle_start,
   input  logic        operational,
   input  logic [31:0] res_ns,
@@ -116,6 +117,7 @@ module egress_port #(
     .operational (operational),
     .gate_open   (gate_open),
     .head_fit    (head_fit),
+    .time_exact  (time_exact),
     .frame_drop  (frame_drop)
   );
 

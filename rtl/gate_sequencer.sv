@@ -28,6 +28,7 @@ module gate_sequencer #(
   input  logic        time_step,
   output logic [7:0]  gate_open,
   output logic [95:0] time_left,
+  output logic [7:0]  time_exact,
   output logic        cycle_start,
   output logic        config_done,
   output logic        operational
@@ -1322,6 +1323,28 @@ module gate_sequencer #(
       for (int q = 0; q < QUEUES; q++) begin
         time_left[12*q +: 12] <= left_next[q];
       end
+    end
+  end
+
+  // A time left is exact once the scanner holds the run's end and no pending start caps it.
+  // Any other value only bounds the time from below.
+  logic [QUEUES-1:0] exact_next;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      exact_next[q] = running
+                    & ~abort
+                    & ~started
+                    & scan_has_end[q]
+                    & (front_bytes[q] < cap_bytes);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_exact <= '0;
+    end else begin
+      time_exact <= exact_next;
     end
   end
 

@@ -48,6 +48,7 @@ module queue_manager (
   input  logic        operational,
   input  logic [7:0]  gate_open,
   input  logic [7:0]  head_fit,
+  input  logic [7:0]  time_exact,
 
   output logic        frame_drop
 );
@@ -1074,10 +1075,13 @@ module queue_manager (
   // Heads that no window holds. A head that waits from one cycle start to the next, while its
   // gate opens but never fits it, is purged so that the frames behind it can go. Only cycles of
   // an operational list count, so a time step or a stop of the list starts the watch afresh.
+  // A time left that may fall short proves nothing, so a cycle in which the open gate was
+  // judged on one keeps the head for another cycle.
   logic [7:0] window_seen;
   logic [7:0] head_unfit;
   logic [7:0] head_stuck;
   logic [7:0] head_leaves;
+  logic [7:0] judged_short;
   logic [2:0] stuck_queue;
   logic       purge_pending;
 
@@ -1086,6 +1090,8 @@ module queue_manager (
   assign head_stuck = head_unfit & window_seen & head_ok & ~head_fit;
   assign purge      = purge_pending && reader_free && !sel_start && !buffered_valid
                    && head_ok[purge_queue] && !link_pending[purge_queue];
+
+  assign judged_short = gate_open & ~time_exact;
 
   always_comb begin
     stuck_queue = 3'd0;
@@ -1109,10 +1115,10 @@ module queue_manager (
         head_unfit  <= 8'd0;
       end else if (cycle_start) begin
         window_seen <= gate_open;
-        head_unfit  <= head_ok & ~head_fit & ~head_leaves;
+        head_unfit  <= head_ok & ~head_fit & ~head_leaves & ~judged_short;
       end else begin
         window_seen <= window_seen | gate_open;
-        head_unfit  <= head_unfit & ~head_fit & ~head_leaves;
+        head_unfit  <= head_unfit & ~head_fit & ~head_leaves & ~judged_short;
       end
 
       if (cycle_start && !purge_pending && (head_stuck != 8'd0)) begin

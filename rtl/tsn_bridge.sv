@@ -192,6 +192,8 @@ module tsn_bridge #(
   logic [7:0]  gate_open_b;
   logic [95:0] time_left_a;
   logic [95:0] time_left_b;
+  logic [7:0]  time_exact_a;
+  logic [7:0]  time_exact_b;
   logic        cycle_start_pulse_a;
   logic        cycle_start_pulse_b;
   logic        config_done_a;
@@ -216,6 +218,7 @@ module tsn_bridge #(
     .time_step   (time_step_a),
     .gate_open   (gate_open_a),
     .time_left   (time_left_a),
+    .time_exact  (time_exact_a),
     .cycle_start (cycle_start_pulse_a),
     .config_done (config_done_a),
     .operational (operational_a)
@@ -238,6 +241,7 @@ module tsn_bridge #(
     .time_step   (time_step_b),
     .gate_open   (gate_open_b),
     .time_left   (time_left_b),
+    .time_exact  (time_exact_b),
     .cycle_start (cycle_start_pulse_b),
     .config_done (config_done_b),
     .operational (operational_b)
@@ -540,6 +544,7 @@ module tsn_bridge #(
     .fs_data        (fs_data_b),
     .gate_open      (gate_open_a),
     .time_left      (time_left_a),
+    .time_exact     (time_exact_a),
     .cycle_start    (cycle_start_pulse_a),
     .operational    (operational_a),
     .res_ns         (res_ns_a),
@@ -591,6 +596,7 @@ module tsn_bridge #(
     .fs_data        (fs_data_a),
     .gate_open      (gate_open_b),
     .time_left      (time_left_b),
+    .time_exact     (time_exact_b),
     .cycle_start    (cycle_start_pulse_b),
     .operational    (operational_b),
     .res_ns         (res_ns_b),

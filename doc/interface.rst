@@ -281,15 +281,29 @@ cannot hold up its queue. The egress counts a frame as such when it is at the
 head of its queue at a cycle start of the operational list and still there at
 the next cycle start, and the gate of its queue was open at some time in that
 cycle but never long enough for the frame (8 + length + 9 byte times, as
-above). The frame is dropped right after the second cycle start. When heads of
-several queues qualify at the same cycle start, the highest queue goes first
-and the others follow one per cycle. With a list that does not change, a frame
-is therefore dropped exactly when its gate opens in the list and no window of
-it, counted across entry boundaries and the cycle end, holds 8 + length + 9
-byte times. A queue whose gate stays closed through a whole cycle keeps its
-frames. Only cycles of an operational list count, so nothing is dropped this
-way while no list is operational, and a time step or a restart of the list
-begins the watch again.
+above). The egress must also have known the exact time left whenever it judged
+the frame while its gate was open in that cycle. The time left is only a lower
+bound while a window reaches the start S of a pending change, while S is
+computed (about 600 ns after GATE_CTRL_p is written with CONFIG_CHANGE), in
+the first cycle of a list, in the cycle of a time step, and early in a window
+until the sequencer has read the list up to the window's end. A cycle in which
+the open gate was judged on such a bound does not count, and the frame stays
+at the head for another cycle. The frame is dropped right after the second
+cycle start. When heads of several queues qualify at the same cycle start, the
+highest queue goes first and the others follow one per cycle.
+
+With a list that does not change, a frame is therefore dropped when its gate
+opens in the list and no window of it, counted across entry boundaries and the
+cycle end, holds 8 + length + 9 byte times. A queue whose gate is open at the
+start of a list can keep such a frame one cycle longer. A window of several
+short entries that opens soon after the queue's previous window, or a list of
+entries under about 100 ns whose gates differ from queue to queue, can leave
+the time left a lower bound at every opening, and the frame then stays at the
+head until the list changes. A queue whose gate stays closed through a whole
+cycle keeps its frames. Only cycles of an operational list count, so nothing
+is dropped this way while no list is operational, and a time step or a
+restart of the list begins the watch again. An entry that never reaches the
+pins (see Gate schedule) does not count as open.
 
 A frame once started is sent to its end. The guard band ensures that it ends
 before its gate closes, as the schedule stood when it started. A time step can
@@ -345,7 +359,7 @@ Errors and drops
        yet, so it is dropped as a stored frame and counts in DROPS_p of the
        egress.
    * - Stored frame that no window of its gate holds for a whole cycle of
-       the operational list
+       the operational list, judged on exact times left
      - Dropped after the cycle start that ends that cycle
    * - Stored frame bad, over max_len or a runt
      - Dropped
@@ -726,7 +740,10 @@ outcome of other values is not specified.
 * An operational list starts a cycle at T0 = S, S + C, S + 2C and so on. Entry
   0 covers [T0, T0 + I_0), entry 1 the next I_1, and so on. The last entry
   holds until T0 + C when the list sums to less than C, and an entry cut by
-  T0 + C ends there. Each cycle start pulses cycle_start_p and sets
+  T0 + C ends there. An entry cut to less than one time increment can begin
+  and end between two clk_core edges. It then never reaches the pins, and the
+  gates go from the entry before it straight to entry 0 at the usual delay
+  after T0 + C. Each cycle start pulses cycle_start_p and sets
   IRQ_STATUS.CYCLE_START_p.
 * Entry boundaries are compared with the synchronized time (greater or
   equal), so a rate change moves them with the time.
@@ -898,10 +915,12 @@ outcome.
      - The host reaches the admin bank and the sequencer reads the
        operational bank. The host access waits for a free SRAM cycle.
    * - Host writes GCL_p while CONFIG_CHANGE reads 1
-     - A write performed before S lands in the list that becomes
-       operational at S, one performed after S in the new admin bank (order
-       free). The host waits for CONFIG_CHANGE to read 0 before it writes
-       the next list.
+     - A write whose transfer ends before S lands in the list that becomes
+       operational at S, entry 0 included. A write that ends after S lands
+       there or in the new admin bank (order free). An access to GCL_p that
+       reaches the block in the last 11 clk_core cycles before S waits until
+       S, so its transfer takes up to 12 clk_core cycles longer. The host
+       waits for CONFIG_CHANGE to read 0 before it writes the next list.
    * - ADMIN_BASE, ADMIN_CYCLE or ADMIN_LENGTH written while CONFIG_CHANGE
        reads 1
      - No effect on the pending change. The values serve the next one.

@@ -258,8 +258,12 @@ them. The sequencer therefore reads ahead over the list and keeps a time-left
 value per queue, in byte times and saturated at 4095. The value may fall short
 of the truth while the look-ahead has not yet reached far enough, but it is
 never larger. The 64 ns minimum interval gives eight cycles per entry, which
-lets the look-ahead stay ahead of the running entry on a single-port SRAM while
-the host still gets access cycles.
+lets the look-ahead keep up with the running entry on a single-port SRAM while
+the host still gets access cycles. With entries under about 100 ns whose gates
+differ from queue to queue, the eight queues' look-ahead shares that one port
+and falls behind, so a window can open before its end is known. Each queue's
+time left therefore comes with a flag that says whether it is exact, and the
+egress drops a stuck head only on exact values.
 
 A time step sends the gates to IDLE_GATES and restarts the list at a cycle
 boundary after the step. The boundary is found by one serial division of the

@@ -13,10 +13,28 @@ run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``), and
 describes release 1.1's layout. The outline, every pin and the supplies are
 those of release 1.0, so a chip floorplan made with release 1.0's LEF holds.
 
+Release 1.5
+===========
+
+Release 1.5 repairs three faults of the gate schedule and the purge of
+release 1.4 and is laid out again from the RTL, with the outline, pins and
+supplies of release 1.0 (``make check-lef`` compares them). Every cell may
+have moved, so a chip that holds release 1.4 must take every view again from
+``build/spares/handoff/``. The behaviour that the repairs changed at the
+ports is in ``doc/interface.rst``. A stored frame is dropped as one that no
+window holds only on exact times left, so a head whose window runs on across
+the start of a list change is sent and not dropped. A write to the pending
+gate list lands at S, and an access to GCL_p in the last 11 clk_core cycles
+before S waits until S, up to 12 cycles longer. A cut last entry shorter than
+one time increment never reaches the pins. The spare cells are placed again
+on the new layout, 75 clusters named ``spare_c00`` to ``spare_c74``, with the
+same 15 spares and 5 tie cells each. Figures of release 1.5's own layout are
+in ``runs/019_release_1_5.rst`` and the README.
+
 Release 1.4
 ===========
 
-Release 1.4 repairs fifteen faults of the RTL and is laid out again from the
+Release 1.4 repaired fifteen faults of the RTL and was laid out again from the
 RTL, with the outline, pins and supplies of release 1.0 (``make check-lef``
 compares them). Every cell may have moved, so a chip that holds release 1.3
 must take every view again from ``build/spares/handoff/``: the GDS, both

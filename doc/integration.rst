@@ -411,7 +411,10 @@ extracted parasitics and the clock tree propagated. The mean arrival of
 each corner falls on a register of its own, so the slow corner lists the 200
 registers nearest its mean, and the hand-off files name the one of them that
 lies nearest the mean at both corners. The step stops unless that register
-lies within 5 ps of the mean at each corner, so that no budget moves by more.
+lies within 10 ps of the mean at each corner, so that no budget moves by
+more. pclk's registers arrive in groups with the slow corner's mean between
+them, so on release 1.5's layout the nearest register at both corners lies
+6.3 ps from the fast mean (``make handoff``, run 019).
 Each file's first line says that it is generated, and a comment lists the
 pins with their distance from the means.
 

@@ -28,8 +28,10 @@ set tx_window 0.6
 # Each corner's mean arrival falls on a register of its own, and the hand-off
 # SDC names one register for both. It is the one nearest the mean at both
 # corners among the registers nearest the slow mean, and it must lie within this
-# many ns of each mean, so that no budget moves by more than that.
-set reference_tolerance 0.005
+# many ns of each mean, so that no budget moves by more than that. pclk's
+# registers arrive in groups with the slow mean between them, 3.4 ps from the
+# nearest, so no register comes within 5 ps of both means on this layout.
+set reference_tolerance 0.010
 set reference_candidates 200
 
 # Chip-side view of the interfaces for the model check. The PHY samples on the

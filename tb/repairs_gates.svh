@@ -361,6 +361,142 @@
       expect_new_entry_0(p, pulse + 500, "entry 0 written shortly before S, third cycle");
       set_idle_gates(p, 8'hFF);
     end
+
+    held_gcl_accesses(base);
+  endtask
+
+  // GCL accesses issued from 24 cycles before S to 2 after it
+  task automatic held_gcl_accesses(longint unsigned last_base [2]);
+    bit [31:0] rdata;
+    bit [31:0] word;
+    bit [31:0] entry_0;
+    bit [31:0] old_entry_0 [2];
+    bit [31:0] after_s;
+    bit [31:0] status;
+    bit err;
+    int waits;
+    int normal [2];
+    int longest;
+    longint unsigned now;
+    longint unsigned base;
+    longint cycle_read;
+    int uncertainty;
+    longint s_cycle;
+    longint done;
+    longint pulse;
+    longint next_pulse;
+    bit write;
+    bit landed;
+    string what;
+    string kind;
+    string source;
+
+    // normal access time of reads and writes, away from any change
+    normal = '{0, 0};
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(i);
+      apb_access(i[0], gcl_reg(i[1], 1), 32'h0200_03E8, rdata, err, waits);
+      if (err)
+        bench_error($sformatf("GCL access %0d away from S answered with PSLVERR", i));
+      normal[i[0]] = waits > normal[i[0]] ? waits : normal[i[0]];
+    end
+
+    // entry 0 of both banks of both ports, from the checks above
+    old_entry_0 = '{32'h8000_01F4, 32'h8000_01F4};
+    longest = 0;
+    for (int i = 0; i < 54; i++) begin
+      automatic int p = i % 2;
+      automatic int offset = -24 + i / 2;
+      write = (i / 2 + p) % 2 == 0;
+      entry_0 = {8'h01, 24'(1000 + i)};
+      word = {8'h80, 24'(500 + i)};
+      kind = "read";
+      if (write)
+        kind = "write";
+      what = $sformatf("port %s, GCL %s issued %0d cycles from S", p ? "B" : "A", kind, offset);
+
+      // list change, then one access near S
+      read_time_at(now, cycle_read, uncertainty);
+      // S half a cycle away from the running list's cycle starts
+      base = ((now + 2_000) / 8) * 8;
+      base += (3_000 - (base - last_base[p]) % 2_000) % 2_000;
+      last_base[p] = base;
+      s_cycle = cycle_read + longint'(base - now) / 8;
+      reg_write(gcl_reg(p, 0), entry_0);
+      reg_write(gcl_reg(p, 1), 32'h0200_03E8);
+      reg_write(gate_reg(p, GATE_BASE_LO), base[31:0]);
+      reg_write(gate_reg(p, GATE_BASE_HI), base[63:32]);
+      reg_write(gate_reg(p, GATE_CYCLE), 32'd2000);
+      reg_write(gate_reg(p, GATE_LENGTH), 32'd2);
+      reg_write(gate_reg(p, GATE_CTRL), {16'd0, 8'hFF, 6'd0, 2'b11});
+      while (core_cycle < s_cycle + offset)
+        wait_cycles(1);
+      apb_access(write, gcl_reg(p, 0), word, rdata, err, waits);
+      done = core_cycle;
+      pulse_after(p, s_cycle - 60, pulse);
+      if (pulse < 0)
+        return;
+      check_pulse_phase(what, pulse, now, cycle_read, uncertainty, base, 2000);
+      longest = waits - normal[write] > longest ? waits - normal[write] : longest;
+
+      // Ends with pready and no error, at most 12 clk_core cycles late. The limit has one pclk
+      // more, because the acknowledge is seen at the next pclk edge.
+      if (err)
+        bench_error($sformatf("%s: answered with PSLVERR after %0d pclk waits", what, waits));
+      if ((waits - normal[write]) * 20 > 12 * 8 + 20)
+        bench_error($sformatf("%s: %0d pclk waits, normal %0d", what, waits, normal[write]));
+
+      // The transfer ended before S if its last edge came 8 cycles before the pulse, the
+      // most that cycle_start_p may lag a boundary.
+      while (core_cycle < pulse + 20)
+        wait_cycles(1);
+      reg_read(gate_reg(p, GATE_OPER_STATUS), status);
+      if (write) begin
+        landed = status[7:0] == 8'h80;
+        if (!landed && status[7:0] != 8'h01)
+          bench_error($sformatf("%s: OPER_STATUS_%s gates %02h 160 ns after S", what, p ? "B" : "A", status[7:0]));
+        if (!landed && done < pulse - 8)
+          bench_error($sformatf("%s: write ended before S but not in the list at S", what));
+        reg_read(gcl_reg(p, 0), after_s);
+        if (!landed && after_s != word)
+          bench_error($sformatf("%s: write found neither at S (gates %02h) nor in the admin bank (%08h)", what,
+                                status[7:0], after_s));
+        old_entry_0[p] = landed ? word : entry_0;
+        source = "in the admin bank";
+        if (landed)
+          source = "at S";
+        $display("%s: %0d pclk waits (normal %0d), ended %0d cycles from the cycle start at S, found %s", what,
+                 waits, normal[write], done - pulse, source);
+      end else begin
+        if (status[7:0] != 8'h01)
+          bench_error($sformatf("%s: OPER_STATUS_%s gates %02h 160 ns after S", what, p ? "B" : "A", status[7:0]));
+        if (rdata != entry_0 && (done < pulse - 8 || rdata != old_entry_0[p]))
+          bench_error($sformatf("%s: read %08h, expected %08h%s", what, rdata, entry_0,
+                                done < pulse - 8 ? "" : $sformatf(" or %08h", old_entry_0[p])));
+        old_entry_0[p] = entry_0;
+        source = "the old bank";
+        if (rdata == entry_0)
+          source = "the pending bank";
+        $display("%s: %0d pclk waits (normal %0d), ended %0d cycles from the cycle start at S, read %s", what,
+                 waits, normal[write], done - pulse, source);
+      end
+      while (core_cycle < pulse + 80)
+        wait_cycles(1);
+      expect_gate_state(p, write && landed ? 8'h02 : 8'h01, $sformatf("%s, 640 ns after S", what));
+
+      // the next cycle start keeps the grid
+      next_pulse = first_pulse_after(p, pulse);
+      while (next_pulse < 0 && core_cycle < pulse + 300) begin
+        wait_cycles(4);
+        next_pulse = first_pulse_after(p, pulse);
+      end
+      if (next_pulse != pulse + 250)
+        bench_error($sformatf("%s: cycle start after S at %0d cycles, expected 250", what, next_pulse - pulse));
+    end
+    $display("held GCL accesses: at most %0d pclk waits beyond the normal %0d (read) and %0d (write)", longest,
+             normal[0], normal[1]);
+    if (longest == 0)
+      bench_error("no GCL access near S was held");
   endtask
 
   // the first count + 1 cycle starts of a port after a core cycle

@@ -2,8 +2,8 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of run 018 (``tsn_bridge`` and
-``tsn_bridge_spares``, the layout of release 1.4 without and with its spare
+``signoff.csv`` holds the main figures of run 019 (``tsn_bridge`` and
+``tsn_bridge_spares``, the layout of release 1.5 without and with its spare
 cells) and of run 010 (``tsn_bridge_eco``, the ECO of release 1.2, kept for
 commit 4445c3e), written by the sign-off command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
@@ -200,6 +200,16 @@ but the macros, fill and tap cells.
      - +0.126 (sign-off, slow, max RC)
      - 0.00
      - +0.026 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
+     - 4.71 (die)
+   * - `019 <019_release_1_5.rst>`_
+     - f64a0b1
+     - release 1.5, new layout of the RTL with three repairs, with spares; record run (block: SIGNOFF PASS, 29 checks), then ``--release`` of both configurations, SIGNOFF PASS (30 and 31 checks), antenna decks, hand-off and the window run of the extra DRC rules
+     - 82,844 placed, 84,344 with 1,500 spares
+     - +0.135 (sign-off, slow, max RC)
+     - 0.00
+     - +0.011 (shift, fast)
      - 0
      - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
      - 4.71 (die)

@@ -1,18 +1,18 @@
 include = "signoff/tsn_bridge.limits.toml"
 design = "design.json"
 
-# The kit's extra DRC rules run in six single-core jobs on this block's
-# 4.66 mm2 GDS. Two of them (the front-end extra rules, and LU.c with LU.c1)
-# do not end within the drc check's time-out for a large IHP cell (3 hours):
-# in run 014 they had not ended after more than four hours, and three times
-# every time-out (patience = 3, as in commit 4fb4065) would only
-# make the record run outlast a session. The time-out stays as the sign-off
-# command sets it, the record run's drc check fails on it, and signoff/pending
-# holds that item as the command's own limit; the project's window run of the
-# kit's deck (make extra-rules) stands in for those rules.
+# The sign-off command runs the kit's extra DRC rules in four jobs on this
+# block's GDS. The one that runs sg13g2_maximal.drc flat on one core does not
+# end within the drc check's time-out for a large IHP cell (3 hours), as run
+# 019 showed again, and in run 014 two jobs had not ended after more than four
+# hours, so a longer time-out would only make the record run outlast a
+# session. The time-out stays as the sign-off command sets it, the record
+# run's drc check fails on it, and signoff/pending holds that item as the
+# command's own limit; the project's window run of the kit's deck (make
+# extra-rules) stands in for those rules.
 
-# Release 1.3, spare cells on release 1.2's routed database: release 1.2's
-# patched RTL and netlist, and the layout that the spare-cell stage writes
+# The block with its spare cells: the routed block's netlist, and the layout
+# that the spare-cell stage writes
 [vars]
 layout = "build/spares"
 

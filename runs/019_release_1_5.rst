@@ -33,7 +33,7 @@ Faults and repairs
        The sequencer now flags each queue's time left as exact or not
        (``time_exact``), and a cycle in which the open gate was judged on
        a bound does not count against the head.
-     - A 200-byte PCP-7 head on egress B (the issue's lists) and a 64-byte
+     - A 200-byte PCP-7 head on egress B (the lists that showed the fault) and a 64-byte
        head on egress A, each window running on across S; both leave within
        10 cycles of the new list's cycle start and DROPS reads 0
    * - 17
@@ -77,9 +77,11 @@ the start::
 
 The register bank ends a core access with pslverr after 16 cycles of
 waiting. The bench cannot see how close a held access comes to that limit,
-since it does not look inside the design. The issue's third input with C = 489 ns and a fractional increment
-did not give a late cycle start on release 1.4 in the bench, since its last
-entry lasts 105 ns, so the test leaves it out. A sweep of cuts of 1 to 14 ns
+since it does not look inside the design.
+
+The third input that was reported for case 18, with C = 489 ns and a
+fractional increment, did not give a late cycle start on release 1.4 in the
+bench, since its last entry lasts 105 ns, so the test leaves it out. A sweep of cuts of 1 to 14 ns
 at increments of 8, 8.5, 9.3, 10.06, 11.875 and 12.8 ns, in a scratch copy
 of the bench that is not committed, gave 108 late cycle starts without the
 repair and none with it.
@@ -90,7 +92,7 @@ head purged in the same cycle as on release 1.4 for entries of 96 ns or more
 in 16- and 32-entry lists and 128 ns or more in 128-entry lists, and for
 regular lists. With 64 ns entries whose gates differ from queue to queue, 2
 of 8 heads (16 entries) up to 8 of 8 (128 entries) stayed at the head for the
-12 to 60 cycles observed, because the eight queues' look-ahead shares the
+12 to 60 list cycles observed, because the eight queues' look-ahead shares the
 list memory's one port and a window opens before its end is known.
 ``doc/interface.rst`` states this. Every purge of the other eleven runs and
 of the repairs run's earlier cases comes in the same cycle as before. The
@@ -218,7 +220,9 @@ Own checks
 
 * ``make test`` in CI's form (``.ci/run`` with an empty HOME, clean checkout):
   exit 0 in 6 minutes 52 seconds on commit e41ecd4, whose build files equal
-  the release commit's except the bench's case 17 and the hand-off script.
+  the release commit's except the bench's case 17 and the hand-off script,
+  and exit 0 in 6 minutes 46 seconds on commit 7ce66e3, the release commit
+  with its record, README and pending-row text.
 * ``make handoff`` and ``make handoff-negative`` on the working build (commit
   1b9042f's hand-off script, the release's): exit 0 in 14 minutes 35 seconds.
   On the first try the hand-off SDC step stopped (FLW-0085): pclk's register

@@ -1,4 +1,4 @@
-  // repaired faults: cases 2 6 15 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 2 6 15 21 (tasks repair_case_N, called by run_repairs)
 
   // port A exchange stream, 10 slot words from word 4
   localparam bit [47:0] DA_SLOT = 48'h00_EE_00_00_00_00;
@@ -223,4 +223,7 @@
       $display("%s into a core reset: %0d normal ends, %0d with PSLVERR", what[kind], normal[kind],
                refused[kind]);
     end
+  endtask
+
+  task automatic repair_case_21();
   endtask

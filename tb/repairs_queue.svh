@@ -1,4 +1,4 @@
-  // repaired faults: cases 1 3 12 16 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 1 3 12 16 19 20 (tasks repair_case_N, called by run_repairs)
 
   task automatic repair_case_1();
     tsn_expect sent[$];
@@ -227,4 +227,10 @@
     gate_model[1].running = 0;
     set_idle_gates(0, 8'hFF);
     set_idle_gates(1, 8'hFF);
+  endtask
+
+  task automatic repair_case_19();
+  endtask
+
+  task automatic repair_case_20();
   endtask

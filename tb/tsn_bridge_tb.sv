@@ -2699,7 +2699,7 @@ module tsn_bridge_tb;
 
   task automatic run_repairs();
     bit first = 1;
-    for (int c = 1; c <= 18; c++) begin
+    for (int c = 1; c <= 21; c++) begin
       if (repair_case != 0 && repair_case != c)
         continue;
       if (!first)
@@ -2725,6 +2725,9 @@ module tsn_bridge_tb;
         16: repair_case_16();
         17: repair_case_17();
         18: repair_case_18();
+        19: repair_case_19();
+        20: repair_case_20();
+        21: repair_case_21();
         default: ;
       endcase
     end

@@ -345,11 +345,12 @@ Errors and drops
    * - Cut-through runt (under 64 bytes)
      - Sent whole with tx_er_p asserted with at least one byte and the FCS
        inverted
-   * - Receive clock stopped: a stop of 16 cycles always ends the frame, one
-       of 10 cycles or more may, and a shorter one never does. The shortest
-       stop that ends a frame is 10 cycles within the first five frame bytes
-       after a 7-byte preamble, 11 to 14 cycles there after other preamble
-       lengths, and 14 cycles later in the frame
+   * - Receive clock stopped. A stop is the time between two successive
+       rising edges of rx_clk_p in a frame. A stop of 16 cycles (128 ns) or
+       more always ends the frame. While at most five bytes after the SFD
+       have been taken, a stop of 9 cycles (72 ns) or more may end it, and
+       after that one of 13 cycles (104 ns) or more. A shorter stop never
+       ends it
      - Frame ended with tx_er_p and an inverted FCS if it was cutting
        through, dropped if stored. STATUS.RX_CLK_LOST_p and
        IRQ_STATUS.RX_CLK_LOST_p set. The rest of the frame is discarded if

@@ -225,5 +225,215 @@
     end
   endtask
 
+  // GCL words 2 to 9 of both banks of port A, and the bank that the host reaches
+  bit [31:0] gcl_bank [2][10];
+  int        gcl_admin;
+
+  // cycle start and base time of the last change at the present increment (gcl_pulse -1: none)
+  longint          gcl_pulse;
+  longint unsigned gcl_base;
+
+  // An access started this many cycles before the cycle start at S reaches the sequencer about
+  // as the hold begins.
+  localparam int AIM_CYCLES = 20;
+
+  // One list change of port A to GCL_A[0] = 0x010003E8, GCL_A[1] = 0x020003E8, C = 2,000 and N = 2,
+  // with S at least 50 cycles away from the running list's cycle starts. With burst set, reads and
+  // writes of GCL_A[2] to GCL_A[9] run back to back from about 60 cycles before S to 40 after it.
+  // One pause in them starts a read (aim_read) or a write AIM_CYCLES - aim cycles before the
+  // expected cycle start. With check set, words 2 to 9 of the new admin bank are read back after S.
+  task automatic gcl_change_21(string label, real increment, bit burst, bit check, int aim, bit aim_read,
+                               int normal [2], int extra_limit, inout longint unsigned last_base,
+                               inout int next_word, inout int longest, inout int refused);
+    longint unsigned now;
+    longint unsigned base;
+    longint cycle_read;
+    int uncertainty;
+    longint expected;
+    longint aim_cycle;
+    longint pulse;
+    longint unsigned lead;
+    longint unsigned rest;
+    longint unsigned margin;
+    int pending;
+    int entry [$];
+    bit write [$];
+    bit [31:0] data [$];
+    bit [31:0] result [$];
+    bit failed [$];
+    int waits [$];
+    longint done [$];
+    bit [31:0] landed [10];
+    bit open_write [10];
+    bit aimed;
+
+    reg_write(gcl_reg(0, 0), 32'h0100_03E8);
+    reg_write(gcl_reg(0, 1), 32'h0200_03E8);
+    reg_write(gate_reg(0, GATE_CYCLE), 32'd2000);
+    reg_write(gate_reg(0, GATE_LENGTH), 32'd2);
+    read_time_at(now, cycle_read, uncertainty);
+    lead = 1044 + longint'(100.0 * increment);
+    margin = 50 + longint'(50.0 * increment);
+    base = now + lead;
+    rest = (base - last_base) % 2000;
+    if (rest < margin)
+      base += margin - rest;
+    else if (rest > 2000 - margin)
+      base += 2000 + margin - rest;
+    last_base = base;
+
+    // from the time read, or to the cycle from the last cycle start at S
+    if (gcl_pulse < 0)
+      expected = cycle_read + longint'(real'(base - now) / increment) + 3;
+    else
+      expected = gcl_pulse + longint'(real'(base - gcl_base) / increment + 0.5);
+    aim_cycle = expected - AIM_CYCLES + aim;
+    reg_write(gate_reg(0, GATE_BASE_LO), base[31:0]);
+    reg_write(gate_reg(0, GATE_BASE_HI), base[63:32]);
+    reg_write(gate_reg(0, GATE_CTRL), 32'h0000_FF03);
+    pending = gcl_admin;
+
+    if (burst) begin
+      aimed = 0;
+      while (core_cycle < expected - 60)
+        wait_cycles(1);
+      while (core_cycle < expected + 40 && entry.size() < 8) begin
+        bit [31:0] rdata;
+        bit err;
+        int count;
+        bit next_write;
+        next_write = next_word % 2 == 0;
+        if (!aimed && core_cycle >= aim_cycle - 24) begin
+          while (core_cycle < aim_cycle)
+            wait_cycles(1);
+          aimed = 1;
+          next_write = !aim_read;
+        end
+        entry.push_back(2 + next_word % 8);
+        write.push_back(next_write);
+        data.push_back({8'hA0 + 8'(next_word % 64), 24'(next_word)});
+        next_word++;
+        apb_access(write[$], gcl_reg(0, entry[$]), data[$], rdata, err, count);
+        result.push_back(rdata);
+        failed.push_back(err);
+        waits.push_back(count);
+        done.push_back(core_cycle);
+      end
+    end
+    pulse_after(0, expected - 30 - uncertainty, pulse);
+    if (pulse < 0)
+      return;
+    if (pulse > expected + 30 + uncertainty)
+      bench_error($sformatf("%s: cycle start at S came %0d cycles after the expected one", label, pulse - expected));
+    gcl_pulse = pulse;
+    gcl_base = base;
+
+    // An access ended before S if its last edge came 8 cycles before the pulse, the most that
+    // cycle_start_p may lag a boundary. Later ones may reach either bank.
+    foreach (landed[e])
+      open_write[e] = 0;
+    foreach (entry[i]) begin
+      string what;
+      bit early;
+      early = done[i] < pulse - 8;
+      what = $sformatf("%s: GCL_A[%0d] %s ending %0d cycles from the cycle start at S", label, entry[i],
+                       write[i] ? "write" : "read", done[i] - pulse);
+      longest = waits[i] - normal[write[i]] > longest ? waits[i] - normal[write[i]] : longest;
+      refused += failed[i];
+
+      // No PSLVERR, and at most extra_limit clk_core cycles late. The limit has one pclk and one
+      // clk_core cycle more for the phases of the two crossings.
+      if (failed[i])
+        bench_error($sformatf("%s: answered with PSLVERR after %0d pclk waits", what, waits[i]));
+      else if ((waits[i] - normal[write[i]]) * 20 > extra_limit * 8 + 28)
+        bench_error($sformatf("%s: %0d pclk waits, normal %0d", what, waits[i], normal[write[i]]));
+      if (write[i]) begin
+        if (early)
+          gcl_bank[pending][entry[i]] = data[i];
+        else begin
+          open_write[entry[i]] = 1;
+          landed[entry[i]] = data[i];
+        end
+      end else if (result[i] != gcl_bank[pending][entry[i]] && (early || result[i] != gcl_bank[1 - pending][entry[i]]))
+        bench_error($sformatf("%s: read %08h, expected %08h%s", what, result[i], gcl_bank[pending][entry[i]],
+                              early ? "" : $sformatf(" or %08h", gcl_bank[1 - pending][entry[i]])));
+    end
+    while (core_cycle < pulse + 40)
+      wait_cycles(1);
+    reg_expect(gate_reg(0, GATE_CTRL), 32'h0000_FF01, '1, {label, ", GATE_CTRL_A after S"});
+
+    // the old operational bank is the admin bank now
+    gcl_admin = 1 - pending;
+    if (!check)
+      return;
+    for (int e = 2; e < 10; e++) begin
+      bit [31:0] value;
+      reg_read(gcl_reg(0, e), value);
+      if (open_write[e] && value == landed[e])
+        gcl_bank[gcl_admin][e] = value;
+      else if (open_write[e] && value == gcl_bank[gcl_admin][e])
+        gcl_bank[pending][e] = landed[e];
+      else if (value != gcl_bank[gcl_admin][e])
+        bench_error($sformatf("%s: GCL_A[%0d] of the admin bank reads %08h after S, expected %08h%s", label, e,
+                              value, gcl_bank[gcl_admin][e],
+                              open_write[e] ? $sformatf(" or %08h", landed[e]) : ""));
+    end
+  endtask
+
+  // GCL accesses back to back across list starts at increments from 12.8 down to 0.5 ns a cycle
   task automatic repair_case_21();
+    real increment [8] = '{8.0, 6.0, 4.0, 2.0, 1.0, 0.5, 1.3, 12.8};
+    int changes [8] = '{6, 3, 4, 2, 2, 1, 2, 2};
+    int limit [8] = '{12, 12, 12, 12, 12, 34, 34, 34};
+    int aim [6] = '{0, 0, 1, 2, -1, -2};
+    int normal [2];
+    longint unsigned last_base;
+    int next_word;
+    int longest;
+    int refused;
+    bit [31:0] rdata;
+    bit err;
+
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    // known words in both banks: one change to fill the other bank
+    gcl_admin = 0;
+    gcl_pulse = -1;
+    for (int b = 0; b < 2; b++) begin
+      for (int e = 2; e < 10; e++) begin
+        gcl_bank[gcl_admin][e] = {8'h5A, 8'(b), 16'(e)};
+        reg_write(gcl_reg(0, e), gcl_bank[gcl_admin][e]);
+      end
+      if (b == 0)
+        gcl_change_21("filling the banks", 8.0, 0, 0, 0, 0, normal, 0, last_base, next_word, longest, refused);
+    end
+
+    // normal access times, with no change pending
+    normal = '{0, 0};
+    for (int i = 0; i < 4; i++) begin
+      int waits;
+      apb_access(i[0], gcl_reg(0, 9), gcl_bank[gcl_admin][9], rdata, err, waits);
+      normal[i[0]] = waits > normal[i[0]] ? waits : normal[i[0]];
+    end
+
+    // The first change at each increment is placed by a time read, the later ones by the cycle
+    // start before them, so that their aimed accesses meet the start of the hold.
+    next_word = 0;
+    foreach (increment[k]) begin
+      longint unsigned whole;
+      whole = longint'($floor(increment[k]));
+      reg_write(REG_TIME_INCR_NS, 32'(whole));
+      reg_write(REG_TIME_INCR_FRAC, 32'(longint'((increment[k] - real'(whole)) * 4294967296.0 + 0.5)));
+      gcl_pulse = -1;
+      refused = 0;
+      longest = 0;
+      for (int c = 0; c < changes[k]; c++)
+        gcl_change_21($sformatf("%0.1f ns a cycle, change %0d", increment[k], c + 1), increment[k], 1, 1, aim[c],
+                      c != 5, normal, limit[k], last_base, next_word, longest, refused);
+      $display("%0.1f ns a cycle: %0d list changes, %0d GCL accesses with PSLVERR, at most %0d pclk waits beyond the normal %0d (read) and %0d (write)",
+               increment[k], changes[k], refused, longest, normal[0], normal[1]);
+    end
+    gcl_change_21("last change", 12.8, 0, 1, 0, 0, normal, 0, last_base, next_word, longest, refused);
   endtask

@@ -1002,18 +1002,35 @@ module gate_sequencer #(
     end
   end
 
-  // From about nine cycles before S until the start, host accesses wait, so that every write
-  // to entry 0 that reaches the pending bank is read again before S. The distance is in units
-  // of 8 ns, against one cycle's time increment.
-  logic hold_gap;
+  // From about ten cycles before S until the start, host accesses wait, so that every write
+  // to entry 0 that reaches the pending bank is read again before S. The hold begins once the
+  // distance is below ten times the time's advance in one cycle, and then stays on, because
+  // below 1 ns a cycle most advances read 0. It ends after 32 cycles at the latest, which
+  // keeps every GCL access well inside the wait of reg_bank for an acknowledge.
+  localparam int HOLD_LEAD  = 10;
+  localparam int HOLD_LIMIT = 32;
 
-  assign hold_gap = ~|start_gap[32:8] & ({1'b0, start_gap[7:3]} < {1'b0, time_delta} + 6'd2);
+  logic [8:0] hold_reach;
+  logic       hold_gap;
+  logic [4:0] hold_count;
+  logic       hold_spent;
+
+  assign hold_reach = 9'(HOLD_LEAD) * {4'd0, time_delta};
+  assign hold_spent = hold_count == 5'(HOLD_LIMIT - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_hold <= 1'b0;
+      hold_gap   <= 1'b0;
+      hold_count <= '0;
+      host_hold  <= 1'b0;
     end else begin
-      host_hold <= armed & start_new & near & ~started & (start_gap[33] | hold_gap);
+      hold_gap <= ~|start_gap[32:9] & (start_diff[8:0] < hold_reach);
+      if (!armed) begin
+        hold_count <= '0;
+      end else if (host_hold && !hold_spent) begin
+        hold_count <= hold_count + 5'd1;
+      end
+      host_hold <= armed & start_new & near & ~started & ~hold_spent & (start_gap[33] | hold_gap | host_hold);
     end
   end
 

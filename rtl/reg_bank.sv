@@ -87,7 +87,7 @@ module reg_bank (
   logic   [31:0] wdata_q;
   logic   dropped;
   logic   abandoned;
-  logic   [3:0] timer;
+  logic   [5:0] timer;
 
   // event inputs at entry
   logic   [IRQ_BITS-1:0] irq_event;
@@ -314,8 +314,10 @@ module reg_bank (
   logic [31:0] answer_rdata;
   logic        answer_err;
 
+  // A unit that never answers ends the access with an error once the wait count reaches 63.
+  // The slowest answer, a GCL access held before a list start, comes at a count of 39.
   assign own_done      = (state == DECODE) && (own_hit || hole);
-  assign unit_done     = (state == WAIT) && (unit_ack || (timer == 4'hF));
+  assign unit_done     = (state == WAIT) && (unit_ack || (timer == 6'h3F));
   assign complete      = own_done || unit_done;
   assign own_read_done = own_done && own_hit && !write_q;
   assign answer_err    = own_done ? hole : !unit_ack;
@@ -381,7 +383,7 @@ module reg_bank (
         end
 
         WAIT: begin
-          timer <= timer + 4'd1;
+          timer <= timer + 6'd1;
         end
 
         ANSWER: begin

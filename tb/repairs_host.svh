@@ -282,7 +282,7 @@
       base += 2000 + margin - rest;
     last_base = base;
 
-    // from the time read, or to the cycle from the last cycle start at S
+    // expected cycle start at S, from the time read or from the last cycle start at S
     if (gcl_pulse < 0)
       expected = cycle_read + longint'(real'(base - now) / increment) + 3;
     else

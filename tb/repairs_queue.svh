@@ -229,8 +229,204 @@
     set_idle_gates(1, 8'hFF);
   endtask
 
-  task automatic repair_case_19();
+  // Two lists of 32 entries of 64 ns on egress B whose gates differ from entry to entry. Queue 0 has
+  // one long window from entry 0 (16 entries in the first list, 12 in the second) and windows of 2 or
+  // 3 entries later in the cycle that hold no frame.
+  function automatic void short_entry_list(int variant, output bit [7:0] gates[$], output longint interval[$]);
+    if (variant == 0)
+      gates = '{8'h15, 8'hDB, 8'h41, 8'h17, 8'h8D, 8'h43, 8'hD9, 8'h9F, 8'h45, 8'h8B, 8'h11, 8'h87, 8'hDD, 8'h53,
+                8'h89, 8'h0F, 8'h94, 8'h1B, 8'hC1, 8'h57, 8'h0C, 8'h83, 8'h59, 8'hDF, 8'hC4, 8'h4B, 8'h91, 8'h07,
+                8'h9C, 8'hD3, 8'h49, 8'h8E};
+    else
+      gates = '{8'h15, 8'hDB, 8'h41, 8'h17, 8'h8D, 8'h43, 8'hD9, 8'h9F, 8'h45, 8'h8B, 8'h11, 8'h87, 8'hFC, 8'h73,
+                8'hA9, 8'h2F, 8'hB4, 8'h3B, 8'hE1, 8'h77, 8'h2C, 8'hA3, 8'h79, 8'hFF, 8'hE4, 8'h6B, 8'hB1, 8'h27,
+                8'hBC, 8'hF3, 8'h69, 8'hAE};
+    interval = {};
+    foreach (gates[i])
+      interval.push_back(64);
+  endfunction
+
+  // The list starts 3 us after the time is read, and the task returns at its second cycle start.
+  task automatic start_short_entry_list(int variant, output longint pulse);
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint issued;
+    longint first;
+    short_entry_list(variant, gates, interval);
+    foreach (gates[i])
+      reg_write(gcl_reg(1, i), {gates[i], 24'(interval[i])});
+    start_gate_model(1, gates, interval, 2048);
+    read_time(now);
+    now += 3000;
+    issued = core_cycle;
+    reg_write(gate_reg(1, GATE_BASE_LO), now[31:0]);
+    reg_write(gate_reg(1, GATE_BASE_HI), now[63:32]);
+    reg_write(gate_reg(1, GATE_CYCLE), 2048);
+    reg_write(gate_reg(1, GATE_LENGTH), gates.size());
+    reg_write(gate_reg(1, GATE_CTRL), 32'hFF03);
+    wait_config_done(1, 20);
+    first = first_pulse_after(1, issued);
+    if (first < 0)
+      wait_cycle_start(1, first, 20.0);
+    pulse = first_pulse_after(1, first);
+    if (pulse < 0 && first >= 0)
+      wait_cycle_start(1, pulse, 20.0);
   endtask
 
+  // core cycle in which the last byte of a frame was at the rx pins
+  function automatic longint rx_end_cycle(tsn_expect e);
+    return e.frame.cycle_rx + e.frame.preamble + 1 + e.frame.data.size();
+  endfunction
+
+  // The window of a frame that left egress B, as [open, close) in cycles after cycle_start_b, with a
+  // cycle of tolerance on both edges. The frame must lie inside it and must not leave later than the
+  // window that opens first after the given cycle. Returns the cycle start of its window, or -1.
+  function automatic longint expect_window(string what, tsn_expect e, int open, int close, longint ready);
+    longint pulse;
+    longint latest;
+    longint offset;
+    if (!e.seen) begin
+      bench_error($sformatf("%s: frame %0d never left egress B while the list ran", what, e.frame.id));
+      return -1;
+    end
+    pulse = last_pulse_before(1, e.cycle_tx - open + 1);
+    offset = e.cycle_tx - pulse;
+    latest = first_pulse_after(1, ready - open);
+    $display("%s: frame %0d ready at cycle %0d, out %0d cycles after the cycle start at %0d (latest window %0d)",
+             what, e.frame.id, ready, offset, pulse, latest);
+    if (pulse < 0 || offset + 8 + e.out_length > close + 1) begin
+      bench_error($sformatf("%s: frame %0d left egress B %0d cycles after a cycle start, window %0d to %0d", what,
+                            e.frame.id, offset, open, close));
+      return -1;
+    end
+    if (latest >= 0 && pulse > latest)
+      bench_error($sformatf("%s: frame %0d left egress B %0d cycles late, in the window of the cycle start at %0d",
+                            what, e.frame.id, pulse - latest, pulse));
+    return pulse;
+  endfunction
+
+  // Six 64-byte frames of queue 0 stored while its gate is closed, each in time for the next window
+  // of 128 byte times, which holds the 81 it needs at the pins
+  task automatic repair_case_19();
+    int start [6] = '{60, 396, 858, 1400, 1862, 2178};
+    tsn_expect sent[$];
+    longint pulse;
+    bit [31:0] value;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    start_short_entry_list(0, pulse);
+    if (pulse < 0)
+      return;
+    gate_checks = 1;
+
+    // starts 300 to 600 byte times apart, so that each frame ends 132 to 212 cycles into a cycle
+    foreach (start[i]) begin
+      wait_cycles(int'(pulse + start[i] - core_cycle));
+      sent.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 64)));
+    end
+    wait_rx_idle(0);
+    wait_cycles(600);
+    gate_checks = 0;
+    reg_read(REG_STATUS, value);
+    if (!value[3])
+      bench_error("STATUS.OPER_B clear while the list of 64-ns entries should run");
+
+    foreach (sent[i]) begin
+      longint opened;
+      opened = expect_window("64-ns entries, queue 0 open for 128 byte times", sent[i], 0, 128, rx_end_cycle(sent[i]));
+      if (opened >= 0 && sent[i].cycle_tx > opened + 10)
+        bench_error($sformatf("frame %0d, stored before its window opened, started %0d cycles into it", sent[i].frame.id,
+                              sent[i].cycle_tx - opened));
+    end
+    reg_expect(REG_DROPS + 16'h4, 0, '1, "(DROPS_B)");
+    gate_model[1].running = 0;
+    set_idle_gates(1, 8'hFF);
+    drain(20);
+  endtask
+
+  // A 600-byte head of queue 0 that no window holds, 64-byte frames of queue 0 behind it, and later
+  // frames of queue 5, whose window of 160 byte times follows queue 0's of 96
   task automatic repair_case_20();
+    tsn_expect held;
+    tsn_expect behind[$];
+    tsn_expect later[$];
+    longint pulse;
+    longint watch_from;
+    longint dropped_at;
+    longint ready;
+    longint opened;
+    realtime give_up;
+    bit [31:0] value;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    start_short_entry_list(1, pulse);
+    if (pulse < 0)
+      return;
+    gate_checks = 1;
+    held = send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 600));
+    for (int i = 0; i < 24; i++)
+      behind.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 64)));
+    for (int i = 0; i < 12; i++) begin
+      tsn_frame f;
+      f = new_frame(0, DA_TRANSIENT, 1, 5, 12'd7, 64);
+      f.gap = i ? 228 : 2000;
+      later.push_back(send(f));
+    end
+    if (held.fate != FATE_DROP)
+      bench_error("the model does not drop the 600-byte frame of queue 0");
+
+    // the drop must come by the fifth cycle start after the frame arrives
+    while (!held.frame.sent)
+      @(negedge clk_core);
+    watch_from = held.frame.cycle_rx > pulse ? held.frame.cycle_rx : pulse;
+    dropped_at = -1;
+    give_up = $realtime + 100_000.0;
+    while (dropped_at < 0) begin
+      int starts;
+      starts = 0;
+      for (int i = 0; i < cycle_start_cycle[1].size(); i++)
+        if (cycle_start_cycle[1][i] > watch_from)
+          starts++;
+      reg_read(REG_DROPS + 16'h4, value);
+      if (value != 0) begin
+        dropped_at = core_cycle;
+        $display("600-byte head of queue 0 arrived at cycle %0d, dropped by cycle %0d, after %0d cycle starts",
+                 held.frame.cycle_rx, dropped_at, starts);
+      end else if ((starts == 5 && core_cycle > cycle_start_cycle[1][$] + 64) || starts > 5 || $realtime > give_up) begin
+        bench_error($sformatf("the 600-byte head of queue 0 was not dropped by the fifth cycle start after it arrived (DROPS_B %0d)",
+                              value));
+        break;
+      end
+    end
+
+    // queue 0 then sends one frame a cycle, queue 5 each frame in the next window of its own
+    wait_rx_idle(0);
+    wait_cycles(600);
+    gate_checks = 0;
+    reg_read(REG_STATUS, value);
+    if (!value[3])
+      bench_error("STATUS.OPER_B clear while the list of 64-ns entries should run");
+    if (held.seen)
+      bench_error($sformatf("frame %0d of 600 bytes left egress B, no window holds it", held.frame.id));
+    opened = dropped_at >= 0 ? dropped_at : core_cycle;
+    foreach (behind[i]) begin
+      ready = rx_end_cycle(behind[i]);
+      if (opened + 1 > ready)
+        ready = opened + 1;
+      opened = expect_window("64-ns entries, queue 0 behind the dropped head", behind[i], 0, 96, ready);
+      if (opened < 0)
+        opened = core_cycle;
+    end
+    foreach (later[i])
+      void'(expect_window("64-ns entries, queue 5 open for 160 byte times", later[i], 96, 256, rx_end_cycle(later[i])));
+    reg_expect(REG_DROPS + 16'h4, 1, '1, "(DROPS_B)");
+    expect_irq_status(IRQ_DROP + 1, 1, "DROP_B");
+    gate_model[1].running = 0;
+    set_idle_gates(1, 8'hFF);
+    drain(40);
   endtask

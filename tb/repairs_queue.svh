@@ -290,12 +290,12 @@
       bench_error($sformatf("%s: frame %0d never left egress B while the list ran", what, e.frame.id));
       return -1;
     end
-    pulse = last_pulse_before(1, e.cycle_tx - open + 1);
+    pulse = last_pulse_before(1, e.cycle_tx + 1);
     offset = e.cycle_tx - pulse;
     latest = first_pulse_after(1, ready - open);
     $display("%s: frame %0d ready at cycle %0d, out %0d cycles after the cycle start at %0d (latest window %0d)",
              what, e.frame.id, ready, offset, pulse, latest);
-    if (pulse < 0 || offset + 8 + e.out_length > close + 1) begin
+    if (pulse < 0 || offset < open - 1 || offset + 8 + e.out_length > close + 1) begin
       bench_error($sformatf("%s: frame %0d left egress B %0d cycles after a cycle start, window %0d to %0d", what,
                             e.frame.id, offset, open, close));
       return -1;

@@ -1,4 +1,4 @@
-  // repaired faults: cases 4 5 7 10 11 17 18 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 4 5 7 10 11 17 18 22 23 24 (tasks repair_case_N, called by run_repairs)
 
   // cycle starts of a port after a core cycle must follow pulse + k * cycle_ns / 8 within one cycle
   task automatic expect_cycle_grid(string what, int port, longint after, int count, longint cycle_ns);
@@ -606,4 +606,137 @@
     set_idle_gates(1, 8'hFF);
     reg_write(REG_TIME_INCR_NS, 8);
     reg_write(REG_TIME_INCR_FRAC, 0);
+  endtask
+
+  // List of 64-ns entries on egress B with queue 0 open in the given entries and the other
+  // gates random, from 3 us ahead.
+  task automatic start_short_list(int entries, longint cycle, bit [31:0] open_mask);
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    for (int i = 0; i < entries; i++) begin
+      gates.push_back((8'(next_random()) & 8'hFE) | 8'(open_mask[i]));
+      interval.push_back(64);
+    end
+    read_time(now);
+    load_gate_list(1, gates, interval, cycle, now + 3000, 8'hFF);
+    start_gate_model(1, gates, interval, cycle);
+    wait_config_done(1);
+  endtask
+
+  task automatic stop_short_list();
+    gate_model[1].running = 0;
+    set_idle_gates(1, 8'hFF);
+    wait_cycles(100);
+  endtask
+
+  // Lists of short entries in which one or two gates change from entry to entry, so the
+  // queues' windows start at different entries and the look-ahead falls behind. Every frame
+  // that a window holds must leave inside one, and every other one must be dropped.
+  task automatic repair_case_22();
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    gate_checks = 1;
+    for (int list = 0; list < 5; list++) begin
+      bit [7:0] gates[$];
+      longint interval[$];
+      longint unsigned now;
+      longint total;
+      longint cycle;
+      longint pulse;
+      bit [7:0] state;
+      bit [31:0] drops_before;
+      bit [31:0] drops_after;
+      int entries;
+      int unfit;
+      int either;
+      entries = 8 + random_below(25);
+      total = 0;
+      state = 8'(next_random());
+      for (int i = 0; i < entries; i++) begin
+        state = state ^ (8'd1 << random_below(8));
+        if (random_below(3) == 0)
+          state = state ^ (8'd1 << random_below(8));
+        gates.push_back(state);
+        interval.push_back(64 + random_below(40));
+        total += interval[i];
+      end
+      cycle = random_below(2) ? total : total - random_below(60);
+      read_time(now);
+      load_gate_list(1, gates, interval, cycle, now + 3000, 8'hFF);
+      start_gate_model(1, gates, interval, cycle);
+      wait_config_done(1);
+      wait_cycle_start(1, pulse);
+      reg_read(REG_DROPS + 16'h4, drops_before);
+      unfit = 0;
+      either = 0;
+      for (int i = 0; i < 16; i++) begin
+        int queue;
+        tsn_expect e;
+        queue = random_below(8);
+        if (gate_model[1].longest_window(queue) < 0)
+          continue;
+        e = send(new_frame(0, DA_TRANSIENT, 1, 3'(queue), 12'd7, 64 + random_below(100)));
+        unfit += (e.fate == FATE_DROP);
+        either += (e.fate == FATE_EITHER);
+        wait_ns(8 * random_below(300));
+      end
+      drain(100);
+      wait_ns(12 * cycle);
+      reg_read(REG_DROPS + 16'h4, drops_after);
+      $display("case 22: list of %0d entries, cycle %0d ns, %0d unfit frames, %0d dropped", entries, cycle, unfit,
+               drops_after - drops_before);
+      if (drops_after - drops_before < unfit || drops_after - drops_before > unfit + either)
+        bench_error($sformatf("list of %0d entries: %0d frames that no window holds, %0d dropped while it ran",
+                              entries, unfit, drops_after - drops_before));
+      stop_short_list();
+    end
+  endtask
+
+  // Queue 0 open in every entry of such a list: a frame of 1,500 bytes needs 1,517 byte times,
+  // far more than the look-ahead can read ahead, and must still leave.
+  task automatic repair_case_23();
+    tsn_expect f[$];
+    longint pulse;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    gate_checks = 1;
+    start_short_list(32, 2048, 32'hFFFF_FFFF);
+    repeat (3)
+      wait_cycle_start(1, pulse);
+    for (int i = 0; i < 3; i++)
+      f.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 1500)));
+    drain(60);
+    foreach (f[i])
+      if (!f[i].seen)
+        bench_error($sformatf("frame %0d of 1,500 bytes never left, its gate open in every entry", f[i].frame.id));
+    stop_short_list();
+  endtask
+
+  // Queue 0 open in entries 0 to 11 and 16 to 27, two windows of 768 ns. The 600-byte head
+  // must be dropped and the 64-byte frames behind it must leave.
+  task automatic repair_case_24();
+    tsn_expect big;
+    tsn_expect f[$];
+    longint pulse;
+    bit [31:0] drops;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    gate_checks = 1;
+    start_short_list(32, 2048, 32'h0FFF_0FFF);
+    wait_cycle_start(1, pulse);
+    big = send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 600));
+    for (int i = 0; i < 10; i++)
+      f.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 64)));
+    drain(60);
+    reg_read(REG_DROPS + 16'h4, drops);
+    if (drops != 1 || big.seen)
+      bench_error($sformatf("600-byte head with two windows of 96 byte times: DROPS_B %0d, sent %0d", drops, big.seen));
+    foreach (f[i])
+      if (!f[i].seen)
+        bench_error($sformatf("frame %0d of 64 bytes never left with two windows of 96 byte times", f[i].frame.id));
+    stop_short_list();
   endtask

@@ -2699,7 +2699,7 @@ module tsn_bridge_tb;
 
   task automatic run_repairs();
     bit first = 1;
-    for (int c = 1; c <= 21; c++) begin
+    for (int c = 1; c <= 24; c++) begin
       if (repair_case != 0 && repair_case != c)
         continue;
       if (!first)
@@ -2728,6 +2728,9 @@ module tsn_bridge_tb;
         19: repair_case_19();
         20: repair_case_20();
         21: repair_case_21();
+        22: repair_case_22();
+        23: repair_case_23();
+        24: repair_case_24();
         default: ;
       endcase
     end

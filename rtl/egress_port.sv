@@ -18,6 +18,8 @@ module egress_port #(
   input  logic [7:0]  time_exact,
   input  logic        cycle_start,
   input  logic        operational,
+  input  logic        list_start,
+  output logic [7:0]  queue_busy,
   input  logic [31:0] res_ns,
   input  logic        cut_through_en,
 
@@ -46,7 +48,6 @@ module egress_port #(
   logic [2:0]  arrival_queue;
   logic [10:0] arrival_max_len;
   logic        cut_free;
-  logic [7:0]  queue_busy;
   logic [7:0]  head_valid;
   logic [95:0] head_need;
   logic        open_valid;
@@ -115,6 +116,7 @@ module egress_port #(
     .src_abort   (src_abort),
     .cycle_start (cycle_start),
     .operational (operational),
+    .list_start  (list_start),
     .gate_open   (gate_open),
     .head_fit    (head_fit),
     .time_exact  (time_exact),

@@ -26,6 +26,7 @@ module gate_sequencer #(
   output logic [31:0] cfg_rdata,
   input  logic [63:0] time_ns,
   input  logic        time_step,
+  input  logic [7:0]  queue_waiting,
   output logic [7:0]  gate_open,
   output logic [95:0] time_left,
   output logic [7:0]  time_exact,
@@ -645,6 +646,8 @@ module gate_sequencer #(
   logic [1:0]  scan_state [QUEUES];
   logic [QUEUES-1:0] scan_busy;
   logic [QUEUES-1:0] scan_want;
+  logic [QUEUES-1:0] scan_ready;
+  logic [QUEUES-1:0] scan_open;
   logic [QUEUES-1:0] scan_near;
   logic [2:0]  scan_pointer;
   logic        pick_found;
@@ -692,27 +695,92 @@ module gate_sequencer #(
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      scan_near[q] = (scan_front[q][33:16] == '0) | (scan_front[q][33:16] == '1);
-      scan_want[q] = running
-                   & (scan_state[q] != PARKED)
-                   & ~scan_busy[q]
-                   & (scan_front[q][33] | ~|scan_front[q][32:PAUSE_BIT])
-                   & (cut_known | (scan_index[q] < walk_index))
-                   & ~(issue_valid & (issue_kind == OP_SCAN) & (issue_queue == q[2:0]));
+      scan_near[q]  = (scan_front[q][33:16] == '0) | (scan_front[q][33:16] == '1);
+      scan_open[q]  = running
+                    & (scan_state[q] != PARKED)
+                    & (scan_front[q][33] | ~|scan_front[q][32:PAUSE_BIT]);
+      scan_ready[q] = scan_open[q]
+                    & ~scan_busy[q]
+                    & (cut_known | (scan_index[q] < walk_index));
+      scan_want[q]  = scan_ready[q]
+                    & ~(lead_valid & (lead_queue == q[2:0]))
+                    & ~(issue_valid & (issue_kind == OP_SCAN) & (issue_queue == q[2:0]));
     end
   end
 
-  // round robin over the scanners
+  // Queues that hold frames come first. Eight scanners at different list positions can want
+  // more reads than the port has when entries are short, and one read in flight at a time
+  // lets a scanner cover only an entry every four cycles. So the highest such queue gets a
+  // lead scanner, whose reads are issued back to back (up to three in flight, each taking its
+  // position from the one before), and the others are served in turn before the rest.
+  logic [QUEUES-1:0] waiting;
+  logic [QUEUES-1:0] favoured;
+  logic [QUEUES-1:0] wanted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= queue_waiting;
+    end
+  end
+
+  assign favoured = scan_want & waiting;
+  assign wanted   = (favoured != '0) ? favoured : scan_want;
+
   always_comb begin
     pick_found = 1'b0;
     pick_queue = 3'd0;
     for (int offset = 0; offset < QUEUES; offset++) begin
-      if (!pick_found && scan_want[scan_pointer + offset[2:0]]) begin
+      if (!pick_found && wanted[scan_pointer + offset[2:0]]) begin
         pick_found = 1'b1;
         pick_queue = scan_pointer + offset[2:0];
       end
     end
   end
+
+  // lead scanner
+  logic              lead_valid;
+  logic [2:0]        lead_queue;
+  logic [6:0]        lead_index;
+  logic [1:0]        lead_flight;
+  logic              lead_flush;
+  logic [6:0]        lead_from;
+  logic [6:0]        lead_after;
+  logic              lead_want;
+  logic              lead_found;
+  logic [2:0]        lead_pick;
+  logic [QUEUES-1:0] lead_candidates;
+  logic              pick_lead;
+  logic              issue_lead;
+  logic              access_lead;
+  logic              read_lead;
+  logic              lead_return;
+  logic              lead_apply;
+  logic              lead_stops;
+  logic [QUEUES-1:0] lead_claim;
+
+  assign lead_candidates = scan_ready & waiting;
+
+  always_comb begin
+    lead_found = 1'b0;
+    lead_pick  = 3'd0;
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      if (!lead_found && lead_candidates[q]) begin
+        lead_found = 1'b1;
+        lead_pick  = 3'(q);
+      end
+    end
+  end
+
+  assign lead_from  = (lead_flight == 2'd0) ? scan_index[lead_queue] : lead_index;
+  assign lead_after = (cut_known & (lead_from == walk_index)) ? 7'd0 : lead_from + 7'd1;
+  assign lead_want  = lead_valid
+                    & ~lead_flush
+                    & (lead_flight != 2'd3)
+                    & scan_open[lead_queue]
+                    & ((lead_flight != 2'd0) | ~scan_busy[lead_queue])
+                    & (cut_known | (lead_from < walk_index));
 
   logic pick_host;
   logic pick_run;
@@ -728,17 +796,20 @@ module gate_sequencer #(
   assign pick_run   = run_need & ~kill;
   assign pick_host  = host_ready & ~pick_run;
   assign pick_start = ~host_ready & ~run_need & start_need & ~kill;
-  assign pick_walk  = ~host_ready & ~run_need & ~start_need & walk_need & ~(walk_yield & pick_found) & ~kill;
-  assign pick_scan  = ~host_ready & ~run_need & ~start_need & ~pick_walk & pick_found & ~kill;
+  assign pick_walk  = ~host_ready & ~run_need & ~start_need & walk_need & ~(walk_yield & (pick_found | lead_want)) & ~kill;
+  assign pick_lead  = ~host_ready & ~run_need & ~start_need & ~pick_walk & lead_want & ~kill;
+  assign pick_scan  = ~host_ready & ~run_need & ~start_need & ~pick_walk & ~lead_want & pick_found & ~kill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_kind   <= OP_HOST;
       issue_queue  <= '0;
+      issue_lead   <= 1'b0;
       scan_pointer <= '0;
       walk_yield   <= 1'b0;
     end else begin
-      issue_queue <= pick_queue;
+      issue_queue <= pick_lead ? lead_queue : pick_queue;
+      issue_lead  <= pick_lead;
       walk_yield  <= pick_walk;
       if (pick_host) begin
         issue_kind <= OP_HOST;
@@ -764,7 +835,7 @@ module gate_sequencer #(
       issue_valid <= 1'b0;
       issue_write <= 1'b0;
     end else begin
-      issue_valid <= pick_host | pick_run | pick_start | pick_walk | pick_scan;
+      issue_valid <= pick_host | pick_run | pick_start | pick_walk | pick_scan | pick_lead;
       issue_write <= pick_host & host_write;
     end
 
@@ -776,6 +847,8 @@ module gate_sequencer #(
       issue_addr <= {next_bank, 7'd0};
     end else if (pick_walk) begin
       issue_addr <= {oper_bank, walk_issue_index};
+    end else if (pick_lead) begin
+      issue_addr <= {oper_bank, lead_from};
     end else begin
       issue_addr <= {oper_bank, scan_index[pick_queue]};
     end
@@ -793,6 +866,8 @@ module gate_sequencer #(
     for (int q = 0; q < QUEUES; q++) begin
       claim[q] = issue_valid
                & (issue_kind == OP_SCAN)
+               & ~issue_lead
+               & ~(lead_valid & (lead_queue == q[2:0]))
                & ~kill
                & (scan_state[q] != PARKED)
                & ~scan_busy[q]
@@ -804,11 +879,13 @@ module gate_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      access_lead  <= 1'b0;
       access_kind  <= OP_HOST;
       access_write <= 1'b0;
       access_claim <= '0;
     end else begin
       access_valid <= issue_valid & (~kill | (issue_kind == OP_HOST));
+      access_lead  <= issue_valid & issue_lead & ~kill;
       access_kind  <= issue_kind;
       access_write <= issue_write;
       access_claim <= claim;
@@ -835,14 +912,16 @@ module gate_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      read_lead  <= 1'b0;
       read_kind  <= OP_HOST;
       read_write <= 1'b0;
       read_claim <= '0;
     end else begin
       read_valid <= access_valid & (~kill | (access_kind == OP_HOST));
+      read_lead  <= access_lead & ~kill;
       read_kind  <= access_kind;
       read_write <= access_write;
-      read_claim <= kill ? '0 : access_claim;
+      read_claim <= kill ? '0 : (access_claim | lead_claim);
     end
   end
 
@@ -1306,6 +1385,59 @@ module gate_sequencer #(
         end else if (read_scan && read_claim[q]) begin
           scan_busy[q] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // A lead read applies to its scanner only if every lead read before it moves the scanner on,
+  // so that the scanner stands where the read was issued for. That is known a cycle ahead,
+  // from the read before it, so the claim is registered like any other.
+  assign lead_return = read_valid & read_lead & ~kill;
+  assign lead_apply  = lead_return & read_claim[lead_queue];
+  assign lead_stops  = lead_flush | (lead_return & (~lead_apply | ~move[lead_queue]));
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      lead_claim[q] = access_valid
+                    & access_lead
+                    & ~kill
+                    & ~lead_stops
+                    & (state_new[lead_queue] != PARKED)
+                    & (lead_queue == q[2:0]);
+    end
+  end
+
+  // Lead scanner state. Its reads are counted while in flight. A read that does not move the
+  // scanner on (it parks) leaves the ones after it without a position, so they are dropped, and
+  // the lead is chosen again only with nothing in flight.
+  logic [1:0] flight_next;
+
+  assign flight_next = lead_flight + {1'b0, pick_lead} - {1'b0, lead_return};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_valid  <= 1'b0;
+      lead_queue  <= '0;
+      lead_index  <= '0;
+      lead_flight <= '0;
+      lead_flush  <= 1'b0;
+    end else if (kill) begin
+      lead_valid  <= 1'b0;
+      lead_flight <= '0;
+      lead_flush  <= 1'b0;
+    end else begin
+      lead_flight <= flight_next;
+      if (pick_lead) begin
+        lead_index <= lead_after;
+      end
+      if (flight_next == 2'd0) begin
+        lead_flush <= 1'b0;
+      end else if (lead_stops) begin
+        lead_flush <= 1'b1;
+      end
+      if (lead_flight == 2'd0 && !pick_lead) begin
+        lead_valid <= lead_found;
+        lead_queue <= lead_pick;
       end
     end
   end

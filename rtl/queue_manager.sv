@@ -46,6 +46,7 @@ module queue_manager (
 
   input  logic        cycle_start,
   input  logic        operational,
+  input  logic        list_start,
   input  logic [7:0]  gate_open,
   input  logic [7:0]  head_fit,
   input  logic [7:0]  time_exact,
@@ -1074,7 +1075,8 @@ module queue_manager (
 
   // Heads that no window holds. A head that waits from one cycle start to the next, while its
   // gate opens but never fits it, is purged so that the frames behind it can go. Only cycles of
-  // an operational list count, so a time step or a stop of the list starts the watch afresh.
+  // an operational list count, so a time step, a stop or a change of the list starts the watch
+  // afresh.
   // A time left that may fall short proves nothing, so a cycle in which the open gate was
   // judged on one keeps the head for another cycle.
   logic [7:0] window_seen;
@@ -1110,7 +1112,7 @@ module queue_manager (
       purge_pending <= 1'b0;
       purge_queue   <= 3'd0;
     end else begin
-      if (!operational) begin
+      if (!operational || list_start) begin
         window_seen <= 8'd0;
         head_unfit  <= 8'd0;
       end else if (cycle_start) begin
@@ -1121,7 +1123,7 @@ module queue_manager (
         head_unfit  <= head_unfit & ~head_fit & ~head_leaves & ~judged_short;
       end
 
-      if (cycle_start && !purge_pending && (head_stuck != 8'd0)) begin
+      if (cycle_start && !list_start && !purge_pending && (head_stuck != 8'd0)) begin
         purge_pending <= 1'b1;
         purge_queue   <= stuck_queue;
       end else if (purge || (accept_list && (sel_queue == purge_queue))) begin

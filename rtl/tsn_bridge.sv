@@ -197,6 +197,8 @@ module tsn_bridge #(
   logic        cycle_start_pulse_a;
   logic        cycle_start_pulse_b;
   logic        config_done_a;
+  logic [7:0]  queue_busy_a;
+  logic [7:0]  queue_busy_b;
   logic        config_done_b;
   logic        operational_a;
   logic        operational_b;
@@ -216,6 +218,7 @@ module tsn_bridge #(
     .cfg_rdata   (cfg_rdata_gate_a),
     .time_ns     (time_ns_a),
     .time_step   (time_step_a),
+    .queue_waiting (queue_busy_a),
     .gate_open   (gate_open_a),
     .time_left   (time_left_a),
     .time_exact  (time_exact_a),
@@ -239,6 +242,7 @@ module tsn_bridge #(
     .cfg_rdata   (cfg_rdata_gate_b),
     .time_ns     (time_ns_b),
     .time_step   (time_step_b),
+    .queue_waiting (queue_busy_b),
     .gate_open   (gate_open_b),
     .time_left   (time_left_b),
     .time_exact  (time_exact_b),
@@ -547,6 +551,8 @@ module tsn_bridge #(
     .time_exact     (time_exact_a),
     .cycle_start    (cycle_start_pulse_a),
     .operational    (operational_a),
+    .list_start     (config_done_a),
+    .queue_busy     (queue_busy_a),
     .res_ns         (res_ns_a),
     .cut_through_en (cut_through_a),
     .ldi_start      (ldi_a_start),
@@ -599,6 +605,8 @@ module tsn_bridge #(
     .time_exact     (time_exact_b),
     .cycle_start    (cycle_start_pulse_b),
     .operational    (operational_b),
+    .list_start     (config_done_b),
+    .queue_busy     (queue_busy_b),
     .res_ns         (res_ns_b),
     .cut_through_en (cut_through_b),
     .ldi_start      (ldi_b_start),

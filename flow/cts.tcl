@@ -833,7 +833,10 @@ switch $::env(CTS_STEP) {
     report_core_mean "Before repair, functional mode"
 
     widen_sram_hold_margin
-    repair_timing -setup -setup_margin $repair_setup_margin
+    # Setup repair swaps no pins, and so rebuilds no cones of logic. Rebuilt cones came or went
+    # with small netlist changes and added up to 2,600 cells to the block (run 020), which
+    # closes without them.
+    repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $repair_hold_margin
     detailed_placement
     check_placement -verbose

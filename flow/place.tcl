@@ -1066,7 +1066,10 @@ switch $::env(PLACE_STEP) {
     report_tns
     report_checks -path_delay max -group_path_count 4 -format end > [file rootname [stage_file repaired odb]].ends
 
-    repair_timing -setup -setup_margin $place_setup_margin
+    # Setup repair swaps no pins, and so rebuilds no cones of logic. Rebuilt cones came or went
+    # with small netlist changes and added up to 2,600 cells to the block (run 020), which
+    # closes without them.
+    repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
     detailed_placement
     check_placement -verbose
     check_macros

@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed twice before design work, by reviewers who had no part
 in it and worked concrete cases through it. The design carries every fix
-below, and no requirement was eased. A finding is high when it breaks a
+below but the rows of the look-ahead review that say not fixed, which stay
+open (see the README), and no requirement was eased. A finding is high when it breaks a
 requirement in normal operation, medium when it breaks one in a corner case or
 eats a timing margin, and low when it affects accuracy only. The rows marked U
 are the reviewers' suspicions that were left to the specification to settle.
@@ -324,3 +325,115 @@ plan as it now stands.
      - No enable depends on SRAM data. The enables are decoded from
        pointers, flags and strobes that reset to known values.
      - reset X check of the netlist
+
+Look-ahead priority
+===================
+
+The look-ahead priority of release 1.6 (specification, Gate sequencer) was
+reviewed by a reviewer who had no part in it and got only the requirements
+and the plan. The rows marked L are the reviewer's faults, with what the
+design does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - 103 entries of 64 ns, queue 7 closed in entries 0 and 2 and open in
+       1 and 3 to 102. The window of 100 entries needs 101 reads in the 24
+       cycles after the one-entry window before it, so its time left is a
+       lower bound at every opening: a frame that fits never leaves and one
+       that fits no window is never dropped.
+     - high
+     - Not fixed. Knowing each queue's longest window in advance needs
+       about 46 flip-flops a queue, which the block's placed-cell goal
+       leaves no room for (a trial layout of that design had 90,795 placed
+       cells). The interface states the condition. Open in the README.
+     - none
+   * - L2
+     - Queues 0 to 6 hold frames and their windows are staggered, so queue 7,
+       whose cyclic frames cut through only into an empty queue, gets no
+       read and its cyclic frames are stored.
+     - high
+     - Not fixed, for the same reason as L1. The interface states that a
+       cyclic frame at an empty queue can be stored. Open in the README.
+     - none
+   * - L3
+     - Back-to-back reads run past a cut last entry into the entries after
+       it.
+     - high
+     - Not a fault of the design: the lead's next entry after the cut one
+       is entry 0, as for every scanner, and before the cut is known the
+       lead reads only entries that the walk has passed.
+     - repairs 18 and 22
+   * - L4
+     - A queue closed in every entry keeps its frames and its lead scanner
+       reads for good, starving the other scanners and the host.
+     - high
+     - Not a fault of the design: host accesses come before every scanner,
+       and a scanner pauses once its search or its window reaches 32,768 ns
+       ahead.
+     - repairs 23 (the open case)
+   * - L5
+     - The guard band counts byte times of synchronized time, but a frame
+       takes clk_core cycles, so at 12.8 ns a cycle a 64-byte frame overruns
+       a window of 81 byte times.
+     - high
+     - Not fixed here, because it holds for every release. The rules hold
+       at the nominal 8 ns a cycle and within the 2 byte times of spare for
+       trimmed rates. Open in the README.
+     - none
+   * - L6
+     - The plan's rates (seven entries an entry for the lead, two for the
+       others) exceed the port, and three reads in flight give three reads
+       in four cycles.
+     - medium
+     - The plan and the interface now give three reads in four free cycles
+       for the lead, about five entries an entry at 8 ns a cycle, and one
+       read in four cycles for the others.
+     - repairs 19 and 20
+   * - L7
+     - The exactness rule was loose: it counted entries with a factor and
+       left out the read of the closing entry.
+     - medium
+     - The interface states it as the reads that must fit between the end
+       of the window before the previous one and the opening.
+     - repairs 19 and 20
+   * - L8
+     - A cut entry shorter than one increment that is closed for a queue
+       never reaches the pins, but the scanner ends the window at it, so a
+       frame that fits at the pins can be dropped.
+     - medium
+     - Not fixed. Open in the README.
+     - none
+   * - L9
+     - S can lie only 1,024 ns ahead, so a long frame started before the
+       change runs into the new list's first cyclic window.
+     - medium
+     - Not fixed: the interface lets a frame finish as the schedule stood
+       when it started.
+     - none
+   * - L10
+     - "Judged" left open whether a head is judged while the transmitter is
+       busy.
+     - low
+     - The interface says that the fit is judged in every cycle in which
+       the gate is open, whatever the transmitter does.
+     - none
+   * - L11
+     - The cut-through fit is stated at arrival, while the rule for
+       verification measures it at the first preamble byte.
+     - low
+     - Not examined in this release.
+     - none
+   * - L12
+     - "Now" in the rule for S and "up to three cycles later" after a time
+       step read loosely.
+     - low
+     - Not changed in this release.
+     - none

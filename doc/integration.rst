@@ -13,6 +13,24 @@ run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``), and
 describes release 1.1's layout. The outline, every pin and the supplies are
 those of release 1.0, so a chip floorplan made with release 1.0's LEF holds.
 
+Release 1.6
+===========
+
+Release 1.6 repairs two faults of release 1.5 and is laid out again from the
+RTL, with the outline, pins and supplies of release 1.0 (``make check-lef``
+compares them). Every cell may have moved, so a chip that holds release 1.5
+must take every view again from ``build/spares/handoff/``. The behaviour that
+changed at the ports is in ``doc/interface.rst``. Each gate sequencer now
+reads ahead first for the queues that hold frames, and for the highest of
+them with its reads back to back, so that with lists of short entries the
+time left of a queue with frames is exact at its windows' openings, frames
+that fit are sent and a head that no window holds is dropped. A list change
+begins the purge's watch again at S. An access to GCL_p shortly before S
+still waits until S, up to 12 clk_core cycles longer at whole-ns increments
+and up to 34 at others, and no longer ends with pslverr. The spare cells are
+placed again on the new layout. Figures of release 1.6's own layout are in
+``runs/020_release_1_6.rst`` and the README.
+
 Release 1.5
 ===========
 

@@ -289,21 +289,35 @@ the first cycle of a list, in the cycle of a time step, and early in a window
 until the sequencer has read the list up to the window's end. A cycle in which
 the open gate was judged on such a bound does not count, and the frame stays
 at the head for another cycle. The frame is dropped right after the second
-cycle start. When heads of several queues qualify at the same cycle start, the
+cycle start. A list change begins the watch again at its start S, so the
+cycle that S cuts short never counts. When heads of several queues qualify at the same cycle start, the
 highest queue goes first and the others follow one per cycle.
 
 With a list that does not change, a frame is therefore dropped when its gate
 opens in the list and no window of it, counted across entry boundaries and the
 cycle end, holds 8 + length + 9 byte times. A queue whose gate is open at the
-start of a list can keep such a frame one cycle longer. A window of several
-short entries that opens soon after the queue's previous window, or a list of
-entries under about 100 ns whose gates differ from queue to queue, can leave
-the time left a lower bound at every opening, and the frame then stays at the
-head until the list changes. A queue whose gate stays closed through a whole
-cycle keeps its frames. Only cycles of an operational list count, so nothing
-is dropped this way while no list is operational, and a time step or a
-restart of the list begins the watch again. An entry that never reaches the
-pins (see Gate schedule) does not count as open.
+start of a list can keep such a frame one cycle longer.
+
+The sequencer reads ahead first for the queues that hold frames, and for the
+highest of them with three reads in every four clk_core cycles that the
+running list and the host leave free. For that queue the time left is exact at
+a window's opening if those reads cover the closed entries before the window,
+the window and the entry that closes it, counted from the end of the window
+before the previous one. For example, with 64 ns entries at 8 ns a cycle, a
+window of 16 entries that opens one entry after a window of two entries,
+itself one entry after the window before, needs 18 reads in 32 cycles and is
+exact from its first cycle, and one of 40 entries in the same place is not.
+A lower queue that holds frames gets one read in four cycles at most, and a
+queue that holds none gets what is left, so a cyclic frame that arrives at an
+empty queue can be stored rather than cut through. Where the time left is a
+lower bound at every opening, a frame that fits may wait, and one that no
+window holds stays at the head, until the list changes or a higher queue
+empties. The fit of a head is judged in every cycle in which its gate is
+open, whatever the transmitter is doing. A queue whose gate stays closed
+through a whole cycle keeps its frames. Only cycles of an operational list
+count, so nothing is dropped this way while no list is operational, and a
+time step or a restart of the list begins the watch again. An entry that
+never reaches the pins (see Gate schedule) does not count as open.
 
 A frame once started is sent to its end. The guard band ensures that it ends
 before its gate closes, as the schedule stood when it started. A time step can
@@ -808,7 +822,9 @@ written to the inbound image.
 APB
 ===
 
-The slave follows APB3. Any access may hold pready low for several cycles. An
+The slave follows APB3. Any access may hold pready low for several cycles,
+and an access to GCL_p shortly before a list start up to 34 clk_core cycles
+longer (see Where requests meet). An
 access ends with pslverr in two cases, and then a write has no effect and a
 read returns 0:
 
@@ -919,9 +935,17 @@ outcome.
      - A write whose transfer ends before S lands in the list that becomes
        operational at S, entry 0 included. A write that ends after S lands
        there or in the new admin bank (order free). An access to GCL_p that
-       reaches the block in the last 11 clk_core cycles before S waits until
-       S, so its transfer takes up to 12 clk_core cycles longer. The host
-       waits for CONFIG_CHANGE to read 0 before it writes the next list.
+       reaches the block shortly before S waits until S. With an increment
+       of a whole number of ns this holds for the last 11 clk_core cycles
+       before S, and the transfer takes up to 12 clk_core cycles longer.
+       With other increments of at least 1 ns the wait begins 9 to 20
+       clk_core cycles before S, and below 1 ns once S is less than 10 ns
+       away. It never lasts more than 32 clk_core cycles, so the transfer
+       takes up to 34 clk_core cycles longer. Below 0.32 ns a cycle the
+       wait can end before S, and a write to entry 0 that ends in the last
+       clk_core cycles before S then delays the start by up to 8 clk_core
+       cycles. The host waits for CONFIG_CHANGE to read 0 before it writes
+       the next list.
    * - ADMIN_BASE, ADMIN_CYCLE or ADMIN_LENGTH written while CONFIG_CHANGE
        reads 1
      - No effect on the pending change. The values serve the next one.

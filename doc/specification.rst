@@ -259,11 +259,28 @@ value per queue, in byte times and saturated at 4095. The value may fall short
 of the truth while the look-ahead has not yet reached far enough, but it is
 never larger. The 64 ns minimum interval gives eight cycles per entry, which
 lets the look-ahead keep up with the running entry on a single-port SRAM while
-the host still gets access cycles. With entries under about 100 ns whose gates
-differ from queue to queue, the eight queues' look-ahead shares that one port
-and falls behind, so a window can open before its end is known. Each queue's
-time left therefore comes with a flag that says whether it is exact, and the
-egress drops a stuck head only on exact values.
+the host still gets access cycles, as long as the queues' windows line up,
+because scanners at one list position share a read. With entries under about
+100 ns whose gates differ from queue to queue, eight scanners at different
+positions want more reads than the port has, and a scanner with one read in
+flight covers only an entry every four cycles.
+
+Reads therefore go first to the scanners of queues that hold frames, since a
+late time left keeps their frames waiting, and the highest of them gets a lead
+scanner: its reads are issued back to back, up to three in flight, each taking
+its position from the one before. A read that does not move the scanner on (it
+parks at a window's end) drops the ones after it. The lead gets three reads in
+four cycles of those that the running list and the host leave, about five
+entries an entry at 8 ns a cycle and three at 12.8 ns, and every other scanner
+one read in four cycles at most. A scanner holds the end of the current window
+and searches for the next one, so the lead's time left is exact at a window's
+opening if it can read the closed entries before the window, the window itself
+and the entry that closes it between the end of the window before the previous
+one and the opening. Queues that hold no frames get what is left, so a cyclic
+frame that arrives at an empty queue can find a time left that lags and be
+stored rather than cut through. Each queue's time left comes with a flag that
+says whether it is exact, and the egress drops a stuck head only on exact
+values.
 
 A time step sends the gates to IDLE_GATES and restarts the list at a cycle
 boundary after the step. The boundary is found by one serial division of the

@@ -1,4 +1,4 @@
-  // repaired faults: cases 1 3 12 16 19 20 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 1 3 12 16 19 20 25 (tasks repair_case_N, called by run_repairs)
 
   task automatic repair_case_1();
     tsn_expect sent[$];
@@ -229,14 +229,19 @@
     set_idle_gates(1, 8'hFF);
   endtask
 
-  // Two lists of 32 entries of 64 ns on egress B whose gates differ from entry to entry. Queue 0 has
-  // one long window from entry 0 (16 entries in the first list, 12 in the second) and windows of 2 or
-  // 3 entries later in the cycle that hold no frame.
+  // Lists of 32 entries of 64 ns on egress B whose gates differ from entry to entry. Queue 0 has
+  // one long window from entry 0 (16 entries in the first and third list, 12 in the second) and
+  // windows of 2 or 3 entries later in the cycle that hold no frame, but in the third list one of
+  // 11 entries (20 to 30).
   function automatic void short_entry_list(int variant, output bit [7:0] gates[$], output longint interval[$]);
     if (variant == 0)
       gates = '{8'h15, 8'hDB, 8'h41, 8'h17, 8'h8D, 8'h43, 8'hD9, 8'h9F, 8'h45, 8'h8B, 8'h11, 8'h87, 8'hDD, 8'h53,
                 8'h89, 8'h0F, 8'h94, 8'h1B, 8'hC1, 8'h57, 8'h0C, 8'h83, 8'h59, 8'hDF, 8'hC4, 8'h4B, 8'h91, 8'h07,
                 8'h9C, 8'hD3, 8'h49, 8'h8E};
+    else if (variant == 2)
+      gates = '{8'h15, 8'hDB, 8'h41, 8'h17, 8'h8D, 8'h43, 8'hD9, 8'h9F, 8'h45, 8'h8B, 8'h11, 8'h87, 8'hDD, 8'h53,
+                8'h89, 8'h0F, 8'h94, 8'h1B, 8'hC1, 8'h56, 8'h0D, 8'h83, 8'h59, 8'hDF, 8'hC5, 8'h4B, 8'h91, 8'h07,
+                8'h9D, 8'hD3, 8'h49, 8'h8E};
     else
       gates = '{8'h15, 8'hDB, 8'h41, 8'h17, 8'h8D, 8'h43, 8'hD9, 8'h9F, 8'h45, 8'h8B, 8'h11, 8'h87, 8'hFC, 8'h73,
                 8'hA9, 8'h2F, 8'hB4, 8'h3B, 8'hE1, 8'h77, 8'h2C, 8'hA3, 8'h79, 8'hFF, 8'hE4, 8'h6B, 8'hB1, 8'h27,
@@ -429,4 +434,34 @@
     gate_model[1].running = 0;
     set_idle_gates(1, 8'hFF);
     drain(40);
+  endtask
+
+  // Queue 0 also open in entries 20 to 30 (88 byte times), not its longest window: a 64-byte
+  // frame stored before entry 20 must leave in that window of the same cycle.
+  task automatic repair_case_25();
+    tsn_expect sent[$];
+    longint pulse;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    start_short_entry_list(2, pulse);
+    if (pulse < 0)
+      return;
+    gate_checks = 1;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(int'(pulse + 512 * i + 50 + 2 * i - core_cycle));
+      sent.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 64)));
+    end
+    wait_rx_idle(0);
+    wait_cycles(600);
+    gate_checks = 0;
+    foreach (sent[i]) begin
+      longint opened;
+      opened = expect_window("64-ns entries, queue 0 window of entries 20 to 30", sent[i], 160, 248, rx_end_cycle(sent[i]));
+      if (opened >= 0 && sent[i].cycle_tx > opened + 160 + 10)
+        bench_error($sformatf("64-ns entries, queue 0 window of entries 20 to 30: frame %0d started %0d cycles into it", sent[i].frame.id, sent[i].cycle_tx - opened - 160));
+    end
+    gate_model[1].running = 0;
+    set_idle_gates(1, 8'hFF);
+    drain(20);
   endtask

@@ -2699,7 +2699,7 @@ module tsn_bridge_tb;
 
   task automatic run_repairs();
     bit first = 1;
-    for (int c = 1; c <= 24; c++) begin
+    for (int c = 1; c <= 25; c++) begin
       if (repair_case != 0 && repair_case != c)
         continue;
       if (!first)
@@ -2731,6 +2731,7 @@ module tsn_bridge_tb;
         22: repair_case_22();
         23: repair_case_23();
         24: repair_case_24();
+        25: repair_case_25();
         default: ;
       endcase
     end

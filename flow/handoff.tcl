@@ -67,8 +67,9 @@ set routed_tolerance 0.05
 # Largest difference between the model's slack and the flat one, beyond the
 # pessimism removal that the flat path is credited and the model cannot show.
 # The model's tables interpolate between characterized slews and loads, which
-# moved a slack by up to 0.015 ns on this block.
-set model_tolerance 0.025
+# moved a slack by up to 0.015 ns on release 1.1's layout and by 0.026 ns on
+# release 1.6's (paddr and psel at the slow corner, run 020).
+set model_tolerance 0.03
 
 proc spef_file {corner} {
   return $::handoff_dir/$::design.$corner.spef

@@ -290,13 +290,15 @@ until the sequencer has read the list up to the window's end. A cycle in which
 the open gate was judged on such a bound does not count, and the frame stays
 at the head for another cycle. The frame is dropped right after the second
 cycle start. A list change begins the watch again at its start S, so the
-cycle that S cuts short never counts. When heads of several queues qualify at the same cycle start, the
-highest queue goes first and the others follow one per cycle.
+cycle that S cuts short never counts. When heads of several queues qualify at
+the same cycle start, the highest queue goes first and the others follow one
+per cycle.
 
 With a list that does not change, a frame is therefore dropped when its gate
 opens in the list and no window of it, counted across entry boundaries and the
-cycle end, holds 8 + length + 9 byte times. A queue whose gate is open at the
-start of a list can keep such a frame one cycle longer.
+cycle end, holds 8 + length + 9 byte times, as long as the look-ahead keeps up
+with its queue (below). A queue whose gate is open at the start of a list can
+keep such a frame one cycle longer.
 
 The sequencer reads ahead first for the queues that hold frames, and for the
 highest of them with three reads in every four clk_core cycles that the

@@ -213,3 +213,13 @@ but the macros, fill and tap cells.
      - 0
      - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
      - 4.71 (die)
+   * - `020 <020_release_1_6.rst>`_
+     - db29332
+     - release 1.6, new layout of the RTL with the look-ahead priority and the bounded GCL hold, with spares; record run (block: SIGNOFF PASS, 29 checks), then ``--release`` of both configurations, antenna decks, hand-off and the window run of the extra DRC rules
+     - 83,680 placed, 85,160 with 1,480 spares
+     - +0.136 (sign-off, slow, max RC)
+     - 0.00
+     - +0.032 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
+     - 4.71 (die)

@@ -11,43 +11,43 @@ images over APB3.
 
 ![routed layout](doc/tsn_bridge_routed.png)
 
-The picture is the routed block of release 1.5 (run 019,
-`runs/019_release_1_5.rst`), drawn by the flow's picture step and reduced by
+The picture is the routed block of release 1.6 (run 020,
+`runs/020_release_1_6.rst`), drawn by the flow's picture step and reduced by
 `make doc-picture`.
 
 ## Targets and results
 
-All figures come from run 019 (`runs/019_release_1_5.rst`), the record
-and release runs of release 1.5: their sign-off reports for the block
+All figures come from run 020 (`runs/020_release_1_6.rst`), the record
+and release runs of release 1.6: their sign-off reports for the block
 (`signoff/tsn_bridge.toml`) and for the block with spares
 (`signoff/tsn_bridge_spares.toml`), the project's own checks on the same
 routed design, the hand-off reports and the testbench logs.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| placed cells (goal of `signoff/tsn_bridge.toml`) | at most 84,000 | 82,844 (65,967 synthesized, 14,609 registers) | met |
-| placed cells | about 31,000 (plan) | 82,844, and 84,344 with the spares | over the plan's estimate, within the size bar |
-| cells added and nets rerouted by the spares (goals of `signoff/tsn_bridge_spares.toml`) | at most 2,000 and 3,000 | 1,500 (75 clusters) and 995 | met |
-| every register within 200 um of a spare of each kind | 200 um | 182.9 um farthest | met |
-| power at the workload | at most 65 mW | 62.22 mW, and 62.35 mW with the spares, typical corner | met |
-| utilization at the floorplan | 53% | outline frozen at release 1.0 (52.2% then); the repaired RTL's 2.21 mm2 of synthesized cells and macros, before scan, take 48.0% of the core | met |
-| utilization after routing | 53%, -3 to +6 points | 56.2%, and 56.7% with the spares | met |
+| placed cells (goal of `signoff/tsn_bridge.toml`) | at most 84,000 | 83,680 (66,793 synthesized, 14,673 registers) | met |
+| placed cells | about 31,000 (plan) | 83,680, and 85,160 with the spares | over the plan's estimate, within the size bar |
+| cells added and nets rerouted by the spares (goals of `signoff/tsn_bridge_spares.toml`) | at most 2,000 and 3,000 | 1,480 (74 clusters) and 965 | met |
+| every register within 200 um of a spare of each kind | 200 um | 183.9 um farthest | met |
+| power at the workload | at most 65 mW | 63.39 mW, and 63.56 mW with the spares, typical corner | met |
+| utilization at the floorplan | 53% | outline frozen at release 1.0 (52.2% then); the repaired RTL's 2.22 mm2 of synthesized cells and macros, before scan, take 48.2% of the core | met |
+| utilization after routing | 53%, -3 to +6 points | 56.6%, and 57.1% with the spares | met |
 | outline and pins | at most 4,710,000 um2, 2:1 east-west, pins as released | 3,067.2 x 1,534.68 um die, 4,707,170 um2, every pin equal to release 1.0's | met |
-| setup, every mode and corner | no negative slack | +0.135 ns (func, slow, max RC), with and without spares | met |
-| hold, every mode and corner | no negative slack | +0.011 ns (shift, fast, min RC), with and without spares | met |
+| setup, every mode and corner | no negative slack | +0.136 ns (func, slow, max RC), with and without spares | met |
+| hold, every mode and corner | no negative slack | +0.032 ns (shift, fast, min RC), with and without spares | met |
 | cut-through latency | at most 40 cycles | 36.23 cycles in the workload, 36.50 at most over all runs | met |
 | cut-through jitter | at most 1 cycle | 0.55 in the workload, 1.00 at most over all runs | met |
 | frame interval at line rate, port A and port B | at most 84 cycles | 84.00 cycles | met |
 | residence time | within 8 ns of SFD to SFD | -3.75 to +3.95 ns over 48 frames of the repairs run | met |
 | same bench on the final netlist | pass | all 12 bench runs pass on the final netlist from four start states (sign-off gatesim) | met |
-| clk_core insertion / skew | 2.7 ns / 0.6 ns | 2.108 / 0.346 ns slow, 0.885 / 0.132 ns fast | met |
-| rx clock insertion at the capture flops, port A / B | 1.0 ns | 0.669 / 0.667 ns slow, 0.270 / 0.274 ns fast | met |
-| rx capture skew, port A / B | 0.15 ns | 0.001 / 0.001 ns slow, 0.001 / 0.000 ns fast | met |
-| tx data-to-clock skew at the pins, port A / B | within +-0.6 ns | +0.048 to +0.224 / +0.034 to +0.207 ns slow, +0.018 to +0.087 / +0.014 to +0.081 ns fast | met |
-| static IR drop | 2.5% per rail, 1.0% the block's share | 0.07% (0.80 mV), fed at the TopMetal1 pins | met |
+| clk_core insertion / skew | 2.7 ns / 0.6 ns | 2.020 / 0.317 ns slow, 0.886 / 0.146 ns fast | met |
+| rx clock insertion at the capture flops, port A / B | 1.0 ns | 0.659 / 0.661 ns slow, 0.269 / 0.267 ns fast | met |
+| rx capture skew, port A / B | 0.15 ns | 0.001 / 0.001 ns slow, 0.000 / 0.000 ns fast | met |
+| tx data-to-clock skew at the pins, port A / B | within +-0.6 ns | +0.047 to +0.224 / +0.016 to +0.217 ns slow, +0.018 to +0.087 / +0.009 to +0.085 ns fast | met |
+| static IR drop | 2.5% per rail, 1.0% the block's share | 0.06% (0.74 mV), fed at the TopMetal1 pins | met |
 | DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); the kit's extra rules: 0 markers in the cores of all 32 windows of `make extra-rules` | met for the main rules and in the window run; the sign-off command's own extra-rule run open ('tool:' row, below) |
 | antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either, on the GDS with spares | met |
-| coverage | 90% of lines and branches | 98.1% lines, 97.7% branches | met |
+| coverage | 90% of lines and branches | 98.2% lines, 97.7% branches | met |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | met |
 
 The latency and jitter bounds hold in each direction. The workload's
@@ -56,57 +56,66 @@ sign-off command records, and the ppm runs, whose rx clocks drift against
 clk_core, reach 36.50 cycles and a spread of 1.00. The clock and PHY figures
 come from the project's clock report and `doc/phy_timing.rst`.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 repairs three faults of release 1.4's gate schedule and purge
-and lays the repaired RTL out again from `rtl/`, with the spare cells placed
-anew on that layout. A stored head frame whose window ran on across the
-start of a list change was dropped at that start, because the purge took a
-time left that can fall short as proof that no window held the frame. It now
-judges a head only on exact times left. A write to entry 0 of a pending list
-was not taken at S, and a last entry cut to less than one clock period made
-its cycle start a cycle late. `runs/019_release_1_5.rst` gives each fault's
-cause and repair, and the bench's `repairs` run holds a scenario for each
-(cases 16 to 18), each seen to fail on release 1.4's RTL.
-`doc/interface.rst` states the rules that changed at the ports: when the
-purge counts a cycle against a head and the schedules in which a head can
-stay until the list changes, that an access to GCL_p in the last 11 clk_core
-cycles before S waits until S, and that a cut entry shorter than one time
-increment never reaches the pins. The same release also corrects the
-interface's row for a stopped receive clock, which now says which stops end
-a frame.
+Release 1.6 repairs two faults of release 1.5 and lays the repaired RTL out
+again from `rtl/`, with the spare cells placed anew. With a gate list of short
+entries whose gates differ from queue to queue, the eight look-ahead scanners
+of a port want more reads than the single-port list memory gives, so a window
+opened with a time left that was only a lower bound: no frame of the queue was
+sent while the list ran, and a head that fits no window was never dropped.
+Reads now go first to the scanners of queues that hold frames, and the highest
+of them gets a lead scanner whose reads go back to back. A GCL access in the
+hold before a list start ended with pslverr at increments of 6 ns and less;
+the hold is now bounded and the register bank waits longer. A list change
+also begins the purge's watch again at S. `runs/020_release_1_6.rst` gives
+each fault's cause and repair, and the bench's `repairs` run holds scenarios
+for them (cases 19 to 25), each seen to fail on release 1.5's RTL or on a
+copy with the repair taken out. `doc/interface.rst` states the rules that
+changed at the ports.
 
-Release 1.2's change is part of `rtl/` and `tb/` since release 1.4, so the
-release 1.2 ECO and its patches (`eco/eco.mk`, `eco/eco.tcl`,
-`eco/rtl.patch`, `eco/tb.patch`, `signoff/tsn_bridge_eco.toml`) and the
-includes that served them (`tools/eco.mk`, `tools/eco_tests.mk`,
-`tools/unchanged_tests.mk`, `tools/compare.mk`) stay in the tree outside the
-build and CI. They run at commit 4445c3e, release 1.3, whose README says how.
-The spare-cell stage (`eco/spares.mk`, `eco/spares.tcl`) runs on the new
-routed block, at the sites that `scripts/spare_plan.py` chose on it
-(`eco/spare_sites.tsv`, which the stage checks against a fresh plan).
+A first repair, which timed every window and kept each queue's longest one,
+passed the same scenarios but needed 90,795 placed cells, over the locked
+goal of 84,000, and was not merged. Setup repair in the layout now swaps no
+pins, so it rebuilds no cones of logic, which had added up to 2,600 cells to
+layouts of slightly changed netlists (run 020).
 
-Release 1.5 is commit f64a0b1. Its figures were recorded first, in a run of
-their own (run 019): `make signoff-block SIGNOFF_FLAGS="--record -j 6"` ended
+Open after release 1.6 (`doc/design_review.rst`, rows L1, L2, L5 and L8):
+
+* A window of many entries that opens shortly after short windows of the same
+  queue can still open with a time left that is only a lower bound, and then
+  a frame that fits it may wait and one that fits no window stays at the head
+  (the interface gives the condition).
+* A queue that holds no stored frame gets the reads that the others leave, so
+  a cyclic frame arriving at an empty queue can be stored rather than cut
+  through, against the fixed latency of requirement 6.
+* The guard band counts byte times of synchronized time, so it holds at the
+  nominal increment of 8 ns and for trimmed rates, not at increments far from
+  it.
+* A closed cut entry shorter than one increment ends a window for the
+  scanner although the gate stays open at the pins.
+* Below 0.32 ns a cycle the hold of GCL accesses can end before S.
+
+Release 1.6 is commit db29332. Its figures were recorded first, in a run of
+their own (run 020): `make signoff-block SIGNOFF_FLAGS="--record -j 6"` ended
 **SIGNOFF PASS** on `signoff/tsn_bridge.toml` (29 checks), and the record of
-the block with spares ran every check that gives a figure (16 checks
-passed, goals met), since the spares configuration keeps the kit's extra
-DRC rules on, which the sign-off command cannot finish on this block. Then
+the block with spares ran every check that gives a figure (16 checks passed,
+goals met), since the spares configuration keeps the kit's extra DRC rules
+on, which the sign-off command cannot finish on this block. Then
 `make signoff SIGNOFF_FLAGS="--release -j 6"` from a clean checkout beside
-the locked files, with an empty build folder, ended **SIGNOFF PASS** on
-both configurations with the release bars: `signoff/tsn_bridge.toml` with
-30 checks and `signoff/tsn_bridge_spares.toml` with 31, every goal met and
-every recorded figure within its bound of `runs/signoff.csv`, in 65
-minutes. The kit's antenna deck and its stricter form found no marker on
-the GDS with spares. `make handoff` and `make handoff-negative` exited 0,
-and `make extra-rules` found no marker in the core of any of its 32
-windows (73 minutes with four windows at once); both ran on the working
-build, whose routed DEFs have the SHA-256 of the release run's. The
-hand-off views are in `build/spares/handoff/`, and `doc/integration.rst`
-says which of them a chip must take. Later commits add only the run
-record, the README, the test plan's line for case 17, the pictures and
-`doc/phy_timing.rst` of the new layout, and bring the reason of the pending
-row and its comment in `signoff/tsn_bridge_spares.toml` up to date.
+the locked files, with an empty build folder, ended **SIGNOFF PASS** on both
+configurations with the release bars: `signoff/tsn_bridge.toml` with 30
+checks and `signoff/tsn_bridge_spares.toml` with 31, every goal met and every
+recorded figure within its bound of `runs/signoff.csv`, in 52 minutes. The
+kit's antenna deck and its stricter form found no marker on the GDS with
+spares. `make handoff` and `make handoff-negative` exited 0, and `make
+extra-rules` found no marker in the core of any of its 32 windows (62 minutes
+with four windows at once); both ran on the working build, whose routed DEFs
+have the SHA-256 of the release run's. The hand-off views are in
+`build/spares/handoff/`, and `doc/integration.rst` says which of them a chip
+must take. Later commits add only the run record, the README, the pictures
+and `doc/phy_timing.rst` of the new layout, and one sentence of the
+interface's drop rule that points to the look-ahead condition.
 
 The sign-off command cannot run the kit's extra DRC rules to their end on
 this block. In run 019 it ran them again on release 1.4's GDS: three of its
@@ -124,9 +133,9 @@ gate whose Activ ends 0.10 um past it) fails on Act.c.
 
 ![spare-cell clusters](doc/tsn_bridge_spares.png)
 
-The picture shows the whole block with the 75 spare-cell clusters circled
+The picture shows the whole block with the 74 spare-cell clusters circled
 and numbered, drawn by `make doc-spares-picture` from the working build,
-whose routed DEF with spares equals run 019's.
+whose routed DEF equals run 020's release run.
 
 ## Building and testing
 
@@ -157,13 +166,13 @@ checks run in these targets:
 
 Each own check in these targets also runs once on a bad input where it must
 fail. `make signoff` signs off the block and then the block with its spares,
-one after the other, with both antenna decks beside them (65 minutes in all
-in run 019, the two decks 35 and 31 minutes and 14 GB together).
+one after the other, with both antenna decks beside them (52 minutes in all
+in run 020, the two decks 27 and 25 minutes and 14 GB together).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars; the sign-off command
 takes the two in separate runs. A record run of the block with spares runs
 the kit's extra DRC rules, whose two longest jobs end at the drc check's
-time-out after three hours, so runs 018 and 019 recorded that configuration
+time-out after three hours, so runs 018 to 020 recorded that configuration
 with every check that gives a figure. `make extra-rules` runs
 the kit's extra DRC rules on 32 windows of the GDS with spares, where the
 sign-off command's flat run of them does not end. `make handoff` writes the
@@ -190,6 +199,11 @@ hand-off SDC back, KLayout for the GDS merge, Verilator, ImageMagick's
 `convert` for the README picture, `jq` and Python 3.
 
 ## Previous releases
+
+Release 1.5 (commit f64a0b1) repaired three faults of release 1.4's gate
+schedule and purge and was laid out again from `rtl/`, with the spare cells
+placed anew. Run 019 recorded it and signed it off with **SIGNOFF PASS** with
+the release bars (`runs/019_release_1_5.rst`).
 
 Release 1.4 (commit afd6603) repaired fifteen faults of release 1.3 found at
 the ports and was the first layout of the repaired RTL from `rtl/`, with the

@@ -804,6 +804,89 @@ proc remove_synthesis_buffers {} {
   }
 }
 
+# Tie cells at the SRAMs
+# Repair gives every SRAM input that the RTL holds constant (the BIST inputs,
+# byte masks and unused address and data bits) a tie cell of its own, about
+# 1,300 along the SRAMs' pin edges (run 020). Pins of one macro held at the
+# same level share a tie instead: at most tie_share_fanout pins that lie within
+# tie_share_span um along the edge, on the tie nearest their middle. Each
+# shared net is dont_touch, so that no later repair splits it again.
+proc tie_held_pins {macro} {
+  set held [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getBTerms] ne {}} {
+      continue
+    }
+    set tie ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tie [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$tie ne "" && $loads == 1} {
+      dict lappend held [[$tie getMaster] getName] [list [[$iterm getBBox] xCenter] $iterm $tie]
+    }
+  }
+  return $held
+}
+
+proc merge_tie_group {group} {
+  if {[llength $group] < 2} {
+    return 0
+  }
+  set keep [lindex $group [expr {[llength $group] / 2}]]
+  set net [[lindex $keep 1] getNet]
+  foreach pin $group {
+    if {$pin eq $keep} {
+      continue
+    }
+    lassign $pin x iterm tie
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old
+  }
+  $net setDoNotTouch 1
+  return [expr {[llength $group] - 1}]
+}
+
+proc share_macro_ties {} {
+  set block [ord::get_db_block]
+  set span [expr {round($::tie_share_span * [$block getDbUnitsPerMicron])}]
+  set removed 0
+  set nets 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach macro $macros {
+    dict for {master pins} [tie_held_pins $macro] {
+      set group {}
+      foreach pin [lsort -integer -index 0 $pins] {
+        if {[llength $group] == $::tie_share_fanout
+            || ($group ne {} && [lindex $pin 0] - [lindex $group 0 0] > $span)} {
+          set merged [merge_tie_group $group]
+          incr removed $merged
+          incr nets [expr {$merged > 0}]
+          set group {}
+        }
+        lappend group $pin
+      }
+      set merged [merge_tie_group $group]
+      incr removed $merged
+      incr nets [expr {$merged > 0}]
+    }
+  }
+  puts "Tie cells at the SRAMs: $removed taken out, $nets ties now shared"
+}
+
 # Reset and scan enable trees
 # The resets after their synchronizers and scan_en reach thousands of pins.
 # Left to repair, such a net gets buffers strung along its wires, up to 40
@@ -1056,6 +1139,7 @@ switch $::env(PLACE_STEP) {
     global_connect
     estimate_parasitics -placement
     repair_design
+    share_macro_ties
     write_stage repaired
 
     detailed_placement

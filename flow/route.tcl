@@ -3,9 +3,21 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # Antenna diodes at the SRAMs
-# The macros' abstracts carry no antenna values, so the router's own check
-# passes nets into them that break the rule in the GDS. Every macro input and
-# every gate that a macro drives gets a diode beside it.
+# Every macro input that logic drives, and every gate that a macro drives, gets
+# a diode beside it before global routing; the router's antenna repair then
+# works on the rest. An input held by a tie cell gets none: the tie's own
+# diffusion joins the net on Metal1, and a diode there was later given a tie
+# cell of its own by the routed repair, which left 1,262 tie cells that drove
+# only a diode (run 020).
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc place_diode {name net x y} {
   set block [ord::get_db_block]
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::antenna_cell] $name]
@@ -17,6 +29,7 @@ proc place_diode {name net x y} {
 proc protect_macro_pins {} {
   set block [ord::get_db_block]
   set count 0
+  set tied 0
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
       continue
@@ -32,6 +45,10 @@ proc protect_macro_pins {} {
       set below [expr {[$pin yCenter] < [$box yCenter]}]
       set y [expr {$below ? [$box yMin] - $halo - 4000 : [$box yMax] + $halo + 200}]
       if {[$iterm isInputSignal]} {
+        if {[tie_driven $net]} {
+          incr tied
+          continue
+        }
         place_diode antenna_macro_$count $net [$pin xCenter] $y
         incr count
         continue
@@ -45,7 +62,7 @@ proc protect_macro_pins {} {
       }
     }
   }
-  puts "Antenna diodes at the macros: $count"
+  puts "Antenna diodes at the macros: $count, and none at $tied macro inputs held by tie cells"
 }
 
 # Cells that drive nothing

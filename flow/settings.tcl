@@ -118,6 +118,12 @@ set tree_span 500.0
 set tree_stage_rc 0.25
 set tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# SRAM inputs held constant share a tie cell: at most the Liberty fanout limit
+# of 8 pins within this many um along a macro's pin edge, four bit slices of
+# the widest SRAM (11.24 um apart)
+set tie_share_fanout 8
+set tie_share_span 45.0
+
 # Port buffers
 # The transmit outputs and forwarded clocks take this cell too, two to a row in
 # a column at the core edge, so that data and clock leave through the same stage.

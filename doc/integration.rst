@@ -13,6 +13,23 @@ run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``), and
 describes release 1.1's layout. The outline, every pin and the supplies are
 those of release 1.0, so a chip floorplan made with release 1.0's LEF holds.
 
+Release 1.7
+===========
+
+Release 1.7 has the RTL of release 1.6 and is laid out again, with the
+outline, pins and supplies of release 1.0 (``make check-lef`` compares them).
+Nothing changes at the ports. The SRAM inputs that the RTL holds constant (the
+BIST inputs, byte masks and unused address and data bits) now share tie
+cells, at most eight pins of one macro within 45 um along its pin edge, and an
+SRAM input held by a tie cell gets no antenna diode. Release 1.6 had a tie cell
+on each such pin and 1,262 tie cells that drove only a diode; the block now
+has 80,517 placed cells, against 83,680. Every cell may have moved, so a chip
+that holds release 1.6 must take every view again from
+``build/spares/handoff/``. The spare cells are placed again on the new layout,
+78 clusters named ``spare_c00`` to ``spare_c77``, with the same 15 spares and 5
+tie cells each. Figures of release 1.7's own layout are in
+``runs/021_release_1_7.rst`` and the README.
+
 Release 1.6
 ===========
 

@@ -495,9 +495,10 @@ stops on any miss.
   as in the block's own constraints. The same interfaces are timed flat on
   the hand-off netlist with the hand-off SDC, the transmit side again as the
   PHY sees it. A port that the flat netlist times but the model does not, a
-  model that does not read, or a difference of more than 0.025 ns fails the
-  check. The one exception is the transmit side, where the model may read
-  less slack by the pessimism removal of the shared clock tree, which it
+  model that does not read, or a model that reads more than 0.03 ns more
+  slack or more than 0.05 ns less slack than the flat netlist fails the
+  check, at every interface and every port. The transmit side may read less
+  by the pessimism removal of the shared clock tree as well, which the model
   cannot show. The report gives the table, the tolerance and the notes for
   the chip.
 * ``scripts/check_lef.py`` holds the LEF to the routed die, to the pin edges

@@ -2,8 +2,8 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of run 020 (``tsn_bridge`` and
-``tsn_bridge_spares``, the layout of release 1.6 without and with its spare
+``signoff.csv`` holds the main figures of run 021 (``tsn_bridge`` and
+``tsn_bridge_spares``, the layout of release 1.7 without and with its spare
 cells) and of run 010 (``tsn_bridge_eco``, the ECO of release 1.2, kept for
 commit 4445c3e), written by the sign-off command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by
@@ -220,6 +220,16 @@ but the macros, fill and tap cells.
      - +0.136 (sign-off, slow, max RC)
      - 0.00
      - +0.032 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
+     - 4.71 (die)
+   * - `021 <021_release_1_7.rst>`_
+     - 3d158bf
+     - release 1.7, release 1.6's RTL laid out again with shared tie cells at the SRAMs and no diode on a tie net, with spares; record run (block: SIGNOFF PASS, 29 checks), then ``--release`` of both configurations, antenna decks, hand-off and the window run of the extra DRC rules
+     - 80,517 placed, 82,077 with 1,560 spares
+     - +0.127 (sign-off, slow, max RC)
+     - 0.00
+     - +0.065 (shift, fast)
      - 0
      - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
      - 4.71 (die)

@@ -11,40 +11,40 @@ images over APB3.
 
 ![routed layout](doc/tsn_bridge_routed.png)
 
-The picture is the routed block of release 1.6 (run 020,
-`runs/020_release_1_6.rst`), drawn by the flow's picture step and reduced by
+The picture is the routed block of release 1.7 (run 021,
+`runs/021_release_1_7.rst`), drawn by the flow's picture step and reduced by
 `make doc-picture`.
 
 ## Targets and results
 
-All figures come from run 020 (`runs/020_release_1_6.rst`), the record
-and release runs of release 1.6: their sign-off reports for the block
+All figures come from run 021 (`runs/021_release_1_7.rst`), the record
+and release runs of release 1.7: their sign-off reports for the block
 (`signoff/tsn_bridge.toml`) and for the block with spares
 (`signoff/tsn_bridge_spares.toml`), the project's own checks on the same
 routed design, the hand-off reports and the testbench logs.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| placed cells (goal of `signoff/tsn_bridge.toml`) | at most 84,000 | 83,680 (66,793 synthesized, 14,673 registers) | met |
-| placed cells | about 31,000 (plan) | 83,680, and 85,160 with the spares | over the plan's estimate, within the size bar |
-| cells added and nets rerouted by the spares (goals of `signoff/tsn_bridge_spares.toml`) | at most 2,000 and 3,000 | 1,480 (74 clusters) and 965 | met |
-| every register within 200 um of a spare of each kind | 200 um | 183.9 um farthest | met |
-| power at the workload | at most 65 mW | 63.39 mW, and 63.56 mW with the spares, typical corner | met |
+| placed cells (goal of `signoff/tsn_bridge.toml`) | at most 84,000 | 80,517 (66,793 synthesized, 14,673 registers) | met |
+| placed cells | about 31,000 (plan) | 80,517, and 82,077 with the spares | over the plan's estimate, within the size bar |
+| cells added and nets rerouted by the spares (goals of `signoff/tsn_bridge_spares.toml`) | at most 2,000 and 3,000 | 1,560 (78 clusters) and 1,029 | met |
+| every register within 200 um of a spare of each kind | 200 um | 183.8 um farthest | met |
+| power at the workload | at most 65 mW | 63.02 mW, and 63.21 mW with the spares, typical corner | met |
 | utilization at the floorplan | 53% | outline frozen at release 1.0 (52.2% then); the repaired RTL's 2.22 mm2 of synthesized cells and macros, before scan, take 48.2% of the core | met |
-| utilization after routing | 53%, -3 to +6 points | 56.6%, and 57.1% with the spares | met |
+| utilization after routing | 53%, -3 to +6 points | 56.1%, and 56.6% with the spares | met |
 | outline and pins | at most 4,710,000 um2, 2:1 east-west, pins as released | 3,067.2 x 1,534.68 um die, 4,707,170 um2, every pin equal to release 1.0's | met |
-| setup, every mode and corner | no negative slack | +0.136 ns (func, slow, max RC), with and without spares | met |
-| hold, every mode and corner | no negative slack | +0.032 ns (shift, fast, min RC), with and without spares | met |
+| setup, every mode and corner | no negative slack | +0.127 ns (func, slow, max RC), with and without spares | met |
+| hold, every mode and corner | no negative slack | +0.065 ns (shift, fast, min RC), with and without spares | met |
 | cut-through latency | at most 40 cycles | 36.23 cycles in the workload, 36.50 at most over all runs | met |
 | cut-through jitter | at most 1 cycle | 0.55 in the workload, 1.00 at most over all runs | met |
 | frame interval at line rate, port A and port B | at most 84 cycles | 84.00 cycles | met |
 | residence time | within 8 ns of SFD to SFD | -3.75 to +3.95 ns over 48 frames of the repairs run | met |
 | same bench on the final netlist | pass | all 12 bench runs pass on the final netlist from four start states (sign-off gatesim) | met |
-| clk_core insertion / skew | 2.7 ns / 0.6 ns | 2.020 / 0.317 ns slow, 0.886 / 0.146 ns fast | met |
-| rx clock insertion at the capture flops, port A / B | 1.0 ns | 0.659 / 0.661 ns slow, 0.269 / 0.267 ns fast | met |
-| rx capture skew, port A / B | 0.15 ns | 0.001 / 0.001 ns slow, 0.000 / 0.000 ns fast | met |
-| tx data-to-clock skew at the pins, port A / B | within +-0.6 ns | +0.047 to +0.224 / +0.016 to +0.217 ns slow, +0.018 to +0.087 / +0.009 to +0.085 ns fast | met |
-| static IR drop | 2.5% per rail, 1.0% the block's share | 0.06% (0.74 mV), fed at the TopMetal1 pins | met |
+| clk_core insertion / skew | 2.7 ns / 0.6 ns | 1.943 / 0.441 ns slow, 0.829 / 0.156 ns fast | met |
+| rx clock insertion at the capture flops, port A / B | 1.0 ns | 0.671 / 0.660 ns slow, 0.273 / 0.267 ns fast | met |
+| rx capture skew, port A / B | 0.15 ns | 0.000 / 0.000 ns slow, 0.000 / 0.001 ns fast | met |
+| tx data-to-clock skew at the pins, port A / B | within +-0.6 ns | +0.059 to +0.233 / +0.038 to +0.235 ns slow, +0.021 to +0.090 / +0.016 to +0.091 ns fast | met |
+| static IR drop | 2.5% per rail, 1.0% the block's share | 0.06% (0.69 mV), fed at the TopMetal1 pins | met |
 | DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); the kit's extra rules: 0 markers in the cores of all 32 windows of `make extra-rules` | met for the main rules and in the window run; the sign-off command's own extra-rule run open ('tool:' row, below) |
 | antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either, on the GDS with spares | met |
 | coverage | 90% of lines and branches | 98.2% lines, 97.7% branches | met |
@@ -56,31 +56,32 @@ sign-off command records, and the ppm runs, whose rx clocks drift against
 clk_core, reach 36.50 cycles and a spread of 1.00. The clock and PHY figures
 come from the project's clock report and `doc/phy_timing.rst`.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 repairs two faults of release 1.5 and lays the repaired RTL out
-again from `rtl/`, with the spare cells placed anew. With a gate list of short
-entries whose gates differ from queue to queue, the eight look-ahead scanners
-of a port want more reads than the single-port list memory gives, so a window
-opened with a time left that was only a lower bound: no frame of the queue was
-sent while the list ran, and a head that fits no window was never dropped.
-Reads now go first to the scanners of queues that hold frames, and the highest
-of them gets a lead scanner whose reads go back to back. A GCL access in the
-hold before a list start ended with pslverr at increments of 6 ns and less;
-the hold is now bounded and the register bank waits longer. A list change
-also begins the purge's watch again at S. `runs/020_release_1_6.rst` gives
-each fault's cause and repair, and the bench's `repairs` run holds scenarios
-for them (cases 19 to 25), each seen to fail on release 1.5's RTL or on a
-copy with the repair taken out. `doc/interface.rst` states the rules that
-changed at the ports.
+Release 1.7 keeps the RTL of release 1.6 and lays it out again from `rtl/`,
+with the spare cells placed anew. Nothing changes at the ports. In release
+1.6's routed block, 1,262 tie cells drove nothing but an antenna diode, and
+each SRAM input that the RTL holds constant (BIST inputs, byte masks, unused
+address and data bits) had a tie cell of its own. Such inputs now share a tie
+cell, at most eight pins of one macro within 45 um along its pin edge, and an
+SRAM input held by a tie cell gets no diode: the block has 80,517 placed
+cells, against 83,680, with 256 tie cells and 1,234 diodes in place of 2,609
+and 2,496 (`runs/021_release_1_7.rst`). The hand-off's check of the timing
+models now lets a model read up to 0.05 ns less slack than the flat netlist
+(and up to 0.03 ns more, as before), since psel's hold at the slow corner
+reads 0.041 ns less in the model on this layout.
 
-A first repair, which timed every window and kept each queue's longest one,
-passed the same scenarios but needed 90,795 placed cells, over the locked
-goal of 84,000, and was not merged. Setup repair in the layout now swaps no
-pins, so it rebuilds no cones of logic, which had added up to 2,600 cells to
-layouts of slightly changed netlists (run 020).
+Release 1.6 (commit db29332, run 020, `runs/020_release_1_6.rst`) repaired two
+faults of release 1.5. With a gate list of short entries whose gates differ
+from queue to queue, reads of the list memory now go first to the look-ahead
+scanners of queues that hold frames, and the highest of them gets a lead
+scanner whose reads go back to back; a GCL access in the hold before a list
+start no longer ends with pslverr; and a list change begins the purge's watch
+again at S. `doc/interface.rst` states the rules at the ports. A first repair,
+which timed every window and kept each queue's longest one, needed 90,795
+placed cells, over the locked goal of 84,000, and was not merged.
 
-Open after release 1.6 (`doc/design_review.rst`, rows L1, L2, L5 and L8):
+Open after release 1.7 (`doc/design_review.rst`, rows L1, L2, L5 and L8):
 
 * A window of many entries that opens shortly after short windows of the same
   queue can still open with a time left that is only a lower bound, and then
@@ -96,35 +97,42 @@ Open after release 1.6 (`doc/design_review.rst`, rows L1, L2, L5 and L8):
   scanner although the gate stays open at the pins.
 * Below 0.32 ns a cycle the hold of GCL accesses can end before S.
 
-Release 1.6 is commit db29332. Its figures were recorded first, in a run of
-their own (run 020): `make signoff-block SIGNOFF_FLAGS="--record -j 6"` ended
+The first two need the time left of every window before it opens. With one
+port on each list memory that takes stored window lengths for each queue.
+The design that timed each queue's longest window synthesizes to 72,508 cells
+against release 1.6's 66,793, and a trial layout of it with release 1.7's
+flow gave 87,042 placed cells, over the locked goal of 84,000 (run 021).
+
+Release 1.7 is commit 3d158bf. Its figures were recorded first, in a run of
+their own (run 021): `make signoff-block SIGNOFF_FLAGS="--record -j 6"` ended
 **SIGNOFF PASS** on `signoff/tsn_bridge.toml` (29 checks), and the record of
 the block with spares ran every check that gives a figure (16 checks passed,
 goals met), since the spares configuration keeps the kit's extra DRC rules
-on, which the sign-off command cannot finish on this block. Then
+on, whose run takes over two hours (below). Then
 `make signoff SIGNOFF_FLAGS="--release -j 6"` from a clean checkout beside
 the locked files, with an empty build folder, ended **SIGNOFF PASS** on both
 configurations with the release bars: `signoff/tsn_bridge.toml` with 30
 checks and `signoff/tsn_bridge_spares.toml` with 31, every goal met and every
-recorded figure within its bound of `runs/signoff.csv`, in 52 minutes. The
+recorded figure within its bound of `runs/signoff.csv`, in 51 minutes. The
 kit's antenna deck and its stricter form found no marker on the GDS with
-spares. `make handoff` and `make handoff-negative` exited 0, and `make
-extra-rules` found no marker in the core of any of its 32 windows (62 minutes
-with four windows at once); both ran on the working build, whose routed DEFs
-have the SHA-256 of the release run's. The hand-off views are in
-`build/spares/handoff/`, and `doc/integration.rst` says which of them a chip
-must take. Later commits add only the run record, the README, the pictures
-and `doc/phy_timing.rst` of the new layout, and one sentence of the
-interface's drop rule that points to the look-ahead condition.
+spares. `make handoff` and `make handoff-negative` exited 0 at commit
+5018334, and `make extra-rules` found no marker in the core of any of its 32
+windows (56 minutes with four windows at once); both ran on the working
+build, whose routed DEFs have the SHA-256 of the release run's. The hand-off
+views are in `build/spares/handoff/`, and `doc/integration.rst` says which of
+them a chip must take. Later commits add the hand-off bound, the run record,
+the README, the pictures and `doc/phy_timing.rst` of the new layout.
 
-The sign-off command cannot run the kit's extra DRC rules to their end on
-this block. In run 019 it ran them again on release 1.4's GDS: three of its
-four jobs ended within 33 minutes, and the one that runs the kit's extra
-deck flat on one core had not ended at the drc check's time-out of 180
-minutes (on release 1.3, in runs 014 and 017, two jobs had not ended after
-more than four hours, because each cell row's Activ merges into one polygon
-the width of the core). `signoff/pending` holds that item,
-`tsn_bridge_spares:drc:run`, as the command's own limit, and a release
+Until run 021 the sign-off command did not run the kit's extra DRC rules to
+their end on this block: in run 019, on release 1.4's GDS, the job that runs
+the kit's extra deck flat on one core had not ended at the drc check's
+time-out of 180 minutes, and in runs 014 and 017, on release 1.3, two jobs
+had not ended after more than four hours. `signoff/pending` holds that item,
+`tsn_bridge_spares:drc:run`, as the command's own limit. Tried again in run
+021 on release 1.6's GDS with spares, the same command (signoff 1.6d) ran
+them in nine jobs and passed in 139 minutes, its longest job ending after 134
+minutes, and noted that nothing fails under the row; its run on release 1.7's
+GDS decides whether the row goes (`runs/021_release_1_7.rst`). A release
 leaves the extra rules out above 10,000 cells. The smallest own check stands
 in: `make extra-rules` runs the same deck, unchanged, on 32 windows of the
 GDS with a 30 um border, and fails on any marker in a window's core, and on
@@ -133,9 +141,9 @@ gate whose Activ ends 0.10 um past it) fails on Act.c.
 
 ![spare-cell clusters](doc/tsn_bridge_spares.png)
 
-The picture shows the whole block with the 74 spare-cell clusters circled
+The picture shows the whole block with the 78 spare-cell clusters circled
 and numbered, drawn by `make doc-spares-picture` from the working build,
-whose routed DEF equals run 020's release run.
+whose routed DEF equals run 021's release run.
 
 ## Building and testing
 
@@ -166,13 +174,13 @@ checks run in these targets:
 
 Each own check in these targets also runs once on a bad input where it must
 fail. `make signoff` signs off the block and then the block with its spares,
-one after the other, with both antenna decks beside them (52 minutes in all
-in run 020, the two decks 27 and 25 minutes and 14 GB together).
+one after the other, with both antenna decks beside them (51 minutes in all
+in run 021, the two decks 23 and 21 minutes and 15 GB together).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars; the sign-off command
 takes the two in separate runs. A record run of the block with spares runs
 the kit's extra DRC rules, whose two longest jobs end at the drc check's
-time-out after three hours, so runs 018 to 020 recorded that configuration
+time-out after three hours, so runs 018 to 021 recorded that configuration
 with every check that gives a figure. `make extra-rules` runs
 the kit's extra DRC rules on 32 windows of the GDS with spares, where the
 sign-off command's flat run of them does not end. `make handoff` writes the

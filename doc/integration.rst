@@ -531,10 +531,10 @@ or were not run at this size, and the chip must cover them.
 * The kit's density rules were not run, and the block has no metal fill, so
   density must be met with the chip's fill over the block.
 * The sign-off command runs the kit's extra DRC rules (``sg13g2_maximal.drc``)
-  as six flat jobs on one core each, and on this block two of them, the
-  front-end extra rules and LU.c with LU.c1, do not end within its time-out
-  (``signoff/pending`` holds that as the command's own limit; runs 014 and
-  017). The other four jobs and the main rules found nothing. The project's
+  as flat jobs on one core each. On release 1.3 two of them, the front-end
+  extra rules and LU.c with LU.c1, did not end within its time-out (runs 014
+  and 017); in run 021 all of them ended and passed on the GDS with spares of
+  release 1.6 (139 minutes) and of release 1.7 (147 minutes). The project's
   window run of the same deck (``make extra-rules``: 32 windows with a 30 um
   border, each on one core) ran all 272 of its rules on release 1.3's GDS
   and found no marker in any window's core (run 016). A window cuts the

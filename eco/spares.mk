@@ -155,8 +155,8 @@ antenna-decks-negative: $(ANTENNA_DIR)/strict.drc
 	  && grep "^FAIL strict Ant.b_Metal2 ratio .* on jumped$$" $(ANTENNA_BAD)/report.log
 
 # The kit's deck of extra DRC rules, run by the project on windows of the
-# spares' GDS, where two of the sign-off's six extra-rule jobs do not end within
-# its time-out (signoff/pending). Each window runs the kit's deck unchanged,
+# spares' GDS, in about an hour where the sign-off's flat run of them took two
+# and a half hours in run 021. Each window runs the kit's deck unchanged,
 # flat on one core, with a 30 um border; the report fails on any marker in a
 # window's core. A gate whose Activ ends 0.10 um past it must fail on Act.c
 # alone, the same gate with 0.30 um must pass, and with a MIM box beside it

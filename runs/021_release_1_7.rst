@@ -200,7 +200,18 @@ spares from run 020's release build: ``signoff run
 signoff/tsn_bridge_spares.toml --only drc -j 4`` passed (3 of 3 items) in
 8,346 s, its longest job ending after 134 minutes, under the check's
 time-out, and it noted that nothing failed under the pending row. The same
-run on release 1.7's GDS is in the section below.
+run on release 1.7's GDS with spares, from the working build with ``-j 6``,
+passed too (3 of 3 items, 8,830 s, the longest job ending after about 147
+minutes), with the same note:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8830 s
+           note: nothing fails under the pending row tsn_bridge_spares:drc:run in signoff 1.6d: remove the row if its fault is mended
+
+The row is removed from ``signoff/pending``. The record of the spares
+configuration in this run still left the drc check out, as above, and the
+drc check ran in a run of its own.
 
 A trial layout of the first repair of release 1.6 (the design that timed
 each queue's longest window, 72,508 synthesized cells), with release 1.7's

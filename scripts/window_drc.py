@@ -3,8 +3,8 @@
 
 The kit's deck of extra rules (sg13g2_maximal.drc) runs flat on one core. On
 this block each row's Activ merges into one polygon the width of the die,
-and some of the deck's checks slow down with that length, so that two of
-the sign-off's six extra-rule jobs do not end within its time-out. This
+and some of the deck's checks slow down with that length, so that the
+sign-off's flat run of them takes over two hours (run 021). This
 script cuts the GDS into windows, each with a border wider than the reach of
 any rule of the deck that judges a layer drawn here, runs the kit's deck
 unchanged on each window in a process of its own, and keeps each marker

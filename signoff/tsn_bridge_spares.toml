@@ -1,15 +1,10 @@
 include = "signoff/tsn_bridge.limits.toml"
 design = "design.json"
 
-# The sign-off command runs the kit's extra DRC rules in four jobs on this
-# block's GDS. The one that runs sg13g2_maximal.drc flat on one core does not
-# end within the drc check's time-out for a large IHP cell (3 hours), as run
-# 019 showed again, and in run 014 two jobs had not ended after more than four
-# hours, so a longer time-out would only make the record run outlast a
-# session. The time-out stays as the sign-off command sets it, the record
-# run's drc check fails on it, and signoff/pending holds that item as the
-# command's own limit; the project's window run of the kit's deck (make
-# extra-rules) stands in for those rules.
+# The sign-off command runs the kit's extra DRC rules in nine jobs on this
+# block's GDS. In run 021 they ended within the drc check's time-out on
+# release 1.7's GDS, the longest after about 147 minutes, so a record run of
+# this configuration with every check takes about two and a half hours.
 
 # The block with its spare cells: the routed block's netlist, and the layout
 # that the spare-cell stage writes

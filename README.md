@@ -45,7 +45,7 @@ routed design, the hand-off reports and the testbench logs.
 | rx capture skew, port A / B | 0.15 ns | 0.000 / 0.000 ns slow, 0.000 / 0.001 ns fast | met |
 | tx data-to-clock skew at the pins, port A / B | within +-0.6 ns | +0.059 to +0.233 / +0.038 to +0.235 ns slow, +0.021 to +0.090 / +0.016 to +0.091 ns fast | met |
 | static IR drop | 2.5% per rail, 1.0% the block's share | 0.06% (0.69 mV), fed at the TopMetal1 pins | met |
-| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); the kit's extra rules: 0 markers in the cores of all 32 windows of `make extra-rules` | met for the main rules and in the window run; the sign-off command's own extra-rule run open ('tool:' row, below) |
+| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); the kit's extra rules: 0 markers in the cores of all 32 windows of `make extra-rules` | met; the sign-off command's run of the kit's extra rules passed in run 021 |
 | antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either, on the GDS with spares | met |
 | coverage | 90% of lines and branches | 98.2% lines, 97.7% branches | met |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | met |
@@ -127,14 +127,14 @@ Until run 021 the sign-off command did not run the kit's extra DRC rules to
 their end on this block: in run 019, on release 1.4's GDS, the job that runs
 the kit's extra deck flat on one core had not ended at the drc check's
 time-out of 180 minutes, and in runs 014 and 017, on release 1.3, two jobs
-had not ended after more than four hours. `signoff/pending` holds that item,
-`tsn_bridge_spares:drc:run`, as the command's own limit. Tried again in run
-021 on release 1.6's GDS with spares, the same command (signoff 1.6d) ran
-them in nine jobs and passed in 139 minutes, its longest job ending after 134
-minutes, and noted that nothing fails under the row; its run on release 1.7's
-GDS decides whether the row goes (`runs/021_release_1_7.rst`). A release
-leaves the extra rules out above 10,000 cells. The smallest own check stands
-in: `make extra-rules` runs the same deck, unchanged, on 32 windows of the
+had not ended after more than four hours, so `signoff/pending` held that
+item, `tsn_bridge_spares:drc:run`, as the command's own limit. Tried again in
+run 021, the same command (signoff 1.6d) ran them in nine jobs and passed,
+on release 1.6's GDS with spares in 139 minutes and on release 1.7's in 147
+(`signoff run signoff/tsn_bridge_spares.toml --only drc`), noting each time
+that nothing failed under the row, and the row is removed. A release
+leaves the extra rules out above 10,000 cells. The project's own check stays
+beside it: `make extra-rules` runs the same deck, unchanged, on 32 windows of the
 GDS with a 30 um border, and fails on any marker in a window's core, and on
 shapes on the layers whose rules reach beyond the border. Its bad input (a
 gate whose Activ ends 0.10 um past it) fails on Act.c.
@@ -179,11 +179,11 @@ in run 021, the two decks 23 and 21 minutes and 15 GB together).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars; the sign-off command
 takes the two in separate runs. A record run of the block with spares runs
-the kit's extra DRC rules, whose two longest jobs end at the drc check's
-time-out after three hours, so runs 018 to 021 recorded that configuration
-with every check that gives a figure. `make extra-rules` runs
-the kit's extra DRC rules on 32 windows of the GDS with spares, where the
-sign-off command's flat run of them does not end. `make handoff` writes the
+the kit's extra DRC rules, which took about two and a half hours in run 021,
+so runs 018 to 021 recorded that configuration with every check that gives a
+figure, and run 021 ran its drc check on its own. `make extra-rules` runs
+the kit's extra DRC rules on 32 windows of the GDS with spares in about an
+hour. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty for each corner, netlists, SPEF, SDC of each
 mode, and the timing views of both PHY interfaces) of the block
 (`build/handoff/`) and of the block with spares (`build/spares/handoff/`,

@@ -73,3 +73,23 @@ memory-pins-test-negative:
 	  test $$status -eq 1 && grep -q "^FAIL: memory pins changed [0-9]* times at a reset assertion" \
 	    $(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)/run.log \
 	    || { echo "$(MEMORY_PINS_CASE): the test did not fail as it must (exit $$status)"; exit 1; }
+
+# the bench's ldi run on the rewrite unit with one fault
+BENCH_NEGATIVE_WORK := $(TESTS_DIR)/bench_negative
+BENCH_NEGATIVE_CASE := prefetch_count_kept
+
+.PHONY: bench-negative
+
+# The rewrite unit that keeps its count of words read ahead when an exchange frame ends must fail
+# the ldi run on the first frame after the runts (exit 1, not a build error).
+bench-negative:
+	mkdir -p $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)
+	sed -f tests/cases/$(BENCH_NEGATIVE_CASE).sed rtl/rewrite_unit.sv > $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)/rewrite_unit.sv
+	! cmp -s rtl/rewrite_unit.sv $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)/rewrite_unit.sv
+	$(SIM) -f tb/files.f $(filter-out %/rewrite_unit.sv,$(RTL)) $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)/rewrite_unit.sv \
+	  --top tsn_bridge_tb +test=ldi > $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)/run.log 2>&1; \
+	  status=$$?; \
+	  grep -h "BENCH FAIL" $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)/run.log; \
+	  test $$status -eq 1 && grep -q "BENCH FAIL ldi: .* slot words match no allowed outbound bank" \
+	    $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)/run.log \
+	    || { echo "$(BENCH_NEGATIVE_CASE): the ldi run did not fail as it must (exit $$status)"; exit 1; }

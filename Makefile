@@ -30,7 +30,7 @@ all: spares
 # what every landing must pass
 test: check-tools bench-signoff synth equivalence place equivalence-placed early checks \
   counter-test counter-test-negative unchanged-registers-test unchanged-registers-test-negative \
-  memory-pins-test memory-pins-test-negative \
+  memory-pins-test memory-pins-test-negative bench-negative \
   spare-distance spare-distance-negative
 
 bench-signoff:

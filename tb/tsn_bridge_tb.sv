@@ -1970,6 +1970,19 @@ module tsn_bridge_tb;
       void'(send(exchange_frame(1), PATH_CUT));
     end
     drain(20);
+
+    // runts of each exchange stream that end before or inside their slot: the words read ahead for
+    // them are never sent. After a new outbound image, the next frames must carry only its words.
+    for (int i = 0; i < 2; i++)
+      for (int p = 0; p < 2; p++)
+        void'(send(new_frame(p, p ? DA_EXCHANGE_B : DA_EXCHANGE_A, 1, 6, VID_EXCHANGE, i ? 28 : 24), PATH_CUT));
+    drain(20);
+    write_out_image(4);
+    for (int i = 0; i < 2; i++) begin
+      void'(send(exchange_frame(0), PATH_CUT));
+      void'(send(exchange_frame(1), PATH_CUT));
+    end
+    drain(20);
     check_inbound_fronts();
   endtask
 

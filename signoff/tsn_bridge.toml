@@ -29,9 +29,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 figure = "power_mw"
 max = 65.0
 
+# release 1.8: room for the stored window lengths that an exact time left
+# before each gate closes needs (requirement 6; a trial layout of release
+# 1.7 with them had 87,042 placed cells)
 [[goal]]
 figure = "placed_cells"
-max = 84000
+max = 90000
 
 [[mutants.keep]]
 module = "clock_gate"

@@ -1,4 +1,4 @@
-  // repaired faults: cases 4 5 7 10 11 17 18 22 23 24 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 4 5 7 10 11 17 18 22 23 24 26 27 28 29 (tasks repair_case_N, called by run_repairs)
 
   // cycle starts of a port after a core cycle must follow pulse + k * cycle_ns / 8 within one cycle
   task automatic expect_cycle_grid(string what, int port, longint after, int count, longint cycle_ns);
@@ -739,4 +739,427 @@
       if (!f[i].seen)
         bench_error($sformatf("frame %0d of 64 bytes never left with two windows of 96 byte times", f[i].frame.id));
     stop_short_list();
+  endtask
+
+  // Window of a queue at the pins that is open at a cycle or opens next, as [open, close) in
+  // cycles, from the gate model of an egress. open is -1 if there is none in the next three
+  // cycles of the list, and close is -1 if the gate does not close in that time.
+  function automatic void window_from(int port, int queue, longint from, output longint open, output longint close);
+    tsn_gate_model m;
+    longint elapsed;
+    longint lap;
+    longint run_start;
+    m = gate_model[port];
+    open = -1;
+    close = -1;
+    if (!m.running || m.last_start < 0 || from < m.last_start)
+      return;
+    elapsed = (from - m.last_start) * 8;
+    lap = elapsed - elapsed % m.cycle_ns;
+    if (lap > 0)
+      lap -= m.cycle_ns;
+    run_start = -1;
+    for (int k = 0; k < 5; k++) begin
+      longint start;
+      longint lap_end;
+      start = lap + k * m.cycle_ns;
+      lap_end = start + m.cycle_ns;
+      foreach (m.gates[i]) begin
+        longint stop;
+        stop = start + m.interval[i];
+        if (i == m.gates.size() - 1 || stop > lap_end)
+          stop = lap_end;
+        if (stop <= start)
+          continue;
+        if (m.gates[i][queue]) begin
+          if (run_start < 0)
+            run_start = start;
+        end else begin
+          if (run_start >= 0 && start > elapsed) begin
+            open = m.last_start + (run_start + 7) / 8;
+            close = m.last_start + (start + 7) / 8;
+            return;
+          end
+          run_start = -1;
+        end
+        start = stop;
+      end
+    end
+    if (run_start >= 0)
+      open = m.last_start + (run_start + 7) / 8;
+  endfunction
+
+  // first cycle from a given one at which a queue stays open for the given number of cycles at
+  // the pins, or -1 if the gate model has none
+  function automatic longint first_fit(int port, int queue, longint from, longint need);
+    longint open;
+    longint close;
+    longint at;
+    at = from;
+    for (int w = 0; w < 64; w++) begin
+      window_from(port, queue, at, open, close);
+      if (open < 0)
+        return -1;
+      if (open > at)
+        at = open;
+      if (close < 0 || close - at >= need)
+        return at;
+      at = close;
+    end
+    return -1;
+  endfunction
+
+  // Stored frames of one queue, in the order sent, on an egress that carries nothing else. Each
+  // leaves in the first window that holds 8 + length + 9 byte times once it is stored whole and
+  // the one ahead has left, within the given slack in cycles.
+  task automatic expect_first_fit(string what, tsn_expect sent[$], int slack);
+    longint line_free;
+    line_free = -1;
+    foreach (sent[i]) begin
+      tsn_expect e;
+      longint ready;
+      longint due;
+      e = sent[i];
+      if (!e.seen) begin
+        bench_error($sformatf("%s: frame %0d of %0d bytes never left egress %s while the list ran", what, e.frame.id,
+                              e.frame.data.size(), e.egress ? "B" : "A"));
+        continue;
+      end
+      ready = rx_end_cycle(e);
+      if (line_free > ready)
+        ready = line_free;
+      due = first_fit(e.egress, e.cls.queue, ready + slack, 8 + e.frame.data.size() + STORED_LEAD_BYTES);
+      $display("%s: frame %0d of %0d bytes ready at cycle %0d, due by %0d, out at %0d", what, e.frame.id,
+               e.frame.data.size(), ready, due, e.cycle_tx);
+      if (due >= 0 && e.cycle_tx > due + slack)
+        bench_error($sformatf("%s: frame %0d of %0d bytes left egress %s %0d cycles after a window that held it opened",
+                              what, e.frame.id, e.frame.data.size(), e.egress ? "B" : "A", e.cycle_tx - due));
+      line_free = e.cycle_tx + 8 + e.out_length + 12;
+    end
+  endtask
+
+  // Frames of 200 to 1,200 bytes of one PCP from port A, each followed by 1.5 times its length of
+  // idle, over the given number of cycles of a list on egress B that starts 3 us ahead
+  task automatic long_entry_traffic(string what, bit [7:0] gates[$], longint interval[$], longint cycle, int pcp,
+                                    int laps);
+    tsn_expect sent[$];
+    int length[$];
+    longint unsigned now;
+    longint issued;
+    longint pulse;
+    longint first;
+    longint stop;
+    int draws;
+    int gap;
+    read_time(now);
+    issued = core_cycle;
+    load_gate_list(1, gates, interval, cycle, now + 3000, 8'hFF);
+    start_gate_model(1, gates, interval, cycle);
+    wait_config_done(1);
+    pulse = first_pulse_after(1, issued);
+    if (pulse < 0)
+      wait_cycle_start(1, pulse);
+    first = core_cycle + 1;
+    stop = pulse + laps * cycle / 8;
+
+    // Lengths are drawn again until, in every window of the queue that closes before the stop,
+    // one frame is stored whole with 400 byte times or more left but too few for it, so that it
+    // waits across the closing. A stored frame starts about 20 cycles after its last byte.
+    for (draws = 1; draws <= 20_000; draws++) begin
+      longint at;
+      longint open;
+      longint close;
+      longint end_rx [$];
+      bit held;
+      length = {};
+      end_rx = {};
+      at = first;
+      while (at < stop) begin
+        length.push_back(200 + random_below(1001));
+        end_rx.push_back(at + 8 + length[$]);
+        at += 8 + length[$] + length[$] * 3 / 2;
+      end
+      held = 1;
+      window_from(1, pcp, first, open, close);
+      while (held && close >= 0 && close < stop) begin
+        held = 0;
+        foreach (end_rx[i]) begin
+          longint left;
+          left = close - end_rx[i] - 20;
+          if (left >= 400 && left < 8 + length[i] + STORED_LEAD_BYTES - 20)
+            held = 1;
+        end
+        window_from(1, pcp, close, open, close);
+      end
+      if (held)
+        break;
+    end
+    if (draws > 20_000)
+      bench_error($sformatf("%s: no draw of lengths leaves a frame waiting across every closing", what));
+    $display("%s: %0d frames from cycle %0d, drawn %0d times", what, length.size(), first, draws);
+
+    gate_checks = 1;
+    gap = 12;
+    foreach (length[i]) begin
+      tsn_frame f;
+      f = new_frame(0, DA_TRANSIENT, 1, 3'(pcp), 12'd7, length[i]);
+      f.gap = gap;
+      gap = length[i] * 3 / 2;
+      sent.push_back(send(f));
+      wait_rx_idle(0);
+    end
+    drain(real'(cycle) / 1000.0 + 20.0);
+    gate_checks = 0;
+    expect_first_fit(what, sent, 40);
+    stop_short_list();
+  endtask
+
+  // Queue 0 closed for 20 us, open for 50 us and closed for 10 us, then queue 2 open in entries
+  // 1 to 3 and 5 of a 92,258-ns cycle
+  task automatic repair_case_26();
+    bit [7:0] gates[$];
+    longint interval[$];
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+
+    gates = '{8'hFE, 8'hFF, 8'hFE};
+    interval = '{20_000, 50_000, 10_000};
+    long_entry_traffic("queue 0 open for 50 us", gates, interval, 80_000, 0, 4);
+
+    gates = '{8'hC3, 8'hFD, 8'hC4, 8'hD4, 8'hA1, 8'hFF};
+    interval = '{16_028, 19_978, 15_155, 19_910, 6_783, 14_000};
+    long_entry_traffic("queue 2 open in entries 1 to 3 and 5", gates, interval, 92_258, 2, 2);
+  endtask
+
+  // 48 entries of 64 ns on egress B. Queue 0 is open in entry 0, entries 2 and 3, and entries 5
+  // to 44 (320 byte times), queue 5 in entries 45 to 11 across the wrap (120 byte times).
+  task automatic start_forty_entry_window(output longint pulse);
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint issued;
+    gates = '{8'h35, 8'hFA, 8'h61, 8'h37, 8'hAC, 8'h63, 8'hF9, 8'hBF, 8'h65, 8'hAB, 8'h31, 8'hA7, 8'hDD, 8'h53,
+              8'h89, 8'h0F, 8'h95, 8'h1B, 8'hC1, 8'h57, 8'h0D, 8'h83, 8'h59, 8'hDF, 8'hC5, 8'h4B, 8'h91, 8'h07,
+              8'h9D, 8'hD3, 8'h49, 8'h8F, 8'hD5, 8'h9B, 8'h01, 8'hD7, 8'h4D, 8'h03, 8'h99, 8'h5F, 8'h85, 8'hCB,
+              8'h51, 8'hC7, 8'h1D, 8'hB2, 8'hE8, 8'h6E};
+    foreach (gates[i])
+      interval.push_back(64);
+    read_time(now);
+    issued = core_cycle;
+    load_gate_list(1, gates, interval, 3072, now + 3000, 8'hFF);
+    start_gate_model(1, gates, interval, 3072);
+    wait_config_done(1);
+    pulse = first_pulse_after(1, issued);
+    if (pulse < 0)
+      wait_cycle_start(1, pulse);
+    gate_checks = 1;
+  endtask
+
+  // Four 290-byte frames of queue 0 need 307 byte times each and fit only the window of 40
+  // entries, one a cycle.
+  task automatic repair_case_27();
+    tsn_expect sent[$];
+    longint pulse;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    start_forty_entry_window(pulse);
+
+    for (int i = 0; i < 4; i++) begin
+      tsn_frame f;
+      f = new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 290);
+      f.gap = 100 + random_below(301);
+      sent.push_back(send(f));
+    end
+    wait_rx_idle(0);
+    wait_cycles(8 * 384);
+    gate_checks = 0;
+    expect_first_fit("window of 40 entries after one of two", sent, 40);
+    stop_short_list();
+    drain(20);
+  endtask
+
+  // A 320-byte head of queue 0 that no window holds (337 byte times), 60 frames of 64 bytes
+  // behind it, and 200 us later 20 frames of queue 5
+  task automatic repair_case_28();
+    tsn_expect held;
+    tsn_expect behind[$];
+    tsn_expect later[$];
+    longint pulse;
+    longint watch_from;
+    longint dropped_at;
+    longint opened;
+    longint window[$];
+    int count[$];
+    realtime give_up;
+    bit [31:0] value;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    start_forty_entry_window(pulse);
+
+    held = send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 320));
+    for (int i = 0; i < 60; i++)
+      behind.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 64)));
+    if (held.fate != FATE_DROP)
+      bench_error("the model does not drop the 320-byte frame of queue 0");
+
+    // dropped after the second cycle start once it is stored whole, one cycle of slack
+    while (!held.frame.sent)
+      @(negedge clk_core);
+    watch_from = rx_end_cycle(held) + 16;
+    dropped_at = -1;
+    give_up = $realtime + 100_000.0;
+    while (dropped_at < 0) begin
+      int starts;
+      starts = 0;
+      for (int i = 0; i < cycle_start_cycle[1].size(); i++)
+        if (cycle_start_cycle[1][i] > watch_from)
+          starts++;
+      reg_read(REG_DROPS + 16'h4, value);
+      if (value != 0) begin
+        dropped_at = core_cycle;
+        $display("320-byte head of queue 0 stored at cycle %0d, dropped by cycle %0d, after %0d cycle starts",
+                 rx_end_cycle(held), dropped_at, starts);
+      end else if (starts >= 3 || $realtime > give_up) begin
+        bench_error($sformatf("the 320-byte head of queue 0 was not dropped by the third cycle start after it was stored (DROPS_B %0d)",
+                              value));
+        break;
+      end
+    end
+
+    // three 64-byte frames in each window of 40 entries, fewer only in the first and the last
+    wait_rx_idle(0);
+    wait_ns(200_000);
+    foreach (behind[i]) begin
+      if (!behind[i].seen) begin
+        bench_error($sformatf("frame %0d of 64 bytes never left egress B behind the 320-byte head", behind[i].frame.id));
+        break;
+      end
+      opened = last_pulse_before(1, behind[i].cycle_tx);
+      if (window.size() > 0 && window[$] == opened)
+        count[$]++;
+      else begin
+        window.push_back(opened);
+        count.push_back(1);
+      end
+    end
+    foreach (window[k]) begin
+      if (k > 0 && first_pulse_after(1, window[k - 1]) != window[k])
+        bench_error($sformatf("no frame of 64 bytes in the window of 40 entries after the cycle start at %0d",
+                              first_pulse_after(1, window[k - 1])));
+      if (k > 0 && k < window.size() - 1 && count[k] != 3)
+        bench_error($sformatf("%0d frames of 64 bytes in the window of 40 entries after the cycle start at %0d, expected 3",
+                              count[k], window[k]));
+    end
+    if (behind[$].seen) begin
+      $display("last of 60 frames of 64 bytes left %0.1f us after the 320-byte head arrived",
+               (behind[$].t_tx - held.frame.t_rx) / 1000.0);
+      if (behind[$].t_tx - held.frame.t_rx > 100_000.0)
+        bench_error($sformatf("the last of 60 frames of 64 bytes left %0.1f us after the 320-byte head arrived",
+                              (behind[$].t_tx - held.frame.t_rx) / 1000.0));
+    end
+
+    for (int i = 0; i < 20; i++) begin
+      tsn_frame f;
+      f = new_frame(0, DA_TRANSIENT, 1, 5, 12'd7, 64);
+      f.gap = 300;
+      later.push_back(send(f));
+    end
+    wait_rx_idle(0);
+    wait_cycles(2 * 384);
+    gate_checks = 0;
+    expect_first_fit("queue 5 after the drop", later, 40);
+    if (held.seen)
+      bench_error($sformatf("frame %0d of 320 bytes left egress B, no window holds it", held.frame.id));
+    reg_expect(REG_DROPS + 16'h4, 1, '1, "(DROPS_B)");
+    stop_short_list();
+    drain(60);
+  endtask
+
+  // Queues 0 to 6 open in turn for 11 entries of 64 ns on egress B, then queue 7 alone for 17
+  task automatic start_staggered_windows(output longint pulse);
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint issued;
+    gates = '{8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h01, 8'h03, 8'h03, 8'h03, 8'h03, 8'h03, 8'h02, 8'h06, 8'h06,
+              8'h06, 8'h06, 8'h06, 8'h04, 8'h0C, 8'h0C, 8'h0C, 8'h0C, 8'h0C, 8'h08, 8'h18, 8'h18, 8'h18, 8'h18,
+              8'h18, 8'h10, 8'h30, 8'h30, 8'h30, 8'h30, 8'h30, 8'h20, 8'h60, 8'h60, 8'h60, 8'h60, 8'h60, 8'h40,
+              8'h40, 8'h40, 8'h40, 8'h40, 8'h40};
+    while (gates.size() < 64)
+      gates.push_back(8'h80);
+    foreach (gates[i])
+      interval.push_back(64);
+    read_time(now);
+    issued = core_cycle;
+    load_gate_list(1, gates, interval, 4096, now + 3000, 8'hFF);
+    start_gate_model(1, gates, interval, 4096);
+    wait_config_done(1);
+    pulse = first_pulse_after(1, issued);
+    if (pulse < 0)
+      wait_cycle_start(1, pulse);
+    gate_checks = 1;
+  endtask
+
+  // Cyclic frames of queue 7 reach egress B with about 100 byte times of its window left and the
+  // line idle, while queues 0 to 6 hold stored frames. Each must cut through at the latency it
+  // has with every gate open.
+  task automatic repair_case_29();
+    localparam bit [47:0] DA_STREAM = 48'h00_AB_00_00_00_00;
+    tsn_expect probe;
+    tsn_expect cyclic[$];
+    longint pulse;
+    real fixed;
+    int cut;
+    cfg.stream[0][0] = make_stream(DA_STREAM, 12'd5, 7, 1, 64);
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    cfg.cut_through[1] = 1;
+    write_stream(0, 0);
+    write_ctrl();
+
+    probe = send(new_frame(0, DA_STREAM, 1, 7, 12'd5, 64), PATH_CUT);
+    drain(10);
+    if (!probe.seen)
+      return;
+    fixed = (probe.t_tx - probe.frame.t_rx) / core_period;
+    $display("cyclic frame with every gate open: latency %0.2f cycles", fixed);
+
+    // four frames of each lower queue first, then one more of each every other cycle
+    start_staggered_windows(pulse);
+    for (int i = 0; i < 28; i++)
+      void'(send(new_frame(0, DA_TRANSIENT, 1, 3'(i % 7), 12'd7, 64)));
+    wait_rx_idle(0);
+    for (int k = 0; k < 24; k++) begin
+      wait_cycle_start(1, pulse);
+      if (k % 2)
+        continue;
+      wait_cycles(int'(pulse + 376 + random_below(9) - core_cycle));
+      cyclic.push_back(send(new_frame(0, DA_STREAM, 1, 7, 12'd5, 64), PATH_CUT));
+      for (int q = 0; q < 7; q++)
+        void'(send(new_frame(0, DA_TRANSIENT, 1, 3'(q), 12'd7, 64)));
+    end
+    wait_rx_idle(0);
+    wait_cycles(4 * 512);
+    gate_checks = 0;
+
+    cut = 0;
+    foreach (cyclic[i]) begin
+      real latency;
+      if (!cyclic[i].seen) begin
+        bench_error($sformatf("cyclic frame %0d of queue 7 never left egress B while the list ran", cyclic[i].frame.id));
+        continue;
+      end
+      latency = (cyclic[i].t_tx - cyclic[i].frame.t_rx) / core_period;
+      if (latency <= fixed + 1.01)
+        cut++;
+      else
+        bench_error($sformatf("cyclic frame %0d of queue 7 left egress B %0.1f cycles after it arrived, stored, not cut through (%0.1f with every gate open)",
+                              cyclic[i].frame.id, latency, fixed));
+    end
+    $display("%0d of %0d cyclic frames cut through with queues 0 to 6 holding frames", cut, cyclic.size());
+    stop_short_list();
+    drain(40);
   endtask

@@ -2712,7 +2712,7 @@ module tsn_bridge_tb;
 
   task automatic run_repairs();
     bit first = 1;
-    for (int c = 1; c <= 25; c++) begin
+    for (int c = 1; c <= 29; c++) begin
       if (repair_case != 0 && repair_case != c)
         continue;
       if (!first)
@@ -2745,6 +2745,10 @@ module tsn_bridge_tb;
         23: repair_case_23();
         24: repair_case_24();
         25: repair_case_25();
+        26: repair_case_26();
+        27: repair_case_27();
+        28: repair_case_28();
+        29: repair_case_29();
         default: ;
       endcase
     end
@@ -2796,7 +2800,7 @@ module tsn_bridge_tb;
       "ppm_plus", "ppm_minus": watchdog_us = 1200.0;
       "schedule":              watchdog_us = 2000.0;
       "errors":                watchdog_us = 800.0;
-      "repairs":               watchdog_us = 3000.0;
+      "repairs":               watchdog_us = 4000.0;
       default:                 watchdog_us = 600.0;
     endcase
     rx_phase[0] = 0.1 + random_below(7800) / 1000.0;

@@ -300,25 +300,26 @@ cycle end, holds 8 + length + 9 byte times, as long as the look-ahead keeps up
 with its queue (below). A queue whose gate is open at the start of a list can
 keep such a frame one cycle longer.
 
-The sequencer reads ahead first for the queues that hold frames, and for the
-highest of them with three reads in every four clk_core cycles that the
-running list and the host leave free. For that queue the time left is exact at
-a window's opening if those reads cover the closed entries before the window,
-the window and the entry that closes it, counted from the end of the window
-before the previous one. For example, with 64 ns entries at 8 ns a cycle, a
-window of 16 entries that opens one entry after a window of two entries,
-itself one entry after the window before, needs 18 reads in 32 cycles and is
-exact from its first cycle, and one of 40 entries in the same place is not.
-A lower queue that holds frames gets one read in four cycles at most, and a
-queue that holds none gets what is left, so a cyclic frame that arrives at an
-empty queue can be stored rather than cut through. Where the time left is a
-lower bound at every opening, a frame that fits may wait, and one that no
-window holds stays at the head, until the list changes or a higher queue
-empties. The fit of a head is judged in every cycle in which its gate is
-open, whatever the transmitter is doing. A queue whose gate stays closed
-through a whole cycle keeps its frames. Only cycles of an operational list
-count, so nothing is dropped this way while no list is operational, and a
-time step or a restart of the list begins the watch again. An entry that
+The sequencer reads the list ahead for the queues whose time left
+transmission selection uses: every queue that holds frames, and every queue
+while CTRL.CUT_THROUGH_p is set. Of those, the queue whose look-ahead stands
+nearest in time gets three reads in every four clk_core cycles that the
+running list and the host leave free, and every other queue whose look-ahead
+stands at the same list position takes the same reads. The others get the
+remaining cycles, one read at a time. The look-ahead of a queue holds the
+ends of up to four of its windows ahead of time. For such a queue the time
+left is exact from the first cycle of a window if the reads that it gets
+cover the closed entries before the window, the window and the entry that
+closes it, counted from the end of the fourth window before it. For example,
+with 64 ns entries at 8 ns a cycle, a window of 40 entries that opens one
+entry after a window of two entries, itself one entry after the window
+before, is exact from its first cycle, and so is a window of 100 entries one
+entry after a window of one entry. The fit of a head is judged in every
+cycle in which its gate is open, whatever the transmitter is doing. A queue
+whose gate stays closed through a whole cycle keeps its frames. Only cycles
+of an operational list count, so nothing is dropped this way while no list
+is operational, and a time step or a restart of the list begins the watch
+again. An entry that
 never reaches the pins (see Gate schedule) does not count as open.
 
 A frame once started is sent to its end. The guard band ensures that it ends

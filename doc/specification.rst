@@ -265,22 +265,36 @@ because scanners at one list position share a read. With entries under about
 positions want more reads than the port has, and a scanner with one read in
 flight covers only an entry every four cycles.
 
-Reads therefore go first to the scanners of queues that hold frames, since a
-late time left keeps their frames waiting, and the highest of them gets a lead
-scanner: its reads are issued back to back, up to three in flight, each taking
-its position from the one before. A read that does not move the scanner on (it
-parks at a window's end) drops the ones after it. The lead gets three reads in
-four cycles of those that the running list and the host leave, about five
-entries an entry at 8 ns a cycle and three at 12.8 ns, and every other scanner
-one read in four cycles at most. A scanner holds the end of the current window
-and searches for the next one, so the lead's time left is exact at a window's
-opening if it can read the closed entries before the window, the window itself
-and the entry that closes it between the end of the window before the previous
-one and the opening. Queues that hold no frames get what is left, so a cyclic
-frame that arrives at an empty queue can find a time left that lags and be
-stored rather than cut through. Each queue's time left comes with a flag that
-says whether it is exact, and the egress drops a stuck head only on exact
-values.
+Reads therefore go first to the scanners of the queues whose time left
+transmission selection uses: queues that hold frames, since a late time left
+keeps their frames waiting, and every queue while cut-through is on, since a
+cyclic frame can arrive at any of them. The time left of the others serves
+nothing until a frame arrives. Among the favoured scanners the one that stands
+nearest in time starts a sweep: its reads are issued back to back, up to
+three in flight, each taking its position from the one before, and every
+scanner that stands at a swept position takes the read. Scanners that meet
+therefore move on together and share the port. A read that moves no scanner
+on ends the sweep and drops the reads after it, and so does a favoured
+scanner that stands nearer in time than the sweep and does not ride it. The
+sweep gets three reads in four cycles of those that the running list and the
+host leave, about five entries an entry at 8 ns a cycle and three at 12.8 ns,
+and the other scanners get the rest, one read at a time. While no favoured
+scanner can read, a sweep serves the others in the same way.
+
+A scanner keeps the ends of up to three windows of its queue that have not
+closed yet and extends or searches the run after them. With all three held it
+parks on the entry that closes the next window, so it knows four window ends
+ahead of time, and a window's time left is exact at its opening if the
+scanner could read the closed entries before the window, the window and the
+entry that closes it between the end of the fourth window before it and the
+opening. The ends are stored against a counter that advances with the time,
+in 16 bits. An end is fixed only while the entry that closes the window lies
+less than 32,768 ns ahead, which keeps it exact. A closing entry that a sweep
+reads further ahead is read again once it has come within that distance.
+Until then the scanner's front lies beyond 32,768 ns, so the time left reads
+4095 byte times, which is exact. Each queue's time
+left comes with a flag that says whether it is exact, and the egress drops a
+stuck head only on exact values.
 
 A time step sends the gates to IDLE_GATES and restarts the list at a cycle
 boundary after the step. The boundary is found by one serial division of the

@@ -3,12 +3,11 @@
 // Entry ends are kept as distances to the time, counted down by the time's own increments,
 // and a start waits for the first B + k*C at or after now + 1024 ns, found with a serial
 // remainder. For time_left each queue has a scanner that reads ahead of the running entry:
-// it extends the queue's current (or next) run of open entries until it reads a closed one,
-// keeps that end while it looks for and extends the following run, and pauses beyond the
-// 4095-byte horizon. Scanners at one list position share a read, so a value is exact
-// once its scanner has caught up and only smaller before. Scanners keep no cycle position:
-// after a start one walk finds the entry cut at the cycle end, and a scanner reads only
-// entries that the walk has passed.
+// it fixes the ends of up to three windows of its queue that have not closed yet, extends or
+// searches the run after them, and pauses beyond the 4095-byte horizon. Every scanner at one
+// list position takes the same read, so a value is exact once its scanner has caught up and
+// only smaller before. Scanners keep no cycle position: after a start one walk finds the entry
+// cut at the cycle end, and a scanner reads only entries that the walk has passed.
 module gate_sequencer #(
   parameter logic [15:0] BASE_ADDR = 16'h0200,
   parameter logic [15:0] GCL_ADDR  = 16'h0800
@@ -27,6 +26,7 @@ module gate_sequencer #(
   input  logic [63:0] time_ns,
   input  logic        time_step,
   input  logic [7:0]  queue_waiting,
+  input  logic        cut_through,
   output logic [7:0]  gate_open,
   output logic [95:0] time_left,
   output logic [7:0]  time_exact,
@@ -83,18 +83,6 @@ module gate_sequencer #(
     partial = a ^ b ^ not_c;
     carries = (a[32:0] & b[32:0]) | (a[32:0] & not_c[32:0]) | (b[32:0] & not_c[32:0]);
     add_sub = partial + {carries, 1'b1};
-  endfunction
-
-  // A run end is only fixed below the pause distance, so 17 bits hold it. Values out of
-  // range are clamped downwards, which keeps time_left on the safe side.
-  function automatic logic [16:0] end_distance(input logic [33:0] distance);
-    if (distance[33]) begin
-      end_distance = 17'h1FFFF;
-    end else if (|distance[32:16]) begin
-      end_distance = 17'h0FFFF;
-    end else begin
-      end_distance = distance[16:0];
-    end
   endfunction
 
   // register decode
@@ -647,6 +635,7 @@ module gate_sequencer #(
   logic [QUEUES-1:0] scan_busy;
   logic [QUEUES-1:0] scan_want;
   logic [QUEUES-1:0] scan_ready;
+  logic [QUEUES-1:0] scan_able;
   logic [QUEUES-1:0] scan_open;
   logic [QUEUES-1:0] scan_near;
   logic [2:0]  scan_pointer;
@@ -699,33 +688,35 @@ module gate_sequencer #(
       scan_open[q]  = running
                     & (scan_state[q] != PARKED)
                     & (scan_front[q][33] | ~|scan_front[q][32:PAUSE_BIT]);
-      scan_ready[q] = scan_open[q]
-                    & ~scan_busy[q]
-                    & (cut_known | (scan_index[q] < walk_index));
+      scan_able[q]  = scan_open[q] & (cut_known | (scan_index[q] < walk_index));
+      scan_ready[q] = scan_able[q] & ~scan_busy[q];
       scan_want[q]  = scan_ready[q]
                     & ~(lead_valid & (lead_queue == q[2:0]))
                     & ~(issue_valid & (issue_kind == OP_SCAN) & (issue_queue == q[2:0]));
     end
   end
 
-  // Queues that hold frames come first. Eight scanners at different list positions can want
-  // more reads than the port has when entries are short, and one read in flight at a time
-  // lets a scanner cover only an entry every four cycles. So the highest such queue gets a
-  // lead scanner, whose reads are issued back to back (up to three in flight, each taking its
-  // position from the one before), and the others are served in turn before the rest.
-  logic [QUEUES-1:0] waiting;
+  // Eight scanners at different list positions can want more reads than the port has when
+  // entries are short, and one read in flight at a time lets a scanner cover only an entry
+  // every four cycles. Reads therefore go first to the queues whose time left transmission
+  // selection can use: those that hold frames, and every queue while cut-through is on. Among
+  // them a sweep starts at the scanner that stands nearest in time and issues its reads back
+  // to back (up to three in flight, each taking its position from the one before). Every
+  // scanner that stands at a swept position takes that read, so scanners that meet move on
+  // together. The others are served in turn, one read at a time.
+  logic [QUEUES-1:0] needed;
   logic [QUEUES-1:0] favoured;
   logic [QUEUES-1:0] wanted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= '0;
+      needed <= '0;
     end else begin
-      waiting <= queue_waiting;
+      needed <= queue_waiting | {QUEUES{cut_through}};
     end
   end
 
-  assign favoured = scan_want & waiting;
+  assign favoured = scan_want & needed;
   assign wanted   = (favoured != '0) ? favoured : scan_want;
 
   always_comb begin
@@ -739,7 +730,7 @@ module gate_sequencer #(
     end
   end
 
-  // lead scanner
+  // sweep, started at the lead scanner
   logic              lead_valid;
   logic [2:0]        lead_queue;
   logic [6:0]        lead_index;
@@ -748,38 +739,119 @@ module gate_sequencer #(
   logic [6:0]        lead_from;
   logic [6:0]        lead_after;
   logic              lead_want;
+  logic              lead_open;
   logic              lead_found;
   logic [2:0]        lead_pick;
-  logic [QUEUES-1:0] lead_candidates;
   logic              pick_lead;
   logic              issue_lead;
   logic              access_lead;
   logic              read_lead;
   logic              lead_return;
-  logic              lead_apply;
   logic              lead_stops;
-  logic [QUEUES-1:0] lead_claim;
+  logic [33:0]       lead_front;
+  logic [6:0]        lead_return_index;
+  logic [QUEUES-1:0] lead_take;
 
-  assign lead_candidates = scan_ready & waiting;
+  // The lead is the scanner nearest in time among those of needed queues, or among all ready
+  // ones when no needed scanner can read, on a coarse key of its front (scanners behind the
+  // time first). The pairs are registered, so the pick can be two cycles old, and lead_want
+  // checks the picked scanner again before the first read.
+  logic [8:0] lead_key [QUEUES];
+  logic [8:0] pair_key [QUEUES/2];
+  logic [2:0] pair_queue [QUEUES/2];
+  logic [QUEUES/2-1:0] pair_valid;
+  logic [8:0] half_key [2];
+  logic [2:0] half_queue [2];
+  logic [1:0] half_valid;
+  logic [8:0] sweep_key;
+  logic       sweep_behind;
+
+  logic [QUEUES-1:0] lead_candidates;
+
+  // a needed scanner waits for its own read in flight rather than lose the lead
+  assign lead_candidates = ((scan_able & needed) != '0) ? (scan_able & needed) : scan_ready;
 
   always_comb begin
-    lead_found = 1'b0;
-    lead_pick  = 3'd0;
-    for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (!lead_found && lead_candidates[q]) begin
-        lead_found = 1'b1;
-        lead_pick  = 3'(q);
+    for (int q = 0; q < QUEUES; q++) begin
+      lead_key[q] = scan_front[q][33] ? 9'd0 : {1'b1, scan_front[q][14:7]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= '0;
+      for (int k = 0; k < QUEUES / 2; k++) begin
+        pair_key[k]   <= '0;
+        pair_queue[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < QUEUES / 2; k++) begin
+        pair_valid[k] <= lead_candidates[2*k] | lead_candidates[2*k+1];
+        if (lead_candidates[2*k] && (!lead_candidates[2*k+1] || lead_key[2*k] <= lead_key[2*k+1])) begin
+          pair_key[k]   <= lead_key[2*k];
+          pair_queue[k] <= 3'(2 * k);
+        end else begin
+          pair_key[k]   <= lead_key[2*k+1];
+          pair_queue[k] <= 3'(2 * k + 1);
+        end
       end
     end
   end
 
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_valid[h] = pair_valid[2*h] | pair_valid[2*h+1];
+      if (pair_valid[2*h] && (!pair_valid[2*h+1] || pair_key[2*h] <= pair_key[2*h+1])) begin
+        half_key[h]   = pair_key[2*h];
+        half_queue[h] = pair_queue[2*h];
+      end else begin
+        half_key[h]   = pair_key[2*h+1];
+        half_queue[h] = pair_queue[2*h+1];
+      end
+    end
+    lead_found = half_valid[0] | half_valid[1];
+    if (half_valid[0] && (!half_valid[1] || half_key[0] <= half_key[1])) begin
+      lead_pick = half_queue[0];
+    end else begin
+      lead_pick = half_queue[1];
+    end
+  end
+
+  // A sweep gives way once a ready scanner of a queue that needs its time left, and that does
+  // not ride the sweep, stands nearer in time than the sweep, or the sweep serves no such queue.
+  logic [QUEUES-1:0] rider;
+  logic [QUEUES-1:0] behind;
+  logic              behind_any;
+  logic              sweep_needed;
+  logic              lead_near;
+
+  assign sweep_key = lead_front[33] ? 9'd0 : {1'b1, lead_front[14:7]};
+  assign lead_near = (lead_front[33:16] == '0) | (lead_front[33:16] == '1);
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      rider[q] = scan_near[q] & lead_near & (scan_front[q][16:0] == lead_front[16:0]);
+    end
+    sweep_needed = |(rider & needed);
+    for (int q = 0; q < QUEUES; q++) begin
+      behind[q] = scan_ready[q] & needed[q] & ~rider[q] & (~sweep_needed | (lead_key[q] < sweep_key));
+    end
+  end
+
+  assign behind_any   = |behind;
+  assign sweep_behind = behind_any & (lead_flight != 2'd0);
+
+  // Before its first read the sweep stands at the lead scanner, after it at the oldest read
+  // in flight.
+  assign lead_open  = (lead_flight == 2'd0)
+                    ? scan_ready[lead_queue]
+                    : running & (lead_front[33] | ~|lead_front[32:PAUSE_BIT]);
   assign lead_from  = (lead_flight == 2'd0) ? scan_index[lead_queue] : lead_index;
   assign lead_after = (cut_known & (lead_from == walk_index)) ? 7'd0 : lead_from + 7'd1;
   assign lead_want  = lead_valid
                     & ~lead_flush
                     & (lead_flight != 2'd3)
-                    & scan_open[lead_queue]
-                    & ((lead_flight != 2'd0) | ~scan_busy[lead_queue])
+                    & lead_open
                     & (cut_known | (lead_from < walk_index));
 
   logic pick_host;
@@ -871,6 +943,7 @@ module gate_sequencer #(
                & ~kill
                & (scan_state[q] != PARKED)
                & ~scan_busy[q]
+               & ~lead_take[q]
                & ((issue_queue == q[2:0])
                   | (issue_near & scan_near[q] & (scan_front[q][16:0] == issue_front)));
     end
@@ -921,7 +994,7 @@ module gate_sequencer #(
       read_lead  <= access_lead & ~kill;
       read_kind  <= access_kind;
       read_write <= access_write;
-      read_claim <= kill ? '0 : (access_claim | lead_claim);
+      read_claim <= kill ? '0 : access_claim;
     end
   end
 
@@ -961,9 +1034,9 @@ module gate_sequencer #(
         read_index      = walk_index;
       end
       default: begin
-        read_front      = claim_front;
+        read_front      = read_lead ? lead_front : claim_front;
         read_cycle_left = walk_cycle_left;
-        read_index      = claim_index;
+        read_index      = read_lead ? lead_return_index : claim_index;
       end
     endcase
   end
@@ -1301,35 +1374,86 @@ module gate_sequencer #(
     end
   end
 
-  // scanners: the run being extended, and the fixed end of the run before it
-  logic [16:0] scan_end [QUEUES];
-  logic [QUEUES-1:0] scan_has_end;
+  // Scanners. Each holds the ends of up to three windows of its queue that have not closed
+  // yet, oldest first, and extends or searches the run after them. With the ends full it parks
+  // on the entry that closes one more window, whose end its front then holds. An end is fixed
+  // only below the pause distance, so it stays exact in 16 bits. A closing entry found further
+  // ahead is read again once the front has come below the pause distance.
+  localparam int END_SLOTS = 3;
+
+  // Ends are kept against end_base, which counts up by the time's increments, so a stored end
+  // stays still and the distance to it is end - end_base.
+  logic [15:0] end_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_base <= '0;
+    end else begin
+      end_base <= end_base + delta[15:0];
+    end
+  end
+
+  logic [15:0] scan_end [QUEUES][END_SLOTS];
+  logic [1:0]  end_head [QUEUES];
+  logic [1:0]  end_slot [QUEUES];
+  logic [2:0]  end_sum [QUEUES];
+  logic [1:0]  scan_count [QUEUES];
+  logic [15:0] head_distance [QUEUES];
+  logic [QUEUES-1:0] head_closed;
+  logic [QUEUES-1:0] head_valid;
+  logic [15:0] end_at_front [QUEUES];
   logic [33:0] front_new [QUEUES];
-  logic [16:0] end_new [QUEUES];
   logic [1:0]  state_new [QUEUES];
-  logic [QUEUES-1:0] has_end_new;
+  logic [QUEUES-1:0] end_push;
+  logic [QUEUES-1:0] hit;
   logic [QUEUES-1:0] move;
+  logic [QUEUES-1:0] fixable;
+
+  assign lead_return = read_valid & read_lead & ~kill;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      front_new[q]   = scan_front[q] - delta;
-      end_new[q]     = scan_end[q] - delta[16:0];
-      state_new[q]   = scan_state[q];
-      has_end_new[q] = scan_has_end[q];
-      move[q]        = 1'b0;
+      head_distance[q] = scan_end[q][end_head[q]] - end_base;
+      head_closed[q]   = (scan_count[q] != 2'd0) & head_distance[q][15];
+      head_valid[q]    = (scan_count[q] != 2'd0) & ~head_distance[q][15];
+      end_at_front[q]  = (scan_front[q][33] ? 16'hFFFF : scan_front[q][15:0]) + end_base;
+      fixable[q]       = scan_front[q][33] | ~|scan_front[q][32:PAUSE_BIT];
+      end_sum[q]       = {1'b0, end_head[q]} + {1'b0, scan_count[q]};
+      end_slot[q]      = (end_sum[q] >= 3'(END_SLOTS)) ? 2'(end_sum[q] - 3'(END_SLOTS)) : end_sum[q][1:0];
+
+      // a swept read is taken by every scanner that stands at its position
+      lead_take[q] = lead_return
+                   & ~lead_flush
+                   & running
+                   & ~scan_busy[q]
+                   & (scan_state[q] != PARKED)
+                   & rider[q];
+      hit[q]       = read_scan & (read_lead ? lead_take[q] : read_claim[q]);
+    end
+  end
+
+  // One end at most is added and one dropped in a cycle. The new end goes into the slot after
+  // the newest one, which is the head's slot when a parked front replaces the closed head.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      front_new[q] = scan_front[q] - delta;
+      state_new[q] = scan_state[q];
+      move[q]      = 1'b0;
+      end_push[q]  = 1'b0;
 
       // entry read for this scanner
-      if (read_scan && read_claim[q]) begin
+      if (hit[q]) begin
         if (read_word[24 + q]) begin
           move[q]      = 1'b1;
           state_new[q] = EXTEND;
         end else if (scan_state[q] == SEARCH) begin
           move[q] = 1'b1;
-        end else if (!scan_has_end[q]) begin
-          move[q]        = 1'b1;
-          end_new[q]     = end_distance(front_new[q]);
-          has_end_new[q] = 1'b1;
-          state_new[q]   = SEARCH;
+        end else if (!fixable[q]) begin
+          state_new[q] = EXTEND;
+        end else if (scan_count[q] != 2'(END_SLOTS)) begin
+          end_push[q]  = 1'b1;
+          move[q]      = 1'b1;
+          state_new[q] = SEARCH;
         end else begin
           state_new[q] = PARKED;
         end
@@ -1338,45 +1462,42 @@ module gate_sequencer #(
         front_new[q] = read_front_next;
       end
 
-      // the earlier run has ended, the tracked one becomes current
-      if (scan_has_end[q] && scan_end[q][16]) begin
-        if (state_new[q] == PARKED) begin
-          end_new[q]   = end_distance(front_new[q]);
-          state_new[q] = SEARCH;
-        end else begin
-          has_end_new[q] = 1'b0;
-        end
+      // the oldest window has closed; a parked front becomes the newest end
+      if (head_closed[q] && state_new[q] == PARKED) begin
+        end_push[q]  = 1'b1;
+        state_new[q] = SEARCH;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_busy    <= '0;
-      scan_has_end <= '0;
+      scan_busy <= '0;
       for (int q = 0; q < QUEUES; q++) begin
         scan_front[q] <= '0;
-        scan_end[q]   <= '0;
+        scan_count[q] <= '0;
+        end_head[q]   <= '0;
         scan_index[q] <= '0;
         scan_state[q] <= PARKED;
       end
     end else if (started) begin
-      scan_busy    <= '0;
-      scan_has_end <= '0;
+      scan_busy <= '0;
       for (int q = 0; q < QUEUES; q++) begin
         scan_front[q] <= start_left - delta;
-        scan_end[q]   <= '0;
+        scan_count[q] <= '0;
         scan_index[q] <= start_index;
         scan_state[q] <= start_gates[q] ? EXTEND : SEARCH;
       end
     end else if (abort) begin
       scan_busy <= '0;
     end else begin
-      scan_has_end <= has_end_new;
       for (int q = 0; q < QUEUES; q++) begin
         scan_front[q] <= front_new[q];
-        scan_end[q]   <= end_new[q];
+        scan_count[q] <= scan_count[q] + {1'b0, end_push[q]} - {1'b0, head_closed[q]};
         scan_state[q] <= state_new[q];
+        if (head_closed[q]) begin
+          end_head[q] <= (end_head[q] == 2'(END_SLOTS - 1)) ? 2'd0 : end_head[q] + 2'd1;
+        end
         if (move[q]) begin
           scan_index[q] <= read_index_next;
         end
@@ -1389,38 +1510,50 @@ module gate_sequencer #(
     end
   end
 
-  // A lead read applies to its scanner only if every lead read before it moves the scanner on,
-  // so that the scanner stands where the read was issued for. That is known a cycle ahead,
-  // from the read before it, so the claim is registered like any other.
-  assign lead_return = read_valid & read_lead & ~kill;
-  assign lead_apply  = lead_return & read_claim[lead_queue];
-  assign lead_stops  = lead_flush | (lead_return & (~lead_apply | ~move[lead_queue]));
+  // stored ends, each slot on a gated clock
+  for (genvar q = 0; q < QUEUES; q++) begin : g_end
+    for (genvar k = 0; k < END_SLOTS; k++) begin : g_slot
+      logic slot_load;
+      logic slot_clk;
+      logic [15:0] stored;
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      lead_claim[q] = access_valid
-                    & access_lead
-                    & ~kill
-                    & ~lead_stops
-                    & (state_new[lead_queue] != PARKED)
-                    & (lead_queue == q[2:0]);
+      assign slot_load = end_push[q] & (end_slot[q] == 2'(k)) & ~kill;
+
+      clock_gate u_slot_gate (
+        .clk     (clk),
+        .enable  (slot_load),
+        .scan_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stored <= '0;
+        end else begin
+          stored <= end_at_front[q];
+        end
+      end
+
+      assign scan_end[q][k] = stored;
     end
   end
 
-  // Lead scanner state. Its reads are counted while in flight. A read that does not move the
-  // scanner on (it parks) leaves the ones after it without a position, so they are dropped, and
-  // the lead is chosen again only with nothing in flight.
+  // Sweep state. Reads are counted while in flight. A return that moves no scanner on ends the
+  // sweep and drops the reads after it, and a new lead is picked with nothing in flight.
   logic [1:0] flight_next;
 
+  assign lead_stops  = lead_flush | sweep_behind | (lead_return & ~|(lead_take & move));
   assign flight_next = lead_flight + {1'b0, pick_lead} - {1'b0, lead_return};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lead_valid  <= 1'b0;
-      lead_queue  <= '0;
-      lead_index  <= '0;
-      lead_flight <= '0;
-      lead_flush  <= 1'b0;
+      lead_valid        <= 1'b0;
+      lead_queue        <= '0;
+      lead_index        <= '0;
+      lead_flight       <= '0;
+      lead_flush        <= 1'b0;
+      lead_front        <= '0;
+      lead_return_index <= '0;
     end else if (kill) begin
       lead_valid  <= 1'b0;
       lead_flight <= '0;
@@ -1430,12 +1563,23 @@ module gate_sequencer #(
       if (pick_lead) begin
         lead_index <= lead_after;
       end
+      if (pick_lead && lead_flight == 2'd0) begin
+        lead_front        <= scan_front[lead_queue] - delta;
+        lead_return_index <= scan_index[lead_queue];
+      end else if (lead_return) begin
+        lead_front        <= read_front_next;
+        lead_return_index <= read_index_next;
+      end else begin
+        lead_front <= lead_front - delta;
+      end
       if (flight_next == 2'd0) begin
         lead_flush <= 1'b0;
       end else if (lead_stops) begin
         lead_flush <= 1'b1;
       end
-      if (lead_flight == 2'd0 && !pick_lead) begin
+      if (lead_stops) begin
+        lead_valid <= 1'b0;
+      end else if (lead_flight == 2'd0 && !pick_lead) begin
         lead_valid <= lead_found;
         lead_queue <= lead_pick;
       end
@@ -1484,7 +1628,7 @@ module gate_sequencer #(
   // next cycle the start calculation gives a safe bound.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      front_bytes[q] = byte_times(scan_has_end[q] ? {{17{scan_end[q][16]}}, scan_end[q][16:3]} : scan_front[q][33:3]);
+      front_bytes[q] = byte_times(head_valid[q] ? {18'd0, head_distance[q][15:3]} : scan_front[q][33:3]);
       if (!gate_next[q] || step_seen) begin
         left_next[q] = 12'd0;
       end else if (abort) begin
@@ -1515,8 +1659,9 @@ module gate_sequencer #(
     end
   end
 
-  // A time left is exact once the scanner holds the run's end and no pending start caps it.
-  // Any other value only bounds the time from below.
+  // A time left is exact once the scanner holds the run's end, or its front lies beyond the
+  // 4095 byte times, and no pending start caps it. Any other value only bounds the time from
+  // below.
   logic [QUEUES-1:0] exact_next;
 
   always_comb begin
@@ -1524,8 +1669,9 @@ module gate_sequencer #(
       exact_next[q] = running
                     & ~abort
                     & ~started
-                    & scan_has_end[q]
-                    & (front_bytes[q] < cap_bytes);
+                    & ((head_valid[q] & (front_bytes[q] < cap_bytes))
+                       | (~head_valid[q] & ~scan_front[q][33] & |scan_front[q][32:PAUSE_BIT]
+                          & (cap_bytes == 12'd4095)));
     end
   end
 

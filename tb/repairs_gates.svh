@@ -1,4 +1,4 @@
-  // repaired faults: cases 4 5 7 10 11 17 18 22 23 24 26 27 28 29 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 4 5 7 10 11 17 18 22 23 24 26 27 28 29 30 (tasks repair_case_N, called by run_repairs)
 
   // cycle starts of a port after a core cycle must follow pulse + k * cycle_ns / 8 within one cycle
   task automatic expect_cycle_grid(string what, int port, longint after, int count, longint cycle_ns);
@@ -1162,4 +1162,60 @@
     $display("%0d of %0d cyclic frames cut through with queues 0 to 6 holding frames", cut, cyclic.size());
     stop_short_list();
     drain(40);
+  endtask
+
+  // Queue 0 open in every entry of 32 entries of 64 ns takes the look-ahead far ahead for a
+  // 1,500-byte frame, so the look-ahead of the other queues falls behind the time. 64-byte
+  // frames that then reach those queues may leave only in a window that holds them, and the
+  // others are dropped. Both egresses run it.
+  task automatic repair_case_30();
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    gate_checks = 1;
+    for (int egress = 0; egress < 2; egress++) begin
+      bit [7:0] gates[$];
+      longint interval[$];
+      longint unsigned now;
+      longint pulse;
+      tsn_expect big;
+      bit [31:0] drops_before;
+      bit [31:0] drops_after;
+      int unfit;
+      int either;
+      for (int i = 0; i < 32; i++) begin
+        gates.push_back((8'(next_random()) & 8'hFE) | 8'h01);
+        interval.push_back(64);
+      end
+      read_time(now);
+      load_gate_list(egress, gates, interval, 2048, now + 3000, 8'hFF);
+      start_gate_model(egress, gates, interval, 2048);
+      wait_config_done(egress);
+      repeat (3)
+        wait_cycle_start(egress, pulse);
+      reg_read(REG_DROPS + 16'(4 * egress), drops_before);
+      big = send(new_frame(1 - egress, DA_TRANSIENT, 1, 0, 12'd7, 1500));
+      unfit = 0;
+      either = 0;
+      for (int i = 0; i < 24; i++) begin
+        tsn_expect e;
+        e = send(new_frame(1 - egress, DA_TRANSIENT, 1, 3'(1 + random_below(7)), 12'd7, 64));
+        unfit += (e.fate == FATE_DROP);
+        either += (e.fate == FATE_EITHER);
+      end
+      drain(100);
+      wait_ns(40 * 2048);
+      reg_read(REG_DROPS + 16'(4 * egress), drops_after);
+      $display("case 30: egress %s, %0d of 24 frames of 64 bytes fit no window, %0d dropped", egress ? "B" : "A",
+               unfit, drops_after - drops_before);
+      if (!big.seen)
+        bench_error($sformatf("egress %s: the 1,500-byte frame of queue 0 never left, its gate open in every entry",
+                              egress ? "B" : "A"));
+      if (drops_after - drops_before < unfit || drops_after - drops_before > unfit + either)
+        bench_error($sformatf("egress %s: %0d frames that no window holds, %0d dropped", egress ? "B" : "A", unfit,
+                              drops_after - drops_before));
+      gate_model[egress].running = 0;
+      set_idle_gates(egress, 8'hFF);
+      wait_cycles(100);
+    end
   endtask

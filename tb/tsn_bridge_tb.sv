@@ -2712,7 +2712,7 @@ module tsn_bridge_tb;
 
   task automatic run_repairs();
     bit first = 1;
-    for (int c = 1; c <= 29; c++) begin
+    for (int c = 1; c <= 30; c++) begin
       if (repair_case != 0 && repair_case != c)
         continue;
       if (!first)
@@ -2749,6 +2749,7 @@ module tsn_bridge_tb;
         27: repair_case_27();
         28: repair_case_28();
         29: repair_case_29();
+        30: repair_case_30();
         default: ;
       endcase
     end

@@ -163,7 +163,7 @@ checks run in these targets:
 | layout through placement, placed netlist equivalence, early sign-off | `make test` |
 | floorplan and scan check, scan shift and reset simulations, and their bad inputs | `make test` (placed), `make signoff` (routed, with and without spares) |
 | counter-limit test, unchanged-register test, memory-pin reset test, and their bad inputs | `make test` |
-| the bench's ldi run on a rewrite unit that keeps its count of words read ahead (a bad input of the bench) | `make test` (`make bench-negative`) |
+| the bench's ldi run on a rewrite unit that keeps its count of words read ahead, and its repair case 30 on a gate sequencer that reads a passed window end (bad inputs of the bench) | `make test` (`make bench-negative`) |
 | spare distance by kind, and its bad input | `make test` (planned sites), `make signoff` (routed DEF) |
 | the committed spare plan against a fresh plan of the routed block | `make spares` |
 | clock limits | `make signoff` |

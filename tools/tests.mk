@@ -74,14 +74,18 @@ memory-pins-test-negative:
 	    $(MEMORY_PINS_WORK)/$(MEMORY_PINS_CASE)/run.log \
 	    || { echo "$(MEMORY_PINS_CASE): the test did not fail as it must (exit $$status)"; exit 1; }
 
-# the bench's ldi run on the rewrite unit with one fault
+# the bench's ldi run on the rewrite unit with one fault, and its repairs case 30 on the gate
+# sequencer with one fault
 BENCH_NEGATIVE_WORK := $(TESTS_DIR)/bench_negative
 BENCH_NEGATIVE_CASE := prefetch_count_kept
+BENCH_NEGATIVE_GATES := expired_end_kept
 
 .PHONY: bench-negative
 
 # The rewrite unit that keeps its count of words read ahead when an exchange frame ends must fail
 # the ldi run on the first frame after the runts (exit 1, not a build error).
+# The gate sequencer that takes the time left from a passed window end must fail repair case 30
+# with a frame of queues 1 to 7 sent outside its window.
 bench-negative:
 	mkdir -p $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)
 	sed -f tests/cases/$(BENCH_NEGATIVE_CASE).sed rtl/rewrite_unit.sv > $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)/rewrite_unit.sv
@@ -93,3 +97,13 @@ bench-negative:
 	  test $$status -eq 1 && grep -q "BENCH FAIL ldi: .* slot words match no allowed outbound bank" \
 	    $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_CASE)/run.log \
 	    || { echo "$(BENCH_NEGATIVE_CASE): the ldi run did not fail as it must (exit $$status)"; exit 1; }
+	mkdir -p $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_GATES)
+	sed -f tests/cases/$(BENCH_NEGATIVE_GATES).sed rtl/gate_sequencer.sv > $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_GATES)/gate_sequencer.sv
+	! cmp -s rtl/gate_sequencer.sv $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_GATES)/gate_sequencer.sv
+	$(SIM) -f tb/files.f $(filter-out %/gate_sequencer.sv,$(RTL)) $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_GATES)/gate_sequencer.sv \
+	  --top tsn_bridge_tb +test=repairs +case=30 > $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_GATES)/run.log 2>&1; \
+	  status=$$?; \
+	  grep -h "BENCH FAIL" $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_GATES)/run.log; \
+	  test $$status -eq 1 && grep -q "BENCH ERROR .* of queue [1-7] sent outside its window" \
+	    $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_GATES)/run.log \
+	    || { echo "$(BENCH_NEGATIVE_GATES): repair case 30 did not fail as it must (exit $$status)"; exit 1; }

@@ -350,19 +350,21 @@ design does about each.
        lower bound at every opening: a frame that fits never leaves and one
        that fits no window is never dropped.
      - high
-     - Not fixed. Knowing each queue's longest window in advance needs
-       about 46 flip-flops a queue, which the block's placed-cell goal
-       leaves no room for (a trial layout of that design had 90,795 placed
-       cells). The interface states the condition. Open in the README.
-     - none
+     - Fixed in release 1.8. Each scanner holds the ends of up to three
+       windows and parks on a fourth, so the window of 100 entries is read
+       while the window before the one-entry window is still open, and its
+       time left is exact at every opening.
+     - repairs 27 and 28
    * - L2
      - Queues 0 to 6 hold frames and their windows are staggered, so queue 7,
        whose cyclic frames cut through only into an empty queue, gets no
        read and its cyclic frames are stored.
      - high
-     - Not fixed, for the same reason as L1. The interface states that a
-       cyclic frame at an empty queue can be stored. Open in the README.
-     - none
+     - Fixed in release 1.8. While cut-through is on, every queue's
+       scanner counts as needed, the sweep starts at the needed scanner
+       nearest in time, and scanners at a swept position share its reads,
+       so queue 7's time left is exact when its cyclic frames arrive.
+     - repairs 29
    * - L3
      - Back-to-back reads run past a cut last entry into the entries after
        it.

@@ -13,6 +13,26 @@ run 008, the record run of release 1.1 (``runs/008_release_1_1.rst``), and
 describes release 1.1's layout. The outline, every pin and the supplies are
 those of release 1.0, so a chip floorplan made with release 1.0's LEF holds.
 
+Release 1.8
+===========
+
+Release 1.8 repairs three faults of the gate sequencer's time left before a
+gate closes and is laid out again from the RTL, with the outline, pins and
+supplies of release 1.0 (``make check-lef`` compares them). A window end far
+ahead is no longer cut short, so no stored frame starts that does not fit
+before its gate closes with entries of tens of microseconds. Each queue's
+look-ahead holds the ends of four of its windows, so a long window that opens
+shortly after short ones is exact at its opening, its frames leave in it and a
+head that no window holds is dropped. While CTRL.CUT_THROUGH_p is set every
+queue's look-ahead is served, so cyclic frames that reach an empty queue cut
+through at the fixed latency while other queues hold frames.
+``doc/interface.rst`` gives the rule. Every cell may have moved, so a chip
+that holds release 1.7 must take every view again from
+``build/spares/handoff/``. The spare cells are placed again on the new
+layout, 75 clusters named ``spare_c00`` to ``spare_c74``, with the same 15
+spares and 5 tie cells each. Figures of release 1.8's own layout are in
+``runs/022_release_1_8.rst`` and the README.
+
 Release 1.7
 ===========
 
@@ -39,9 +59,10 @@ compares them). Every cell may have moved, so a chip that holds release 1.5
 must take every view again from ``build/spares/handoff/``. The behaviour that
 changed at the ports is in ``doc/interface.rst``. Each gate sequencer now
 reads ahead first for the queues that hold frames, and for the highest of
-them with its reads back to back, so that with lists of short entries the
-time left of a queue with frames is exact at its windows' openings, frames
-that fit are sent and a head that no window holds is dropped. A list change
+them with its reads back to back. With lists of short entries that still left
+the time left a lower bound at the opening of a long window shortly after
+short windows of its queue, and at every window of an empty queue (repaired
+in release 1.8). A list change
 begins the purge's watch again at S. An access to GCL_p shortly before S
 still waits until S, up to 12 clk_core cycles longer at whole-ns increments
 and up to 34 at others, and no longer ends with pslverr. The spare cells are

@@ -757,6 +757,8 @@ module gate_sequencer #(
   // time first). The pairs are registered, so the pick can be two cycles old, and lead_want
   // checks the picked scanner again before the first read.
   logic [8:0] lead_key [QUEUES];
+  logic [9*QUEUES/2-1:0] pair_keys;
+  logic [QUEUES/2-1:0] pair_upper;
   logic [8:0] pair_key [QUEUES/2];
   logic [2:0] pair_queue [QUEUES/2];
   logic [QUEUES/2-1:0] pair_valid;
@@ -780,21 +782,26 @@ module gate_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= '0;
-      for (int k = 0; k < QUEUES / 2; k++) begin
-        pair_key[k]   <= '0;
-        pair_queue[k] <= '0;
-      end
+      pair_keys  <= '0;
+      pair_upper <= '0;
     end else begin
       for (int k = 0; k < QUEUES / 2; k++) begin
         pair_valid[k] <= lead_candidates[2*k] | lead_candidates[2*k+1];
         if (lead_candidates[2*k] && (!lead_candidates[2*k+1] || lead_key[2*k] <= lead_key[2*k+1])) begin
-          pair_key[k]   <= lead_key[2*k];
-          pair_queue[k] <= 3'(2 * k);
+          pair_keys[9*k +: 9] <= lead_key[2*k];
+          pair_upper[k]       <= 1'b0;
         end else begin
-          pair_key[k]   <= lead_key[2*k+1];
-          pair_queue[k] <= 3'(2 * k + 1);
+          pair_keys[9*k +: 9] <= lead_key[2*k+1];
+          pair_upper[k]       <= 1'b1;
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < QUEUES / 2; k++) begin
+      pair_key[k]   = pair_keys[9*k +: 9];
+      pair_queue[k] = {2'(k), pair_upper[k]};
     end
   end
 
@@ -1394,6 +1401,8 @@ module gate_sequencer #(
   end
 
   logic [15:0] scan_end [QUEUES][END_SLOTS];
+  logic [2*QUEUES-1:0] head_slots;
+  logic [2*QUEUES-1:0] counts;
   logic [1:0]  end_head [QUEUES];
   logic [1:0]  end_slot [QUEUES];
   logic [2:0]  end_sum [QUEUES];
@@ -1413,6 +1422,8 @@ module gate_sequencer #(
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
+      scan_count[q]    = counts[2*q +: 2];
+      end_head[q]      = head_slots[2*q +: 2];
       head_distance[q] = scan_end[q][end_head[q]] - end_base;
       head_closed[q]   = (scan_count[q] != 2'd0) & head_distance[q][15];
       head_valid[q]    = (scan_count[q] != 2'd0) & ~head_distance[q][15];
@@ -1475,8 +1486,8 @@ module gate_sequencer #(
       scan_busy <= '0;
       for (int q = 0; q < QUEUES; q++) begin
         scan_front[q] <= '0;
-        scan_count[q] <= '0;
-        end_head[q]   <= '0;
+        counts[2*q +: 2]     <= '0;
+        head_slots[2*q +: 2] <= '0;
         scan_index[q] <= '0;
         scan_state[q] <= PARKED;
       end
@@ -1484,7 +1495,7 @@ module gate_sequencer #(
       scan_busy <= '0;
       for (int q = 0; q < QUEUES; q++) begin
         scan_front[q] <= start_left - delta;
-        scan_count[q] <= '0;
+        counts[2*q +: 2] <= '0;
         scan_index[q] <= start_index;
         scan_state[q] <= start_gates[q] ? EXTEND : SEARCH;
       end
@@ -1493,10 +1504,10 @@ module gate_sequencer #(
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         scan_front[q] <= front_new[q];
-        scan_count[q] <= scan_count[q] + {1'b0, end_push[q]} - {1'b0, head_closed[q]};
+        counts[2*q +: 2] <= scan_count[q] + {1'b0, end_push[q]} - {1'b0, head_closed[q]};
         scan_state[q] <= state_new[q];
         if (head_closed[q]) begin
-          end_head[q] <= (end_head[q] == 2'(END_SLOTS - 1)) ? 2'd0 : end_head[q] + 2'd1;
+          head_slots[2*q +: 2] <= (end_head[q] == 2'(END_SLOTS - 1)) ? 2'd0 : end_head[q] + 2'd1;
         end
         if (move[q]) begin
           scan_index[q] <= read_index_next;

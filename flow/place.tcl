@@ -625,6 +625,21 @@ proc place_tx_flops {} {
       incr count
     }
     tx_flop_columns $requests
+
+    # The scan stitch put each flop's chain buffer beside the flop where global
+    # placement had it. It follows the flop to the edge, so that the wire to it
+    # stays short and off the pin's timing.
+    foreach request $requests {
+      set flop [lindex $request 0]
+      set box [$flop getBBox]
+      foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[string match scan_tap_* [$load getName]]} {
+          $load setLocation [$box xMin] [$box yMin]
+          $load setPlacementStatus PLACED
+        }
+      }
+    }
   }
   puts "Transmit flops: $count at their pins, each behind a $::port_buffer"
   return $ports

@@ -2,8 +2,8 @@
 Runs
 ====
 
-``signoff.csv`` holds the main figures of run 021 (``tsn_bridge`` and
-``tsn_bridge_spares``, the layout of release 1.7 without and with its spare
+``signoff.csv`` holds the main figures of run 022 (``tsn_bridge`` and
+``tsn_bridge_spares``, the layout of release 1.8 without and with its spare
 cells) and of run 010 (``tsn_bridge_eco``, the ECO of release 1.2, kept for
 commit 4445c3e), written by the sign-off command's ``--record``. One row per run that decided something. Slacks are setup at the slow corner
 (1.08 V, 125 C) with 5% derate and 0.24 ns uncertainty, from wires estimated by

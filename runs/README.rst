@@ -233,3 +233,13 @@ but the macros, fill and tap cells.
      - 0
      - 0 (DRC and LVS pass, antenna decks 0 markers, extra rules 0 markers in 32 windows)
      - 4.71 (die)
+   * - `022 <022_release_1_8.rst>`_
+     - 815e5ca
+     - release 1.8, the gate sequencer's exact time left (stored window ends, reads for every needed queue), laid out again with spares; record run (block: SIGNOFF PASS, 29 checks), then ``--release`` (block: SIGNOFF PASS, 30 checks; spares: not ended at the commit), antenna decks and hand-off
+     - 86,207 placed, 87,767 with 1,560 spares
+     - +0.122 (sign-off, slow, max RC)
+     - 0.00
+     - +0.002 (shift, fast)
+     - 0
+     - 0 (DRC and LVS pass, antenna decks 0 markers)
+     - 4.71 (die)

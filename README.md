@@ -11,44 +11,44 @@ images over APB3.
 
 ![routed layout](doc/tsn_bridge_routed.png)
 
-The picture is the routed block of release 1.7 (run 021,
-`runs/021_release_1_7.rst`), drawn by the flow's picture step and reduced by
+The picture is the routed block of release 1.8 (run 022,
+`runs/022_release_1_8.rst`), drawn by the flow's picture step and reduced by
 `make doc-picture`.
 
 ## Targets and results
 
-All figures come from run 021 (`runs/021_release_1_7.rst`), the record
-and release runs of release 1.7: their sign-off reports for the block
+All figures come from run 022 (`runs/022_release_1_8.rst`), the record
+and release runs of release 1.8: their sign-off reports for the block
 (`signoff/tsn_bridge.toml`) and for the block with spares
 (`signoff/tsn_bridge_spares.toml`), the project's own checks on the same
 routed design, the hand-off reports and the testbench logs.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| placed cells (goal of `signoff/tsn_bridge.toml`) | at most 84,000 | 80,517 (66,793 synthesized, 14,673 registers) | met |
-| placed cells | about 31,000 (plan) | 80,517, and 82,077 with the spares | over the plan's estimate, within the size bar |
-| cells added and nets rerouted by the spares (goals of `signoff/tsn_bridge_spares.toml`) | at most 2,000 and 3,000 | 1,560 (78 clusters) and 1,029 | met |
-| every register within 200 um of a spare of each kind | 200 um | 183.8 um farthest | met |
-| power at the workload | at most 65 mW | 63.02 mW, and 63.21 mW with the spares, typical corner | met |
-| utilization at the floorplan | 53% | outline frozen at release 1.0 (52.2% then); the repaired RTL's 2.22 mm2 of synthesized cells and macros, before scan, take 48.2% of the core | met |
-| utilization after routing | 53%, -3 to +6 points | 56.1%, and 56.6% with the spares | met |
+| placed cells (goal of `signoff/tsn_bridge.toml`) | at most 90,000 | 86,207 (72,216 synthesized, 15,419 registers) | met |
+| placed cells | about 31,000 (plan) | 86,207, and 87,767 with the spares | over the plan's estimate, within the size bar |
+| cells added and nets rerouted by the spares (goals of `signoff/tsn_bridge_spares.toml`) | at most 2,000 and 3,000 | 1,560 (78 clusters) and 1,066 | met |
+| every register within 200 um of a spare of each kind | 200 um | 183.5 um farthest | met |
+| power at the workload | at most 65 mW | 63.55 mW, and 63.67 mW with the spares, typical corner | met |
+| utilization at the floorplan | 53% | outline frozen at release 1.0 (52.2% then); release 1.8's 2.30 mm2 of synthesized cells and macros, before scan, take 50.0% of the core | met |
+| utilization after routing | 53%, -3 to +6 points | 58.1%, and 58.6% with the spares | met |
 | outline and pins | at most 4,710,000 um2, 2:1 east-west, pins as released | 3,067.2 x 1,534.68 um die, 4,707,170 um2, every pin equal to release 1.0's | met |
-| setup, every mode and corner | no negative slack | +0.127 ns (func, slow, max RC), with and without spares | met |
-| hold, every mode and corner | no negative slack | +0.065 ns (shift, fast, min RC), with and without spares | met |
+| setup, every mode and corner | no negative slack | +0.122 ns (func, slow, max RC), +0.122 ns with spares | met |
+| hold, every mode and corner | no negative slack | +0.002 ns (shift, fast, min RC), +0.002 ns with spares | met, with a thin margin |
 | cut-through latency | at most 40 cycles | 36.23 cycles in the workload, 36.50 at most over all runs | met |
 | cut-through jitter | at most 1 cycle | 0.55 in the workload, 1.00 at most over all runs | met |
 | frame interval at line rate, port A and port B | at most 84 cycles | 84.00 cycles | met |
-| residence time | within 8 ns of SFD to SFD | -3.75 to +3.95 ns over 48 frames of the repairs run | met |
+| residence time | within 8 ns of SFD to SFD | -3.75 to +3.95 ns over 48 frames of the repairs run (run 021, not measured again) | met |
 | same bench on the final netlist | pass | all 12 bench runs pass on the final netlist from four start states (sign-off gatesim) | met |
-| clk_core insertion / skew | 2.7 ns / 0.6 ns | 1.943 / 0.441 ns slow, 0.829 / 0.156 ns fast | met |
-| rx clock insertion at the capture flops, port A / B | 1.0 ns | 0.671 / 0.660 ns slow, 0.273 / 0.267 ns fast | met |
-| rx capture skew, port A / B | 0.15 ns | 0.000 / 0.000 ns slow, 0.000 / 0.001 ns fast | met |
-| tx data-to-clock skew at the pins, port A / B | within +-0.6 ns | +0.059 to +0.233 / +0.038 to +0.235 ns slow, +0.021 to +0.090 / +0.016 to +0.091 ns fast | met |
-| static IR drop | 2.5% per rail, 1.0% the block's share | 0.06% (0.69 mV), fed at the TopMetal1 pins | met |
-| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); the kit's extra rules: 0 markers in the cores of all 32 windows of `make extra-rules` | met; the sign-off command's run of the kit's extra rules passed in run 021 |
+| clk_core insertion / skew | 2.7 ns / 0.6 ns | 2.082 / 0.345 ns slow, 0.893 / 0.158 ns fast | met |
+| rx clock insertion at the capture flops, port A / B | 1.0 ns | 0.677 / 0.671 ns slow, 0.276 / 0.273 ns fast | met |
+| rx capture skew, port A / B | 0.15 ns | 0.000 / 0.000 ns slow, 0.000 / 0.000 ns fast | met |
+| tx data-to-clock skew at the pins, port A / B | within +-0.6 ns | +0.043 to +0.239 / +0.036 to +0.234 ns slow, +0.017 to +0.092 / +0.015 to +0.090 ns fast | met |
+| static IR drop | 2.5% per rail, 1.0% the block's share | 0.07% (0.85 mV), fed at the TopMetal1 pins | met |
+| DRC, LVS | clean | 0 markers, LVS clean (the SRAMs as black boxes); the kit's extra rules not run on this GDS (run 021 ran them on release 1.7's) | met for the main rules; extra rules not run |
 | antenna, the kit's deck and its stricter form | no marker over 200, or 220 for the stricter form | 0 markers in either, on the GDS with spares | met |
-| coverage | 90% of lines and branches | 98.2% lines, 97.7% branches | met |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | met |
+| coverage | 90% of lines and branches | 98.3% lines, 97.9% branches | met |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | met |
 
 The latency and jitter bounds hold in each direction. The workload's
 latencies over both directions span 0.55 cycles, the figure that the
@@ -56,72 +56,80 @@ sign-off command records, and the ppm runs, whose rx clocks drift against
 clk_core, reach 36.50 cycles and a spread of 1.00. The clock and PHY figures
 come from the project's clock report and `doc/phy_timing.rst`.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 keeps the RTL of release 1.6 and lays it out again from `rtl/`,
-with the spare cells placed anew. Nothing changes at the ports. In release
-1.6's routed block, 1,262 tie cells drove nothing but an antenna diode, and
-each SRAM input that the RTL holds constant (BIST inputs, byte masks, unused
-address and data bits) had a tie cell of its own. Such inputs now share a tie
-cell, at most eight pins of one macro within 45 um along its pin edge, and an
-SRAM input held by a tie cell gets no diode: the block has 80,517 placed
-cells, against 83,680, with 256 tie cells and 1,234 diodes in place of 2,609
-and 2,496 (`runs/021_release_1_7.rst`). The hand-off's check of the timing
-models now lets a model read up to 0.05 ns less slack than the flat netlist
-(and up to 0.03 ns more, as before), since psel's hold at the slow corner
-reads 0.041 ns less in the model on this layout.
+Release 1.8 repairs three faults of the gate sequencer's time left before a
+gate closes, found at the ports of release 1.7, and lays the block out again
+from `rtl/`, with the spare cells placed anew (`runs/022_release_1_8.rst`).
 
-Release 1.6 (commit db29332, run 020, `runs/020_release_1_6.rst`) repaired two
-faults of release 1.5. With a gate list of short entries whose gates differ
-from queue to queue, reads of the list memory now go first to the look-ahead
-scanners of queues that hold frames, and the highest of them gets a lead
-scanner whose reads go back to back; a GCL access in the hold before a list
-start no longer ends with pslverr; and a list change begins the purge's watch
-again at S. `doc/interface.rst` states the rules at the ports. A first repair,
-which timed every window and kept each queue's longest one, needed 90,795
-placed cells, over the locked goal of 84,000, and was not merged.
+* A window end found more than 65,535 ns ahead was clamped, and once the
+  clamped end ran out the look-ahead took the next window's end for it, so a
+  frame could start that did not fit before its gate closed (entries of tens
+  of microseconds). An end is now fixed only while it lies less than
+  32,768 ns ahead, and is exact.
+* The look-ahead of a queue held one window end and parked on the next, so a
+  long window that opens shortly after short windows of its queue opened
+  with a lower bound: a frame that fit it waited, and one that fit no window
+  was never dropped. Each queue's look-ahead now holds the ends of four of
+  its windows, three stored and one in its parked front.
+* Reads went first to queues with frames, so the look-ahead of an empty
+  queue starved and its cyclic frames were stored instead of cut through.
+  Reads now go first to every queue whose time left transmission selection
+  uses (queues with frames, and every queue while CUT_THROUGH_p is set). A
+  sweep of back-to-back reads starts at the one nearest in time, and every
+  queue whose look-ahead stands at a swept position takes the read.
 
-Open after release 1.7 (`doc/design_review.rst`, rows L1, L2, L5 and L8):
+`doc/interface.rst` (Transmission selection) states the rule at the ports,
+and repair cases 26 to 30 of the bench test it. The stored ends cost 5,400
+synthesized cells: the block has 86,207 placed cells against 80,517, within
+the goal of 90,000 that the locked configuration now sets for them. Two
+layout scripts changed with it. The new registers are plain vectors, so that
+the sign-off rtl check pairs every flop by name, and a transmit flop's
+scan-chain buffer now follows the flop to the die edge (on this netlist it
+had been left 833 um away, and tx_b's outputs missed by 0.55 ns).
 
-* A window of many entries that opens shortly after short windows of the same
-  queue can still open with a time left that is only a lower bound, and then
-  a frame that fits it may wait and one that fits no window stays at the head
-  (the interface gives the condition).
-* A queue that holds no stored frame gets the reads that the others leave, so
-  a cyclic frame arriving at an empty queue can be stored rather than cut
-  through, against the fixed latency of requirement 6.
+Release 1.8 is commit 815e5ca. Its figures were recorded first (run
+022): `make signoff-block SIGNOFF_FLAGS="--record -j 6"` ended **SIGNOFF
+PASS** on `signoff/tsn_bridge.toml` (29 checks), and the record of the
+block with spares ran every check that gives a figure (16 checks passed, goals 7 of 7), since
+the spares configuration keeps the kit's extra DRC rules on, whose run takes
+over two hours. Then `make signoff SIGNOFF_FLAGS="--release -j 6"` from a
+clean checkout beside the locked files, with an empty build folder, laid the
+block out again with the record run's routed DEFs (SHA-256 `e4029840...`,
+and `2ca7138b...` with spares). It ended **SIGNOFF PASS** with the release
+bars on `signoff/tsn_bridge.toml` (30 checks, goals 6 of 6, every recorded
+figure within its bound of `runs/signoff.csv`), and the kit's antenna deck
+and its stricter form found no marker on the GDS with spares. Its run of
+`signoff/tsn_bridge_spares.toml` had passed every check so far but had not
+ended when this README was written, so the block with spares is not yet
+signed off with the release bars for release 1.8.
+`make handoff` and `make handoff-negative` exited 0 on the working build
+(19 minutes in all). The hand-off views are in `build/spares/handoff/`, and
+`doc/integration.rst` says which of them a chip must take.
+
+Open after release 1.8 (`doc/design_review.rst`, rows L5 and L8):
+
+* A queue's time left is exact at a window's opening only if the look-ahead
+  gets the reads for the window and the entry that closes it after the end
+  of the fourth window before it (the interface gives the condition). A
+  queue with four windows of one entry right before a window of 38 entries
+  of 64 ns still opens that window with a lower bound (seen in a trial of
+  the bench's case 27 with such a list, not committed), and so can
+  several queues whose windows need more reads than the port has. A design
+  that is exact for every legal list needs the length of every window of
+  every queue (up to 512 in a list of 128 entries) or more reads than one
+  SRAM port gives, which the goal leaves no room for.
 * The guard band counts byte times of synchronized time, so it holds at the
   nominal increment of 8 ns and for trimmed rates, not at increments far from
   it.
 * A closed cut entry shorter than one increment ends a window for the
   scanner although the gate stays open at the pins.
 * Below 0.32 ns a cycle the hold of GCL accesses can end before S.
-
-The first two need the time left of every window before it opens. With one
-port on each list memory that takes stored window lengths for each queue.
-The design that timed each queue's longest window synthesizes to 72,508 cells
-against release 1.6's 66,793, and a trial layout of it with release 1.7's
-flow gave 87,042 placed cells, over the locked goal of 84,000 (run 021).
-
-Release 1.7 is commit 3d158bf. Its figures were recorded first, in a run of
-their own (run 021): `make signoff-block SIGNOFF_FLAGS="--record -j 6"` ended
-**SIGNOFF PASS** on `signoff/tsn_bridge.toml` (29 checks), and the record of
-the block with spares ran every check that gives a figure (16 checks passed,
-goals met), since the spares configuration keeps the kit's extra DRC rules
-on, whose run takes over two hours (below). Then
-`make signoff SIGNOFF_FLAGS="--release -j 6"` from a clean checkout beside
-the locked files, with an empty build folder, ended **SIGNOFF PASS** on both
-configurations with the release bars: `signoff/tsn_bridge.toml` with 30
-checks and `signoff/tsn_bridge_spares.toml` with 31, every goal met and every
-recorded figure within its bound of `runs/signoff.csv`, in 51 minutes. The
-kit's antenna deck and its stricter form found no marker on the GDS with
-spares. `make handoff` and `make handoff-negative` exited 0 at commit
-5018334, and `make extra-rules` found no marker in the core of any of its 32
-windows (56 minutes with four windows at once); both ran on the working
-build, whose routed DEFs have the SHA-256 of the release run's. The hand-off
-views are in `build/spares/handoff/`, and `doc/integration.rst` says which of
-them a chip must take. Later commits add the hand-off bound, the run record,
-the README, the pictures and `doc/phy_timing.rst` of the new layout.
+* One survivor of the sign-off mutant draw is not a known equivalent: No. 28
+  (`head_valid` of `u_gate_a` keeps an end that has passed). The bench's
+  repair case 30 fails on the same fault in the simulator (`make
+  bench-negative`), but the sign-off command's mutant run of the bench did
+  not; why was not found (`tb/plan.rst`).
 
 Until run 021 the sign-off command did not run the kit's extra DRC rules to
 their end on this block: in run 019, on release 1.4's GDS, the job that runs
@@ -143,7 +151,7 @@ gate whose Activ ends 0.10 um past it) fails on Act.c.
 
 The picture shows the whole block with the 78 spare-cell clusters circled
 and numbered, drawn by `make doc-spares-picture` from the working build,
-whose routed DEF equals run 021's release run.
+whose routed DEF equals run 022's release run.
 
 ## Building and testing
 
@@ -208,6 +216,18 @@ hand-off SDC back, KLayout for the GDS merge, Verilator, ImageMagick's
 `convert` for the README picture, `jq` and Python 3.
 
 ## Previous releases
+
+Release 1.7 (commit 3d158bf, run 021, `runs/021_release_1_7.rst`) kept the
+RTL of release 1.6 and laid it out again: SRAM inputs that the RTL holds
+constant share tie cells and get no antenna diode, which took the block
+from 83,680 to 80,517 placed cells. It ended **SIGNOFF PASS** with the
+release bars.
+
+Release 1.6 (commit db29332, run 020, `runs/020_release_1_6.rst`) repaired two
+faults of release 1.5: reads of the list memory went first to the look-ahead
+of queues that hold frames, a GCL access in the hold before a list start no
+longer ended with pslverr, and a list change began the purge's watch again
+at S.
 
 Release 1.5 (commit f64a0b1) repaired three faults of release 1.4's gate
 schedule and purge and was laid out again from `rtl/`, with the spare cells

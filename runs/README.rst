@@ -235,7 +235,7 @@ but the macros, fill and tap cells.
      - 4.71 (die)
    * - `022 <022_release_1_8.rst>`_
      - 815e5ca
-     - release 1.8, the gate sequencer's exact time left (stored window ends, reads for every needed queue), laid out again with spares; record run (block: SIGNOFF PASS, 29 checks), then ``--release`` (block: SIGNOFF PASS, 30 checks; spares: not ended at the commit), antenna decks and hand-off
+     - release 1.8, the gate sequencer's exact time left (stored window ends, reads for every needed queue), laid out again with spares; record run (block: SIGNOFF PASS, 29 checks), then ``--release`` of both configurations (SIGNOFF PASS, 30 and 31 checks), antenna decks and hand-off
      - 86,207 placed, 87,767 with 1,560 spares
      - +0.122 (sign-off, slow, max RC)
      - 0.00

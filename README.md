@@ -99,10 +99,9 @@ block out again with the record run's routed DEFs (SHA-256 `e4029840...`,
 and `2ca7138b...` with spares). It ended **SIGNOFF PASS** with the release
 bars on `signoff/tsn_bridge.toml` (30 checks, goals 6 of 6, every recorded
 figure within its bound of `runs/signoff.csv`), and the kit's antenna deck
-and its stricter form found no marker on the GDS with spares. Its run of
-`signoff/tsn_bridge_spares.toml` had passed every check so far but had not
-ended when this README was written, so the block with spares is not yet
-signed off with the release bars for release 1.8.
+and its stricter form found no marker on the GDS with spares. It then ended
+**SIGNOFF PASS** on `signoff/tsn_bridge_spares.toml` (31 checks, goals 7 of
+7), exit 0, in 93 minutes in all.
 `make handoff` and `make handoff-negative` exited 0 on the working build
 (19 minutes in all). The hand-off views are in `build/spares/handoff/`, and
 `doc/integration.rst` says which of them a chip must take.

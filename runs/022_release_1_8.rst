@@ -174,7 +174,7 @@ The kit's antenna deck took 2,255 s and 9.9 GB, its stricter form 1,993 s
 and 5.3 GB, both with 0 markers. The spares configuration then ended with
 ``SIGNOFF PASS tsn_bridge_spares: 31 passed; not applicable: rebuilt, levels,
 faults`` (goals 7 of 7, record 19 of 19), and ``make signoff`` exited 0 after
-93 minutes in all. ``make test`` in CI's form
+87 minutes in all. ``make test`` in CI's form
 (``.ci/run`` with an empty HOME, clean clone of commit 815e5ca) exited 0 in
 11 minutes.
 

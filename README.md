@@ -101,7 +101,7 @@ bars on `signoff/tsn_bridge.toml` (30 checks, goals 6 of 6, every recorded
 figure within its bound of `runs/signoff.csv`), and the kit's antenna deck
 and its stricter form found no marker on the GDS with spares. It then ended
 **SIGNOFF PASS** on `signoff/tsn_bridge_spares.toml` (31 checks, goals 7 of
-7), exit 0, in 93 minutes in all.
+7), exit 0, in 87 minutes in all.
 `make handoff` and `make handoff-negative` exited 0 on the working build
 (19 minutes in all). The hand-off views are in `build/spares/handoff/`, and
 `doc/integration.rst` says which of them a chip must take.

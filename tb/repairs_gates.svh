@@ -1,4 +1,4 @@
-  // repaired faults: cases 4 5 7 10 11 17 18 22 23 24 26 27 28 29 30 (tasks repair_case_N, called by run_repairs)
+  // repaired faults: cases 4 5 7 10 11 17 18 22 23 24 26 27 28 29 30 31 32 (tasks repair_case_N, called by run_repairs)
 
   // cycle starts of a port after a core cycle must follow pulse + k * cycle_ns / 8 within one cycle
   task automatic expect_cycle_grid(string what, int port, longint after, int count, longint cycle_ns);
@@ -956,37 +956,67 @@
     gate_checks = 1;
   endtask
 
-  // Four 290-byte frames of queue 0 need 307 byte times each and fit only the window of 40
-  // entries, one a cycle.
-  task automatic repair_case_27();
-    tsn_expect sent[$];
-    longint pulse;
-    cfg.rx_en[0] = 1;
-    cfg.rx_en[1] = 1;
-    write_ctrl();
-    start_forty_entry_window(pulse);
+  // 64 entries of 64 ns on egress B. Queue 0 is open in entries 0, 2, 4 and 6 and in entries 8 to
+  // 47 (320 byte times), queue 5 in entries 48 to 63 (128 byte times).
+  task automatic start_forty_after_four_windows(output longint pulse);
+    bit [7:0] gates[$];
+    longint interval[$];
+    longint unsigned now;
+    longint issued;
+    gates = '{8'h15, 8'hDA, 8'h41, 8'h16, 8'h8D, 8'h42, 8'hD9, 8'h9E, 8'h45, 8'h8B, 8'h11, 8'h87, 8'hDD, 8'h53,
+              8'h89, 8'h0F, 8'h95, 8'h1B, 8'hC1, 8'h57, 8'h0D, 8'h83, 8'h59, 8'hDF, 8'hC5, 8'h4B, 8'h91, 8'h07,
+              8'h9D, 8'hD3, 8'h49, 8'h8F, 8'hD5, 8'h9B, 8'h01, 8'hD7, 8'h4D, 8'h03, 8'h99, 8'h5F, 8'h85, 8'hCB,
+              8'h51, 8'hC7, 8'h1D, 8'h93, 8'hC9, 8'h4F, 8'h74, 8'hFA, 8'hA0, 8'h36, 8'hEC, 8'h62, 8'h38, 8'hBE,
+              8'h24, 8'hAA, 8'hF0, 8'h66, 8'hFC, 8'h32, 8'hA8, 8'hEE};
+    foreach (gates[i])
+      interval.push_back(64);
+    read_time(now);
+    issued = core_cycle;
+    load_gate_list(1, gates, interval, 4096, now + 3000, 8'hFF);
+    start_gate_model(1, gates, interval, 4096);
+    wait_config_done(1);
+    pulse = first_pulse_after(1, issued);
+    if (pulse < 0)
+      wait_cycle_start(1, pulse);
+    gate_checks = 1;
+  endtask
 
+  // wait until every frame of a list has left, or the limit has passed
+  task automatic wait_all_seen(tsn_expect sent[$], real limit_ns);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    foreach (sent[i])
+      while (!sent[i].seen && $realtime < give_up)
+        wait_cycles(16);
+  endtask
+
+  // Four frames of queue 0, 100 to 400 byte times apart, that only the window of 40 entries
+  // holds. Each must leave in the first such window in which it is the head, one a cycle.
+  task automatic frames_for_forty_entries(string what, int length, longint cycle_ns);
+    tsn_expect sent[$];
     for (int i = 0; i < 4; i++) begin
       tsn_frame f;
-      f = new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 290);
+      f = new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, length);
       f.gap = 100 + random_below(301);
       sent.push_back(send(f));
     end
     wait_rx_idle(0);
-    wait_cycles(8 * 384);
+
+    // Waits up to 16 cycles, so that frames that each pass a few windows are still seen and
+    // reported late rather than missing.
+    wait_all_seen(sent, 16.0 * cycle_ns);
     gate_checks = 0;
-    expect_first_fit("window of 40 entries after one of two", sent, 40);
+    expect_first_fit(what, sent, 40);
     stop_short_list();
     drain(20);
   endtask
 
   // A 320-byte head of queue 0 that no window holds (337 byte times), 60 frames of 64 bytes
-  // behind it, and 200 us later 20 frames of queue 5
-  task automatic repair_case_28();
+  // behind it, and 200 us later 20 frames of queue 5, on a list that runs
+  task automatic unfit_head_then_queue_5(longint cycle_ns);
     tsn_expect held;
     tsn_expect behind[$];
     tsn_expect later[$];
-    longint pulse;
     longint watch_from;
     longint dropped_at;
     longint opened;
@@ -994,11 +1024,6 @@
     int count[$];
     realtime give_up;
     bit [31:0] value;
-    cfg.rx_en[0] = 1;
-    cfg.rx_en[1] = 1;
-    write_ctrl();
-    start_forty_entry_window(pulse);
-
     held = send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 320));
     for (int i = 0; i < 60; i++)
       behind.push_back(send(new_frame(0, DA_TRANSIENT, 1, 0, 12'd7, 64)));
@@ -1061,6 +1086,8 @@
                               (behind[$].t_tx - held.frame.t_rx) / 1000.0));
     end
 
+    // Queue 5 takes one frame a cycle, and the frames come faster than that, so the last one
+    // may leave several cycles after it arrived.
     for (int i = 0; i < 20; i++) begin
       tsn_frame f;
       f = new_frame(0, DA_TRANSIENT, 1, 5, 12'd7, 64);
@@ -1068,7 +1095,7 @@
       later.push_back(send(f));
     end
     wait_rx_idle(0);
-    wait_cycles(2 * 384);
+    wait_all_seen(later, 12.0 * cycle_ns);
     gate_checks = 0;
     expect_first_fit("queue 5 after the drop", later, 40);
     if (held.seen)
@@ -1076,6 +1103,46 @@
     reg_expect(REG_DROPS + 16'h4, 1, '1, "(DROPS_B)");
     stop_short_list();
     drain(60);
+  endtask
+
+  // Four 290-byte frames of queue 0 need 307 byte times each and fit only the window of 40
+  // entries, one a cycle.
+  task automatic repair_case_27();
+    longint pulse;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    start_forty_entry_window(pulse);
+    frames_for_forty_entries("window of 40 entries after one of two", 290, 3072);
+  endtask
+
+  task automatic repair_case_28();
+    longint pulse;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    start_forty_entry_window(pulse);
+    unfit_head_then_queue_5(3072);
+  endtask
+
+  // The same two cases where the window of 40 entries follows four windows of one entry, so
+  // the look-ahead holds four window ends when it must start reading the long window.
+  task automatic repair_case_31();
+    longint pulse;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    start_forty_after_four_windows(pulse);
+    unfit_head_then_queue_5(4096);
+  endtask
+
+  task automatic repair_case_32();
+    longint pulse;
+    cfg.rx_en[0] = 1;
+    cfg.rx_en[1] = 1;
+    write_ctrl();
+    start_forty_after_four_windows(pulse);
+    frames_for_forty_entries("window of 40 entries after four of one", 300, 4096);
   endtask
 
   // Queues 0 to 6 open in turn for 11 entries of 64 ns on egress B, then queue 7 alone for 17

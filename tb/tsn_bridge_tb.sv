@@ -2712,7 +2712,7 @@ module tsn_bridge_tb;
 
   task automatic run_repairs();
     bit first = 1;
-    for (int c = 1; c <= 30; c++) begin
+    for (int c = 1; c <= 32; c++) begin
       if (repair_case != 0 && repair_case != c)
         continue;
       if (!first)
@@ -2750,6 +2750,8 @@ module tsn_bridge_tb;
         28: repair_case_28();
         29: repair_case_29();
         30: repair_case_30();
+        31: repair_case_31();
+        32: repair_case_32();
         default: ;
       endcase
     end

@@ -107,3 +107,23 @@ bench-negative:
 	  test $$status -eq 1 && grep -q "BENCH ERROR .* of queue [1-7] sent outside its window" \
 	    $(BENCH_NEGATIVE_WORK)/$(BENCH_NEGATIVE_GATES)/run.log \
 	    || { echo "$(BENCH_NEGATIVE_GATES): repair case 30 did not fail as it must (exit $$status)"; exit 1; }
+
+# Repair cases 31 and 32 need a time left that is exact for every list. The repairs run leaves
+# them out, and this target runs each on its own; it fails on the gate sequencer of release 1.8
+# and stands in signoff/pending until it passes.
+BENCH_OPEN_WORK  := $(TESTS_DIR)/bench_open
+BENCH_OPEN_CASES := 31 32
+
+.PHONY: bench-open
+
+bench-open:
+	mkdir -p $(BENCH_OPEN_WORK)
+	status=0; \
+	for number in $(BENCH_OPEN_CASES); do \
+	  $(SIM) -f tb/files.f $(RTL) --top tsn_bridge_tb +test=repairs +case=$$number \
+	    > $(BENCH_OPEN_WORK)/case$$number.log 2>&1 || status=1; \
+	  grep -h "BENCH PASS\|BENCH FAIL" $(BENCH_OPEN_WORK)/case$$number.log \
+	    || { echo "case $$number: no verdict"; status=1; }; \
+	  tail -1 $(BENCH_OPEN_WORK)/case$$number.log | grep -q "BENCH PASS" || status=1; \
+	done; \
+	exit $$status

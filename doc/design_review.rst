@@ -350,11 +350,13 @@ design does about each.
        lower bound at every opening: a frame that fits never leaves and one
        that fits no window is never dropped.
      - high
-     - Fixed in release 1.8. Each scanner holds the ends of up to three
-       windows and parks on a fourth, so the window of 100 entries is read
-       while the window before the one-entry window is still open, and its
-       time left is exact at every opening.
-     - repairs 27 and 28
+     - Fixed in release 1.8 for this list. Each scanner holds the ends of up
+       to three windows and parks on a fourth, so the window of 100 entries
+       is read while the window before the one-entry window is still open,
+       and its time left is exact at every opening. With four or more short
+       windows right before a long one the time left at its opening is
+       still a lower bound, and that stays open (README).
+     - repairs 27 and 28; 31 and 32 fail (``make bench-open``)
    * - L2
      - Queues 0 to 6 hold frames and their windows are staggered, so queue 7,
        whose cyclic frames cut through only into an empty queue, gets no

@@ -21,9 +21,10 @@ gate closes and is laid out again from the RTL, with the outline, pins and
 supplies of release 1.0 (``make check-lef`` compares them). A window end far
 ahead is no longer cut short, so no stored frame starts that does not fit
 before its gate closes with entries of tens of microseconds. Each queue's
-look-ahead holds the ends of four of its windows, so a long window that opens
-shortly after short ones is exact at its opening, its frames leave in it and a
-head that no window holds is dropped. While CTRL.CUT_THROUGH_p is set every
+look-ahead holds the ends of four of its windows. A long window that opens
+right after four or more short windows of its queue still opens with a lower
+bound on its time left, so frames that fit it can wait and a head that no
+window holds may never be dropped. This fault is open (see the README). While CTRL.CUT_THROUGH_p is set every
 queue's look-ahead is served, so cyclic frames that reach an empty queue cut
 through at the fixed latency while other queues hold frames.
 ``doc/interface.rst`` gives the rule. Every cell may have moved, so a chip
@@ -62,7 +63,8 @@ reads ahead first for the queues that hold frames, and for the highest of
 them with its reads back to back. With lists of short entries that still left
 the time left a lower bound at the opening of a long window shortly after
 short windows of its queue, and at every window of an empty queue (repaired
-in release 1.8). A list change
+in release 1.8 for an empty queue, and for a long window only where the
+look-ahead can read it in time). A list change
 begins the purge's watch again at S. An access to GCL_p shortly before S
 still waits until S, up to 12 clk_core cycles longer at whole-ns increments
 and up to 34 at others, and no longer ends with pslverr. The spare cells are

@@ -243,3 +243,13 @@ but the macros, fill and tap cells.
      - 0
      - 0 (DRC and LVS pass, antenna decks 0 markers)
      - 4.71 (die)
+   * - `023 <023_exact_time_left_trial.rst>`_
+     - 8d81c2c and a patch
+     - synthesis and bench of a gate sequencer exact for every list (not laid out; too large for the goal)
+     - 94,704 synthesized (release 1.8: 72,224)
+     - +0.21 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2.70 (cells and macros)

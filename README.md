@@ -106,18 +106,41 @@ and its stricter form found no marker on the GDS with spares. It then ended
 (19 minutes in all). The hand-off views are in `build/spares/handoff/`, and
 `doc/integration.rst` says which of them a chip must take.
 
+## Open: the exact time left for every list
+
+The block's latency requirement asks that transmission selection settle on
+the true time left before each gate closes within one cycle of every gate
+change, for every legal list. Release 1.8 does not do that when four or more short windows of
+a queue come right before a long one: the long window opens with a lower
+bound on its time left, so frames that fit it wait, and a head that no window
+holds is never dropped, which can hang the queue while other queues lose
+frames for a full buffer. Repair cases 31 and 32 of the bench reproduce both
+effects and fail on the RTL of release 1.8. They stay in the bench as listed
+misses: the repairs run leaves them out, so that cases 1 to 30, coverage and
+the mutant draw keep guarding the rest, and `make bench-open` runs them on
+their own. It fails today and stands in `signoff/pending`.
+
+The cause is not mended. A trial (run 023, `runs/023_exact_time_left_trial.rst`)
+replaced the look-ahead by a buffer of the next 32 entries and learned lengths
+of runs longer than the buffer. It passes cases 1 to 32 but synthesizes to
+94,704 cells and 19,945 registers, against 72,224 and 15,419 for release 1.8,
+which would place about 113,000 cells against the goal of 90,000 that
+`signoff/tsn_bridge.toml` sets. We found no smaller scheme that is exact for
+every legal list, so the fault stays open within the locked goals. No layout
+was run in this round: the last laid-out and signed-off design is release 1.8
+at commit 815e5ca, and the commits after it add tests and documents only.
+The head has not been signed off. The sign-off command's bench does not run
+cases 31 and 32, so the design counts as signed off again only once `make
+bench-open` passes as well.
+
 Open after release 1.8 (`doc/design_review.rst`, rows L5 and L8):
 
 * A queue's time left is exact at a window's opening only if the look-ahead
   gets the reads for the window and the entry that closes it after the end
-  of the fourth window before it (the interface gives the condition). A
-  queue with four windows of one entry right before a window of 38 entries
-  of 64 ns still opens that window with a lower bound (seen in a trial of
-  the bench's case 27 with such a list, not committed), and so can
-  several queues whose windows need more reads than the port has. A design
-  that is exact for every legal list needs the length of every window of
-  every queue (up to 512 in a list of 128 entries) or more reads than one
-  SRAM port gives, which the goal leaves no room for.
+  of the fourth window before it (the interface gives the condition). Four
+  windows of one entry right before a window of 40 entries of 64 ns break it
+  (repair cases 31 and 32, above), and so can several queues whose windows
+  need more reads than the port has.
 * The guard band counts byte times of synchronized time, so it holds at the
   nominal increment of 8 ns and for trimmed rates, not at increments far from
   it.
